@@ -1,0 +1,95 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Frame N's strip 31 has 32 width-9 blocks and is coded while frame N+1's strip 0 arrives. Reserving N+1's map at N+1's first strip put 16 unwritten words inside N's record, and a drop of N+1 moved the head below N's committed slot.
+     - serious
+     - A frame-start marker travels in block order through coder and packer. The allocator takes N's last slot, commits N, then reserves N+1's map. A drop returns the head to the commit pointer.
+     - bench ``test=worst_strip``, fitting and overflowing; both ring models
+   * - R2
+     - With a toggle handshake, ``presetn`` alone after an odd number of accesses loses the next write, and ``rst_n`` alone replays the last write, even one the bridge had already failed.
+     - serious
+     - Four-phase level handshake. The core acts only after the bridge has acknowledged its reset. The bridge sees every core reset, fails a pending access with ``apb_pslverr`` and drops the request. ``presetn`` keeps the held address and data.
+     - bench ``test=core_reset`` and ``test=apb_reset``
+   * - R3
+     - Blocks of strip 31 are decided after the next frame's first beat, so settings switched at the port applied frame N+1's threshold and seed state to frame N's last blocks. After reset the seeding frame compared them against an unseeded background.
+     - serious
+     - Thresholds, averaging shift, seed flag and sequence number are latched per frame and travel with its blocks.
+     - bench ``test=config``; ``test=workload`` from random and all-ones starts at gate level
+   * - R4
+     - A drain read reaches the output stage two cycles after issue, so with ready registered at the pin a two-entry skid buffer loses two words when ``drn_ready`` drops.
+     - serious
+     - Output FIFO of four words at the east pins. Reads are issued against free entries less the reads in flight.
+     - bench ``test=backpressure`` (ready low for 1, 2, 3 and 5 cycles); drain figure of ``test=workload``
+   * - R5
+     - An early frame start at beat 5,000 left frame N neither committed nor dropped. The strip buffer chosen by strip index was overwritten while being read. A gap in the last line put a background read on a pending write-back.
+     - serious
+     - Framing errors are defined. The open frame is aborted through the drop path and counted, and the ingress resynchronizes on the next frame start. The strip buffer toggles per completed strip. Each background bank has a one-entry write-back buffer.
+     - bench ``test=malformed``
+   * - R6
+     - Upper macros in MX and lower ones in R0 put four macros' pin edges on the core boundary, with no tracks beyond.
+     - serious
+     - The upper macro of each pair is R0 (pins down) and the lower one MX (pins up), both facing a shared channel.
+     - floorplan check in CI; placed layout picture
+   * - R7
+     - A keep-out spanning the whole gap between the macro columns cut the north macro pairs off from the south band.
+     - serious
+     - The keep-out is an explicit rectangle narrower than the gap by a corridor of about 130 um on each side.
+     - floorplan check (corridor widths); global route
+   * - R8
+     - 53% over the core less the keep-out is not the figure the tools report, and a stock 53% setting gives a core too small for the keep-out and its corridors.
+     - minor
+     - Both figures are stated, the die and core are set explicitly, and the floorplan check computes the project's measure.
+     - floorplan check prints both figures
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With ``drn_ready`` registered at the pin, a word taken at edge 1 is offered again at edge 2, or, if the FIFO advances on the previous ready, a word is removed that the serializer did not take.
+     - serious
+     - The output FIFO pops on the unregistered ``drn_ready``, which leaves about 4.8 ns inside. Only the return of freed entries to the read issue logic is registered.
+     - bench ``test=backpressure``; ring pipeline model
+   * - S2
+     - Frame F ends with 32 significant blocks in strip 31 and frame F+1 is aborted at beat 40. An abort applied to the allocator's open frame would drop F, which was still being coded.
+     - serious
+     - Aborts travel through coder and packer in order, behind the previous frame's last block, so the allocator has committed F before it sees F+1's abort.
+     - bench ``test=malformed``, abort after a full strip 31
+   * - S3
+     - A seeding frame aborted after four strips leaves 896 blocks of the background unseeded, and the next frame compares against power-up contents.
+     - serious
+     - The seed request stays pending until a seeding frame has received all 8,192 beats, and every frame that starts before then seeds.
+     - bench ``test=malformed``, aborted seeding frame
+   * - S4
+     - ``rst_n`` sets the bridge's reset synchronizer asynchronously, and its output feeds the request, state and ready flops, so a reset near a ``pclk`` edge can leave the bridge idle with the access unfinished.
+     - serious
+     - ``rst_n`` sets only a capture flop. The bridge sees the flag through two ordinary ``pclk`` flops, and the core waits for that flag to rise and fall.
+     - crossings check at sign-off; bench ``test=core_reset``
+   * - S5
+     - After a 1 ns core reset the core's request synchronizer reads 0 and then samples the old request, so a write that the bridge reported as failed is performed.
+     - serious
+     - The synchronizer's reset value is not taken as a low request. After each reset the core takes no request until the bridge's flag has risen and fallen, by which time the bridge has dropped the request.
+     - bench ``test=core_reset``, short reset with a write pending

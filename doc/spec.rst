@@ -1,0 +1,243 @@
+Frame store specification
+=========================
+
+The frame store sits on the logic die of the inspection sensor, behind the readout. It takes a 256 x 256 frame of 8-bit pixels at 8 pixels a clock, keeps a running background of every 8x8 block, and stores only the blocks that changed. Each stored block is predicted inside the block, coded with one residual width, and appended as a slot to a ring of 2,048 words in four SRAM banks, which the serializer drains one 64-bit word a clock. The block is one flat level, ``frame_store``, on IHP SG13G2 at 118 MHz (8.47 ns), with eight single-port SRAM macros and about 30,000 placed instances, built from the approved cell list.
+
+What is seen at the ports and registers is specified in the interface specification (doc/interface.rst). This page gives the plan behind it: the units, the schedule, the memories and why they are that size, the clocks and modes, the timing budgets and the floorplan.
+
+Data flow
+---------
+
+A beat is one row of one block, because a beat is 8 aligned pixels: block column = beat in line, row = line mod 8. A strip is 8 lines (256 beats) and holds 32 blocks. The units follow the data from west to east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+     - storage
+   * - ``pix_ingress``
+     - pin register, beat, line and strip counters, framing checks, frame context, strip buffer write
+     - --
+   * - ``quad_accum``
+     - region sums of the 32 open blocks of the strip
+     - 32 x ``BG_POINTS`` sums
+   * - ``strip_buffer``
+     - ping-pong strip store, one strip per macro, address = column x 8 + row
+     - 2 x 256x64
+   * - ``bg_update``
+     - background read, one-cycle compare and update, write-back, significance
+     - 2 x 512x64 (even, odd columns)
+   * - ``block_coder``
+     - reads significant blocks back, median edge predictor, width per block
+     - residual ping-pong in flops
+   * - ``slot_packer``
+     - header then packed payload words, up to 2 words a cycle, map words
+     - --
+   * - ``slot_alloc``
+     - ring pointers, map reservation, full check, commit and drop
+     - --
+   * - ``burst_store``
+     - 2,048-word ring in four word-interleaved banks, per-bank arbitration
+     - 4 x 512x64
+   * - ``drain``
+     - reads committed words in order, output FIFO at the east pins
+     - 4-word FIFO
+   * - ``apb_bridge``
+     - APB3 slave on ``pclk``, held request, reset flag
+     - --
+   * - ``csr``
+     - registers and counters on ``clk``
+     - --
+
+SRAMs, clock gates, synchronizers and reset synchronizers sit behind wrappers (``sram_256x64``, ``sram_512x64``, ``clock_gate``, ``sync_2ff``, ``reset_sync``). The SRAM wrappers tie the BIST pins off, tie ``A_DLY`` to 1 as the macro datasheet asks, tie ``A_BM`` high because every write is a whole word, hold ``A_MEN`` low when idle, and register ``A_DOUT`` with nothing in between.
+
+Memory sizes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - size and reason
+   * - strip buffer
+     - a strip is 256 beats of 64 bits, so one 256x64 macro holds one strip; the coder reads strip s while strip s+1 is written into the other macro
+   * - background
+     - 1,024 blocks of up to four 16-bit points = one 64-bit word a block, split by column parity into two 512x64 macros so that one bank reads while the other writes back
+   * - burst store
+     - 2,048 words in four 512x64 banks, bank = address bits 1:0, so the packer's two consecutive words always fall in two different banks
+   * - region sums
+     - 32 blocks x ``BG_POINTS`` sums of 12 bits (quadrant) or 13 bits (half), in flops
+   * - residuals
+     - 2 x 64 residuals of 9 bits in flops: one block is coded while the previous one is packed
+
+Schedule
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - when
+   * - pixel beat registered
+     - at the pin
+   * - region sum final
+     - 1 cycle after the block's last beat
+   * - background read
+     - issued so that its registered data meets the final sum
+   * - significance registered
+     - at most 6 cycles after the block's last beat
+   * - background write-back
+     - 3 cycles after the read, in the bank's next free cycle
+   * - strip s coded
+     - in the 256 cycles after strip s ends, one read a cycle, no idle cycle between blocks
+   * - slot appended
+     - head advance and full check in one cycle, payload at up to 2 words a cycle
+   * - drain
+     - one word a cycle when its bank is free and a FIFO entry is free, counting reads in flight
+
+During the last line of a strip one block completes every cycle. Even block columns use background bank 0 and odd columns bank 1, so in every cycle one bank reads and the other writes back. The compare and update from a bank's registered read data to its write-back register therefore has exactly one cycle. A gap in ``pix_valid`` during the last line moves the read phase, so a write-back that meets a read of its bank waits one cycle in a one-entry buffer of that bank.
+
+The strip buffer gives one read a cycle and the coder needs 8 reads a significant block, so a strip of 32 significant blocks fills the 256 cycles exactly. The strip that ends in cycle W is read in cycles W+1 to W+256, because with no gap the strip after next starts writing the same macro in cycle W+257. The coder therefore starts each strip without a bubble, and a block is read as soon as its significance is registered. Block 31's decision comes at most 6 cycles after the strip ends and is needed 248 cycles later at the earliest.
+
+Bandwidth
+~~~~~~~~~
+
+A width-9 block gives a header and 9 payload words, 10 words in the 8 cycles of its reads. That is why the packer writes up to two consecutive words a cycle, which always land in two different banks. Packer writes win a bank over drain reads, so the strip schedule never slips and the drain only waits. With every block of a frame significant at width 9 a frame would need 16 + 1,024 x 10 = 10,256 words, five times the ring, so heavy frames are dropped by design. The drain moves at most 8,192 words in a frame time, and a frame of up to about 2,000 words is stored with room to spare when the serializer keeps up.
+
+Drain loop
+~~~~~~~~~~
+
+A read issued in cycle k is in the wrapper register in k+1 and in the output FIFO in k+2. ``drn_ready`` pops the FIFO directly, because a registered ready would either send a word twice or drop one: the serializer takes a word at the edge where valid and ready are both 1, and the FIFO must advance at that same edge. Only the count of freed entries returns to the read issue logic through a register. A read is issued only against an entry that is free after the reads in flight and the late return, which makes four entries the least that sustains one word a cycle.
+
+Frame record
+~~~~~~~~~~~~
+
+Frame start markers travel in block order through coder and packer, behind the previous frame's last block. The allocator takes, in this order, the previous frame's last slot, that frame's commit, and then the new frame's reservation of 16 words for its map. Slots follow in block order. Map word j covers strips 2j and 2j+1 and is sent once both strips are coded. The frame commits when its last slot and its last map word are written, and only committed words are drained. If the reservation or a slot does not fit, the head returns to the frame's first word, which is the commit pointer, and the rest of the frame is discarded. An abort travels the same path as a frame marker, so an abort of frame f+1 can never drop frame f, whose commit is already ahead of it. The ring protocol was model-checked before its RTL was written (doc/ring_model.rst).
+
+Frame context
+~~~~~~~~~~~~~
+
+The thresholds, averaging shift, seeding flag and sequence number are latched at each frame start and travel with the frame. Every stage switches to the new values when the first block of the new frame reaches it, so the last blocks of a frame, which finish after the next frame has begun, still use their own frame's settings. The seed request stays pending until a seeding frame has received all 8,192 beats, so an aborted seeding frame never leaves part of the background unseeded.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - registers
+   * - ``clk``
+     - 8.47 ns
+     - everything but the APB bridge
+   * - ``pclk``
+     - 20 ns
+     - APB bridge, asynchronous to ``clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setting
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` 8.47 ns, ``pclk`` 20 ns
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1, both clocks 40 ns (25 MHz), chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0, both clocks 40 ns
+
+The crossings are few and all of them are handshakes. The APB bridge holds each access in flops and uses a four-phase level handshake: it raises the request only while the synchronized acknowledge is low, and completes when the acknowledge rises. The core samples the held address, data and direction only after its synchronized request is high, and holds its read data and error stable while the acknowledge is high. ``rst_n`` sets one capture flop in the bridge asynchronously, and the rest of the bridge sees that flag only through two ordinary ``pclk`` flops, so no bridge state flop changes asynchronously. The flag is returned to the core through another synchronizer, and after each reset the core takes no request until it has seen the flag rise and fall. This keeps a stale request in the core's synchronizer from being performed after a short reset. Each crossing is bounded in the constraints by a maximum delay of one period of the receiving clock.
+
+Clock gates use ``sg13g2_lgcp_1`` with the enable ORed with ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed, so scan controls the resets from the pins. No scan chain crosses clocks, because the approved list has no lockup latch.
+
+Cell list
+---------
+
+The approved list is built by ``scripts/cell_list.py`` from the installed slow Liberty at setup. A cell is removed if it is a drive-1 cell with three or more input pins (every input pin counts, including clock, reset and scan pins), a 4:1 mux, a tri-state buffer or inverter, a latch other than the integrated clock gate, a delay cell, or a flop with both asynchronous set and reset. On the installed library this leaves every flop at drive 2, ``sg13g2_lgcp_1`` as the only clock gate and ``sg13g2_mux2_2`` as the only mux. The platform's stock dont-use list, which bars ``sg13g2_lgcp_1``, is replaced by this list. ``scripts/check_cells.py`` reports every instance outside the list in a netlist or DEF.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 8.47 ns, 0.25 ns setup uncertainty and 5% derate early and late.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - figure
+     - design answer
+   * - 512x64 clock to ``A_DOUT``
+     - 6.4 to 6.6 ns
+     - register at the macro, no logic before it
+   * - 256x64 clock to ``A_DOUT``
+     - about 5.2 ns
+     - same
+   * - ``A_DIN`` hold
+     - 1.05 ns slow, 0.41 ns fast
+     - SRAM clock pins on their own branch, 0.4 to 0.8 ns ahead of the registers at slow
+   * - ``A_ADDR`` hold
+     - 0.85 ns slow, 0.34 ns fast
+     - same
+   * - pixel input
+     - 4.2 ns outside
+     - first register at the west pins
+   * - drain output and ``drn_ready``
+     - 3.4 ns outside each
+     - FIFO registers at the east pins; ready pops the FIFO with about 4.8 ns left inside
+   * - APB
+     - 10 ns of 20 ns
+     - bridge registers at the south pins
+   * - background compare and update
+     - one cycle
+     - parallel differences and magnitudes, no drive-1 complex gates
+   * - head advance with full check
+     - one cycle
+     - pointers with a wrap bit
+
+Hold buffers must stay under 8% of the cell area. Without delay cells the SRAM inputs are the main cost, which is why the SRAMs are clocked early. Static IR drop must stay under 3% on each rail.
+
+Size
+----
+
+``BG_POINTS`` sets the size: four points are planned, and two to four are accepted. The first estimate at four points was about 5,300 flops and 13,500 other cells after synthesis, and about 30,000 placed instances after scan, clock tree and repair. The region sums (1,536 flops) and the residual buffers (1,152 flops) are the largest parts. The synthesized counts and the choice of ``BG_POINTS`` are recorded in runs/.
+
+Floorplan
+---------
+
+The outline is a rectangle of about 1.6:1 with the long side east-west, sized at 53% utilization. We define utilization as the standard-cell area after scan replacement plus the macro area, over the core area less the keep-out. Sign-off's own utilisation figure counts the keep-out in the core and reads lower on the same outline, so the die and core are set explicitly and the floorplan check prints both. With 0.55 mm2 of cells and 1.09 mm2 of SRAM the outline is about 2.41 x 1.51 mm. Until RTL freeze the outline follows the current netlist, and it is fixed at freeze from the restricted-list netlist.
+
+::
+
+    north
+    +-----------------------------------------------------------------+
+    |  BG1 (R0, pins down)  |   |               |   | BURST3 (R0)      |
+    |  -- BG channel --     | c |  TSV keep-out | c | -- channel B --  |
+    |  BG0 (MX, pins up)    | o |  about 15%,   | o | BURST2 (MX)      |
+  W |  ingress, region sums | r |  no cells,    | r | drain, FIFO      | E
+    |  SB1 (R0, pins down)  | r |  no routing   | r | BURST1 (R0)      |
+    |  -- SB channel --     |   +---------------+   | -- channel A --  |
+    |  SB0 (MX, pins up)    |  coder, packer, allocator | BURST0 (MX)   |
+    |                             APB                                  |
+    +-----------------------------------------------------------------+
+    south
+
+The SRAMs are 784.5 um wide with every signal pin on the Metal2 bottom edge, and they block Metal1 to Metal4. They stand in a west and an east column, only in R0 or MX, in facing pairs: the upper macro of a pair is R0 with its pins down and the lower one is MX with its pins up, so both pin edges face one shared channel and no pin edge faces the core boundary. Each channel carries about 280 live nets (two macros of 64 data in, 64 data out and 12 address and control pins, less the outputs of the idle side), which at a Metal2 and Metal3 track pitch near 0.5 um and about half the tracks usable gives roughly 110 to 135 um.
+
+The west column holds the strip buffers and the background store around the ingress band, level with the pixel pins, with the background compare in the background channel. The east column holds the burst store around the drain band, level with the drain pins. The keep-out for the TSV field is an explicit rectangle of about 15% of the outline, centred east-west between the columns with its centre north of the die centre. It is narrower than the gap by a routing corridor on each side, sized from the nets that pass (about 130 um each), which gives roughly 570 x 960 um. The coder, packer and allocator sit south of it, so the data flows west to east along the south half, and the north channels reach the south band through the corridors.
+
+Power grid
+~~~~~~~~~~
+
+Signals route on Metal1 to Metal5. The core grid uses Metal1 rails, TopMetal1 straps and TopMetal2 rails, which are the block's supply pins. Over the macros, Metal5 and TopMetal1 straps reach the macros' Metal4 supply pins. Nothing of the grid enters the keep-out. The die's rails feed the block from above, so the block's own static drop is held to 3% per rail, and the share left for the die above it is the integrator's.
+
+Clock tree
+~~~~~~~~~~
+
+The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too.
+
+Scan
+~~~~
+
+Full scan with nine chains: chains 0 to 7 on ``clk`` (including the gated branches) and chain 8 on ``pclk``. The flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree.
