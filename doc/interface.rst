@@ -188,7 +188,7 @@ A frame is open from its first beat until its 8,192nd. While a frame is open, ea
 - misplaced line start: ``pix_line_start`` = 1 on a beat that is not the first of a line.
 - missing line start: ``pix_line_start`` = 0 on the first beat of lines 1 to 255.
 
-After a misplaced or missing line start, beats are ignored until the next beat with ``pix_frame_start`` = 1. Beats that arrive while no frame is open and that have ``pix_frame_start`` = 0 are ignored, which also covers a frame start that comes late. An aborted frame is dropped and counted in ``MALFORMED_COUNT``, whatever it had stored. The blocks it completed before the abort still update the background.
+A beat with a misplaced or missing line start is not taken, and beats are ignored from it until the next beat with ``pix_frame_start`` = 1. Beats that arrive while no frame is open and that have ``pix_frame_start`` = 0 are ignored, which also covers a frame start that comes late. An aborted frame is dropped and counted in ``MALFORMED_COUNT``, whatever it had stored. The blocks it completed before the abort still update the background.
 
 Processing
 ----------
@@ -216,7 +216,7 @@ Each block has ``BG_POINTS`` background points (this build: 4, read back in ``ID
 
 For every point ``p``, ``d = mean - background`` as a signed 17-bit value. In a normal frame the block is significant when ``|d| > THRESHp`` for any point (``THRESHp`` is read as an unsigned 8.8 value), and the stored point becomes ``background + (d >>> k)`` with ``k = AVG_SHIFT`` and an arithmetic shift. In a seeding frame no block is significant and every point is written with the mean.
 
-After a core reset, and after ``CTRL.RELEARN`` is written with 1, a seed request is pending. Every frame that starts while it is pending is a seeding frame. The request is served, and ``STATUS.BG_VALID`` becomes 1, when a seeding frame receives its 8,192nd beat, unless ``RELEARN`` was written again after that frame started. An aborted seeding frame therefore leaves the request pending, and the next frame seeds again. The background contents before the first seeding frame are undefined.
+After a core reset, and after ``CTRL.RELEARN`` is written with 1, a seed request is pending. Every frame that starts while it is pending is a seeding frame. The request is served, and ``STATUS.BG_VALID`` becomes 1 (only a core reset clears it again), when a seeding frame receives its 8,192nd beat, unless ``RELEARN`` was written again after that frame started. An aborted seeding frame therefore leaves the request pending, and the next frame seeds again. The background contents before the first seeding frame are undefined.
 
 Coding
 ~~~~~~
