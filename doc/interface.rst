@@ -164,8 +164,8 @@ Budgets outside the block count from the mean clock arrival at the block's regis
      - 10 ns (in and out)
      - 0.0 ns
    * - ``scan_in``, ``scan_out``
-     - both, shift mode
-     - 10 ns of 40 ns
+     - their chain's clock
+     - a quarter of the period: 10 ns in the scan modes, 2.12 ns (``clk``) or 5 ns (``pclk``) in functional mode
      - 0.0 ns
 
 ``rst_n``, ``presetn``, ``test_mode`` and ``scan_en`` are asynchronous or static to both clocks.

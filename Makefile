@@ -1,0 +1,51 @@
+# Frame store: build, check and sign-off targets
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DEFAULT_GOAL := help
+
+TOP := frame_store
+BUILD := build
+THREADS ?= 4
+RTL := $(sort $(wildcard rtl/*.sv))
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+export PDK_ROOT ?= /opt/pdk
+
+include tools/synth.mk
+include tools/eqcheck.mk
+include tools/pnr.mk
+include tools/sim.mk
+
+.PHONY: model help lock bench bench-signoff model-test checks-selftest early ci signoff views
+
+help:
+	@echo "targets: setup synth eqcheck floorplan place picture check-floorplan bench model ci signoff views"
+
+lock:
+	signoff lock
+
+# Bench, mutants and the design description, as sign-off runs them
+bench-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+
+# Reference model self-test
+model-test:
+	python3 model/test_model.py
+
+# The project's own checks, each shown failing on a bad input
+checks-selftest: setup
+	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt tests/cases/cells_good.v
+	! python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt tests/cases/cells_bad.v
+
+# Constraints and taps on the placed layout
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+ci: lock model-test checks-selftest bench-signoff place check-floorplan eqcheck-placed early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+# Ring protocol models (outside CI; needs the rumur package)
+model:
+	formal/run_models.sh

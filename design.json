@@ -1,0 +1,95 @@
+{
+  "top": "frame_store",
+  "files": [
+    "rtl/apb_bridge.sv",
+    "rtl/bg_update.sv",
+    "rtl/block_coder.sv",
+    "rtl/clock_gate.sv",
+    "rtl/csr.sv",
+    "rtl/frame_store.sv",
+    "rtl/pix_ingress.sv",
+    "rtl/quad_accum.sv",
+    "rtl/reset_sync.sv",
+    "rtl/slot_packer.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/strip_buffer.sv",
+    "rtl/sync_2ff.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.47,
+      "target_ns": 8.47
+    },
+    {
+      "port": "pclk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "frame_store_tb",
+    "files": [
+      "tb/frame_store_ref_pkg.sv",
+      "tb/frame_store_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/vectors_pixels.hex",
+      "tests/cases/vectors_expected.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=worst_strip",
+      "+test=overflow",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=config",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=vectors",
+      "+test=random +seed=2"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/frame_store_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/frame_store.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixels_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
