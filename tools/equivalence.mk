@@ -14,9 +14,9 @@ EQ_MACRO_LIBERTY = $(foreach size,256x64 512x64,\
 # at 0 and the scan outputs are taken off both designs.
 EQ_SCAN ?= 0
 
-.PHONY: eqcheck
+.PHONY: equivalence
 
-eqcheck: $(EQ_CANDIDATE)
+equivalence: $(EQ_CANDIDATE)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top frame_store -G BG_POINTS=$(BG_POINTS) --lib $(EQ_LIBERTY) \
