@@ -12,14 +12,14 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 export PDK_ROOT ?= /opt/pdk
 
 include tools/synth.mk
-include tools/eqcheck.mk
+include tools/equivalence.mk
 include tools/pnr.mk
 include tools/sim.mk
 
 .PHONY: model help lock bench bench-signoff model-test checks-selftest early ci signoff views
 
 help:
-	@echo "targets: setup synth eqcheck floorplan place picture check-floorplan bench model ci signoff views"
+	@echo "targets: setup synth equivalence floorplan place picture check-floorplan bench model ci signoff views"
 
 lock:
 	signoff lock
@@ -41,7 +41,7 @@ checks-selftest: setup
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
-ci: lock model-test checks-selftest bench-signoff place check-floorplan eqcheck-placed early
+ci: lock model-test checks-selftest bench-signoff place check-floorplan equivalence-placed early
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)

@@ -1,0 +1,87 @@
+# Frame store placement up to legal cells, before the clock tree
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join $flow_dir scan.tcl]
+
+load_stage 2_pdn
+set start [clock seconds]
+
+# Slow corner with on-chip variation, as the constraints give it too
+set_timing_derate -late [expr {1.0 + $ocv_derate}]
+set_timing_derate -early [expr {1.0 - $ocv_derate}]
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+
+# Scan order
+# A quick placement gives every flop a place, the chains are stitched along it,
+# and the real placement then starts over with the chains in the netlist.
+global_placement -density $place_density
+stitch_scan_chains $results_dir/scan_chains.txt
+puts "Scan placement and stitching: [expr {[clock seconds] - $start}] s"
+
+# Global placement
+global_placement -timing_driven -virtual_cts -density $place_density
+puts "Global placement done: [expr {[clock seconds] - $start}] s"
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+puts "Repair done: [expr {[clock seconds] - $start}] s"
+
+# Legal placement
+# A second repair after legalization catches the nets that it stretched, such
+# as those that cross a macro from a channel to the band beyond.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+connect_supplies
+puts "Detailed placement done: [expr {[clock seconds] - $start}] s"
+
+save_stage 3_place
+write_verilog $results_dir/3_place.v
+
+# Reports
+estimate_parasitics -placement
+report_design_area
+report_cell_usage > $reports_dir/place_cells.rpt
+report_wns
+report_tns
+report_checks -path_delay max -group_path_count 5 -format full_clock -fields {slew capacitance fanout} \
+  > $reports_dir/place_setup.rpt
+report_checks -path_delay max -format end -group_path_count 20 > $reports_dir/place_setup_ends.rpt
+set gates [get_cells -filter "ref_name =~ *lgcp*"]
+if {[llength $gates] > 0} {
+  report_checks -path_delay max -to [get_pins -of_objects $gates -filter "name == GATE"] \
+    -group_path_count 5 > $reports_dir/place_clock_gates.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/place_electrical.rpt
+
+# Congestion estimate
+# Routed after the database is saved, so the stage keeps no guides
+global_route -allow_congestion -congestion_report_file $reports_dir/place_congestion.rpt -verbose
+puts "Reports done: [expr {[clock seconds] - $start}] s"
+
+# Stage checks
+# The stage fails on a cell without supply, a misplaced macro or an endpoint
+# that nothing times. Endpoints that only a set_max_delay reaches count as timed.
+check_supplies
+check_macros
+check_setup -verbose -unconstrained_endpoints > $reports_dir/place_unconstrained.rpt
+set untimed {}
+foreach line [split [read_file $reports_dir/place_unconstrained.rpt] "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set endpoint [get_pins -quiet $name]
+  if {[llength $endpoint] == 0} {
+    set endpoint [get_ports -quiet $name]
+  }
+  if {[llength $endpoint] == 0 || ![string is double -strict [get_property $endpoint slack_max]]
+      || abs([get_property $endpoint slack_max]) > 1e6} {
+    lappend untimed $name
+  }
+}
+if {[llength $untimed] > 0} {
+  error "[llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4]"
+}

@@ -1,0 +1,588 @@
+#!/usr/bin/env python3
+"""Holds the placed frame store and the flow's settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+
+# Targets of the specification
+UTILIZATION_PCT = 53.0
+UTILIZATION_TOLERANCE_PCT = 3.0   # until RTL freeze
+ASPECT_RATIO = 1.6
+ASPECT_TOLERANCE = 0.05
+KEEPOUT_SHARE_PCT = 15.0
+KEEPOUT_TOLERANCE_PCT = 1.0
+CHANNEL_MIN_UM = 110.0
+CHANNEL_MAX_UM = 135.0
+CLOCK_PIN_SPREAD = 0.05           # share of the die width around the middle
+KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
+PIN_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+CHAIN_COUNT = 9
+CHAIN_CLOCKS = ["clk"] * 8 + ["pclk"]
+CHAIN_NO_END = re.compile(r"sync.*stage1|core_reset_capture")
+
+MACRO_ROLES = {
+    "SB0": r"u_strip_buffer[./\\]+u_buffer0[./\\]+u_macro",
+    "SB1": r"u_strip_buffer[./\\]+u_buffer1[./\\]+u_macro",
+    "BG0": r"u_bg_update[./\\]+u_bank0[./\\]+u_macro",
+    "BG1": r"u_bg_update[./\\]+u_bank1[./\\]+u_macro",
+    "BURST0": r"u_burst_store[./\\]+u_bank0[./\\]+u_macro",
+    "BURST1": r"u_burst_store[./\\]+u_bank1[./\\]+u_macro",
+    "BURST2": r"u_burst_store[./\\]+u_bank2[./\\]+u_macro",
+    "BURST3": r"u_burst_store[./\\]+u_bank3[./\\]+u_macro",
+}
+WEST_ROLES = ["SB0", "SB1", "BG0", "BG1"]
+EAST_ROLES = ["BURST0", "BURST1", "BURST2", "BURST3"]
+
+
+class CheckError(Exception):
+    pass
+
+
+def overlaps(a, b):
+    """True where two boxes share area; edges that touch within a nanometre do not count."""
+    return a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3
+
+
+def statements(text):
+    """Splits a DEF or LEF section into statements at semicolons outside names."""
+    return [part.strip() for part in re.split(r";\s*\n", text) if part.strip()]
+
+
+def section(text, name):
+    match = re.search(r"^%s\b[^\n]*\n(.*?)^END %s\b" % (name, name), text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def points(tokens):
+    return [(tokens[i + 1], tokens[i + 2]) for i in range(len(tokens) - 3) if tokens[i] == "(" and tokens[i + 3] == ")"]
+
+
+class Layout:
+    """The parts of a DEF that the checks read."""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        if not units or not die:
+            raise CheckError("%s has no units or die area" % path)
+        self.scale = float(units.group(1))
+        self.die = [int(value) / self.scale for value in die.groups()]
+        self.components = {}
+        self.pins = {}
+        self.placement_blockages = []
+        self.layer_blockages = {}
+        self.special_wires = []
+        self.net_pins = {}
+        self.signal_wires = []
+        self.read_components(section(text, "COMPONENTS"))
+        self.read_pins(section(text, "PINS"))
+        self.read_blockages(section(text, "BLOCKAGES"))
+        self.read_nets(section(text, "SPECIALNETS"), special=True)
+        self.read_nets(section(text, "NETS"), special=False)
+        if not self.components:
+            raise CheckError("%s has no components" % path)
+
+    def um(self, value):
+        return int(value) / self.scale
+
+    def read_components(self, text):
+        pattern = re.compile(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.S)
+        for statement in statements(text):
+            match = pattern.match(statement)
+            if not match:
+                if statement.startswith("-"):
+                    raise CheckError("unplaced or unread component: %s" % statement[:80])
+                continue
+            name, master, status, x, y, orient = match.groups()
+            self.components[name] = (master, self.um(x), self.um(y), orient, status)
+
+    def read_pins(self, text):
+        for statement in statements(text):
+            name = re.match(r"-\s+(\S+)", statement)
+            if not name:
+                continue
+            layer = re.search(r"\+ LAYER (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+            use = re.search(r"\+ USE (\S+)", statement)
+            direction = re.search(r"\+ DIRECTION (\S+)", statement)
+            self.pins[name.group(1)] = {
+                "direction": direction.group(1) if direction else "INPUT",
+                "layer": layer.group(1) if layer else None,
+                "place": (self.um(place.group(1)), self.um(place.group(2))) if place else None,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+
+    def read_blockages(self, text):
+        rect = re.compile(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+        for statement in statements(text):
+            box = rect.search(statement)
+            if not box:
+                continue
+            box = tuple(self.um(value) for value in box.groups())
+            layer = re.match(r"-\s+LAYER\s+(\S+)", statement)
+            if layer:
+                self.layer_blockages.setdefault(layer.group(1), []).append(box)
+            elif re.match(r"-\s+PLACEMENT", statement) and "+ SOFT" not in statement and "PARTIAL" not in statement:
+                self.placement_blockages.append(box)
+
+    def read_nets(self, text, special):
+        for statement in statements(text):
+            tokens = statement.split()
+            if not tokens or tokens[0] != "-":
+                continue
+            net = tokens[1]
+            index = 2
+            connections = []
+            while index + 3 < len(tokens) and tokens[index] == "(":
+                connections.append((tokens[index + 1], tokens[index + 2]))
+                index += 4
+            if not special:
+                self.net_pins[net] = connections
+            self.read_wiring(net, tokens[index:], special)
+
+    def read_wiring(self, net, tokens, special):
+        index = 0
+        while index < len(tokens):
+            if tokens[index] not in ("ROUTED", "NEW", "FIXED", "COVER", "SHIELD"):
+                index += 1
+                continue
+            index += 1
+            layer = tokens[index]
+            index += 1
+            width = 0.0
+            if special and index < len(tokens) and re.match(r"^\d+$", tokens[index]):
+                width = self.um(tokens[index])
+                index += 1
+            last = None
+            while index < len(tokens) and tokens[index] not in ("NEW", "+", ";"):
+                if tokens[index] == "(":
+                    x = last[0] if tokens[index + 1] == "*" else self.um(tokens[index + 1])
+                    y = last[1] if tokens[index + 2] == "*" else self.um(tokens[index + 2])
+                    if last is not None and (x, y) != last:
+                        half = width / 2.0
+                        box = (min(x, last[0]) - half, min(y, last[1]) - half, max(x, last[0]) + half, max(y, last[1]) + half)
+                        (self.special_wires if special else self.signal_wires).append((net, layer, box))
+                    last = (x, y)
+                    index += 3
+                    while index < len(tokens) and tokens[index] != ")":
+                        index += 1
+                    index += 1
+                else:
+                    if last is not None and not re.match(r"^-?\d+$", tokens[index]):
+                        box = (last[0], last[1], last[0], last[1])
+                        (self.special_wires if special else self.signal_wires).append((net, "via:" + tokens[index], box))
+                    index += 1
+            while index < len(tokens) and tokens[index] == "+":
+                index += 2
+                if index < len(tokens) and tokens[index - 1] in ("SHAPE", "STYLE", "MASK"):
+                    continue
+
+
+class Library:
+    """Sizes, classes and pins of the cells and macros, and which cells are flops."""
+
+    def __init__(self, lef_paths, liberty_path):
+        self.size = {}
+        self.kind = {}
+        self.pin_direction = {}
+        self.pin_boxes = {}
+        for path in lef_paths:
+            self.read_lef(path)
+        self.flops = set()
+        self.scan_flops = set()
+        with open(liberty_path) as handle:
+            text = handle.read()
+        starts = [match for match in re.finditer(r"^\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", text, re.M)]
+        for number, match in enumerate(starts):
+            end = starts[number + 1].start() if number + 1 < len(starts) else len(text)
+            body = text[match.end():end]
+            if re.search(r"^\s*ff\s*\(", body, re.M):
+                self.flops.add(match.group(1))
+                if re.search(r"pin\s*\(\s*\"?SCE\"?\s*\)", body):
+                    self.scan_flops.add(match.group(1))
+        if not self.flops:
+            raise CheckError("no flops found in %s" % liberty_path)
+
+    def read_lef(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        for macro in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1\b", text, re.S | re.M):
+            name, body = macro.groups()
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS (\w+)", body)
+            self.size[name] = (float(size.group(1)), float(size.group(2)))
+            self.kind[name] = kind.group(1) if kind else "CORE"
+            for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\b", body, re.S | re.M):
+                pin_name, pin_body = pin.groups()
+                direction = re.search(r"DIRECTION (\w+)", pin_body)
+                use = re.search(r"USE (\w+)", pin_body)
+                self.pin_direction[(name, pin_name)] = direction.group(1) if direction else "INPUT"
+                if not use or use.group(1) == "SIGNAL":
+                    for box in re.finditer(r"RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", pin_body):
+                        self.pin_boxes.setdefault(name, []).append(tuple(float(value) for value in box.groups()))
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^set (\w+) (\S.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_chains(path):
+    chains = []
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            if line.startswith("chain "):
+                fields = line.split()
+                chains.append({"index": int(fields[1]), "clock": fields[2], "in": fields[3], "out": fields[4],
+                               "length": int(fields[5]), "flops": []})
+            elif line.startswith("  ") and chains:
+                chains[-1]["flops"].append(line.strip())
+            else:
+                raise CheckError("unread line in %s: %s" % (path, line.rstrip()))
+    return chains
+
+
+class Checker:
+    def __init__(self, layout, library, settings, chains):
+        self.layout = layout
+        self.library = library
+        self.settings = settings
+        self.chains = chains
+        self.results = []
+
+    def report(self, name, good, detail):
+        self.results.append(good)
+        print("%s %-24s %s" % ("ok  " if good else "MISS", name, detail))
+
+    def box(self, name):
+        master, x, y, orient, _ = self.layout.components[name]
+        width, height = self.library.size[master]
+        if orient in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (x, y, x + width, y + height)
+
+    def core(self):
+        die = self.layout.die
+        margin_x = float(self.settings["core_margin_x"])
+        margin_y = float(self.settings["core_margin_y"])
+        return (die[0] + margin_x, die[1] + margin_y, die[2] - margin_x, die[3] - margin_y)
+
+    def macros(self):
+        found = {}
+        for role, pattern in MACRO_ROLES.items():
+            names = [name for name, value in self.layout.components.items()
+                     if self.library.kind.get(value[0]) == "BLOCK" and re.fullmatch(pattern, name)]
+            if len(names) != 1:
+                raise CheckError("macro %s: %d instances match" % (role, len(names)))
+            found[role] = names[0]
+        blocks = [name for name, value in self.layout.components.items() if self.library.kind.get(value[0]) == "BLOCK"]
+        if len(blocks) != len(found):
+            raise CheckError("%d macros in the layout, %d known" % (len(blocks), len(found)))
+        return found
+
+    def keepout(self):
+        """The hard placement blockage that every layer also blocks."""
+        for box in sorted(self.layout.placement_blockages, key=lambda b: (b[2] - b[0]) * (b[3] - b[1]), reverse=True):
+            if any(box in self.layout.layer_blockages.get(layer, []) for layer in KEEPOUT_LAYERS):
+                return box
+        raise CheckError("no placement blockage is also a routing blockage")
+
+    def pin_edge(self, name):
+        """'bottom' or 'top': the edge of the macro that holds its signal pins."""
+        master, _, _, orient, _ = self.layout.components[name]
+        height = self.library.size[master][1]
+        boxes = self.library.pin_boxes.get(master, [])
+        if not boxes:
+            raise CheckError("no signal pins in the LEF of %s" % master)
+        low = max(box[3] for box in boxes) < 0.1 * height
+        high = min(box[1] for box in boxes) > 0.9 * height
+        if not (low or high):
+            raise CheckError("%s has signal pins on more than one edge" % master)
+        flipped = orient in ("S", "FS")
+        return "bottom" if low != flipped else "top"
+
+    def check_outline(self):
+        die = self.layout.die
+        width, height = die[2] - die[0], die[3] - die[1]
+        ratio = width / height
+        self.report("outline", abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
+                    "%.2f x %.2f um, %.3f:1 east-west (%.2f +- %.2f)" % (width, height, ratio, ASPECT_RATIO, ASPECT_TOLERANCE))
+
+    def check_utilization(self, keepout):
+        cells = macros = 0.0
+        for master, *_ in self.layout.components.values():
+            width, height = self.library.size[master]
+            if self.library.kind[master] == "BLOCK":
+                macros += width * height
+            elif self.library.kind[master] == "CORE":
+                cells += width * height
+        core = self.core()
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        inside = (max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3]))
+        keepout_area = max(0.0, inside[2] - inside[0]) * max(0.0, inside[3] - inside[1])
+        ours = 100.0 * (cells + macros) / (core_area - keepout_area)
+        plain = 100.0 * (cells + macros) / core_area
+        self.report("utilization", abs(ours - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                    "%.1f%% of the core less the keep-out (%.0f +- %.0f), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2"
+                    % (ours, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, plain, cells, macros))
+
+    def check_keepout(self, keepout, macros):
+        die = self.layout.die
+        die_area = (die[2] - die[0]) * (die[3] - die[1])
+        width, height = keepout[2] - keepout[0], keepout[3] - keepout[1]
+        share = 100.0 * width * height / die_area
+        self.report("keep-out size", abs(share - KEEPOUT_SHARE_PCT) <= KEEPOUT_TOLERANCE_PCT,
+                    "%.2f x %.2f um at (%.2f %.2f), %.1f%% of the die (%.0f +- %.0f)"
+                    % (width, height, keepout[0], keepout[1], share, KEEPOUT_SHARE_PCT, KEEPOUT_TOLERANCE_PCT))
+        missing = [layer for layer in KEEPOUT_LAYERS if keepout not in self.layout.layer_blockages.get(layer, [])]
+        self.report("keep-out layers", not missing, "blocked on %s" % (", ".join(KEEPOUT_LAYERS) if not missing else
+                                                                          "all but " + ", ".join(missing)))
+        west_edge = max(self.box(macros[role])[2] for role in WEST_ROLES)
+        east_edge = min(self.box(macros[role])[0] for role in EAST_ROLES)
+        west, east = keepout[0] - west_edge, east_edge - keepout[2]
+        corridor = float(self.settings["corridor_width"])
+        self.report("corridors", min(west, east) >= corridor,
+                    "%.2f um west, %.2f um east (at least %.0f)" % (west, east, corridor))
+        centre_x = (keepout[0] + keepout[2]) / 2.0
+        centre_y = (keepout[1] + keepout[3]) / 2.0
+        gap_centre = (west_edge + east_edge) / 2.0
+        die_centre_y = (die[1] + die[3]) / 2.0
+        self.report("keep-out position", abs(centre_x - gap_centre) <= 1.0 and centre_y > die_centre_y,
+                    "centre (%.2f %.2f), between the columns at x %.2f, die centre at y %.2f"
+                    % (centre_x, centre_y, gap_centre, die_centre_y))
+        cells = [name for name in self.layout.components if overlaps(self.box(name), keepout)]
+        self.report("keep-out cells", not cells, "%d cells inside%s" % (len(cells), (": " + ", ".join(cells[:5])) if cells else ""))
+        wires = [(net, layer) for net, layer, box in self.layout.special_wires + self.layout.signal_wires
+                 if overlaps(box, keepout) or (box[0] == box[2] and keepout[0] < box[0] < keepout[2] and keepout[1] < box[1] < keepout[3])]
+        self.report("keep-out wires", not wires, "%d wires or vias inside%s" % (len(wires), (": %s" % wires[:5]) if wires else ""))
+
+    def check_macros(self, macros):
+        west_x = {round(self.box(macros[role])[0], 3) for role in WEST_ROLES}
+        east_x = {round(self.box(macros[role])[0], 3) for role in EAST_ROLES}
+        self.report("macro columns", len(west_x) == 1 and len(east_x) == 1 and max(west_x) < min(east_x),
+                    "strip buffers and background store at x %s, burst store at x %s" % (sorted(west_x), sorted(east_x)))
+        for role in sorted(macros):
+            name = macros[role]
+            orient = self.layout.components[name][3]
+            if orient not in ("N", "FS"):
+                self.report("macro " + role, False, "%s is %s, only R0 (N) or MX (FS) allowed" % (name, orient))
+                continue
+            box = self.box(name)
+            edge = self.pin_edge(name)
+            facing = None
+            for other in macros.values():
+                if other == name:
+                    continue
+                other_box = self.box(other)
+                shared = min(box[2], other_box[2]) - max(box[0], other_box[0])
+                if shared < 0.5 * (box[2] - box[0]):
+                    continue
+                gap = box[1] - other_box[3] if edge == "bottom" else other_box[1] - box[3]
+                if gap >= 0 and (facing is None or gap < facing[1]):
+                    facing = (other, gap)
+            if facing is None:
+                self.report("macro " + role, False, "%s %s: its pins on the %s edge face the core boundary" % (name, orient, edge))
+                continue
+            other, gap = facing
+            other_edge = self.pin_edge(other)
+            mutual = (edge == "bottom" and other_edge == "top") or (edge == "top" and other_edge == "bottom")
+            good = mutual and CHANNEL_MIN_UM <= gap <= CHANNEL_MAX_UM
+            self.report("macro " + role, good, "%s %s, pins %s, facing %s across %.2f um (%.0f to %.0f)%s"
+                        % (name, "R0" if orient == "N" else "MX", "down" if edge == "bottom" else "up", other, gap,
+                           CHANNEL_MIN_UM, CHANNEL_MAX_UM, "" if mutual else ", whose pins face away"))
+
+    def check_pins(self, macros):
+        die = self.layout.die
+        ingress = (self.box(macros["SB1"])[3], self.box(macros["BG0"])[1])
+        drain = (self.box(macros["BURST1"])[3], self.box(macros["BURST2"])[1])
+        faults = []
+        layers = set()
+        for name, pin in self.layout.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            if pin["place"] is None or pin["layer"] is None:
+                faults.append("%s unplaced" % name)
+                continue
+            x, y = pin["place"]
+            layers.add(pin["layer"])
+            distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+            side = min(distances, key=distances.get)
+            port = re.sub(r"\\", "", name)
+            if port.startswith("pix_"):
+                wanted = side == "west" and ingress[0] <= y <= ingress[1]
+            elif port.startswith("drn_"):
+                wanted = side == "east" and drain[0] <= y <= drain[1]
+            else:
+                wanted = side == "south"
+            if port == "clk":
+                middle = (die[0] + die[2]) / 2.0
+                wanted = wanted and abs(x - middle) <= CLOCK_PIN_SPREAD * (die[2] - die[0])
+            if not wanted:
+                faults.append("%s on the %s edge at (%.1f %.1f)" % (port, side, x, y))
+            if pin["layer"] not in PIN_LAYERS:
+                faults.append("%s on %s" % (port, pin["layer"]))
+        self.report("pins", not faults, "pix_* west in %.0f-%.0f um, drn_* east in %.0f-%.0f um, the rest south, clk mid; layers %s%s"
+                    % (ingress[0], ingress[1], drain[0], drain[1], ", ".join(sorted(layers)),
+                       ("; " + "; ".join(faults[:6])) if faults else ""))
+
+    def check_layers(self):
+        low, high = self.settings.get("signal_layers", "").split("-") if "-" in self.settings.get("signal_layers", "") else ("", "")
+        setting = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS
+        wires = sorted({layer for _, layer, _ in self.layout.signal_wires if not layer.startswith("via:")} - set(SIGNAL_LAYERS))
+        self.report("routing layers", setting and not wires, "signal layers %s-%s in the flow, %s"
+                    % (low, high, "no signal wire above Metal5" if not wires else "signal wires on " + ", ".join(wires)))
+
+    def driver(self, instance, pin):
+        """Source of a pin's net through buffers and inverter pairs: a port name or (instance, pin)."""
+        inverted = False
+        for _ in range(64):
+            net = self.pin_net.get((instance, pin))
+            if net is None:
+                return None
+            source = None
+            for other_instance, other_pin in self.layout.net_pins[net]:
+                if other_instance == "PIN":
+                    if other_pin in self.layout.pins and other_pin not in self.output_ports:
+                        return None if inverted else other_pin
+                    continue
+                master = self.layout.components[other_instance][0]
+                if self.library.pin_direction.get((master, other_pin)) == "OUTPUT":
+                    source = (other_instance, other_pin)
+            if source is None:
+                return None
+            master = self.layout.components[source[0]][0]
+            if re.match(r"sg13g2_(buf|inv)_\d+$", master):
+                inverted ^= "_inv_" in master
+                instance, pin = source[0], "A"
+            else:
+                return None if inverted else source
+        return None
+
+    def clock_root(self, instance):
+        """Clock port behind a register, through buffers, inverter pairs and clock gates."""
+        source = self.driver(instance, "CLK")
+        for _ in range(32):
+            if source is None or isinstance(source, str):
+                return source
+            if "lgcp" not in self.layout.components[source[0]][0]:
+                return None
+            source = self.driver(source[0], "CLK")
+        return None
+
+    def check_scan(self):
+        self.pin_net = {}
+        for net, connections in self.layout.net_pins.items():
+            for instance, pin in connections:
+                self.pin_net[(instance, pin)] = net
+        self.output_ports = {name for name, pin in self.layout.pins.items() if pin["direction"] == "OUTPUT"}
+        flops = {name for name, value in self.layout.components.items() if value[0] in self.library.flops}
+        plain = sorted(name for name in flops if self.layout.components[name][0] not in self.library.scan_flops)
+        self.report("scan flops", not plain and bool(flops), "%d flops, %d without scan%s"
+                    % (len(flops), len(plain), (": " + ", ".join(plain[:5])) if plain else ""))
+
+        scan_flops = flops - set(plain)
+        no_enable = sorted(name for name in scan_flops if self.driver(name, "SCE") != "scan_en")
+        self.report("scan enable", not no_enable, "%d of %d SCE pins from scan_en%s"
+                    % (len(scan_flops) - len(no_enable), len(scan_flops), (": " + ", ".join(no_enable[:5])) if no_enable else ""))
+
+        faults = []
+        seen = {}
+        for number, chain in enumerate(self.chains):
+            flops_in_chain = chain["flops"]
+            if chain["index"] != number or chain["length"] != len(flops_in_chain) or not flops_in_chain:
+                faults.append("chain %d: header and list disagree" % number)
+                continue
+            if number < len(CHAIN_CLOCKS) and chain["clock"] != CHAIN_CLOCKS[number]:
+                faults.append("chain %d is on %s, not %s" % (number, chain["clock"], CHAIN_CLOCKS[number]))
+            wanted = "scan_in[%d]" % number
+            for name in flops_in_chain:
+                if name not in scan_flops:
+                    faults.append("chain %d: %s is no scan flop of the layout" % (number, name))
+                    break
+                seen[name] = seen.get(name, 0) + 1
+                source = self.driver(name, "SCD")
+                if source != wanted:
+                    faults.append("chain %d: %s SCD from %s, not %s" % (number, name, source, wanted))
+                    break
+                root = self.clock_root(name)
+                if root != chain["clock"]:
+                    faults.append("chain %d: %s clocked from %s" % (number, name, root))
+                    break
+                wanted = (name, "Q")
+            last = flops_in_chain[-1]
+            out_port = "scan_out[%d]" % number
+            out_source = self.driver("PIN", out_port)
+            if out_source != (last, "Q"):
+                faults.append("chain %d: %s driven by %s, not %s/Q" % (number, out_port, out_source, last))
+            if CHAIN_NO_END.search(last):
+                faults.append("chain %d ends on synchronizer stage %s" % (number, last))
+        twice = [name for name, count in seen.items() if count > 1]
+        missing = sorted(scan_flops - set(seen))
+        lengths = [len(chain["flops"]) for chain in self.chains]
+        core_lengths = lengths[:CHAIN_COUNT - 1]
+        balanced = bool(core_lengths) and max(core_lengths) - min(core_lengths) <= 1
+        good = len(self.chains) == CHAIN_COUNT and not faults and not twice and not missing and balanced
+        detail = "%d chains of %s flops" % (len(self.chains), "/".join(str(length) for length in lengths))
+        if missing:
+            faults.append("%d scan flops in no chain, such as %s" % (len(missing), missing[0]))
+        if twice:
+            faults.append("%d flops in two chains" % len(twice))
+        if not balanced:
+            faults.append("clk chains unbalanced")
+        self.report("scan chains", good, detail + (("; " + "; ".join(faults[:6])) if faults else ""))
+
+
+def main():
+    root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", default=os.path.join(root, "build/pnr/3_place.def"))
+    parser.add_argument("--chains", default=None, help="chain list, default beside the DEF")
+    parser.add_argument("--settings", default=os.path.join(root, "flow/settings.tcl"))
+    args = parser.parse_args()
+    chains_path = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
+    try:
+        platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
+        sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
+        lefs = [os.path.join(platform, "lef/sg13g2_stdcell.lef"),
+                os.path.join(sram, "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
+                os.path.join(sram, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+        liberty = os.path.join(platform, "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
+        settings = read_settings(args.settings)
+        library = Library(lefs, liberty)
+        layout = Layout(args.def_path)
+        chains = read_chains(chains_path)
+        unknown = sorted({value[0] for value in layout.components.values()} - set(library.size))
+        if unknown:
+            raise CheckError("masters without LEF: %s" % ", ".join(unknown[:5]))
+        checker = Checker(layout, library, settings, chains)
+        macros = checker.macros()
+        keepout = checker.keepout()
+        checker.check_outline()
+        checker.check_utilization(keepout)
+        checker.check_keepout(keepout, macros)
+        checker.check_macros(macros)
+        checker.check_pins(macros)
+        checker.check_layers()
+        checker.check_scan()
+    except (CheckError, KeyError, OSError, ValueError, IndexError) as error:
+        print("MISS the check could not run: %s: %s" % (type(error).__name__, error))
+        return 1
+    met = sum(checker.results)
+    print("Floorplan check of %s: %d of %d items met" % (args.def_path, met, len(checker.results)))
+    return 0 if met == len(checker.results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
