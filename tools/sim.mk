@@ -10,3 +10,88 @@ $(BUILD)/bench/%.log: $(RTL) $(wildcard tb/*.sv) tb/bench.f
 	poppy sim -f tb/bench.f --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
+
+# Gate-level runs under the simulator, with the kit's cell and SRAM models and no timing
+GATE_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
+	$(foreach model,core_behavioral_bm_bist 256x64_c2_bm_bist 512x64_c2_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(model).v)
+GATE_SIM_THREADS := 4
+GATE_SIM_TIMEOUT := 600
+SCAN_DIR ?= build/scan
+XCHECK_DIR ?= build/xcheck
+SCAN_NETLIST ?= $(PLACED_NETLIST)
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+XCHECK_SYNTH_NETLIST ?= $(SYNTH_DIR)/frame_store.v
+XCHECK_PLACED_NETLIST ?= $(PLACED_NETLIST)
+
+# One run as a shell command: folder, sources, top, more options. It writes the folder's sim.log
+# and sim.time and leaves the exit status in $status, for the check that follows on the same line.
+gate_sim = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL -nospecify $(GATE_MODELS) $(2) > $(1)/files.f && \
+	start=$$(date +%s%N) && status=0 && \
+	{ timeout $(GATE_SIM_TIMEOUT) poppy sim -f $(1)/files.f $(4) --top $(3) --seed $(POPPY_SEED) --threads $(GATE_SIM_THREADS) > $(1)/sim.log 2>&1 || status=$$?; } && \
+	echo "$(1): $$(( ($$(date +%s%N) - start) / 1000000 )) ms, exit $$status" | tee $(1)/sim.time
+
+# A passing run exits 0 with its pass line. A bad case must exit non-zero with its fail line,
+# so that a run that stopped for another reason is not taken as caught.
+gate_pass = { test $$status -eq 0 && grep -q '^$(2) PASS' $(1)/sim.log; } || { tail -40 $(1)/sim.log; exit 1; }
+gate_caught = { test $$status -ne 0 && grep -q '$(2) FAIL' $(1)/sim.log; } || { echo "$(1): not caught"; tail -40 $(1)/sim.log; exit 1; }
+
+# Scan shift through every chain of the placed netlist
+SCAN_BAD_NETLISTS := cut_link inverted_link cross_clock
+SCAN_BAD_LISTS := swapped_order moved_flop
+SCAN_CLOCKS := clk clk clk clk clk clk clk clk pclk
+SCAN_CHECK = $(PYTHON) scripts/scan_shift.py --liberty $(SYNTH_LIBERTY) --clocks $(SCAN_CLOCKS)
+
+.PHONY: scan-shift reset-xcheck
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py tb/scan_shift_tb.sv \
+	$(foreach case,$(SCAN_BAD_NETLISTS) $(SCAN_BAD_LISTS),tests/cases/scan_$(case).sed)
+	rm -rf $(addprefix $(SCAN_DIR)/,placed $(SCAN_BAD_NETLISTS) $(SCAN_BAD_LISTS))
+	mkdir -p $(SCAN_DIR)/placed
+	$(SCAN_CHECK) --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) --include $(SCAN_DIR)/placed/scan_chains.svh \
+	| tee $(SCAN_DIR)/placed/chains.txt
+	$(call gate_sim,$(SCAN_DIR)/placed,$(SCAN_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb,+incdir+$(SCAN_DIR)/placed) && \
+	$(call gate_pass,$(SCAN_DIR)/placed,SCAN SHIFT)
+	sed -n '/^chain  clock/,/^SCAN SHIFT/p' $(SCAN_DIR)/placed/sim.log
+	for case in $(SCAN_BAD_NETLISTS); do \
+	  dir=$(SCAN_DIR)/$$case; mkdir -p $$dir; \
+	  sed -f tests/cases/scan_$$case.sed $(SCAN_NETLIST) > $$dir/frame_store.v; \
+	  if cmp -s $(SCAN_NETLIST) $$dir/frame_store.v; then echo "scan_$$case.sed changed nothing"; exit 1; fi; \
+	  $(SCAN_CHECK) --chains $(SCAN_CHAINS) --netlist $$dir/frame_store.v --include $$dir/scan_chains.svh \
+	    > $$dir/chains.txt || { cat $$dir/chains.txt; exit 1; }; \
+	  $(call gate_sim,$$dir,$$dir/frame_store.v tb/scan_shift_tb.sv,scan_shift_tb,+incdir+$$dir) && \
+	  $(call gate_caught,$$dir,SCAN SHIFT); \
+	  grep -E '^ +[0-9]+ .*FAIL$$' $$dir/sim.log; \
+	done
+	for case in $(SCAN_BAD_LISTS); do \
+	  dir=$(SCAN_DIR)/$$case; mkdir -p $$dir; \
+	  sed -f tests/cases/scan_$$case.sed $(SCAN_CHAINS) > $$dir/scan_chains.txt; \
+	  if cmp -s $(SCAN_CHAINS) $$dir/scan_chains.txt; then echo "scan_$$case.sed changed nothing"; exit 1; fi; \
+	  if $(SCAN_CHECK) --chains $$dir/scan_chains.txt --netlist $(SCAN_NETLIST) --include $$dir/scan_chains.svh \
+	    > $$dir/chains.txt; then \
+	    $(call gate_sim,$$dir,$(SCAN_NETLIST) tb/scan_shift_tb.sv,scan_shift_tb,+incdir+$$dir) && \
+	    $(call gate_caught,$$dir,SCAN SHIFT); \
+	    grep -E '^ +[0-9]+ .*FAIL$$' $$dir/sim.log; \
+	  else \
+	    echo "$$dir: chain list check failed"; grep '^FAIL' $$dir/chains.txt; \
+	  fi; \
+	done
+
+# Reset from an unknown state on the synthesized and the placed netlist
+reset-xcheck: $(XCHECK_SYNTH_NETLIST) $(XCHECK_PLACED_NETLIST) tb/reset_xcheck_tb.sv tests/cases/xcheck_no_reset.sed
+	rm -rf $(addprefix $(XCHECK_DIR)/,synth placed no_reset known_start)
+	$(call gate_sim,$(XCHECK_DIR)/synth,$(XCHECK_SYNTH_NETLIST) tb/reset_xcheck_tb.sv,reset_xcheck_tb,+bg_points=$(BG_POINTS)) && \
+	$(call gate_pass,$(XCHECK_DIR)/synth,RESET XCHECK)
+	$(call gate_sim,$(XCHECK_DIR)/placed,$(XCHECK_PLACED_NETLIST) tb/reset_xcheck_tb.sv,reset_xcheck_tb,+bg_points=$(BG_POINTS)) && \
+	$(call gate_pass,$(XCHECK_DIR)/placed,RESET XCHECK)
+	grep -E 'read 0x|samples|PASS' $(XCHECK_DIR)/synth/sim.log $(XCHECK_DIR)/placed/sim.log
+	mkdir -p $(XCHECK_DIR)/no_reset
+	sed -f tests/cases/xcheck_no_reset.sed $(XCHECK_SYNTH_NETLIST) > $(XCHECK_DIR)/no_reset/frame_store.v
+	! cmp -s $(XCHECK_SYNTH_NETLIST) $(XCHECK_DIR)/no_reset/frame_store.v
+	$(call gate_sim,$(XCHECK_DIR)/no_reset,$(XCHECK_DIR)/no_reset/frame_store.v tb/reset_xcheck_tb.sv,reset_xcheck_tb,+bg_points=$(BG_POINTS)) && \
+	$(call gate_caught,$(XCHECK_DIR)/no_reset,RESET XCHECK)
+	grep -m 3 ' ns  ' $(XCHECK_DIR)/no_reset/sim.log
+# Flops that start at 0 instead of X must be refused, or a clean result would prove nothing.
+	$(call gate_sim,$(XCHECK_DIR)/known_start,$(XCHECK_SYNTH_NETLIST) tb/reset_xcheck_tb.sv,reset_xcheck_tb,+bg_points=$(BG_POINTS) -initreg 0) && \
+	$(call gate_caught,$(XCHECK_DIR)/known_start,RESET XCHECK)
+	grep -m 3 'start' $(XCHECK_DIR)/known_start/sim.log
