@@ -118,6 +118,9 @@ set_max_delay -ignore_clock_latency $static_bound -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 if {$mode eq "layout"} {
   # The layout mode leaves scan_en and test_mode free, so that the shift paths get hold repair.
+  # Both get an arrival on clk so that every scan enable pin is a timed endpoint.
+  set_input_delay {*}$core_clock -max 0.0 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$core_clock -min 0.0 [get_ports {scan_en test_mode}]
   set_max_delay -ignore_clock_latency $static_bound -from [get_ports {scan_en test_mode}]
   # scan_en and test_mode change only between test phases, with the clocks stopped,
   # so they have no hold check.

@@ -267,7 +267,7 @@ Latency: a frame's record is committed at most about 520 cycles after its last b
 Drain port
 ----------
 
-The drain offers committed words in ring order, starting from the first word after reset. A word transfers at each rising edge of ``clk`` where ``drn_valid`` and ``drn_ready`` are both 1, and every word transfers exactly once. Once ``drn_valid`` is 1 it stays 1, with ``drn_data`` unchanged, until the word transfers. ``drn_ready`` may change in any cycle, and may be 1 while ``drn_valid`` is 0.
+The drain offers committed words in ring order, starting from the first word after reset. A word transfers at each rising edge of ``clk`` where ``drn_valid`` and ``drn_ready`` are both 1, and every word transfers exactly once. Once ``drn_valid`` is 1 it stays 1, with ``drn_data`` unchanged, until the word transfers. ``drn_ready`` may change in any cycle, and may be 1 while ``drn_valid`` is 0. ``drn_data`` is defined only while ``drn_valid`` is 1, and may be unknown before the first word after a reset.
 
 With ``drn_ready`` held at 1 and committed words waiting, the drain sends one word each cycle, except for cycles in which the packer writes the bank that holds the next word, since packer writes win a bank.
 
@@ -363,14 +363,14 @@ A frame takes ``AVG_SHIFT`` and the thresholds as they are when its first beat i
 APB access
 ~~~~~~~~~~
 
-Accesses follow APB3. Every access has wait states while it crosses to the core clock and back, typically 6 to 8 ``pclk`` cycles in the access phase. The address, data and direction are held inside the block for the whole crossing.
+Accesses follow APB3. Every access has wait states while it crosses to the core clock and back: the access phase lasts 4 to 5 ``pclk`` cycles for an isolated access and 5 to 7 back to back. The address, data and direction are held inside the block for the whole crossing.
 
 Resets
 ------
 
 ``rst_n`` resets the core (everything on ``clk``), and ``presetn`` resets the APB bridge. Each is released through a two-flop synchronizer on its own clock. In ``test_mode`` both synchronizers are bypassed and the pins drive the resets directly.
 
-Core reset alone. The ring is emptied and open frames are discarded without being counted. Registers return to their reset values and a seed request becomes pending. ``drn_valid`` is 0 from the moment ``rst_n`` falls. Pixel beats are ignored while the core is in reset and until the next beat with ``pix_frame_start`` = 1 after it. The APB bridge keeps running: while the core is in reset, and until the bridge has seen the reset end, an access completes in its first access-phase cycle with ``apb_pslverr`` = 1 and is not performed. An access that is waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` = 1 and is never performed later. The bridge sees every core reset, however short, and the core takes no APB request after a reset until the bridge has acknowledged that reset, which takes up to 4 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises. An access in the first ``pclk`` cycle after ``rst_n`` rises therefore fails with ``apb_pslverr`` = 1, and accesses after that window complete normally.
+Core reset alone. The ring is emptied and open frames are discarded without being counted. Registers return to their reset values and a seed request becomes pending. ``drn_valid`` is 0 from the moment ``rst_n`` falls. Pixel beats are ignored while the core is in reset and until the next beat with ``pix_frame_start`` = 1 after it. The APB bridge keeps running: while the core is in reset, and until the bridge has seen the reset end, an access completes in its first access-phase cycle with ``apb_pslverr`` = 1 and is not performed. The bridge learns of the reset two ``pclk`` cycles after ``rst_n`` falls, so an access that starts within those two cycles fails a few cycles later instead. An access that is waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` = 1 and is never performed later. The bridge sees every core reset, however short, and the core takes no APB request after a reset until the bridge has acknowledged that reset, which takes up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns). An access in the first ``pclk`` cycle after ``rst_n`` rises therefore fails with ``apb_pslverr`` = 1, and accesses after that window complete normally.
 
 APB reset alone. The bridge returns to idle, and ``apb_pready`` and ``apb_pslverr`` are 0 while ``presetn`` is low. The core and its traffic continue untouched, and the registers keep their values. An access that was in progress when ``presetn`` fell may or may not have been performed; either outcome is correct. The bridge does not clear its held address, data and direction, so a request that the core has already seen is performed with the values that belong to it. The first access after ``presetn`` rises completes normally, with extra wait states if the core is still finishing the previous handshake.
 

@@ -120,6 +120,22 @@ Frame context
 
 The thresholds, averaging shift, seeding flag and sequence number are latched at each frame start and travel with the frame. Every stage switches to the new values when the first block of the new frame reaches it, so the last blocks of a frame, which finish after the next frame has begun, still use their own frame's settings. The seed request stays pending until a seeding frame has received all 8,192 beats, so an aborted seeding frame never leaves part of the background unseeded.
 
+Unit timing and decisions
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle numbers below count from the edge that takes a beat at the pins (E0).
+
+- ``pix_ingress`` decides at E1 whether the beat ends a block, loads the strip buffer write registers, and in the same cycle issues the background read and, for a strip's last beat, the STRIP task to the coder.
+- The region sum is final at E2, and the registered background word meets it two cycles after the read. Significance and the write-back register are set at E4, so a decision is visible 5 cycles after the beat, within the 6 allowed. The write-back goes to the macro 3 cycles after the read, or one cycle later if its bank reads in that cycle.
+- ``bg_update`` tests ``|d| > T`` as two carry-outs, of ``mean - stored - T - 1`` and ``stored - mean - T - 1``, each from a carry-save sum, so no difference or magnitude is formed on the one-cycle path. The update is formed as ``stored + (mean >> k) - (stored >> k) - borrow``, with the borrow from the k low bits, which keeps the shifters off the carry chain. A seeding frame writes the mean directly.
+- ``bg_update`` keeps one copy of the frame context and switches it at the first block of a frame. Blocks of two frames always complete at least 224 cycles apart, which an assertion checks.
+- If a new strip starts in a strip buffer within 2 cycles of a block completing, which can only follow an abort, that block's decision is not recorded. Its background write-back still happens.
+- ``RELEARN`` written in the frame-start beat's cycle or the cycle after counts as before that frame starts.
+- The allocator needs no frame-base register, because an open frame always starts at the commit pointer. It counts an overflow when the dropped frame's end arrives, so a frame that overflows and is then aborted is counted once, as malformed. The packer keeps one slot in flight, so a commit never covers unwritten words.
+- The bridge holds ``paddr[11:2]`` and ``pwdata[15:0]``, which are all the registers use. It answers from ``psel`` with a registered ``pready``, which lets a failed access complete in its first access-phase cycle, so ``apb_penable`` is not read by the logic.
+- The bridge's flag and acknowledge synchronizers are not reset by ``presetn``, so an APB reset during a long core reset cannot lose the flag and leave the core waiting for ever. A ``running`` flop keeps the held registers from loading while the bridge is in reset.
+- The 32-bit counters are split into two 16-bit halves with a registered carry.
+
 Clocks, resets and modes
 ------------------------
 
