@@ -1,4 +1,5 @@
-# Floorplan, power grid, scan and placement with laypnr, pictures with KLayout
+# Layout with laypnr from the floorplan to the final database and its views;
+# pictures and the GDS with KLayout
 
 LAYPNR ?= laypnr
 PYTHON ?= python3
@@ -15,18 +16,22 @@ PLACED_DEF := $(PNR_DIR)/3_place.def
 PLACED_NETLIST := $(PNR_DIR)/3_place.v
 LAYOUT_PICTURE ?= $(PNR_DIR)/layout.png
 
-# Every stage runs on 4 threads, also set by set_thread_count in flow/setup.tcl
+# Every stage runs on 4 threads, also set by set_thread_count in flow/setup.tcl.
+# Detailed routing alone runs on 8.
 PNR_THREADS := 4
-PNR_ENV = NETLIST=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) RESULTS_DIR=$(abspath $(PNR_DIR))
+ROUTE_THREADS := 8
+PNR_ENV = NETLIST=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) RESULTS_DIR=$(abspath $(PNR_DIR)) \
+	ROUTE_THREADS=$(ROUTE_THREADS)
 
 # Runs one stage under the end checks that suit it (check_run), keeps its log and
 # wall time, and on a failure shows the log's tail and removes the stage's
-# database, so that the next make runs it again
+# database, so that the next make runs it again. A fourth argument sets the
+# thread count of the session.
 define pnr_stage
 	mkdir -p $(PNR_DIR)
 	printf 'check_run {%s}\nsource %s\n' "$(3)" "flow/$(1).tcl" > $(PNR_DIR)/$(2).run.tcl
 	start=$$(date +%s); \
-	$(PNR_ENV) $(LAYPNR) -no_init -threads $(PNR_THREADS) $(PNR_FLAGS) -exit $(PNR_DIR)/$(2).run.tcl > $(PNR_DIR)/$(2).log 2>&1 \
+	$(PNR_ENV) $(LAYPNR) -no_init -threads $(or $(4),$(PNR_THREADS)) $(PNR_FLAGS) -exit $(PNR_DIR)/$(2).run.tcl > $(PNR_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(PNR_DIR)/$(2).log; rm -f $(PNR_DIR)/$(2).odb; exit 1; }; \
 	echo "$(2): $$(( $$(date +%s) - start )) s" | tee $(PNR_DIR)/$(2).time
 endef
@@ -68,3 +73,105 @@ check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
 # Equivalence of the placed netlist, with its chains stitched
 equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_CANDIDATE=$(PLACED_NETLIST) EQ_SCAN=1
+
+# Clock tree, routing and finish
+.PHONY: cts grt route final gds views hold-area clock-report eco
+
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_2_route.odb
+final: $(PNR_DIR)/6_final.odb
+
+# From the clock tree on, the slow and fast libraries are loaded together and
+# hold the same cells (STA-9719); each corner's scene names its own. The end
+# checks name no scene and take the first, the slow one (STA-1556).
+TWO_CORNER_FLAGS := --allow STA-9719 --allow STA-1556
+$(PNR_DIR)/4_cts.odb $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/6_final.odb grt: PNR_FLAGS += $(TWO_CORNER_FLAGS)
+# The router names the technology LEF's density, current density and preferred
+# enclosure rules, which it does not check (DRT-9890).
+$(PNR_DIR)/5_2_route.odb $(PNR_DIR)/6_final.odb: PNR_FLAGS += --allow DRT-9890
+
+$(PNR_DIR)/4_cts.odb: flow/cts.tcl $(PNR_SCRIPTS) $(PNR_DIR)/3_place.odb
+	$(call pnr_stage,cts,4_cts,placement power_grid clocked)
+	grep -E '^(Tie|Port|SRAM|Tree|Registers|Setup|Hold|Design area)|RSZ-0032' $(PNR_DIR)/4_cts.log || true
+
+# The route stage saves 5_1_grt on the way and stops there when the global
+# routes overflow or miss timing by more than a little. grt stops there anyway,
+# for trying settings.
+grt: flow/route.tcl $(PNR_SCRIPTS) $(PNR_DIR)/4_cts.odb
+	$(call pnr_stage,route,5_1_grt,placement)
+	grep -E '^(Global|Repaired|Antenna)|GRT-901[01]' $(PNR_DIR)/5_1_grt.log || true
+grt: PNR_ENV += GLOBAL_ROUTE_ONLY=1
+
+$(PNR_DIR)/5_2_route.odb: flow/route.tcl $(PNR_SCRIPTS) $(PNR_DIR)/4_cts.odb
+	$(call pnr_stage,route,5_2_route,placement,$(ROUTE_THREADS))
+	grep -E '^(Global|Repaired|Slew|Antenna|Repair on|Router violations)|GRT-901[01]' $(PNR_DIR)/5_2_route.log || true
+
+$(PNR_DIR)/6_final.odb: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/5_2_route.odb
+	$(call pnr_stage,finish,6_final,placement routed antennas)
+	grep -E '^(Antenna|Router DRC|Final|Cells)' $(PNR_DIR)/6_final.log || true
+	cp $(PNR_DIR)/6_final.def $(PNR_DIR)/final.def
+
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef $(PNR_DIR)/final.def: $(PNR_DIR)/6_final.odb
+
+# Hand-off views, one session each: the abstract, then each corner's timing.
+# The timing model drops the exceptions that end inside the block, the bounded
+# clock crossings, and so errs on the tight side (LPN-0006). The views are
+# timed in the functional mode, where the scan ports reach nothing, so the end
+# checks leave timing out.
+VIEWS_DIR ?= build/views
+VIEW_NAMES := abstract slow fast
+VIEW_FLAGS := $(TWO_CORNER_FLAGS) --allow LPN-0006
+views: $(foreach view,$(VIEW_NAMES),$(VIEWS_DIR)/$(view).log) $(VIEWS_DIR)/frame_store.gds
+	cp $(PNR_DIR)/6_final.v $(VIEWS_DIR)/frame_store.v
+	cp $(PNR_DIR)/6_final.spef $(VIEWS_DIR)/frame_store.spef
+	cp $(PNR_SDC) $(VIEWS_DIR)/frame_store.sdc
+	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/%.log: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/6_final.odb
+	mkdir -p $(VIEWS_DIR)
+	printf 'check_run {placement routed}\nsource %s\n' flow/finish.tcl > $(VIEWS_DIR)/$*.run.tcl
+	$(PNR_ENV) VIEW=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYPNR) -no_init -threads $(PNR_THREADS) \
+	  $(PNR_FLAGS) $(VIEW_FLAGS) -exit $(VIEWS_DIR)/$*.run.tcl > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+	mv $@.run $@
+
+# GDS: KLayout merges the kit's cell and SRAM layouts into the routed DEF.
+GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
+$(PNR_DIR)/final.gds: scripts/stream_gds.py $(PNR_DIR)/6_final.def
+	$(GDS_PYTHON) scripts/stream_gds.py --def $(PNR_DIR)/6_final.def -o $@ > $(PNR_DIR)/gds.log 2>&1 \
+	|| { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
+	tail -3 $(PNR_DIR)/gds.log
+gds: $(PNR_DIR)/final.gds
+
+$(VIEWS_DIR)/frame_store.gds: $(PNR_DIR)/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+# Hold-buffer share of the cell area; the check must also miss on a netlist
+# heavy with hold buffers.
+HOLD_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+hold-area: scripts/hold_area.py $(PNR_DIR)/6_final.v
+	$(PYTHON) scripts/hold_area.py $(PNR_DIR)/6_final.v --liberty $(HOLD_LIBERTY) | tee $(PNR_DIR)/hold_area.txt
+	if $(PYTHON) scripts/hold_area.py tests/cases/hold_heavy.v --liberty $(HOLD_LIBERTY) > $(PNR_DIR)/hold_area_bad.txt; then \
+	  echo "hold_area.py passed a netlist heavy with hold buffers"; exit 1; \
+	fi
+	grep '^MISS' $(PNR_DIR)/hold_area_bad.txt
+
+# Register arrival spread, insertion delay and SRAM lead of the routed tree;
+# the check must also miss on an SRAM clocked late.
+CLOCK_STAGE ?= 6_final
+clock-report: scripts/clock_report.tcl $(PNR_DIR)/$(CLOCK_STAGE).odb
+	$(PNR_ENV) STAGE=$(CLOCK_STAGE) ARRIVALS=$(abspath $(PNR_DIR))/clock_arrivals.txt $(LAYPNR) -no_init \
+	  -threads $(PNR_THREADS) $(PNR_FLAGS) $(TWO_CORNER_FLAGS) -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_report.log 2>&1 \
+	|| { tail -20 $(PNR_DIR)/clock_report.log; exit 1; }
+	sed -n '/^scene/,$$p' $(PNR_DIR)/clock_report.log | tee $(PNR_DIR)/clock_report.txt
+	if ARRIVALS=tests/cases/clock_sram_late.txt tclsh scripts/clock_report.tcl > $(PNR_DIR)/clock_report_bad.txt; then \
+	  echo "clock_report.tcl passed an SRAM clocked late"; exit 1; \
+	fi
+	grep '^MISS' $(PNR_DIR)/clock_report_bad.txt
+
+# ECO round on the final database; with no edits it only refills and checks.
+eco: $(PNR_DIR)/7_eco.odb
+$(PNR_DIR)/7_eco.odb: flow/eco.tcl $(PNR_SCRIPTS) $(PNR_DIR)/6_final.odb
+	$(call pnr_stage,eco,7_eco,placement routed antennas,$(ROUTE_THREADS))
+	grep -E '^(ECO|Antenna|Router DRC)' $(PNR_DIR)/7_eco.log || true
+$(PNR_DIR)/7_eco.odb: PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
