@@ -1,0 +1,432 @@
+# Frame store clock trees, SRAM clock branch and timing repair
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Slow and fast corners
+# The slow libraries are read first, so that pins and functions come from them.
+set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+
+# Via resistance
+# The platform's RC script gives every via a tenth of the resistance that the
+# technology LEF states, which sign-off uses. Long nets that detour round the
+# macros cross many vias, so estimates and extraction take the LEF's values,
+# again after every read of the constraints.
+proc use_lef_via_resistance {} {
+  set layer ""
+  foreach line [split [read_file $::tech_lef] "\n"] {
+    regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
+    if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+load_stage 3_place
+use_lef_via_resistance
+set block [ord::get_db_block]
+set start [clock seconds]
+
+proc make_buffer {name master input x y {type SIGNAL}} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  $output setSigType $type
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+proc is_repeater {inst} {
+  return [regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]
+}
+
+# Tie trees
+# Synthesis drives the constant pins, mostly the reset pins of registers
+# without a reset, through trees of buffers and inverters behind a single tie
+# cell. The timer holds such nets constant, so no repair sees their slew, while
+# sign-off times them. The trees go, and the pins get tie cells of their own,
+# one for every 8 pins of one value within a 20 um square.
+proc tie_output {inst} {
+  return [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
+}
+
+set tie_group_size 8
+set tie_group_span 20.0
+set ends {}
+set repeaters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set tie_net [[tie_output $inst] getNet]
+  if {$tie_net eq "NULL"} {
+    continue
+  }
+  set queue [list $tie_net [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi"}]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue net value]
+    if {$net ne $tie_net && [llength [$net getBTerms]] > 0} {
+      error "the constant net [$net getName] reaches a port"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[is_repeater $load]} {
+        lappend repeaters $load
+        set inverted [string match "*_inv_*" [[$load getMaster] getName]]
+        lappend queue [[$load findITerm [expr {$inverted ? "Y" : "X"}]] getNet] [expr {$value ^ $inverted}]
+      } elseif {$net ne $tie_net} {
+        lappend ends $iterm $value
+      }
+    }
+  }
+}
+
+set groups {}
+foreach {iterm value} $ends {
+  lassign [[$iterm getInst] getLocation] x y
+  dict lappend groups [list $value [expr {int([microns $x] / $tie_group_span)}] [expr {int([microns $y] / $tie_group_span)}]] $iterm
+  $iterm disconnect
+}
+foreach inst $repeaters {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      odb::dbNet_destroy [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+
+set tie_count 0
+dict for {key pins} $groups {
+  set master [expr {[lindex $key 0] ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  for {set first 0} {$first < [llength $pins]} {incr first $tie_group_size} {
+    set members [lrange $pins $first [expr {$first + $tie_group_size - 1}]]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] tie_constant_$tie_count]
+    set net [odb::dbNet_create $block tie_constant_${tie_count}_net]
+    [tie_output $tie] connect $net
+    set x 0
+    set y 0
+    foreach iterm $members {
+      $iterm connect $net
+      lassign [[$iterm getInst] getLocation] member_x member_y
+      incr x $member_x
+      incr y $member_y
+    }
+    $tie setLocation [expr {$x / [llength $members]}] [expr {$y / [llength $members]}]
+    $tie setPlacementStatus PLACED
+    incr tie_count
+  }
+}
+
+# Ties left without loads
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+    continue
+  }
+  set net [[tie_output $inst] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+    odb::dbInst_destroy $inst
+  }
+}
+puts "Tie trees: [llength [lsort -unique $repeaters]] buffers and inverters removed, [expr {[llength $ends] / 2}] pins on $tie_count tie cells"
+
+# Port buffers
+# Every port that switches meets a buffer first: inputs that reach logic
+# directly get one at the pin, and so do outputs driven straight from logic.
+# The port keeps its net, and the logic moves to the far side of the buffer.
+# The clock ports are left to the trees.
+set port_buffer sg13g2_buf_4
+set buffered {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {[$bterm getSigType] ne "SIGNAL" || $name in {clk pclk} || $net eq "NULL"} {
+    continue
+  }
+  set logic {}
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    } elseif {[$master getName] ne "sg13g2_antennanp" && ![is_repeater [$iterm getInst]]} {
+      lappend logic $iterm
+    }
+  }
+  if {[$bterm getIoType] eq "INPUT" ? [llength $logic] == 0 : [llength $drivers] == 1 && [llength [$net getITerms]] == 1
+      && [is_repeater [[lindex $drivers 0] getInst]]} {
+    continue
+  }
+  set label [regsub -all {[][]} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$label]
+  set inner [odb::dbNet_create $block port_buffer_${label}_net]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+  }
+  set inside [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]
+  set outside [expr {$inside eq "X" ? "A" : "X"}]
+  [$buffer findITerm $inside] connect $inner
+  [$buffer findITerm $outside] connect $net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xCenter] [$box yCenter]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells port_buffer_$label]
+  lappend buffered $name
+}
+puts "Port buffers: [llength $buffered]"
+detailed_placement
+
+# SRAM clock pins off the tree
+# The tree builder would balance the macros with the registers. They get a
+# branch of their own instead, built once the register latency is known.
+set macros [find_macros]
+set clock_net [[$block findBTerm clk] getNet]
+dict for {role inst} $macros {
+  set pin [$inst findITerm A_CLK]
+  if {[$pin getNet] ne $clock_net} {
+    error "macro $role is clocked from [[$pin getNet] getName], not from clk"
+  }
+  $pin disconnect
+}
+
+# Register trees
+# Leaves of at most 8 registers keep the library's fanout limit.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size 8 -balance_levels
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts "Clock trees done: [expr {[clock seconds] - $start}] s"
+
+# Clock arrival at a pin in one scene, midway between early and late
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc mean_register_arrival {scene} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
+      set total [expr {$total + [clock_arrival $pin $scene]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# Straight run of repeaters from one point to another, one every spacing
+proc make_trunk {name master input from to spacing} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $spacing)))}]
+  set net $input
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {double($step) / $count}]
+    set net [make_buffer ${name}_$step $master $net \
+      [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}] CLOCK]
+  }
+  return $net
+}
+
+# SRAM clock branch
+# The two clock pins of a facing pair look at each other across their channel,
+# so one buffer in the middle of the channel drives both. The channel buffers
+# hang on the clock port through a root buffer at the pin and a trunk along
+# the inner edge of each column, first to the south pair and on to the north.
+set sram_trunk_buffer sg13g2_buf_16
+set sram_trunk_spacing 400.0
+set sram_channel_buffer sg13g2_buf_8
+set core [$block getCoreArea]
+set clock_x [microns [[[$block findBTerm clk] getBBox] xCenter]]
+set root_y [expr {[microns [$core yMin]] + 2.0}]
+set root_net [make_buffer sram_clock_root sg13g2_buf_16 $clock_net $clock_x $root_y CLOCK]
+
+set pin_points {}
+dict for {role inst} $macros {
+  set box [[$inst findITerm A_CLK] getBBox]
+  dict set pin_points $role [list [microns [$box xCenter]] [microns [$box yCenter]]]
+}
+
+set west_x [expr {[microns [[[dict get $macros SB0] getBBox] xMax]] + 10.0}]
+set east_x [expr {[microns [[[dict get $macros BURST0] getBBox] xMin]] - 10.0}]
+foreach {column inner_x pairs} [list west $west_x {{SB1 SB0} {BG1 BG0}} east $east_x {{BURST1 BURST0} {BURST3 BURST2}}] {
+  set net $root_net
+  set from [list $clock_x $root_y]
+  foreach pair $pairs {
+    lassign $pair upper lower
+    lassign [dict get $pin_points $upper] pin_x upper_y
+    lassign [dict get $pin_points $lower] pin_x lower_y
+    set channel_y [expr {($upper_y + $lower_y) / 2.0}]
+    set mouth [list $inner_x $channel_y]
+    set net [make_trunk sram_clock_${column}_$upper $sram_trunk_buffer $net $from $mouth $sram_trunk_spacing]
+    set from $mouth
+    set channel_net [make_buffer sram_clock_$upper $sram_channel_buffer $net $pin_x $channel_y CLOCK]
+    foreach role $pair {
+      [[dict get $macros $role] findITerm A_CLK] connect $channel_net
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# Branch delay
+# The south pairs sit near the root and come in far earlier than the north
+# ones. Each pair that leads the registers by more than the aim and tolerance
+# gets buffers in front of its channel buffer, one at a time. A buffer adds
+# about 0.1 ns, so those leads end within the tolerance of the aim.
+set sram_lead_aim 0.6
+set sram_lead_tolerance 0.05
+set sram_delay_buffer sg13g2_buf_2
+set register_mean [mean_register_arrival slow]
+foreach upper {SB1 BG1 BURST1 BURST3} {
+  set channel_buffer [$block findInst sram_clock_$upper]
+  set pin [get_pins [[dict get $macros $upper] getName]/A_CLK]
+  set lead [expr {$register_mean - [clock_arrival $pin slow]}]
+  set stages 0
+  while {$lead > $sram_lead_aim + $sram_lead_tolerance && $stages < 12} {
+    incr stages
+    set input [$channel_buffer findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$channel_buffer getLocation] x y
+    $input connect [make_buffer sram_clock_${upper}_delay$stages $sram_delay_buffer $net [microns $x] [microns $y] CLOCK]
+    detailed_placement
+    estimate_parasitics -placement
+    set lead [expr {$register_mean - [clock_arrival $pin slow]}]
+  }
+  puts [format "SRAM branch %s: %d delay buffers, lead %.3f ns" $upper $stages $lead]
+}
+
+# The branch is placed and sized by hand, so repairs leave it alone.
+foreach inst [$block getInsts] {
+  if {[string match sram_clock_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+puts "SRAM clock branch done: [expr {[clock seconds] - $start}] s"
+
+# Port budgets against the built tree
+set ::clock_tree_built 1
+read_constraints
+use_lef_via_resistance
+estimate_parasitics -placement
+
+# Timing repair at both corners
+# Hold is repaired with 0.1 ns in hand, which the SRAM inputs need at sign-off.
+set hold_margin 0.1
+repair_design
+repair_timing -setup -setup_margin 0.1
+puts "Setup repair done: [expr {[clock seconds] - $start}] s"
+repair_timing -hold -hold_margin $hold_margin
+puts "Hold repair done: [expr {[clock seconds] - $start}] s"
+detailed_placement
+check_placement
+connect_supplies
+estimate_parasitics -placement
+
+# Clock fanout
+# Every net of the clock networks, and of the scan enable tree, must keep the
+# library's limit of 8 loads.
+proc tree_nets {port_name} {
+  set block [ord::get_db_block]
+  set nets [list [[$block findBTerm $port_name] getNet]]
+  set found {}
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {_(buf|inv)_} $master] || ([string match "*lgcp*" $master] && [[$iterm getMTerm] getName] eq "CLK")} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+foreach port {clk pclk scan_en} {
+  set nets [tree_nets $port]
+  set widest 0
+  set over {}
+  foreach net $nets {
+    set loads [load_count $net]
+    set widest [expr {max($widest, $loads)}]
+    if {$loads > 8} {
+      lappend over "[$net getName] ($loads)"
+    }
+  }
+  puts [format "Tree %s: %d nets, largest fanout %d" $port [llength $nets] $widest]
+  if {[llength $over] > 0} {
+    error "[llength $over] nets of the $port tree drive more than 8 loads, such as [lrange $over 0 4]"
+  }
+}
+
+save_stage 4_cts
+write_verilog $results_dir/4_cts.v
+
+# Reports
+set register_mean [mean_register_arrival slow]
+dict for {role inst} $macros {
+  set arrival [clock_arrival [get_pins [$inst getName]/A_CLK] slow]
+  puts [format "SRAM %-6s clock %.3f ns, %.3f ns ahead of the registers" \
+    $role $arrival [expr {$register_mean - $arrival}]]
+}
+puts [format "Registers: mean clock arrival %.3f ns at slow" $register_mean]
+puts [format "Setup slow: WNS %.3f ns, TNS %.3f ns" [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
+foreach scene {slow fast} {
+  puts [format "Hold %s: WNS %.3f ns, TNS %.3f ns" $scene [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+report_design_area
+report_clock_latency > $reports_dir/cts_latency.rpt
+report_cell_usage > $reports_dir/cts_cells.rpt
+foreach scene {slow fast} {
+  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock -fields {slew capacitance fanout} \
+    > $reports_dir/cts_setup_$scene.rpt
+  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock -fields {slew capacitance fanout} \
+    > $reports_dir/cts_hold_$scene.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/cts_electrical.rpt

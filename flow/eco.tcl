@@ -1,0 +1,125 @@
+# Frame store ECO round on the final database
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
+foreach lib $fast_libs {
+  read_liberty $lib
+}
+define_scene slow -liberty $slow_libs
+define_scene fast -liberty $fast_libs
+
+# Via resistance
+# The platform's RC script gives every via a tenth of the resistance that the
+# technology LEF states, which sign-off uses, so estimates and extraction take
+# the LEF's values.
+proc use_lef_via_resistance {} {
+  set layer ""
+  foreach line [split [read_file $::tech_lef] "\n"] {
+    regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
+    if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}
+
+set ::clock_tree_built 1
+load_stage 6_final
+use_lef_via_resistance
+read_spef $results_dir/6_final.spef
+set block [ord::get_db_block]
+set start [clock seconds]
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Cells as they stand
+# Each cell's master, place and nets, to find afterwards what the edits touched
+proc cell_state {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getMTerm] getName] [[$iterm getNet] getName]
+    }
+  }
+  return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
+
+remove_fillers
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+
+# Edits
+# Each fix is scripted here as database or repair commands. None is open.
+
+detailed_placement
+
+# Touched nets
+# Every net on a cell that is new, gone, moved, resized or rewired loses its
+# wires and is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set state [cell_state $inst]
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+    continue
+  }
+  foreach {pin net} [lindex $state 3] {
+    dict set touched $net 1
+  }
+  if {[dict exists $before $name]} {
+    foreach {pin net} [lindex [dict get $before $name] 3] {
+      dict set touched $net 1
+    }
+  }
+}
+dict for {name state} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach {pin net} [lindex $state 3] {
+      dict set touched $net 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO touches [dict size $touched] nets"
+global_route -end_incremental
+
+if {[dict size $touched] > 0} {
+  set_thread_count [setting_from_env ROUTE_THREADS $thread_count]
+  detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+  set_thread_count $thread_count
+}
+
+# Fill and checks
+filler_placement $fillers
+connect_supplies
+check_supplies
+save_stage 7_eco
+write_verilog -remove_cells $fillers $results_dir/7_eco.v
+
+check_placement
+set antenna_nets [check_antennas -report_file $reports_dir/eco_antennas.rpt]
+drt::check_drc -output_file $reports_dir/eco_drc.rpt
+set drc_markers [regexp -all -line {^\s*violation type} [read_file $reports_dir/eco_drc.rpt]]
+puts "Antenna violations: $antenna_nets"
+puts "Router DRC markers: $drc_markers"
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/7_eco.spef
+read_spef $results_dir/7_eco.spef
+puts [format "ECO setup: WNS %.3f ns, TNS %.3f ns at slow" [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
+puts [format "ECO hold: WNS %.3f ns at slow, %.3f ns at fast" [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+puts "ECO round done: [expr {[clock seconds] - $start}] s"
+
+if {$antenna_nets > 0 || $drc_markers > 0} {
+  error "the ECO round leaves $antenna_nets antenna violations and $drc_markers DRC markers"
+}

@@ -1,0 +1,136 @@
+# Core clock tree by our own measure: register arrival spread, insertion delay, SRAM lead
+
+set sram_lead_min 0.4
+set sram_lead_max 0.8
+set arrivals_file $::env(ARRIVALS)
+
+# Clock arrival at a pin in one scene, midway between early and late
+proc clock_arrival {pin scene clock} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no $clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Measure
+# In the router's session the stage database (STAGE, with its SPEF where there
+# is one) is timed and its arrivals written to ARRIVALS. Run alone in tclsh,
+# the script only judges the table that ARRIVALS names.
+if {[info commands read_db] ne ""} {
+  source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
+  set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+  foreach master $macro_masters {
+    lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  }
+  foreach lib $fast_libs {
+    read_liberty $lib
+  }
+  define_scene slow -liberty $slow_libs
+  define_scene fast -liberty $fast_libs
+  set stage [setting_from_env STAGE 6_final]
+  set ::clock_tree_built 1
+  load_stage $stage
+  # The technology LEF's via resistance, as the flow and sign-off use it
+  set layer ""
+  foreach line [split [read_file $tech_lef] "\n"] {
+    regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
+    if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+  if {[file exists $results_dir/$stage.spef]} {
+    read_spef $results_dir/$stage.spef
+    set parasitics "extracted"
+  } else {
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
+  }
+
+  set table [open $arrivals_file w]
+  puts $table "# Clock arrivals of $stage ($parasitics parasitics), written by scripts/clock_report.tcl"
+  puts $table "# scene clock kind name arrival_ns"
+  foreach clock {clk pclk} {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+        continue
+      }
+      foreach scene {slow fast} {
+        puts $table [format "%s %s register %s %.4f" $scene $clock [get_full_name $pin] [clock_arrival $pin $scene $clock]]
+      }
+    }
+  }
+  dict for {role inst} [find_macros] {
+    set pin [get_pins [$inst getName]/A_CLK]
+    foreach scene {slow fast} {
+      puts $table [format "%s clk sram %s %.4f" $scene $role [clock_arrival $pin $scene clk]]
+    }
+  }
+  close $table
+}
+
+# Judge
+set channel [open $arrivals_file r]
+set registers {}
+set srams {}
+set line_number 0
+foreach line [split [read $channel] "\n"] {
+  incr line_number
+  if {[string trim $line] eq "" || [string match "#*" $line]} {
+    continue
+  }
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 4]]} {
+    error "$arrivals_file line $line_number: cannot read '$line'"
+  }
+  lassign $line scene clock kind name arrival
+  switch $kind {
+    register { dict lappend registers "$scene $clock" $arrival }
+    sram { dict set srams $name $scene $arrival }
+    default { error "$arrivals_file line $line_number: unknown kind $kind" }
+  }
+}
+close $channel
+if {![dict exists $registers "slow clk"] || [dict size $srams] == 0} {
+  error "$arrivals_file holds no clk registers or no SRAMs at slow"
+}
+
+puts [format "%-6s %-5s %9s %9s %9s %9s %9s" scene clock registers mean earliest latest spread]
+set means {}
+dict for {key times} $registers {
+  lassign $key scene clock
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set earliest [tcl::mathfunc::min {*}$times]
+  set latest [tcl::mathfunc::max {*}$times]
+  dict set means $key $mean
+  puts [format "%-6s %-5s %9d %9.3f %9.3f %9.3f %9.3f" $scene $clock [llength $times] $mean $earliest $latest \
+    [expr {$latest - $earliest}]]
+}
+
+puts ""
+puts [format "%-8s %12s %10s %12s %10s" SRAM "slow clock" "slow lead" "fast clock" "fast lead"]
+set misses {}
+dict for {name scenes} $srams {
+  set row [list $name]
+  foreach scene {slow fast} {
+    if {![dict exists $scenes $scene] || ![dict exists $means "$scene clk"]} {
+      lappend row - -
+      continue
+    }
+    set arrival [dict get $scenes $scene]
+    set lead [expr {[dict get $means "$scene clk"] - $arrival}]
+    lappend row [format %.3f $arrival] [format %.3f $lead]
+    if {$scene eq "slow" && ($lead < $sram_lead_min || $lead > $sram_lead_max)} {
+      lappend misses [format "%s leads the registers by %.3f ns" $name $lead]
+    }
+  }
+  puts [format "%-8s %12s %10s %12s %10s" {*}$row]
+}
+
+puts ""
+if {[llength $misses] > 0} {
+  foreach miss $misses {
+    puts "MISS $miss, outside $sram_lead_min to $sram_lead_max ns at slow"
+  }
+  exit 1
+}
+puts "PASS every SRAM clock leads the register mean by $sram_lead_min to $sram_lead_max ns at slow"

@@ -1,0 +1,1864 @@
+// Self-checking top-level testbench of the frame store
+`timescale 1ns/1ps
+
+module frame_store_tb;
+
+  import frame_store_ref_pkg::*;
+
+  localparam real PCLK_PERIOD_NS = 20.0;
+  localparam real PCLK_PHASE_NS = 3.713;
+  localparam int COMMIT_LATENCY = 600;
+  localparam int DRAIN_SLACK = 8;
+  localparam int APB_WAIT_LIMIT = 64;
+  localparam int RESET_WINDOW_PCLK = 4;
+  localparam int RESET_WINDOW_CLK = 3;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_PATTERN = 3;
+
+  typedef struct {
+    int frame_start_beat;
+    int stop_after;
+    int skip_beat;
+    int drop_line_start;
+    int extra_line_start;
+    int gap_percent;
+    int gap_before;
+    int second_gap_before;
+  } send_options_t;
+
+  // Ports
+  logic        clk;
+  logic        rst_n;
+  logic        pix_valid;
+  logic        pix_frame_start;
+  logic        pix_line_start;
+  logic [63:0] pix_data;
+  logic        drn_valid;
+  logic [63:0] drn_data;
+  logic        drn_ready;
+  logic        pclk;
+  logic        presetn;
+  logic        apb_psel;
+  logic        apb_penable;
+  logic        apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        test_mode;
+  logic        scan_en;
+  logic [8:0]  scan_in;
+  logic [8:0]  scan_out;
+
+  frame_store dut (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .pix_valid       (pix_valid),
+    .pix_frame_start (pix_frame_start),
+    .pix_line_start  (pix_line_start),
+    .pix_data        (pix_data),
+    .drn_valid       (drn_valid),
+    .drn_data        (drn_data),
+    .drn_ready       (drn_ready),
+    .pclk            (pclk),
+    .presetn         (presetn),
+    .apb_psel        (apb_psel),
+    .apb_penable     (apb_penable),
+    .apb_pwrite      (apb_pwrite),
+    .apb_paddr       (apb_paddr),
+    .apb_pwdata      (apb_pwdata),
+    .apb_prdata      (apb_prdata),
+    .apb_pready      (apb_pready),
+    .apb_pslverr     (apb_pslverr),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  // Bench state
+  real clk_period_ns;
+  string test_name;
+  int unsigned seed;
+  int errors;
+  bit checks_enabled;
+  longint cycle;
+  int release_edges;
+  int epoch;
+
+  frame_store_model model;
+  frame_image scene;
+  frame_image received;
+  bench_random stimulus;
+  bench_random ready_random;
+
+  // pixel port as the core sees it
+  bit tracker_open;
+  int tracker_position;
+  real last_frame_start_ns;
+
+  // frames and drained words of the current epoch
+  frame_record frames[$];
+  logic [63:0] drained_word[$];
+  longint drained_cycle[$];
+  real drained_ns[$];
+  bit offer_pending;
+  logic [63:0] offer_data;
+
+  // matching state
+  int match_frame;
+  int match_word;
+  int delivered_words;
+  bit match_broken;
+  int count_commit;
+  int count_overflow;
+  int count_malformed;
+  int count_slot_low;
+  int count_slot_high;
+
+  // pixel driver progress
+  int sent_beat;
+  int frames_sent;
+
+  // drain ready driver
+  int ready_mode;
+  int ready_percent;
+  int ready_run;
+  bit ready_state;
+  int ready_low_index;
+
+  // APB master
+  bit apb_abandon_on_reset;
+  bit apb_in_access;
+  real apb_access_start_ns;
+  real apb_complete_ns;
+
+  // workload figures
+  longint all_first_beat;
+  longint all_last_beat;
+  longint pixels_counted;
+  longint drain_window_cycles;
+  longint drain_window_words;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 25) begin
+      $display("BENCH FAIL at %0.3f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0.3f ns] %s", $realtime, message);
+  endfunction
+
+  // Clocks
+
+  initial begin
+    clk = 1'b0;
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 8.47;
+    end
+    #2;
+    forever begin
+      clk = 1'b1;
+      #(clk_period_ns / 2.0);
+      clk = 1'b0;
+      #(clk_period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    pclk = 1'b0;
+    #(PCLK_PHASE_NS);
+    forever begin
+      pclk = 1'b1;
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = 1'b0;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // Core reset seen from the bench
+
+  always @(negedge rst_n) begin
+    release_edges = 0;
+    offer_pending = 1'b0;
+    if (model != null) begin
+      close_epoch();
+    end
+  end
+
+  always @(negedge rst_n) begin
+    #0.05;
+    if (checks_enabled && drn_valid !== 1'b0) begin
+      fail("drn_valid is not 0 right after rst_n fell");
+    end
+  end
+
+  // Clock edge monitor: pixel framing, drain transfers and drain protocol
+  always @(posedge clk) begin
+    bit core_active;
+
+    cycle = cycle + 1;
+    core_active = (rst_n === 1'b1) && (release_edges >= 2);
+    if (rst_n === 1'b1) begin
+      if (release_edges < 1000) begin
+        release_edges = release_edges + 1;
+      end
+    end else begin
+      release_edges = 0;
+    end
+
+    // pixel beat
+    if (core_active && pix_valid === 1'b1 && model != null) begin
+      take_beat(pix_frame_start, pix_line_start, pix_data);
+    end
+
+    // drain
+    if (checks_enabled) begin
+      if (rst_n !== 1'b1) begin
+        if (drn_valid !== 1'b0) begin
+          fail("drn_valid is not 0 during core reset");
+        end
+        offer_pending = 1'b0;
+      end else if (core_active) begin
+        if ($isunknown(drn_valid)) begin
+          fail("drn_valid is unknown");
+        end else if (drn_valid && $isunknown(drn_data)) begin
+          fail("drn_data is unknown while drn_valid is 1");
+        end
+        if (offer_pending) begin
+          if (drn_valid !== 1'b1) begin
+            fail($sformatf("drn_valid fell before the offered word 0x%016h transferred", offer_data));
+          end else if (drn_data !== offer_data) begin
+            fail($sformatf("drn_data changed from 0x%016h to 0x%016h before it transferred", offer_data, drn_data));
+          end
+        end
+        if (drn_valid === 1'b1 && drn_ready === 1'b1) begin
+          drained_word.push_back(drn_data);
+          drained_cycle.push_back(cycle);
+          drained_ns.push_back($realtime);
+          offer_pending = 1'b0;
+        end else begin
+          offer_pending = (drn_valid === 1'b1);
+          offer_data = drn_data;
+        end
+      end
+    end
+  end
+
+  // The APB slave must stay quiet while presetn is low
+  always @(posedge pclk) begin
+    if (checks_enabled && presetn === 1'b0) begin
+      if (apb_pready !== 1'b0 || apb_pslverr !== 1'b0) begin
+        fail("apb_pready or apb_pslverr is not 0 while presetn is low");
+      end
+    end
+  end
+
+  // Drain ready
+  always @(negedge clk) begin
+    case (ready_mode)
+      READY_LOW: begin
+        drn_ready = 1'b0;
+      end
+      READY_RANDOM: begin
+        drn_ready = (ready_random.below(100) < ready_percent);
+      end
+      READY_PATTERN: begin
+        // low for 1, 2, 3 and 5 cycles in turn, between short high runs
+        if (ready_run > 0) begin
+          ready_run = ready_run - 1;
+        end else if (ready_state) begin
+          ready_state = 1'b0;
+          case (ready_low_index % 4)
+            0: ready_run = 0;
+            1: ready_run = 1;
+            2: ready_run = 2;
+            default: ready_run = 4;
+          endcase
+          ready_low_index = ready_low_index + 1;
+        end else begin
+          ready_state = 1'b1;
+          ready_run = ready_random.range(2, 24);
+        end
+        drn_ready = ready_state;
+      end
+      default: begin
+        drn_ready = 1'b1;
+      end
+    endcase
+  end
+
+  // Pixel framing as the specification defines it
+
+  function automatic void take_beat(input logic frame_start, input logic line_start, input logic [63:0] data);
+    if (frame_start === 1'b1) begin
+      if (tracker_open) begin
+        close_frame(tracker_position);
+      end
+      model.start_frame(cycle);
+      tracker_open = 1'b1;
+      last_frame_start_ns = $realtime;
+      received.set_beat(0, data);
+      tracker_position = 1;
+    end else if (tracker_open) begin
+      if (((tracker_position % LINE_BEATS) == 0) != (line_start === 1'b1)) begin
+        close_frame(tracker_position);
+      end else begin
+        received.set_beat(tracker_position, data);
+        tracker_position = tracker_position + 1;
+      end
+    end
+    if (tracker_open && tracker_position == FRAME_BEATS) begin
+      close_frame(FRAME_BEATS);
+    end
+  endfunction
+
+  function automatic void close_frame(input int beats_taken);
+    frame_record record;
+    record = model.end_frame(received, beats_taken, cycle, epoch);
+    frames.push_back(record);
+    tracker_open = 1'b0;
+  endfunction
+
+  // Matching drained words against the model's records
+
+  function automatic int drained_before(longint limit);
+    int count;
+    count = 0;
+    foreach (drained_cycle[i]) begin
+      if (drained_cycle[i] < limit) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Walk the frames in order. A record that must fit has to be next in the
+  // drained words; one that may overflow is taken when it matches and is
+  // otherwise counted as dropped. With truncated set, a core reset cut the
+  // epoch short, so running out of drained words is allowed.
+  function automatic void match_frames(input bit truncated);
+    while (match_frame < frames.size() && !match_broken) begin
+      frame_record record;
+      int occupancy_max;
+      int occupancy_min;
+      int available;
+      int compared;
+      int first_difference;
+      bit must_fit;
+      bit must_drop;
+
+      record = frames[match_frame];
+
+      if (record.aborted) begin
+        record.outcome = OUTCOME_MALFORMED;
+        count_malformed++;
+        count_slot_high += record.significant_done;
+        match_frame++;
+        continue;
+      end
+
+      occupancy_max = delivered_words - drained_before(record.first_cycle);
+      occupancy_min = delivered_words - drained_before(record.last_cycle + COMMIT_LATENCY) - DRAIN_SLACK;
+      if (occupancy_min < 0) begin
+        occupancy_min = 0;
+      end
+      must_fit = (occupancy_max + record.size() <= RING_WORDS);
+      must_drop = !must_fit && (occupancy_min + record.size() > RING_WORDS);
+      record.decided_class = must_fit ? 1 : (must_drop ? 2 : 3);
+
+      if (must_drop) begin
+        record.outcome = OUTCOME_OVERFLOW;
+        count_overflow++;
+        count_slot_low += record.slots_fitting(RING_WORDS - occupancy_max);
+        count_slot_high += record.slots_fitting(RING_WORDS - occupancy_min);
+        match_frame++;
+        continue;
+      end
+
+      available = drained_word.size() - match_word;
+      compared = (available < record.size()) ? available : record.size();
+      first_difference = -1;
+      for (int i = 0; i < compared; i++) begin
+        if (drained_word[match_word + i] !== record.words[i]) begin
+          first_difference = i;
+          break;
+        end
+      end
+
+      if (first_difference < 0 && compared == record.size()) begin
+        record.outcome = OUTCOME_COMMITTED;
+        record.first_word = match_word;
+        match_word += record.size();
+        delivered_words += record.size();
+        count_commit++;
+        count_slot_low += record.slot_words.size();
+        count_slot_high += record.slot_words.size();
+        match_frame++;
+        continue;
+      end
+
+      if (truncated && first_difference < 0) begin
+        // the reset came before this record was drained in full
+        return;
+      end
+
+      if (!must_fit) begin
+        record.outcome = OUTCOME_OVERFLOW;
+        count_overflow++;
+        count_slot_low += record.slots_fitting(RING_WORDS - occupancy_max);
+        count_slot_high += record.slots_fitting(RING_WORDS - occupancy_min);
+        match_frame++;
+        continue;
+      end
+
+      match_broken = 1'b1;
+      if (first_difference < 0) begin
+        fail($sformatf("record of frame %0d (sequence %0d) is incomplete: %0d of %0d words drained, last at %0.3f ns",
+                       match_frame, record.sequence_number, compared, record.size(),
+                       (drained_ns.size() > 0) ? drained_ns[drained_ns.size() - 1] : 0.0));
+      end else begin
+        string kind;
+        kind = record.seeding ? "seeding frame" : "frame";
+        fail($sformatf("%s %0d (sequence %0d) word %0d of %0d, drained at %0.3f ns: expected 0x%016h, seen 0x%016h",
+                       kind, match_frame, record.sequence_number, first_difference,
+                       record.size(), drained_ns[match_word + first_difference], record.words[first_difference],
+                       drained_word[match_word + first_difference]));
+        describe_word(record, first_difference);
+      end
+    end
+
+    if (!truncated && !match_broken && match_word < drained_word.size()) begin
+      match_broken = 1'b1;
+      fail($sformatf("%0d drained words follow the last expected record, the first 0x%016h at %0.3f ns",
+                     drained_word.size() - match_word, drained_word[match_word], drained_ns[match_word]));
+    end
+  endfunction
+
+  function automatic void describe_word(frame_record record, int index);
+    int position;
+    if (index < MAP_WORDS) begin
+      $display("  the word is map word %0d (blocks %0d to %0d)", index, 64 * index, 64 * index + 63);
+      return;
+    end
+    position = MAP_WORDS;
+    foreach (record.slot_words[i]) begin
+      if (index < position + record.slot_words[i]) begin
+        $display("  the word is word %0d of slot %0d, header 0x%016h (block %0d, width %0d)",
+                 index - position, i, record.words[position], record.words[position][9:0],
+                 record.words[position][13:10]);
+        return;
+      end
+      position += record.slot_words[i];
+    end
+  endfunction
+
+  // At a core reset the drained words so far must be a prefix of the
+  // expected records, and the counters start again.
+  function automatic void close_epoch();
+    if (tracker_open) begin
+      tracker_open = 1'b0;
+    end
+    match_frames(1'b1);
+    model.core_reset();
+    new_epoch();
+  endfunction
+
+  function automatic void new_epoch();
+    epoch++;
+    frames.delete();
+    drained_word.delete();
+    drained_cycle.delete();
+    drained_ns.delete();
+    match_frame = 0;
+    match_word = 0;
+    delivered_words = 0;
+    match_broken = 1'b0;
+    clear_counts();
+  endfunction
+
+  function automatic void clear_counts();
+    count_commit = 0;
+    count_overflow = 0;
+    count_malformed = 0;
+    count_slot_low = 0;
+    count_slot_high = 0;
+  endfunction
+
+  // Pixel driver
+
+  function automatic send_options_t whole_frame();
+    send_options_t options;
+    options.frame_start_beat = 0;
+    options.stop_after = FRAME_BEATS;
+    options.skip_beat = -1;
+    options.drop_line_start = -1;
+    options.extra_line_start = -1;
+    options.gap_percent = 0;
+    options.gap_before = -1;
+    options.second_gap_before = -1;
+    return options;
+  endfunction
+
+  task automatic idle_cycle();
+    @(negedge clk);
+    pix_valid = 1'b0;
+    // flags and data are don't care without pix_valid
+    pix_frame_start = stimulus.below(2) == 1;
+    pix_line_start = stimulus.below(2) == 1;
+    pix_data = {stimulus.next(), stimulus.next()};
+  endtask
+
+  task automatic idle_pixels(input int count);
+    repeat (count) begin
+      idle_cycle();
+    end
+  endtask
+
+  // Pixel driver. Every frame goes through this one process, which keeps
+  // the bench small when it is compiled.
+  frame_image request_image;
+  send_options_t request_options;
+  bit pixel_request;
+
+  always begin
+    wait (pixel_request === 1'b1);
+    drive_frame(request_image, request_options);
+    pixel_request = 1'b0;
+  end
+
+  task automatic drive_frame(input frame_image image, input send_options_t options);
+    sent_beat = -1;
+    for (int j = 0; j < options.stop_after && j < FRAME_BEATS; j++) begin
+      if (j == options.skip_beat) begin
+        continue;
+      end
+      if (j == options.gap_before || j == options.second_gap_before) begin
+        idle_cycle();
+      end
+      if (options.gap_percent > 0) begin
+        while (stimulus.below(100) < options.gap_percent) begin
+          idle_cycle();
+        end
+      end
+      @(negedge clk);
+      pix_valid = 1'b1;
+      if (j == options.frame_start_beat) begin
+        pix_frame_start = 1'b1;
+        // the line start is not read on a frame start
+        pix_line_start = (frames_sent % 2) == 1;
+      end else begin
+        pix_frame_start = 1'b0;
+        pix_line_start = (j % LINE_BEATS) == 0;
+      end
+      if (j == options.drop_line_start) begin
+        pix_line_start = 1'b0;
+      end
+      if (j == options.extra_line_start) begin
+        pix_line_start = 1'b1;
+      end
+      pix_data = image.beat(j);
+      sent_beat = j;
+    end
+    sent_beat = -1;
+    frames_sent++;
+  endtask
+
+  task automatic send_frame(input frame_image image, input send_options_t options);
+    request_image = image;
+    request_options = options;
+    pixel_request = 1'b1;
+    wait (pixel_request === 1'b0);
+  endtask
+
+  task automatic send_whole(input frame_image image);
+    send_frame(image, whole_frame());
+  endtask
+
+  task automatic wait_beat(input int beat);
+    while (sent_beat < beat) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // APB master
+
+  // APB master, one access at a time for every caller
+  bit apb_request;
+  bit request_write;
+  logic [11:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] result_data;
+  bit result_error;
+  bit result_completed;
+
+  always begin
+    wait (apb_request === 1'b1);
+    apb_cycle(request_write, request_address, request_data, result_data, result_error, result_completed);
+    apb_request = 1'b0;
+  end
+
+  task automatic apb_cycle(input bit write, input logic [11:0] address, input logic [31:0] data,
+                           output logic [31:0] read_data, output bit error, output bit completed);
+    int waits;
+    read_data = '0;
+    error = 1'b0;
+    completed = 1'b0;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    apb_in_access = 1'b1;
+    apb_access_start_ns = $realtime;
+    waits = 0;
+    forever begin
+      @(posedge pclk);
+      if (apb_abandon_on_reset && presetn !== 1'b1) begin
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        completed = 1'b1;
+        read_data = apb_prdata;
+        error = (apb_pslverr === 1'b1);
+        if ($isunknown(apb_pslverr)) begin
+          fail($sformatf("apb_pslverr is unknown at the end of an access to 0x%03h", address));
+        end
+        break;
+      end
+      if (apb_pready !== 1'b0 && presetn === 1'b1) begin
+        fail($sformatf("apb_pready is unknown during an access to 0x%03h", address));
+      end
+      waits++;
+      if (waits > APB_WAIT_LIMIT) begin
+        fail($sformatf("APB %s of 0x%03h got no apb_pready in %0d cycles", write ? "write" : "read", address, waits));
+        break;
+      end
+    end
+    apb_in_access = 1'b0;
+    apb_complete_ns = $realtime;
+    if (completed && write && !error) begin
+      register_written(address, data);
+    end
+    if (completed && error && !write && read_data !== 32'h0) begin
+      fail($sformatf("failed read of 0x%03h returned 0x%08h, not 0", address, read_data));
+    end
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit completed);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    apb_request = 1'b1;
+    wait (apb_request === 1'b0);
+    read_data = result_data;
+    error = result_error;
+    completed = result_completed;
+  endtask
+
+  function automatic bit address_mapped(logic [11:0] address);
+    return address[11:2] <= 10'(ADDR_RING_LEVEL >> 2);
+  endfunction
+
+  function automatic bit address_writable(logic [11:0] address);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    return word == ADDR_CTRL || word == ADDR_AVG_SHIFT || (word >= ADDR_THRESH0 && word < ADDR_FRAME_COUNT);
+  endfunction
+
+  // A successful write reaches the model. Writes are kept away from frame
+  // starts, because one that completes within 8 clk cycles of a start may
+  // apply to either frame.
+  function automatic void register_written(logic [11:0] address, logic [31:0] data);
+    logic [11:0] word;
+    word = {address[11:2], 2'b00};
+    if (tracker_open && ($realtime - last_frame_start_ns) < 10.0 * clk_period_ns) begin
+      fail($sformatf("bench timing: write to 0x%03h completed %0.1f ns after a frame start",
+                     address, $realtime - last_frame_start_ns));
+    end
+    if (word == ADDR_AVG_SHIFT) begin
+      model.registers.avg_shift = data[3:0];
+    end else if (word >= ADDR_THRESH0 && word < ADDR_FRAME_COUNT) begin
+      model.registers.threshold[(word - ADDR_THRESH0) >> 2] = data[15:0];
+    end else if (word == ADDR_CTRL) begin
+      if (data[0]) begin
+        model.relearn();
+      end
+      if (data[1]) begin
+        match_frames(1'b0);
+        clear_counts();
+      end
+    end
+  endfunction
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    apb_access(1'b1, address, data, read_data, error, completed);
+    if (completed && error != !address_writable(address)) begin
+      fail($sformatf("write of 0x%08h to 0x%03h: apb_pslverr %0d, expected %0d",
+                     data, address, error, !address_writable(address)));
+    end
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data);
+    bit error;
+    bit completed;
+    apb_access(1'b0, address, 32'h0, read_data, error, completed);
+    if (completed && error != !address_mapped(address)) begin
+      fail($sformatf("read of 0x%03h: apb_pslverr %0d, expected %0d", address, error, !address_mapped(address)));
+    end
+  endtask
+
+  task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] read_data;
+    apb_read(address, read_data);
+    if ((read_data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, read_data,
+                     expected, mask));
+    end
+  endtask
+
+  function automatic logic [31:0] expected_id();
+    return ID_UPPER | 32'(model.points);
+  endfunction
+
+  task automatic check_settings(input string what);
+    check_read(ADDR_AVG_SHIFT, 32'(model.registers.avg_shift), 32'hFFFF_FFFF, what);
+    for (int p = 0; p < 4; p++) begin
+      check_read(ADDR_THRESH0 + 12'(4 * p), 32'(model.registers.threshold[p]), 32'hFFFF_FFFF, what);
+    end
+  endtask
+
+  // Quiet points: pixels idle, every commit done, the ring drained
+
+  task automatic settle();
+    int quiet;
+    int waited;
+    ready_mode = READY_HIGH;
+    wait_cycles(COMMIT_LATENCY);
+    quiet = 0;
+    waited = 0;
+    while (quiet < 64) begin
+      @(negedge clk);
+      quiet = (drn_valid === 1'b1) ? 0 : quiet + 1;
+      waited++;
+      if (waited > 40000) begin
+        fail("the drain did not go idle");
+        break;
+      end
+    end
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    match_frames(1'b0);
+    check_read(ADDR_FRAME_COUNT, model.frame_starts, 32'hFFFF_FFFF, {what, ", FRAME_COUNT"});
+    apb_read(ADDR_SLOT_COUNT, value);
+    // after a record mismatch the frame outcomes are unknown
+    if (match_broken) begin
+      note($sformatf("%s: outcome counters not checked after the mismatch", what));
+    end else begin
+      check_read(ADDR_COMMIT_COUNT, count_commit, 32'hFFFF_FFFF, {what, ", COMMIT_COUNT"});
+      check_read(ADDR_OVERFLOW_COUNT, count_overflow, 32'hFFFF_FFFF, {what, ", OVERFLOW_COUNT"});
+      check_read(ADDR_MALFORMED_COUNT, count_malformed, 32'hFFFF_FFFF, {what, ", MALFORMED_COUNT"});
+      if (value < count_slot_low || value > count_slot_high) begin
+        fail($sformatf("%s, SLOT_COUNT: reads %0d, expected %0d to %0d", what, value, count_slot_low,
+                       count_slot_high));
+      end
+    end
+    check_read(ADDR_RING_LEVEL, 32'h0, 32'hFFFF_FFFF, {what, ", RING_LEVEL"});
+    check_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, {what, ", CTRL"});
+    // BG_VALID may stay 1 while a relearn is pending
+    if (!model.seed_pending || !model.background_valid) begin
+      check_read(ADDR_STATUS, {30'h0, tracker_open, model.background_valid}, 32'hFFFF_FFFF, {what, ", STATUS"});
+    end else begin
+      check_read(ADDR_STATUS, {30'h0, tracker_open, 1'b0}, 32'hFFFF_FFFE, {what, ", STATUS"});
+    end
+    note($sformatf("%s: %0d frame starts, %0d committed, %0d overflowed, %0d malformed, slots %0d",
+                   what, model.frame_starts, count_commit, count_overflow, count_malformed, value));
+  endtask
+
+  task automatic checkpoint(input string what);
+    settle();
+    check_counters(what);
+  endtask
+
+  task automatic expect_outcome(input int index, input int outcome, input string what);
+    if (index >= frames.size()) begin
+      fail($sformatf("%s: frame %0d was never seen at the pixel port", what, index));
+    end else if (frames[index].outcome != outcome) begin
+      fail($sformatf("%s: frame %0d (sequence %0d) has outcome %0d, expected %0d", what, index,
+                     frames[index].sequence_number, frames[index].outcome, outcome));
+    end
+  endtask
+
+  task automatic expect_size(input int index, input int words, input string what);
+    if (index < frames.size() && frames[index].size() != words) begin
+      fail($sformatf("bench scenario %s: frame %0d has %0d words, planned %0d", what, index,
+                     frames[index].size(), words));
+    end
+  endtask
+
+  // Resets
+
+  task automatic start_test();
+    ready_mode = READY_HIGH;
+    // Both reset synchronizers must see a falling pin after they have released, or a
+    // synchronizer that starts at 0 gives the gated registers no reset edge.
+    repeat (3) @(posedge clk);
+    repeat (3) @(posedge pclk);
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (8) @(posedge clk);
+    @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    rst_n = 1'b1;
+    checks_enabled = 1'b1;
+    repeat (4) @(posedge pclk);
+    repeat (RESET_WINDOW_CLK + 4) @(posedge clk);
+    read_points();
+  endtask
+
+  task automatic read_points();
+    logic [31:0] id;
+    apb_read(ADDR_ID, id);
+    if (id[31:8] !== ID_UPPER[31:8] || id[7:0] < 2 || id[7:0] > 4) begin
+      fail($sformatf("ID reads 0x%08h", id));
+    end else begin
+      model.points = id[7:0];
+    end
+  endtask
+
+  // Wait out the bridge's view of a core reset: 4 pclk plus 3 clk, and a margin
+  task automatic wait_reset_window();
+    repeat (RESET_WINDOW_PCLK + 2) @(posedge pclk);
+    repeat (RESET_WINDOW_CLK + 1) @(posedge clk);
+  endtask
+
+  // Scene painting
+
+  function automatic void paint_random_blocks(frame_image image, int count, int first_block, int last_block);
+    repeat (count) begin
+      int block;
+      int kind;
+      block = stimulus.range(first_block, last_block);
+      kind = stimulus.below(10);
+      if (kind == 9) begin
+        image.paint_noise_block(block, stimulus, 0, 255);
+      end else begin
+        image.paint_width_block(block, kind + 1, stimulus.range(20, 100));
+      end
+    end
+  endfunction
+
+  function automatic void paint_width_range(frame_image image, int first_block, int count, int width, int level);
+    for (int b = first_block; b < first_block + count; b++) begin
+      image.paint_width_block(b, width, level);
+      if (image.block_width(b) != width) begin
+        fail($sformatf("bench scenario: block %0d painted with width %0d codes at %0d", b, width,
+                       image.block_width(b)));
+      end
+    end
+  endfunction
+
+  // Tests
+
+  task automatic test_workload();
+    apb_write(ADDR_AVG_SHIFT, 1);
+    scene.paint_scene(0);
+    send_whole(scene);
+    for (int f = 1; f <= 4; f++) begin
+      scene.paint_scene(0);
+      paint_random_blocks(scene, 40 + 10 * f, 0, BLOCKS - 1);
+      send_whole(scene);
+    end
+    idle_pixels(1);
+    checkpoint("workload");
+    workload_figures();
+  endtask
+
+  task automatic workload_figures();
+    longint window_start;
+    longint window_end;
+    real pixels_per_cycle;
+    real words_per_cycle;
+    pixels_counted = 0;
+    drain_window_cycles = 0;
+    drain_window_words = 0;
+    window_start = -1;
+    window_end = -1;
+    foreach (frames[i]) begin
+      if (frames[i].outcome == OUTCOME_COMMITTED || frames[i].outcome == OUTCOME_OVERFLOW) begin
+        pixels_counted += 65536;
+      end
+      if (frames[i].outcome == OUTCOME_COMMITTED) begin
+        longint first;
+        longint last;
+        first = drained_cycle[frames[i].first_word];
+        last = drained_cycle[frames[i].first_word + frames[i].size() - 1];
+        // records that follow each other closely share one busy window
+        if (window_end >= 0 && first <= window_end + 1) begin
+          window_end = last;
+        end else begin
+          if (window_end >= 0) begin
+            drain_window_cycles += window_end - window_start + 1;
+          end
+          window_start = first;
+          window_end = last;
+        end
+        drain_window_words += frames[i].size();
+      end
+    end
+    if (window_end >= 0) begin
+      drain_window_cycles += window_end - window_start + 1;
+    end
+    all_first_beat = frames[0].first_cycle;
+    all_last_beat = frames[frames.size() - 1].last_cycle;
+    pixels_per_cycle = real'(pixels_counted) / real'(all_last_beat - all_first_beat + 1);
+    words_per_cycle = (drain_window_cycles > 0) ? real'(drain_window_words) / real'(drain_window_cycles) : 0.0;
+    $display("FIGURE pixels_per_cycle %0.3f", pixels_per_cycle);
+    $display("FIGURE drain_words_per_cycle %0.3f", words_per_cycle);
+    note($sformatf("%0d pixels over %0d input cycles, %0d words over %0d drain cycles", pixels_counted,
+                   all_last_beat - all_first_beat + 1, drain_window_words, drain_window_cycles));
+    if (pixels_per_cycle < 8.0) begin
+      fail($sformatf("pixels_per_cycle %0.3f is below 8.0", pixels_per_cycle));
+    end
+  endtask
+
+  // A strip of 32 width-9 blocks at the end of a frame, then a one-block
+  // frame, on a ring that the held drain has nearly filled. The background
+  // follows each frame exactly (AVG_SHIFT 0), so only repainted blocks code.
+  task automatic test_worst_strip();
+    int base;
+
+    apb_write(ADDR_AVG_SHIFT, 0);
+    scene.paint_scene(0);
+    send_whole(scene);
+    checkpoint("seeding frame");
+
+    // fitting: 1,680 + 336 + 26 = 2,042 words
+    ready_mode = READY_LOW;
+    base = model.frame_starts;
+    paint_width_range(scene, 32, 166, 9, 40);
+    paint_width_range(scene, 198, 2, 1, 60);
+    send_whole(scene);
+    paint_width_range(scene, 992, 32, 9, 40);
+    send_whole(scene);
+    paint_width_range(scene, 5, 1, 9, 40);
+    send_whole(scene);
+    idle_pixels(1);
+    wait_cycles(COMMIT_LATENCY);
+    check_ring_level(2042, "full ring, held drain");
+    checkpoint("fitting");
+    expect_size(base, 1680, "fitting");
+    expect_size(base + 1, 336, "fitting");
+    expect_size(base + 2, 26, "fitting");
+    expect_outcome(base + 1, OUTCOME_COMMITTED, "fitting, strip frame");
+    expect_outcome(base + 2, OUTCOME_COMMITTED, "fitting, one-block frame");
+
+    // overflowing: 1,708 + 336 leaves 4 free words for a 26-word record
+    ready_mode = READY_LOW;
+    base = model.frame_starts;
+    paint_width_range(scene, 32, 169, 9, 100);
+    paint_width_range(scene, 201, 1, 1, 60);
+    send_whole(scene);
+    paint_width_range(scene, 992, 32, 9, 100);
+    send_whole(scene);
+    paint_width_range(scene, 6, 1, 9, 40);
+    send_whole(scene);
+    idle_pixels(1);
+    wait_cycles(COMMIT_LATENCY);
+    check_ring_level(2044, "full ring after a dropped frame");
+    ready_mode = READY_HIGH;
+    paint_width_range(scene, 7, 1, 4, 40);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("overflowing");
+    expect_size(base, 1708, "overflowing");
+    expect_size(base + 1, 336, "overflowing");
+    expect_outcome(base + 1, OUTCOME_COMMITTED, "overflowing, strip frame");
+    expect_outcome(base + 2, OUTCOME_OVERFLOW, "overflowing, one-block frame");
+    expect_outcome(base + 3, OUTCOME_COMMITTED, "overflowing, next frame");
+  endtask
+
+  // Words still held by the drain's output stage count as read, so the
+  // level may be a few words below the words waiting at the port.
+  task automatic check_ring_level(input int words, input string what);
+    logic [31:0] value;
+    int waiting;
+    waiting = words - (drained_word.size() - match_word);
+    apb_read(ADDR_RING_LEVEL, value);
+    if (value > words || value + DRAIN_SLACK < words) begin
+      fail($sformatf("%s: RING_LEVEL reads %0d, expected %0d less at most %0d words in the drain", what, value,
+                     words, DRAIN_SLACK));
+    end
+    if (waiting != words) begin
+      note($sformatf("%s: %0d words already drained", what, words - waiting));
+    end
+  endtask
+
+  task automatic test_overflow();
+    int base;
+
+    apb_write(ADDR_AVG_SHIFT, 0);
+    scene.paint_scene(0);
+    send_whole(scene);
+
+    // a frame larger than the ring, dropped while the drain runs
+    base = model.frame_starts;
+    for (int b = 0; b < 100; b++) begin
+      scene.paint_noise_block(b * 3, stimulus, 0, 255);
+    end
+    send_whole(scene);
+    for (int b = 0; b < 220; b++) begin
+      scene.paint_noise_block(400 + 2 * b + (b % 2), stimulus, 0, 255);
+    end
+    send_whole(scene);
+    paint_random_blocks(scene, 10, 0, BLOCKS - 1);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("larger than the ring");
+    expect_outcome(base, OUTCOME_COMMITTED, "frame before the large one");
+    expect_outcome(base + 1, OUTCOME_OVERFLOW, "large frame");
+    expect_outcome(base + 2, OUTCOME_COMMITTED, "frame after the large one");
+
+    // a committed record waits while the next frame runs out of room
+    ready_mode = READY_LOW;
+    base = model.frame_starts;
+    // level 0 is used by no other painting, so every repainted block codes
+    paint_width_range(scene, 0, 100, 9, 0);
+    send_whole(scene);
+    paint_width_range(scene, 100, 120, 9, 0);
+    send_whole(scene);
+    paint_width_range(scene, 600, 3, 5, 0);
+    send_whole(scene);
+    idle_pixels(1);
+    wait_cycles(COMMIT_LATENCY);
+    check_ring_level(1016 + 34, "committed words behind a dropped frame");
+    ready_mode = READY_HIGH;
+    paint_random_blocks(scene, 12, 0, BLOCKS - 1);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("dropped behind a waiting record");
+    expect_size(base, 1016, "waiting record");
+    expect_size(base + 1, 1216, "dropped frame");
+    expect_outcome(base, OUTCOME_COMMITTED, "waiting record");
+    expect_outcome(base + 1, OUTCOME_OVERFLOW, "frame that runs out of room");
+    expect_outcome(base + 2, OUTCOME_COMMITTED, "small frame after the drop");
+    expect_outcome(base + 3, OUTCOME_COMMITTED, "frame after the drain resumed");
+  endtask
+
+  task automatic test_malformed();
+    send_options_t options;
+    int base;
+
+    // aborted seeding frame, then a full seeding frame
+    scene.paint_scene(7);
+    options = whole_frame();
+    options.stop_after = 1024;
+    send_frame(scene, options);
+    scene.paint_scene(0);
+    send_whole(scene);
+    paint_random_blocks(scene, 12, 0, BLOCKS - 1);
+    send_whole(scene);
+
+    // early frame start
+    scene.paint_scene(0);
+    paint_random_blocks(scene, 6, 0, BLOCKS - 1);
+    options = whole_frame();
+    options.stop_after = 5000;
+    send_frame(scene, options);
+    paint_random_blocks(scene, 6, 0, BLOCKS - 1);
+    send_whole(scene);
+
+    // late frame start
+    options = whole_frame();
+    options.frame_start_beat = 5;
+    options.stop_after = 600;
+    send_frame(scene, options);
+    idle_pixels(20);
+    paint_random_blocks(scene, 6, 0, BLOCKS - 1);
+    send_whole(scene);
+
+    // short line
+    options = whole_frame();
+    options.skip_beat = 100 * LINE_BEATS + 31;
+    options.stop_after = 100 * LINE_BEATS + 200;
+    send_frame(scene, options);
+    idle_pixels(3);
+    paint_random_blocks(scene, 6, 0, BLOCKS - 1);
+    send_whole(scene);
+
+    // missing line start
+    options = whole_frame();
+    options.drop_line_start = 50 * LINE_BEATS;
+    options.stop_after = 50 * LINE_BEATS + 100;
+    send_frame(scene, options);
+    idle_pixels(1);
+    send_whole(scene);
+
+    // misplaced line start
+    options = whole_frame();
+    options.extra_line_start = 3000;
+    options.stop_after = 3100;
+    send_frame(scene, options);
+    idle_pixels(2);
+    paint_random_blocks(scene, 6, 0, BLOCKS - 1);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("framing errors");
+
+    // pix_valid gaps, with one-cycle gaps in the last lines of strips 5 and 31
+    base = model.frame_starts;
+    paint_random_blocks(scene, 10, 0, BLOCKS - 1);
+    options = whole_frame();
+    options.gap_percent = 10;
+    send_frame(scene, options);
+    for (int b = 169; b < 173; b++) begin
+      scene.paint_noise_block(b, stimulus, 0, 255);
+    end
+    for (int b = 1008; b < 1011; b++) begin
+      scene.paint_noise_block(b, stimulus, 0, 255);
+    end
+    options = whole_frame();
+    options.gap_before = (8 * 5 + 7) * LINE_BEATS + 10;
+    options.second_gap_before = 255 * LINE_BEATS + 17;
+    send_frame(scene, options);
+    scene.paint_scene(0);
+    options.gap_before = (8 * 5 + 7) * LINE_BEATS + 11;
+    options.second_gap_before = 255 * LINE_BEATS + 16;
+    send_frame(scene, options);
+    send_whole(scene);
+
+    // abort at beat 40 right after a frame whose last strip is all significant
+    for (int b = 992; b < 1024; b++) begin
+      scene.paint_noise_block(b, stimulus, 0, 255);
+    end
+    send_whole(scene);
+    options = whole_frame();
+    options.stop_after = 40;
+    send_frame(scene, options);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("gaps and abort after a full strip");
+    for (int i = base; i < base + 5; i++) begin
+      expect_outcome(i, OUTCOME_COMMITTED, "frame with gaps or before the abort");
+    end
+    expect_outcome(base + 5, OUTCOME_MALFORMED, "frame aborted at beat 40");
+    expect_outcome(base + 6, OUTCOME_COMMITTED, "frame after the abort");
+  endtask
+
+  task automatic test_backpressure();
+    apb_write(ADDR_AVG_SHIFT, 0);
+    scene.paint_scene(0);
+    send_whole(scene);
+    for (int f = 0; f < 5; f++) begin
+      case (f)
+        0: ready_mode = READY_PATTERN;
+        1: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 50;
+        end
+        2: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 90;
+        end
+        3: ready_mode = READY_PATTERN;
+        default: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = 30;
+        end
+      endcase
+      for (int b = 0; b < 60; b++) begin
+        int block;
+        block = stimulus.below(BLOCKS);
+        if (stimulus.below(3) == 0) begin
+          scene.paint_width_block(block, stimulus.range(1, 9), stimulus.range(20, 100));
+        end else begin
+          scene.paint_noise_block(block, stimulus, 0, 255);
+        end
+      end
+      send_whole(scene);
+    end
+    idle_pixels(1);
+    ready_mode = READY_PATTERN;
+    wait_cycles(3000);
+    checkpoint("backpressure");
+    note($sformatf("%0d words drained in order", drained_word.size()));
+  endtask
+
+  task automatic test_config();
+    int base;
+
+    scene.paint_scene(0);
+    send_whole(scene);
+    base = model.frame_starts;
+
+    // new thresholds during C1 must not reach C1's last blocks
+    for (int b = 0; b < 4; b++) begin
+      scene.shift_block(b, 8);
+      scene.shift_block(1020 + b, 8);
+    end
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(4000);
+        for (int p = 0; p < 4; p++) begin
+          apb_write(ADDR_THRESH0 + 12'(4 * p), 32'h0800);
+        end
+      end
+    join
+
+    // the new shift during C2 must not reach C2's last blocks
+    for (int b = 100; b < 104; b++) begin
+      scene.shift_block(b, -6);
+      scene.shift_block(b + 100, 10);
+    end
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(3000);
+        apb_write(ADDR_AVG_SHIFT, 0);
+        for (int p = 0; p < 4; p++) begin
+          apb_write(ADDR_THRESH0 + 12'(4 * p), 32'h0400);
+        end
+        check_settings("settings written during a frame");
+      end
+    join
+
+    // relearn during C3, and again during the seeding frame C4
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(5000);
+        apb_write(ADDR_CTRL, 32'h1);
+      end
+    join
+    scene.paint_scene(5);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(2500);
+        apb_write(ADDR_CTRL, 32'h1);
+        apb_write(ADDR_AVG_SHIFT, 1);
+      end
+    join
+    scene.paint_scene(9);
+    send_whole(scene);
+
+    // one threshold per point
+    paint_random_blocks(scene, 8, 0, BLOCKS - 1);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(6000);
+        for (int p = 0; p < 4; p++) begin
+          apb_write(ADDR_THRESH0 + 12'(4 * p), 32'(256 * (p + 1)));
+        end
+      end
+    join
+    for (int b = 300; b < 316; b++) begin
+      scene.shift_quadrant(b, b % 4, 2 + (b - 300) / 4);
+    end
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("configuration");
+    if (frames.size() > base + 5 && !(frames[base + 3].seeding && frames[base + 4].seeding &&
+                                      !frames[base + 5].seeding)) begin
+      fail("bench scenario: the two relearn writes did not give two seeding frames");
+    end
+  endtask
+
+  task automatic test_core_reset();
+    send_options_t options;
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    bit pending_error;
+    bit pending_completed;
+    real fall_ns;
+
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    scene.paint_scene(0);
+    send_whole(scene);
+    for (int b = 0; b < 150; b++) begin
+      scene.paint_noise_block(5 * b + 3, stimulus, 0, 255);
+    end
+    send_whole(scene);
+    paint_random_blocks(scene, 20, 0, BLOCKS - 1);
+
+    // long reset in mid-traffic, with a write waiting for the core
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(1500);
+        fork
+          begin
+            logic [31:0] unused;
+            apb_access(1'b1, ADDR_THRESH0, 32'h0123, unused, pending_error, pending_completed);
+          end
+          begin
+            wait (apb_in_access);
+            @(posedge pclk);
+            #3.1;
+            fall_ns = $realtime;
+            rst_n = 1'b0;
+          end
+        join
+        check_pending_write(pending_completed, pending_error, fall_ns, "rst_n fell");
+        apb_access(1'b1, ADDR_THRESH2, 32'h0999, read_data, error, completed);
+        if (!completed || !error) begin
+          fail("a write during core reset did not fail");
+        end
+        apb_access(1'b0, ADDR_ID, 32'h0, read_data, error, completed);
+        if (!completed || !error) begin
+          fail("a read during core reset did not fail");
+        end
+        repeat (6) @(posedge pclk);
+        #1;
+        rst_n = 1'b1;
+        // the access in the first pclk cycle after the release fails
+        apb_access(1'b1, ADDR_THRESH3, 32'h0AAA, read_data, error, completed);
+        if (!completed || !error) begin
+          fail("the write in the first pclk cycle after rst_n rose did not fail");
+        end
+        wait_reset_window();
+        check_read(ADDR_ID, expected_id(), 32'hFFFF_FFFF, "ID after core reset");
+        check_settings("registers after core reset");
+        check_counters("counters after core reset");
+      end
+    join
+    idle_pixels(5);
+
+    // seeding and a normal frame after the reset
+    scene.paint_scene(0);
+    send_whole(scene);
+    paint_random_blocks(scene, 20, 0, BLOCKS - 1);
+    send_whole(scene);
+    paint_random_blocks(scene, 20, 0, BLOCKS - 1);
+
+    // short reset between clk edges, then a frame start in the first cycle after it
+    ready_mode = READY_RANDOM;
+    options = whole_frame();
+    options.stop_after = 2000;
+    send_frame(scene, options);
+    fork
+      begin
+        logic [31:0] unused;
+        apb_access(1'b1, ADDR_THRESH1, 32'h0BBB, unused, pending_error, pending_completed);
+      end
+      begin
+        wait (apb_in_access);
+        @(posedge pclk);
+        @(posedge clk);
+        #2;
+        fall_ns = $realtime;
+        rst_n = 1'b0;
+        #1;
+        rst_n = 1'b1;
+        pix_valid = 1'b0;
+        idle_pixels(2);
+        scene.paint_scene(3);
+        send_whole(scene);
+      end
+    join
+    check_pending_write(pending_completed, pending_error, fall_ns, "a 1 ns reset");
+    paint_random_blocks(scene, 20, 0, BLOCKS - 1);
+    send_whole(scene);
+    idle_pixels(1);
+    check_settings("registers after the short reset");
+    checkpoint("after the short reset");
+    if (frames.size() != 2 || frames[0].seeding != 1'b1) begin
+      fail("bench scenario: the frame start right after the short reset was not the first frame of its epoch");
+    end
+    expect_outcome(0, OUTCOME_COMMITTED, "frame started in the first cycle after reset");
+    expect_outcome(1, OUTCOME_COMMITTED, "frame after it");
+  endtask
+
+  // A write that the bridge finished before the reset fell was not waiting,
+  // and tells nothing.
+  function automatic void check_pending_write(bit completed, bit error, real fall_ns, string what);
+    if (completed && apb_complete_ns <= fall_ns) begin
+      note($sformatf("bench scenario: the write finished before %s, nothing to check", what));
+    end else if (!completed || !error) begin
+      fail($sformatf("the write waiting for the core when %s did not fail", what));
+    end
+  endfunction
+
+  task automatic apb_reset_pulse(input int low_cycles);
+    presetn = 1'b0;
+    repeat (low_cycles) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+  endtask
+
+  task automatic test_apb_reset();
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+
+    ready_mode = READY_HIGH;
+    scene.paint_scene(0);
+    send_whole(scene);
+
+    // after one access
+    paint_random_blocks(scene, 8, 0, BLOCKS - 1);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(1000);
+        apb_write(ADDR_THRESH1, 32'h0301);
+        #1;
+        apb_reset_pulse(3);
+        apb_write(ADDR_THRESH2, 32'h0502);
+        check_settings("after presetn, one access before it");
+      end
+    join
+
+    // after two accesses
+    paint_random_blocks(scene, 8, 0, BLOCKS - 1);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(1000);
+        apb_write(ADDR_THRESH1, 32'h0311);
+        apb_write(ADDR_THRESH2, 32'h0512);
+        repeat (5) @(posedge pclk);
+        #2;
+        apb_reset_pulse(4);
+        check_read(ADDR_THRESH1, 32'h0311, 32'hFFFF_FFFF, "first access after presetn");
+        check_settings("after presetn, two accesses before it");
+      end
+    join
+
+    // a write in progress when presetn falls may or may not be performed
+    paint_random_blocks(scene, 8, 0, BLOCKS - 1);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(1000);
+        apb_write(ADDR_THRESH3, 32'h0611);
+        apb_abandon_on_reset = 1'b1;
+        fork
+          apb_access(1'b1, ADDR_THRESH0, 32'h0333, read_data, error, completed);
+          begin
+            wait (apb_in_access);
+            @(posedge pclk);
+            #4;
+            apb_reset_pulse(3);
+          end
+        join
+        apb_abandon_on_reset = 1'b0;
+        apb_write(ADDR_AVG_SHIFT, 32'h1);
+        apb_read(ADDR_THRESH0, read_data);
+        if (read_data !== 32'h0333 && read_data !== 32'h0400) begin
+          fail($sformatf("THRESH0 reads 0x%08h after a write cut by presetn", read_data));
+        end
+        model.registers.threshold[0] = read_data[15:0];
+        apb_write(ADDR_THRESH0, 32'h0444);
+        check_settings("after a write cut by presetn");
+      end
+    join
+
+    // a read in progress when presetn falls
+    paint_random_blocks(scene, 8, 0, BLOCKS - 1);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(1000);
+        apb_abandon_on_reset = 1'b1;
+        fork
+          apb_access(1'b0, ADDR_FRAME_COUNT, 32'h0, read_data, error, completed);
+          begin
+            wait (apb_in_access);
+            #7;
+            apb_reset_pulse(2);
+          end
+        join
+        apb_abandon_on_reset = 1'b0;
+        check_read(ADDR_ID, expected_id(), 32'hFFFF_FFFF, "first read after presetn");
+        apb_write(ADDR_THRESH2, 32'h0303);
+        check_settings("after a read cut by presetn");
+      end
+    join
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("APB reset");
+    foreach (frames[i]) begin
+      expect_outcome(i, OUTCOME_COMMITTED, "frame during APB resets");
+    end
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] read_only[8];
+    logic [11:0] unmapped[10];
+    logic [31:0] read_data;
+    send_options_t options;
+
+    // reset values
+    check_read(ADDR_ID, 32'h4653_0100 | 32'(model.points), 32'hFFFF_FFFF, "ID");
+    check_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset");
+    check_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset");
+    check_read(ADDR_AVG_SHIFT, 32'h2, 32'hFFFF_FFFF, "AVG_SHIFT reset");
+    for (int p = 0; p < 4; p++) begin
+      check_read(ADDR_THRESH0 + 12'(4 * p), 32'h0400, 32'hFFFF_FFFF, "THRESH reset");
+    end
+    for (logic [11:0] a = ADDR_FRAME_COUNT; a <= ADDR_RING_LEVEL; a += 4) begin
+      check_read(a, 32'h0, 32'hFFFF_FFFF, "counter reset");
+    end
+
+    // read and write every RW register, low address bits ignored
+    apb_write(ADDR_AVG_SHIFT, 32'hFFFF_FFFF);
+    check_read(ADDR_AVG_SHIFT, 32'hF, 32'hFFFF_FFFF, "AVG_SHIFT all ones");
+    apb_write(ADDR_AVG_SHIFT | 12'h3, 32'hA5A5_A5A5);
+    check_read(ADDR_AVG_SHIFT | 12'h2, 32'h5, 32'hFFFF_FFFF, "AVG_SHIFT low address bits");
+    for (int p = 0; p < 4; p++) begin
+      apb_write(ADDR_THRESH0 + 12'(4 * p), 32'hFFFF_FFFF);
+      check_read(ADDR_THRESH0 + 12'(4 * p), 32'hFFFF, 32'hFFFF_FFFF, "THRESH all ones");
+      apb_write(ADDR_THRESH0 + 12'(4 * p), 32'h0);
+    end
+    for (int p = 0; p < 4; p++) begin
+      apb_write(ADDR_THRESH0 + 12'(4 * p) + 12'(p), 32'h1234_5000 | 32'(p) | 32'(16'hA5 << (2 * p)));
+    end
+    check_settings("THRESH patterns");
+    for (int p = 0; p < 4; p++) begin
+      apb_write(ADDR_THRESH0 + 12'(4 * p), 32'h5555 ^ 32'(p << 12));
+    end
+    check_settings("THRESH alternating bits");
+    apb_write(ADDR_AVG_SHIFT, 32'h0);
+    check_settings("AVG_SHIFT zero");
+
+    // read-only and unmapped addresses
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_COMMIT_COUNT, ADDR_OVERFLOW_COUNT,
+                  ADDR_MALFORMED_COUNT, ADDR_SLOT_COUNT, ADDR_RING_LEVEL};
+    foreach (read_only[i]) begin
+      apb_write(read_only[i], 32'hFFFF_FFFF);
+    end
+    check_read(ADDR_ID, expected_id(), 32'hFFFF_FFFF, "ID after a write");
+    for (logic [11:0] a = ADDR_FRAME_COUNT; a <= ADDR_RING_LEVEL; a += 4) begin
+      check_read(a, 32'h0, 32'hFFFF_FFFF, "counter after a write");
+    end
+    unmapped = '{12'h038, 12'h03C, 12'h040, 12'h04C, 12'h08C, 12'h10C, 12'h20C, 12'h40C, 12'h80C, 12'hFFC};
+    foreach (unmapped[i]) begin
+      apb_read(unmapped[i], read_data);
+      apb_write(unmapped[i], 32'h0000_0007);
+    end
+    check_settings("after unmapped writes");
+
+    // settings back to their reset values for the frames below
+    apb_write(ADDR_AVG_SHIFT, 32'h2);
+    for (int p = 0; p < 4; p++) begin
+      apb_write(ADDR_THRESH0 + 12'(4 * p), 32'h0400);
+    end
+
+    // counters, STATUS and CTRL
+    scene.paint_scene(0);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(3000);
+        check_read(ADDR_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS during the seeding frame");
+        check_read(ADDR_FRAME_COUNT, 32'h1, 32'hFFFF_FFFF, "FRAME_COUNT during the first frame");
+      end
+    join
+    paint_random_blocks(scene, 20, 0, BLOCKS - 1);
+    send_whole(scene);
+    options = whole_frame();
+    options.extra_line_start = 2000;
+    options.stop_after = 2010;
+    paint_random_blocks(scene, 5, 0, BLOCKS - 1);
+    send_frame(scene, options);
+    idle_pixels(1);
+    checkpoint("counters");
+
+    // bits of CTRL other than RELEARN and CLEAR_COUNTERS do nothing
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFC);
+    check_counters("after a CTRL write of unused bits");
+    apb_write(ADDR_CTRL, 32'h2);
+    check_counters("after CLEAR_COUNTERS");
+    paint_random_blocks(scene, 10, 0, BLOCKS - 1);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(7000);
+        check_read(ADDR_STATUS, 32'h3, 32'hFFFF_FFFF, "STATUS during a normal frame");
+      end
+    join
+    idle_pixels(1);
+    checkpoint("after a frame past CLEAR_COUNTERS");
+    if (frames.size() > 0 && frames[frames.size() - 1].seeding) begin
+      fail("a CTRL write of unused bits started a seeding frame");
+    end
+  endtask
+
+  // Drained words against the Python model's files
+  logic [63:0] pixels_a[65536];
+  logic [63:0] pixels_b[65536];
+  logic [63:0] expected_a[16384];
+  logic [63:0] expected_b[16384];
+
+  task automatic test_vectors();
+    int beats;
+    int words;
+    int model_words;
+    int mismatches;
+
+    // Each file is read into two arrays filled with different values, so a
+    // line is present wherever either array changed.
+    for (int i = 0; i < 65536; i++) begin
+      pixels_a[i] = 64'h0;
+      pixels_b[i] = {64{1'b1}};
+    end
+    for (int i = 0; i < 16384; i++) begin
+      expected_a[i] = 64'h0;
+      expected_b[i] = {64{1'b1}};
+    end
+    $readmemh("tests/cases/vectors_pixels.hex", pixels_a);
+    $readmemh("tests/cases/vectors_pixels.hex", pixels_b);
+    $readmemh("tests/cases/vectors_expected.hex", expected_a);
+    $readmemh("tests/cases/vectors_expected.hex", expected_b);
+    beats = 0;
+    while (beats < 65536 && !(pixels_a[beats] === 64'h0 && pixels_b[beats] === {64{1'b1}})) begin
+      beats++;
+    end
+    words = 0;
+    while (words < 16384 && !(expected_a[words] === 64'h0 && expected_b[words] === {64{1'b1}})) begin
+      words++;
+    end
+    note($sformatf("vectors: %0d beats, %0d expected words", beats, words));
+    if (beats == 0 || beats % FRAME_BEATS != 0 || words == 0) begin
+      fail($sformatf("vector files unreadable or incomplete: %0d beats, %0d words", beats, words));
+      return;
+    end
+    if (model.points != 4) begin
+      fail($sformatf("the vectors are for 4 background points, the design has %0d", model.points));
+    end
+
+    for (int i = 0; i < beats; i++) begin
+      @(negedge clk);
+      pix_valid = 1'b1;
+      pix_frame_start = (i % FRAME_BEATS) == 0;
+      pix_line_start = (i % LINE_BEATS) == 0 && (i % FRAME_BEATS) != 0;
+      pix_data = pixels_a[i];
+    end
+    idle_pixels(1);
+    checkpoint("vectors");
+
+    if (drained_word.size() != words) begin
+      fail($sformatf("vectors: %0d words drained, %0d expected", drained_word.size(), words));
+    end
+    mismatches = 0;
+    for (int i = 0; i < words && i < drained_word.size(); i++) begin
+      if (drained_word[i] !== expected_a[i]) begin
+        if (mismatches == 0) begin
+          fail($sformatf("vectors: word %0d drained at %0.3f ns is 0x%016h, the file has 0x%016h", i,
+                         drained_ns[i], drained_word[i], expected_a[i]));
+        end
+        mismatches++;
+      end
+    end
+
+    // the bench model against the Python model
+    model_words = 0;
+    foreach (frames[f]) begin
+      foreach (frames[f].words[i]) begin
+        if (model_words < words && frames[f].words[i] !== expected_a[model_words] && mismatches >= 0) begin
+          fail($sformatf("vectors: the bench model gives 0x%016h for word %0d, the file 0x%016h",
+                         frames[f].words[i], model_words, expected_a[model_words]));
+          mismatches = -1;
+        end
+        model_words++;
+      end
+    end
+    if (model_words != words) begin
+      fail($sformatf("vectors: the bench model expects %0d words, the file %0d", model_words, words));
+    end
+  endtask
+
+  // Random mix of content, gaps, framing errors, drain stalls and settings
+  task automatic test_random();
+    send_options_t options;
+    int frame_count;
+
+    apb_write(ADDR_AVG_SHIFT, stimulus.range(0, 3));
+    scene.paint_scene(stimulus.below(32));
+    send_whole(scene);
+    frame_count = 10;
+    for (int f = 0; f < frame_count; f++) begin
+      int choice;
+      options = whole_frame();
+      choice = stimulus.below(100);
+      if (choice < 12) begin
+        options.stop_after = stimulus.range(1, FRAME_BEATS - 1);
+      end else if (choice < 18) begin
+        options.extra_line_start = stimulus.range(1, FRAME_BEATS - 1);
+        if (options.extra_line_start % LINE_BEATS == 0) begin
+          options.extra_line_start++;
+        end
+        options.stop_after = options.extra_line_start + stimulus.range(1, 200);
+      end else if (choice < 24) begin
+        options.drop_line_start = LINE_BEATS * stimulus.range(1, 255);
+        options.stop_after = options.drop_line_start + stimulus.range(1, 50);
+      end else if (choice < 45) begin
+        options.gap_percent = stimulus.range(1, 30);
+      end
+      case (stimulus.below(4))
+        0: ready_mode = READY_HIGH;
+        1: ready_mode = READY_PATTERN;
+        default: begin
+          ready_mode = READY_RANDOM;
+          ready_percent = stimulus.range(30, 100);
+        end
+      endcase
+      if (stimulus.below(4) == 0) begin
+        scene.paint_scene(stimulus.below(32));
+      end
+      paint_random_blocks(scene, stimulus.range(0, 50), 0, BLOCKS - 1);
+      fork
+        send_frame(scene, options);
+        begin
+          if (options.stop_after > 3000 && options.gap_percent == 0 && stimulus.below(2) == 0) begin
+            wait_beat(1500);
+            case (stimulus.below(4))
+              0: apb_write(ADDR_AVG_SHIFT, stimulus.range(0, 4));
+              1: apb_write(ADDR_CTRL, 32'h1);
+              default: apb_write(ADDR_THRESH0 + 12'(4 * stimulus.below(4)), stimulus.range(256, 2560));
+            endcase
+          end
+        end
+      join
+      if (options.stop_after < FRAME_BEATS) begin
+        idle_pixels(stimulus.range(0, 3));
+      end
+      if (f == frame_count / 2) begin
+        idle_pixels(1);
+        checkpoint("random, first half");
+        apb_write(ADDR_CTRL, 32'h2);
+      end
+    end
+    idle_pixels(1);
+    checkpoint("random");
+  endtask
+
+  // Watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("timeout_us=%f", limit_us)) begin
+      limit_us = 3000.0;
+    end
+    #(limit_us * 1000.0);
+    $display("BENCH FAIL: watchdog after %0.1f us in test %s", limit_us, test_name);
+    $finish;
+  end
+
+  // Main sequence
+  initial begin
+    errors = 0;
+    checks_enabled = 1'b0;
+    cycle = 0;
+    release_edges = 0;
+    epoch = 0;
+    tracker_open = 1'b0;
+    tracker_position = 0;
+    last_frame_start_ns = 0.0;
+    offer_pending = 1'b0;
+    offer_data = '0;
+    sent_beat = 0;
+    frames_sent = 0;
+    ready_mode = READY_HIGH;
+    ready_percent = 100;
+    ready_run = 0;
+    ready_state = 1'b1;
+    ready_low_index = 0;
+    apb_abandon_on_reset = 1'b0;
+    apb_in_access = 1'b0;
+    apb_access_start_ns = 0.0;
+    apb_complete_ns = 0.0;
+    apb_request = 1'b0;
+    pixel_request = 1'b0;
+
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    pix_valid = 1'b0;
+    pix_frame_start = 1'b0;
+    pix_line_start = 1'b0;
+    pix_data = '0;
+    drn_ready = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    stimulus = new(seed);
+    ready_random = new(seed + 7);
+    scene = new();
+    received = new();
+    model = new(4);
+    new_epoch();
+    epoch = 0;
+
+    start_test();
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, %0d background points", test_name, seed, clk_period_ns,
+                   model.points));
+
+    case (test_name)
+      "workload": test_workload();
+      "worst_strip": test_worst_strip();
+      "overflow": test_overflow();
+      "malformed": test_malformed();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "registers": test_registers();
+      "vectors": test_vectors();
+      "random": test_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $error("frame_store_tb failed");
+    end
+    $finish;
+  end
+
+endmodule
