@@ -24,7 +24,7 @@ equivalence: $(EQ_CANDIDATE)
 	--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	|| { cat $(EQ_DIR)/ref.log; exit 1; }
 ifeq ($(EQ_SCAN),1)
-	perl -0pe 's/^(\s*module\s+frame_store\s*\([^;]*?)\s*\bscan_out\b\s*,?/$$1/m; s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
+	perl -0pe 's/^(\s*module\s+frame_store\s*\([^;]*?)(?:\s*\bscan_out\b\s*,|,\s*\bscan_out\b(?=\s*\)))/$$1/m; s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
 	$(EQ_CANDIDATE) > $(EQ_DIR)/in/net.v
 	grep -q 'wire.*scan_out' $(EQ_DIR)/in/net.v
 else

@@ -9,9 +9,7 @@ PNR_NETLIST ?= $(SYNTH_DIR)/frame_store.v
 PNR_SDC ?= constraints/frame_store.sdc
 PNR_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan.tcl
 # --no-guess stops a stage at a constraint that matches nothing or is dropped.
-# STA-9764 counts the scan enable pins, which only a set_max_delay from scan_en
-# reaches in the layout mode, as unconstrained; flow/place.tcl judges them itself.
-PNR_FLAGS ?= --no-guess --allow STA-9764
+PNR_FLAGS ?= --no-guess
 PLACED_DEF := $(PNR_DIR)/3_place.def
 PLACED_NETLIST := $(PNR_DIR)/3_place.v
 LAYOUT_PICTURE ?= $(PNR_DIR)/layout.png
@@ -109,9 +107,12 @@ $(PNR_DIR)/5_2_route.odb: flow/route.tcl $(PNR_SCRIPTS) $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/6_final.odb: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/5_2_route.odb
 	$(call pnr_stage,finish,6_final,placement routed antennas)
 	grep -E '^(Antenna|Router DRC|Final|Cells)' $(PNR_DIR)/6_final.log || true
-	cp $(PNR_DIR)/6_final.def $(PNR_DIR)/final.def
 
-$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef $(PNR_DIR)/final.def: $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/6_final.odb
+
+# The ECO round's database is the one signed off and handed over.
+SIGNED_STAGE := 7_eco
+$(PNR_DIR)/$(SIGNED_STAGE).def $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).spef $(PNR_DIR)/final.def: $(PNR_DIR)/$(SIGNED_STAGE).odb
 
 # Hand-off views, one session each: the abstract, then each corner's timing.
 # The timing model drops the exceptions that end inside the block, the bounded
@@ -122,22 +123,22 @@ VIEWS_DIR ?= build/views
 VIEW_NAMES := abstract slow fast
 VIEW_FLAGS := $(TWO_CORNER_FLAGS) --allow LPN-0006
 views: $(foreach view,$(VIEW_NAMES),$(VIEWS_DIR)/$(view).log) $(VIEWS_DIR)/frame_store.gds
-	cp $(PNR_DIR)/6_final.v $(VIEWS_DIR)/frame_store.v
-	cp $(PNR_DIR)/6_final.spef $(VIEWS_DIR)/frame_store.spef
+	cp $(PNR_DIR)/$(SIGNED_STAGE).v $(VIEWS_DIR)/frame_store.v
+	cp $(PNR_DIR)/$(SIGNED_STAGE).spef $(VIEWS_DIR)/frame_store.spef
 	cp $(PNR_SDC) $(VIEWS_DIR)/frame_store.sdc
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/%.log: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/6_final.odb
+$(VIEWS_DIR)/%.log: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
 	mkdir -p $(VIEWS_DIR)
 	printf 'check_run {placement routed}\nsource %s\n' flow/finish.tcl > $(VIEWS_DIR)/$*.run.tcl
-	$(PNR_ENV) VIEW=$* VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYPNR) -no_init -threads $(PNR_THREADS) \
+	$(PNR_ENV) VIEW=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYPNR) -no_init -threads $(PNR_THREADS) \
 	  $(PNR_FLAGS) $(VIEW_FLAGS) -exit $(VIEWS_DIR)/$*.run.tcl > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
 
 # GDS: KLayout merges the kit's cell and SRAM layouts into the routed DEF.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
-$(PNR_DIR)/final.gds: scripts/stream_gds.py $(PNR_DIR)/6_final.def
-	$(GDS_PYTHON) scripts/stream_gds.py --def $(PNR_DIR)/6_final.def -o $@ > $(PNR_DIR)/gds.log 2>&1 \
+$(PNR_DIR)/final.gds: scripts/stream_gds.py $(PNR_DIR)/final.def
+	$(GDS_PYTHON) scripts/stream_gds.py --def $(PNR_DIR)/final.def -o $@ > $(PNR_DIR)/gds.log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 	tail -3 $(PNR_DIR)/gds.log
 gds: $(PNR_DIR)/final.gds
@@ -149,8 +150,8 @@ $(VIEWS_DIR)/frame_store.gds: $(PNR_DIR)/final.gds
 # Hold-buffer share of the cell area; the check must also miss on a netlist
 # heavy with hold buffers.
 HOLD_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-hold-area: scripts/hold_area.py $(PNR_DIR)/6_final.v
-	$(PYTHON) scripts/hold_area.py $(PNR_DIR)/6_final.v --liberty $(HOLD_LIBERTY) | tee $(PNR_DIR)/hold_area.txt
+hold-area: scripts/hold_area.py $(PNR_DIR)/$(SIGNED_STAGE).v
+	$(PYTHON) scripts/hold_area.py $(PNR_DIR)/$(SIGNED_STAGE).v --liberty $(HOLD_LIBERTY) | tee $(PNR_DIR)/hold_area.txt
 	if $(PYTHON) scripts/hold_area.py tests/cases/hold_heavy.v --liberty $(HOLD_LIBERTY) > $(PNR_DIR)/hold_area_bad.txt; then \
 	  echo "hold_area.py passed a netlist heavy with hold buffers"; exit 1; \
 	fi
@@ -158,7 +159,7 @@ hold-area: scripts/hold_area.py $(PNR_DIR)/6_final.v
 
 # Register arrival spread, insertion delay and SRAM lead of the routed tree;
 # the check must also miss on an SRAM clocked late.
-CLOCK_STAGE ?= 6_final
+CLOCK_STAGE ?= $(SIGNED_STAGE)
 clock-report: scripts/clock_report.tcl $(PNR_DIR)/$(CLOCK_STAGE).odb
 	$(PNR_ENV) STAGE=$(CLOCK_STAGE) ARRIVALS=$(abspath $(PNR_DIR))/clock_arrivals.txt $(LAYPNR) -no_init \
 	  -threads $(PNR_THREADS) $(PNR_FLAGS) $(TWO_CORNER_FLAGS) -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_report.log 2>&1 \
@@ -174,4 +175,5 @@ eco: $(PNR_DIR)/7_eco.odb
 $(PNR_DIR)/7_eco.odb: flow/eco.tcl $(PNR_SCRIPTS) $(PNR_DIR)/6_final.odb
 	$(call pnr_stage,eco,7_eco,placement routed antennas,$(ROUTE_THREADS))
 	grep -E '^(ECO|Antenna|Router DRC)' $(PNR_DIR)/7_eco.log || true
+	cp $(PNR_DIR)/7_eco.def $(PNR_DIR)/final.def
 $(PNR_DIR)/7_eco.odb: PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
