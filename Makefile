@@ -16,7 +16,7 @@ include tools/equivalence.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: model help lock bench bench-signoff model-test checks-selftest early ci signoff views
+.PHONY: conformance model help lock bench bench-signoff model-test checks-selftest early ci signoff views
 
 help:
 	@echo "targets: setup synth equivalence floorplan place picture check-floorplan bench model ci signoff views"
@@ -34,8 +34,8 @@ model-test:
 
 # The project's own checks, each shown failing on a bad input
 checks-selftest: setup
-	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt tests/cases/cells_good.v
-	! python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt tests/cases/cells_bad.v
+	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt tests/cases/cells_good.v
+	status=0; python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt tests/cases/cells_bad.v || status=$$?; test $$status -eq 1
 
 # Constraints and taps on the placed layout
 early: place
@@ -43,8 +43,15 @@ early: place
 
 ci: lock model-test checks-selftest bench-signoff place check-floorplan equivalence-placed early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
+# Approved-list conformance of the final netlist and layout
+conformance: eco
+	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).v
+	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).def
+
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks
+signoff: eco gds views
+	signoff run $(SIGNOFF_CONFIG) -j 8
+	$(MAKE) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
 
 # Ring protocol models (outside CI; needs the rumur package)
 model:

@@ -4,12 +4,15 @@
     "rtl/apb_bridge.sv",
     "rtl/bg_update.sv",
     "rtl/block_coder.sv",
+    "rtl/burst_store.sv",
     "rtl/clock_gate.sv",
     "rtl/csr.sv",
+    "rtl/drain.sv",
     "rtl/frame_store.sv",
     "rtl/pix_ingress.sv",
     "rtl/quad_accum.sv",
     "rtl/reset_sync.sv",
+    "rtl/slot_alloc.sv",
     "rtl/slot_packer.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_512x64.sv",

@@ -54,7 +54,12 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Edits
-# Each fix is scripted here as database or repair commands. None is open.
+# Slew on extracted wires: sign-off reads the slow corner with the extracted
+# capacitance a tenth higher than nominal, and buffers added by the route
+# stage's own repair were rerouted after it had judged them. One run left two
+# pins over the 1 ns limit (1.51 ns behind load_slew14266 on a detour around
+# BURST2), so slew and load are repaired once more here with a fifth in hand.
+repair_design -slew_margin 25 -cap_margin 20
 
 detailed_placement
 

@@ -20,18 +20,19 @@ set ::clock_tree_built 1
 # cells, so that the integrator's own drivers count once. The functional mode
 # is the one the die runs in.
 set view [setting_from_env VIEW ""]
+set view_stage [setting_from_env VIEW_STAGE 7_eco]
 if {$view eq "abstract"} {
-  read_db $results_dir/6_final.odb
+  read_db $results_dir/$view_stage.odb
   file mkdir $views_dir
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   return
 } elseif {$view in {slow fast}} {
   define_scene $view -liberty [set ${view}_libs]
-  read_db $results_dir/6_final.odb
+  read_db $results_dir/$view_stage.odb
   set ::timing_view 1
   set sdc_mode func
   read_constraints
-  read_spef $results_dir/6_final.spef
+  read_spef $results_dir/$view_stage.spef
   file mkdir $views_dir
   write_timing_model -scene $view -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
   report_checks -path_delay min_max -scenes $view -group_path_count 1

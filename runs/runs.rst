@@ -1,0 +1,48 @@
+Runs
+====
+
+One row for each layout. Slacks are at the slow corner for setup and the worse corner for hold, in ns; area is the standard-cell area in um2 without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R01
+     - 5a968e2
+     - synthesis
+     - +0.03 (estimate)
+     - 0
+     - --
+     - --
+     - --
+     - 443,116
+     - r01_first_synthesis.rst
+   * - R02
+     - 5a968e2
+     - global placement
+     - +0.45
+     - 0
+     - --
+     - 0
+     - --
+     - 574,088
+     - r02_first_placement.rst
+   * - R03
+     - 6a3be47 (06:44 netlist)
+     - GDS, layout sign-off groups
+     - +0.878
+     - 0
+     - +0.111
+     - 0
+     - 0
+     - 621,441
+     - r03_first_route.rst
