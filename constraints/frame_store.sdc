@@ -63,7 +63,14 @@ set_timing_derate -late -net_delay 1.05
 
 # Electrical limits
 set_max_fanout 8 [current_design]
-set_max_transition 1.0 [current_design]
+if {$mode eq "layout"} {
+  # The flow repairs to a quarter less than the limit, because sign-off reads the slow
+  # corner with a tenth more wire capacitance and routed detours run longer than
+  # their estimates (two nets into the burst store read 1.17 ns at 1.0 here).
+  set_max_transition 0.75 [current_design]
+} else {
+  set_max_transition 1.0 [current_design]
+}
 
 # Port budgets count from the mean clock arrival at the registers once the tree is built.
 source /opt/signoff/sdc.tcl

@@ -32,6 +32,11 @@ set quad_b [expr {-2.0 * ($core_margin_y + $core_margin_x / $aspect_ratio)}]
 set quad_c [expr {4.0 * $core_margin_x * $core_margin_y - $used_area / $target_utilization}]
 set die_width [expr {(-$quad_b + sqrt($quad_b * $quad_b - 4.0 * $quad_a * $quad_c)) / (2.0 * $quad_a)}]
 set die_height [expr {$die_width / $aspect_ratio}]
+# The side escapes widen the die at the same area, so the outline ends a little
+# longer than the aspect ratio and utilization stays at the target.
+set die_area [expr {$die_width * $die_height}]
+set die_width [expr {$die_width + 2.0 * $side_escape}]
+set die_height [expr {$die_area / $die_width}]
 
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
@@ -115,8 +120,8 @@ proc macro_size {inst} {
 set placements {}
 lassign [macro_size [dict get $macros BG1]] macro_width bg_height
 lassign [macro_size [dict get $macros SB1]] macro_width sb_height
-set west_x $core_x0
-set east_x [expr {$core_x0 + [snap [expr {$core_width - $macro_width}] $site_width]}]
+set west_x [expr {$core_x0 + [snap $side_escape $site_width up]}]
+set east_x [expr {$core_x0 + [snap [expr {$core_width - $macro_width - $side_escape}] $site_width]}]
 
 set y [expr {$core_y0 + [snap [expr {$core_height - $bg_height}] $row_height]}]
 dict set placements BG1 [list $west_x $y R0]

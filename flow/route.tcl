@@ -79,6 +79,15 @@ for {set round 1} {$round <= 3} {incr round} {
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+# Buffers added for slew can take hold away on short paths, so hold is
+# repaired once more on the final global routes.
+if {[worst_slack -min -scene fast] < $hold_margin || [worst_slack -min -scene slow] < $hold_margin} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 timing_summary "Repaired on global routes"
 puts "Repair done: [expr {[clock seconds] - $start}] s"
 

@@ -54,6 +54,12 @@ set corridor_layers {Metal2 Metal4}
 set corridor_pitch 0.48
 set track_share 0.5
 set corridor_width 130.0
+# A channel's outer end meets the core edge, and Metal5 alone cannot take a net
+# north or south over a macro. Each column therefore stands off the side edge by
+# an escape, or the nets from a channel's outer end to the band beyond the next
+# macro detour some 2 mm around it (1.5 ns of slew on one such net). The escape
+# is narrower than the strips that get cells, so it carries wires only.
+set side_escape 15.0
 set macro_halo 5.0
 
 # Blocked strips narrower than this are left without cells
