@@ -135,7 +135,7 @@ module apb_bridge (
 
   // The answer is registered, so it is only correct while the master holds the access phase
   ready_in_access_phase: assert property (
-    @(posedge pclk)
+    @(posedge pclk) disable iff (!apb_rst_n)
     apb_pready |-> apb_psel & apb_penable
   );
 

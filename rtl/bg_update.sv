@@ -99,7 +99,7 @@ module bg_update #(
     compare_buffer <= wait_buffer;
   end
 
-  context_steady: assert property (@(posedge clk) !(block_end && (issue_valid || wait_valid)
+  context_steady: assert property (@(posedge clk) disable iff (!rst_n) !(block_end && (issue_valid || wait_valid)
     && (frame_thresholds != thresholds || frame_seeding != seeding
         || (!frame_seeding && frame_avg_shift != avg_shift))));
 
@@ -224,7 +224,7 @@ module bg_update #(
 
     // Reads of one bank are at least two cycles apart, so a held write-back
     // always leaves in the next cycle, before the bank's next result arrives.
-    single_entry: assert property (@(posedge clk) !(writeback_new[b] && writeback_pending[b] && !memory_write[b]));
+    single_entry: assert property (@(posedge clk) disable iff (!rst_n) !(writeback_new[b] && writeback_pending[b] && !memory_write[b]));
   end
 
   sram_512x64 u_bank0 (

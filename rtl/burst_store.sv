@@ -189,9 +189,9 @@ module burst_store (
   assign fetch_data = bank_data[data_bank];
 
   // Arbitration
-  read_bank_free: assert property (@(posedge clk)
+  read_bank_free: assert property (@(posedge clk) disable iff (!rst_n)
     fetch_issue |-> !bank_write[read_bank]);
-  bank_single_write: assert property (@(posedge clk)
+  bank_single_write: assert property (@(posedge clk) disable iff (!rst_n)
     store_count != 2'd3);
 
 endmodule

@@ -283,14 +283,14 @@ module csr #(
     assign count[i] = {high, low};
 
     low_full_tracks_low: assert property (
-      @(posedge clk)
+      @(posedge clk) disable iff (!rst_n)
       !$isunknown(low_full) |-> low_full == (low == 16'hFFFF)
     );
   end
 
   // A request is only taken between two core reset flags
   perform_after_flag: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     perform |-> !flag_synced
   );
 

@@ -127,11 +127,11 @@ module drain (
   assign drn_data = entry[0];
 
   // Drain invariants
-  fifo_no_overflow: assert property (@(posedge clk)
+  fifo_no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     push |-> (!entry_full[3] || pop));
-  fifo_and_reads_within_depth: assert property (@(posedge clk)
+  fifo_and_reads_within_depth: assert property (@(posedge clk) disable iff (!rst_n)
     ($countones(entry_full) + read_in_macro + read_in_wrapper) <= 4);
-  read_committed_only: assert property (@(posedge clk)
+  read_committed_only: assert property (@(posedge clk) disable iff (!rst_n)
     fetch_issue |-> (tail != commit));
 
 endmodule

@@ -182,21 +182,21 @@ module slot_alloc (
   end
 
   // Ring invariants
-  ring_order: assert property (@(posedge clk)
+  ring_order: assert property (@(posedge clk) disable iff (!rst_n)
     (12'(commit - tail) <= ring_level) && (ring_level <= 12'd2048));
-  closed_at_commit: assert property (@(posedge clk)
+  closed_at_commit: assert property (@(posedge clk) disable iff (!rst_n)
     !frame_open |-> (head == commit));
 
   // Packer protocol
-  one_item: assert property (@(posedge clk)
+  one_item: assert property (@(posedge clk) disable iff (!rst_n)
     $onehot0({pk_start, pk_slot, pk_map, pk_end, pk_abort}));
-  start_between_frames: assert property (@(posedge clk)
+  start_between_frames: assert property (@(posedge clk) disable iff (!rst_n)
     pk_start |-> !(frame_open || frame_dropped));
-  items_in_frame: assert property (@(posedge clk)
+  items_in_frame: assert property (@(posedge clk) disable iff (!rst_n)
     (pk_slot || pk_map || pk_end || pk_abort) |-> (frame_open || frame_dropped));
-  payload_before_item: assert property (@(posedge clk)
+  payload_before_item: assert property (@(posedge clk) disable iff (!rst_n)
     (pk_start || pk_slot || pk_map || pk_end || pk_abort) |-> (write_left == 4'd0));
-  payload_within_slot: assert property (@(posedge clk)
+  payload_within_slot: assert property (@(posedge clk) disable iff (!rst_n)
     (write_left != 4'd0) |-> ({2'd0, pk_wr_count} <= write_left));
 
 endmodule

@@ -59,6 +59,6 @@ module strip_buffer (
 
   assign sb_rd_data = data_select ? read_data1 : read_data0;
 
-  buffers_apart: assert property (@(posedge clk) (write_enable & read_enable) == 2'b00);
+  buffers_apart: assert property (@(posedge clk) disable iff (!rst_n) (write_enable & read_enable) == 2'b00);
 
 endmodule
