@@ -55,7 +55,7 @@
       "tests/cases/vectors_pixels.hex",
       "tests/cases/vectors_expected.hex"
     ],
-    "seconds": 40,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=worst_strip",
@@ -67,6 +67,7 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=vectors",
+      "+test=random +seed=1",
       "+test=random +seed=2"
     ],
     "defines": [

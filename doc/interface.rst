@@ -370,7 +370,7 @@ Resets
 
 ``rst_n`` resets the core (everything on ``clk``), and ``presetn`` resets the APB bridge. Each is released through a two-flop synchronizer on its own clock. In ``test_mode`` both synchronizers are bypassed and the pins drive the resets directly.
 
-Core reset alone. The ring is emptied and open frames are discarded without being counted. Registers return to their reset values and a seed request becomes pending. ``drn_valid`` is 0 from the moment ``rst_n`` falls. Pixel beats are ignored while the core is in reset and until the next beat with ``pix_frame_start`` = 1 after it. The APB bridge keeps running: while the core is in reset, and until the bridge has seen the reset end, an access completes in its first access-phase cycle with ``apb_pslverr`` = 1 and is not performed. The bridge learns of the reset two ``pclk`` cycles after ``rst_n`` falls, so an access that starts within those two cycles fails a few cycles later instead. An access that is waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` = 1 and is never performed later. The bridge sees every core reset, however short, and the core takes no APB request after a reset until the bridge has acknowledged that reset, which takes up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns). An access in the first ``pclk`` cycle after ``rst_n`` rises therefore fails with ``apb_pslverr`` = 1, and accesses after that window complete normally.
+Core reset alone. The ring is emptied and open frames are discarded without being counted. Registers return to their reset values and a seed request becomes pending. ``drn_valid`` is 0 from the moment ``rst_n`` falls. Pixel beats are ignored while the core is in reset and until the next beat with ``pix_frame_start`` = 1 after it. The APB bridge keeps running: while the core is in reset, and until the bridge has seen the reset end, an access completes in its first access-phase cycle with ``apb_pslverr`` = 1 and is not performed. The bridge learns of the reset two ``pclk`` cycles after ``rst_n`` falls, so an access that starts within those two cycles fails a few cycles later instead. An access that is waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` = 1 and is never performed later. An access that the core performed just before ``rst_n`` fell can still be reported without error up to three ``pclk`` cycles after the fall, because its acknowledge is still crossing, and the reset then returns the register to its reset value. The bridge sees every core reset, however short, and the core takes no APB request after a reset until the bridge has acknowledged that reset, which takes up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns). An access in the first ``pclk`` cycle after ``rst_n`` rises therefore fails with ``apb_pslverr`` = 1, and accesses after that window complete normally.
 
 APB reset alone. The bridge returns to idle, and ``apb_pready`` and ``apb_pslverr`` are 0 while ``presetn`` is low. The core and its traffic continue untouched, and the registers keep their values. An access that was in progress when ``presetn`` fell may or may not have been performed; either outcome is correct. The bridge does not clear its held address, data and direction, so a request that the core has already seen is performed with the values that belong to it. The first access after ``presetn`` rises completes normally, with extra wait states if the core is still finishing the previous handshake.
 

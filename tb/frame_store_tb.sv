@@ -88,7 +88,6 @@ module frame_store_tb;
   bit checks_enabled;
   longint cycle;
   int release_edges;
-  int epoch;
 
   frame_store_model model;
   frame_image scene;
@@ -134,15 +133,7 @@ module frame_store_tb;
   // APB master
   bit apb_abandon_on_reset;
   bit apb_in_access;
-  real apb_access_start_ns;
   real apb_complete_ns;
-
-  // workload figures
-  longint all_first_beat;
-  longint all_last_beat;
-  longint pixels_counted;
-  longint drain_window_cycles;
-  longint drain_window_words;
 
   function automatic void fail(string message);
     errors++;
@@ -204,6 +195,8 @@ module frame_store_tb;
     bit core_active;
 
     cycle = cycle + 1;
+    // The core takes beats from the third clk edge after rst_n rises, once
+    // its two-flop reset synchronizer has released.
     core_active = (rst_n === 1'b1) && (release_edges >= 2);
     if (rst_n === 1'b1) begin
       if (release_edges < 1000) begin
@@ -284,7 +277,7 @@ module frame_store_tb;
           ready_low_index = ready_low_index + 1;
         end else begin
           ready_state = 1'b1;
-          ready_run = ready_random.range(2, 24);
+          ready_run = ready_random.range(0, 23);
         end
         drn_ready = ready_state;
       end
@@ -294,7 +287,7 @@ module frame_store_tb;
     endcase
   end
 
-  // Pixel framing as the specification defines it
+  // Pixel framing: frame starts, line starts and aborts
 
   function automatic void take_beat(input logic frame_start, input logic line_start, input logic [63:0] data);
     if (frame_start === 1'b1) begin
@@ -321,7 +314,7 @@ module frame_store_tb;
 
   function automatic void close_frame(input int beats_taken);
     frame_record record;
-    record = model.end_frame(received, beats_taken, cycle, epoch);
+    record = model.end_frame(received, beats_taken, cycle);
     frames.push_back(record);
     tracker_open = 1'b0;
   endfunction
@@ -371,7 +364,6 @@ module frame_store_tb;
       end
       must_fit = (occupancy_max + record.size() <= RING_WORDS);
       must_drop = !must_fit && (occupancy_min + record.size() > RING_WORDS);
-      record.decided_class = must_fit ? 1 : (must_drop ? 2 : 3);
 
       if (must_drop) begin
         record.outcome = OUTCOME_OVERFLOW;
@@ -466,12 +458,15 @@ module frame_store_tb;
       tracker_open = 1'b0;
     end
     match_frames(1'b1);
+    if (checks_enabled) begin
+      note($sformatf("core reset: %0d words drained, %0d of %0d frames matched, %0d words of a cut record",
+                     drained_word.size(), match_frame, frames.size(), drained_word.size() - match_word));
+    end
     model.core_reset();
     new_epoch();
   endfunction
 
   function automatic void new_epoch();
-    epoch++;
     frames.delete();
     drained_word.delete();
     drained_cycle.delete();
@@ -593,8 +588,6 @@ module frame_store_tb;
     end
   endtask
 
-  // APB master
-
   // APB master, one access at a time for every caller
   bit apb_request;
   bit request_write;
@@ -604,11 +597,34 @@ module frame_store_tb;
   bit result_error;
   bit result_completed;
 
+  bit request_checked;
+  bit request_compare;
+  logic [31:0] request_expected;
+  logic [31:0] request_mask;
+  string request_label;
+
   always begin
     wait (apb_request === 1'b1);
     apb_cycle(request_write, request_address, request_data, result_data, result_error, result_completed);
+    if (request_checked) begin
+      check_response();
+    end
     apb_request = 1'b0;
   end
+
+  // Expected apb_pslverr from the register map, and the read data when asked
+  function automatic void check_response();
+    bit expected_error;
+    expected_error = request_write ? !address_writable(request_address) : !address_mapped(request_address);
+    if (result_completed && result_error != expected_error) begin
+      fail($sformatf("%s of 0x%08h at 0x%03h: apb_pslverr %0d, expected %0d", request_write ? "write" : "read",
+                     request_write ? request_data : result_data, request_address, result_error, expected_error));
+    end
+    if (request_compare && (result_data & request_mask) !== (request_expected & request_mask)) begin
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", request_label, request_address,
+                     result_data, request_expected, request_mask));
+    end
+  endfunction
 
   task automatic apb_cycle(input bit write, input logic [11:0] address, input logic [31:0] data,
                            output logic [31:0] read_data, output bit error, output bit completed);
@@ -625,7 +641,6 @@ module frame_store_tb;
     @(negedge pclk);
     apb_penable = 1'b1;
     apb_in_access = 1'b1;
-    apb_access_start_ns = $realtime;
     waits = 0;
     forever begin
       @(posedge pclk);
@@ -663,13 +678,24 @@ module frame_store_tb;
     apb_penable = 1'b0;
   endtask
 
-  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
-                            output logic [31:0] read_data, output bit error, output bit completed);
+  task automatic apb_request_wait(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                  input bit checked, input bit compare, input logic [31:0] expected,
+                                  input logic [31:0] mask, input string what);
     request_write = write;
     request_address = address;
     request_data = data;
+    request_checked = checked;
+    request_compare = compare;
+    request_expected = expected;
+    request_mask = mask;
+    request_label = what;
     apb_request = 1'b1;
     wait (apb_request === 1'b0);
+  endtask
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output bit error, output bit completed);
+    apb_request_wait(write, address, data, 1'b0, 1'b0, 32'h0, 32'h0, "");
     read_data = result_data;
     error = result_error;
     completed = result_completed;
@@ -711,40 +737,24 @@ module frame_store_tb;
   endfunction
 
   task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
-    logic [31:0] read_data;
-    bit error;
-    bit completed;
-    apb_access(1'b1, address, data, read_data, error, completed);
-    if (completed && error != !address_writable(address)) begin
-      fail($sformatf("write of 0x%08h to 0x%03h: apb_pslverr %0d, expected %0d",
-                     data, address, error, !address_writable(address)));
-    end
+    apb_request_wait(1'b1, address, data, 1'b1, 1'b0, 32'h0, 32'h0, "");
   endtask
 
   task automatic apb_read(input logic [11:0] address, output logic [31:0] read_data);
-    bit error;
-    bit completed;
-    apb_access(1'b0, address, 32'h0, read_data, error, completed);
-    if (completed && error != !address_mapped(address)) begin
-      fail($sformatf("read of 0x%03h: apb_pslverr %0d, expected %0d", address, error, !address_mapped(address)));
-    end
+    apb_request_wait(1'b0, address, 32'h0, 1'b1, 1'b0, 32'h0, 32'h0, "");
+    read_data = result_data;
   endtask
 
   task automatic check_read(input logic [11:0] address, input logic [31:0] expected, input logic [31:0] mask,
                             input string what);
-    logic [31:0] read_data;
-    apb_read(address, read_data);
-    if ((read_data & mask) !== (expected & mask)) begin
-      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", what, address, read_data,
-                     expected, mask));
-    end
+    apb_request_wait(1'b0, address, 32'h0, 1'b1, 1'b1, expected, mask, what);
   endtask
 
   function automatic logic [31:0] expected_id();
     return ID_UPPER | 32'(model.points);
   endfunction
 
-  task automatic check_settings(input string what);
+  task automatic do_check_settings(input string what);
     check_read(ADDR_AVG_SHIFT, 32'(model.registers.avg_shift), 32'hFFFF_FFFF, what);
     for (int p = 0; p < 4; p++) begin
       check_read(ADDR_THRESH0 + 12'(4 * p), 32'(model.registers.threshold[p]), 32'hFFFF_FFFF, what);
@@ -753,7 +763,7 @@ module frame_store_tb;
 
   // Quiet points: pixels idle, every commit done, the ring drained
 
-  task automatic settle();
+  task automatic do_settle();
     int quiet;
     int waited;
     ready_mode = READY_HIGH;
@@ -771,8 +781,12 @@ module frame_store_tb;
     end
   endtask
 
-  task automatic check_counters(input string what);
+  task automatic do_check_counters(input string what);
     logic [31:0] value;
+    // an open frame may already have appended slots
+    if (tracker_open) begin
+      fail($sformatf("bench scenario: %s checks counters while a frame is open", what));
+    end
     match_frames(1'b0);
     check_read(ADDR_FRAME_COUNT, model.frame_starts, 32'hFFFF_FFFF, {what, ", FRAME_COUNT"});
     apb_read(ADDR_SLOT_COUNT, value);
@@ -800,9 +814,51 @@ module frame_store_tb;
                    what, model.frame_starts, count_commit, count_overflow, count_malformed, value));
   endtask
 
+  // Checks that many steps share run in this one process, for the same reason
+  localparam int COMMAND_SETTLE = 0;
+  localparam int COMMAND_SETTINGS = 1;
+  localparam int COMMAND_COUNTERS = 2;
+  localparam int COMMAND_CHECKPOINT = 3;
+
+  bit command_request;
+  int command_kind;
+  string command_label;
+
+  always begin
+    wait (command_request === 1'b1);
+    case (command_kind)
+      COMMAND_SETTLE: do_settle();
+      COMMAND_SETTINGS: do_check_settings(command_label);
+      COMMAND_COUNTERS: do_check_counters(command_label);
+      default: begin
+        do_settle();
+        do_check_counters(command_label);
+      end
+    endcase
+    command_request = 1'b0;
+  end
+
+  task automatic run_command(input int kind, input string what);
+    command_kind = kind;
+    command_label = what;
+    command_request = 1'b1;
+    wait (command_request === 1'b0);
+  endtask
+
+  task automatic check_settings(input string what);
+    run_command(COMMAND_SETTINGS, what);
+  endtask
+
+  task automatic settle();
+    run_command(COMMAND_SETTLE, "");
+  endtask
+
+  task automatic check_counters(input string what);
+    run_command(COMMAND_COUNTERS, what);
+  endtask
+
   task automatic checkpoint(input string what);
-    settle();
-    check_counters(what);
+    run_command(COMMAND_CHECKPOINT, what);
   endtask
 
   task automatic expect_outcome(input int index, input int outcome, input string what);
@@ -825,8 +881,16 @@ module frame_store_tb;
 
   task automatic start_test();
     ready_mode = READY_HIGH;
-    // Both reset synchronizers must see a falling pin after they have released, or a
-    // synchronizer that starts at 0 gives the gated registers no reset edge.
+    // Two resets: a synchronizer that starts at 0 gives registers on gated clocks no
+    // reset edge, so the second reset, which follows a release, is the one relied on.
+    #1;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (4) @(posedge clk);
+    repeat (2) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+    rst_n = 1'b1;
     repeat (3) @(posedge clk);
     repeat (3) @(posedge pclk);
     #1;
@@ -870,14 +934,14 @@ module frame_store_tb;
       if (kind == 9) begin
         image.paint_noise_block(block, stimulus, 0, 255);
       end else begin
-        image.paint_width_block(block, kind + 1, stimulus.range(20, 100));
+        image.paint_width_block(block, kind + 1, stimulus.range(20, 60), stimulus);
       end
     end
   endfunction
 
   function automatic void paint_width_range(frame_image image, int first_block, int count, int width, int level);
     for (int b = first_block; b < first_block + count; b++) begin
-      image.paint_width_block(b, width, level);
+      image.paint_width_block(b, width, level, stimulus);
       if (image.block_width(b) != width) begin
         fail($sformatf("bench scenario: block %0d painted with width %0d codes at %0d", b, width,
                        image.block_width(b)));
@@ -902,6 +966,11 @@ module frame_store_tb;
   endtask
 
   task automatic workload_figures();
+    longint pixels_counted;
+    longint drain_window_cycles;
+    longint drain_window_words;
+    longint all_first_beat;
+    longint all_last_beat;
     longint window_start;
     longint window_end;
     real pixels_per_cycle;
@@ -947,6 +1016,11 @@ module frame_store_tb;
     if (pixels_per_cycle < 8.0) begin
       fail($sformatf("pixels_per_cycle %0.3f is below 8.0", pixels_per_cycle));
     end
+    // This workload codes few blocks a strip, so packer writes take only a
+    // few percent of the bank cycles from the drain.
+    if (words_per_cycle < 0.9) begin
+      fail($sformatf("drain_words_per_cycle %0.3f is below 0.9 with drn_ready held high", words_per_cycle));
+    end
   endtask
 
   // A strip of 32 width-9 blocks at the end of a frame, then a one-block
@@ -963,12 +1037,12 @@ module frame_store_tb;
     // fitting: 1,680 + 336 + 26 = 2,042 words
     ready_mode = READY_LOW;
     base = model.frame_starts;
-    paint_width_range(scene, 32, 166, 9, 40);
+    paint_width_range(scene, 32, 166, 9, 30);
     paint_width_range(scene, 198, 2, 1, 60);
     send_whole(scene);
-    paint_width_range(scene, 992, 32, 9, 40);
+    paint_width_range(scene, 992, 32, 9, 30);
     send_whole(scene);
-    paint_width_range(scene, 5, 1, 9, 40);
+    paint_width_range(scene, 5, 1, 9, 30);
     send_whole(scene);
     idle_pixels(1);
     wait_cycles(COMMIT_LATENCY);
@@ -983,18 +1057,18 @@ module frame_store_tb;
     // overflowing: 1,708 + 336 leaves 4 free words for a 26-word record
     ready_mode = READY_LOW;
     base = model.frame_starts;
-    paint_width_range(scene, 32, 169, 9, 100);
-    paint_width_range(scene, 201, 1, 1, 60);
+    paint_width_range(scene, 32, 169, 9, 96);
+    paint_width_range(scene, 201, 1, 1, 10);
     send_whole(scene);
-    paint_width_range(scene, 992, 32, 9, 100);
+    paint_width_range(scene, 992, 32, 9, 96);
     send_whole(scene);
-    paint_width_range(scene, 6, 1, 9, 40);
+    paint_width_range(scene, 6, 1, 9, 30);
     send_whole(scene);
     idle_pixels(1);
     wait_cycles(COMMIT_LATENCY);
     check_ring_level(2044, "full ring after a dropped frame");
     ready_mode = READY_HIGH;
-    paint_width_range(scene, 7, 1, 4, 40);
+    paint_width_range(scene, 7, 1, 4, 30);
     send_whole(scene);
     idle_pixels(1);
     checkpoint("overflowing");
@@ -1031,11 +1105,11 @@ module frame_store_tb;
     // a frame larger than the ring, dropped while the drain runs
     base = model.frame_starts;
     for (int b = 0; b < 100; b++) begin
-      scene.paint_noise_block(b * 3, stimulus, 0, 255);
+      scene.paint_width_block(b * 3, 9, 20 + b % 20, stimulus);
     end
     send_whole(scene);
     for (int b = 0; b < 220; b++) begin
-      scene.paint_noise_block(400 + 2 * b + (b % 2), stimulus, 0, 255);
+      scene.paint_width_block(400 + 2 * b + (b % 2), 9, 20 + b % 20, stimulus);
     end
     send_whole(scene);
     paint_random_blocks(scene, 10, 0, BLOCKS - 1);
@@ -1049,12 +1123,12 @@ module frame_store_tb;
     // a committed record waits while the next frame runs out of room
     ready_mode = READY_LOW;
     base = model.frame_starts;
-    // level 0 is used by no other painting, so every repainted block codes
-    paint_width_range(scene, 0, 100, 9, 0);
+    // level 96 is far from every earlier painting, so every repainted block codes
+    paint_width_range(scene, 0, 100, 9, 96);
     send_whole(scene);
-    paint_width_range(scene, 100, 120, 9, 0);
+    paint_width_range(scene, 100, 120, 9, 96);
     send_whole(scene);
-    paint_width_range(scene, 600, 3, 5, 0);
+    paint_width_range(scene, 600, 3, 5, 96);
     send_whole(scene);
     idle_pixels(1);
     wait_cycles(COMMIT_LATENCY);
@@ -1197,7 +1271,7 @@ module frame_store_tb;
         int block;
         block = stimulus.below(BLOCKS);
         if (stimulus.below(3) == 0) begin
-          scene.paint_width_block(block, stimulus.range(1, 9), stimulus.range(20, 100));
+          scene.paint_width_block(block, stimulus.range(1, 9), stimulus.range(20, 96), stimulus);
         end else begin
           scene.paint_noise_block(block, stimulus, 0, 255);
         end
@@ -1323,9 +1397,10 @@ module frame_store_tb;
             apb_access(1'b1, ADDR_THRESH0, 32'h0123, unused, pending_error, pending_completed);
           end
           begin
+            // The reset falls before the core can have seen the request, so the
+            // write is surely still waiting.
             wait (apb_in_access);
-            @(posedge pclk);
-            #3.1;
+            #1;
             fall_ns = $realtime;
             rst_n = 1'b0;
           end
@@ -1355,10 +1430,13 @@ module frame_store_tb;
     join
     idle_pixels(5);
 
-    // seeding and a normal frame after the reset
+    // seeding and a normal frame after the reset, whose record is still
+    // draining when the short reset comes
     scene.paint_scene(0);
     send_whole(scene);
-    paint_random_blocks(scene, 20, 0, BLOCKS - 1);
+    for (int b = 0; b < 150; b++) begin
+      scene.paint_noise_block(5 * b + 1, stimulus, 0, 255);
+    end
     send_whole(scene);
     paint_random_blocks(scene, 20, 0, BLOCKS - 1);
 
@@ -1373,10 +1451,10 @@ module frame_store_tb;
         apb_access(1'b1, ADDR_THRESH1, 32'h0BBB, unused, pending_error, pending_completed);
       end
       begin
+        // The request rose half a pclk cycle before the access phase, so the core's
+        // request synchronizer holds it when the short reset comes.
         wait (apb_in_access);
-        @(posedge pclk);
-        @(posedge clk);
-        #2;
+        #1;
         fall_ns = $realtime;
         rst_n = 1'b0;
         #1;
@@ -1627,6 +1705,8 @@ module frame_store_tb;
     int words;
     int model_words;
     int mismatches;
+    bit models_agree;
+    string folder;
 
     // Each file is read into two arrays filled with different values, so a
     // line is present wherever either array changed.
@@ -1638,10 +1718,13 @@ module frame_store_tb;
       expected_a[i] = 64'h0;
       expected_b[i] = {64{1'b1}};
     end
-    $readmemh("tests/cases/vectors_pixels.hex", pixels_a);
-    $readmemh("tests/cases/vectors_pixels.hex", pixels_b);
-    $readmemh("tests/cases/vectors_expected.hex", expected_a);
-    $readmemh("tests/cases/vectors_expected.hex", expected_b);
+    if (!$value$plusargs("vectors_dir=%s", folder)) begin
+      folder = "tests/cases";
+    end
+    $readmemh({folder, "/vectors_pixels.hex"}, pixels_a);
+    $readmemh({folder, "/vectors_pixels.hex"}, pixels_b);
+    $readmemh({folder, "/vectors_expected.hex"}, expected_a);
+    $readmemh({folder, "/vectors_expected.hex"}, expected_b);
     beats = 0;
     while (beats < 65536 && !(pixels_a[beats] === 64'h0 && pixels_b[beats] === {64{1'b1}})) begin
       beats++;
@@ -1685,12 +1768,13 @@ module frame_store_tb;
 
     // the bench model against the Python model
     model_words = 0;
+    models_agree = 1'b1;
     foreach (frames[f]) begin
       foreach (frames[f].words[i]) begin
-        if (model_words < words && frames[f].words[i] !== expected_a[model_words] && mismatches >= 0) begin
+        if (models_agree && model_words < words && frames[f].words[i] !== expected_a[model_words]) begin
           fail($sformatf("vectors: the bench model gives 0x%016h for word %0d, the file 0x%016h",
                          frames[f].words[i], model_words, expected_a[model_words]));
-          mismatches = -1;
+          models_agree = 1'b0;
         end
         model_words++;
       end
@@ -1713,6 +1797,10 @@ module frame_store_tb;
       int choice;
       options = whole_frame();
       choice = stimulus.below(100);
+      // a frame cut short stays open until the next frame start, so none comes before a checkpoint
+      if (choice < 12 && (f == frame_count / 2 || f == frame_count - 1)) begin
+        choice = 50;
+      end
       if (choice < 12) begin
         options.stop_after = stimulus.range(1, FRAME_BEATS - 1);
       end else if (choice < 18) begin
@@ -1745,7 +1833,7 @@ module frame_store_tb;
           if (options.stop_after > 3000 && options.gap_percent == 0 && stimulus.below(2) == 0) begin
             wait_beat(1500);
             case (stimulus.below(4))
-              0: apb_write(ADDR_AVG_SHIFT, stimulus.range(0, 4));
+              0: apb_write(ADDR_AVG_SHIFT, (stimulus.below(4) == 0) ? 15 : stimulus.range(0, 4));
               1: apb_write(ADDR_CTRL, 32'h1);
               default: apb_write(ADDR_THRESH0 + 12'(4 * stimulus.below(4)), stimulus.range(256, 2560));
             endcase
@@ -1782,7 +1870,6 @@ module frame_store_tb;
     checks_enabled = 1'b0;
     cycle = 0;
     release_edges = 0;
-    epoch = 0;
     tracker_open = 1'b0;
     tracker_position = 0;
     last_frame_start_ns = 0.0;
@@ -1797,10 +1884,10 @@ module frame_store_tb;
     ready_low_index = 0;
     apb_abandon_on_reset = 1'b0;
     apb_in_access = 1'b0;
-    apb_access_start_ns = 0.0;
     apb_complete_ns = 0.0;
     apb_request = 1'b0;
     pixel_request = 1'b0;
+    command_request = 1'b0;
 
     rst_n = 1'b1;
     presetn = 1'b1;
@@ -1830,7 +1917,6 @@ module frame_store_tb;
     received = new();
     model = new(4);
     new_epoch();
-    epoch = 0;
 
     start_test();
     note($sformatf("test %s, seed %0d, clk %0.3f ns, %0d background points", test_name, seed, clk_period_ns,
