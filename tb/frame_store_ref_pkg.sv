@@ -335,6 +335,21 @@ package frame_store_ref_pkg;
       end
       put_block(block, value);
     endfunction
+
+    // Quadrant set to an exact pixel sum, spread as evenly as it goes
+    function void set_quadrant_sum(int block, int quadrant, int sum);
+      int value[64];
+      int index;
+      get_block(block, value);
+      index = 0;
+      for (int r = 0; r < 4; r++) begin
+        for (int c = 0; c < 4; c++) begin
+          value[8 * (r + 4 * (quadrant / 2)) + c + 4 * (quadrant % 2)] = sum / 16 + ((index < sum % 16) ? 1 : 0);
+          index++;
+        end
+      end
+      put_block(block, value);
+    endfunction
   endclass
 
   // One frame as the model expects it at the drain

@@ -1244,6 +1244,25 @@ module frame_store_tb;
     end
     expect_outcome(base + 5, OUTCOME_MALFORMED, "frame aborted at beat 40");
     expect_outcome(base + 6, OUTCOME_COMMITTED, "frame after the abort");
+
+    // A fully significant strip 3, then at the very next beat a new frame
+    // whose fully significant strip 0 ends in the cycle that the reads of
+    // strip 3 finish.
+    base = model.frame_starts;
+    for (int b = 96; b < 128; b++) begin
+      scene.paint_noise_block(b, stimulus, 0, 255);
+    end
+    options = whole_frame();
+    options.stop_after = 4 * 8 * LINE_BEATS;
+    send_frame(scene, options);
+    for (int b = 0; b < 32; b++) begin
+      scene.paint_noise_block(b, stimulus, 0, 255);
+    end
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("new frame right after a coded strip");
+    expect_outcome(base, OUTCOME_MALFORMED, "frame cut after strip 3");
+    expect_outcome(base + 1, OUTCOME_COMMITTED, "frame started at the next beat");
   endtask
 
   task automatic test_backpressure();
@@ -1365,6 +1384,96 @@ module frame_store_tb;
                                       !frames[base + 5].seeding)) begin
       fail("bench scenario: the two relearn writes did not give two seeding frames");
     end
+
+    update_rounding();
+  endtask
+
+  // Blocks are seeded on quadrant sums with low bits set. Block first + p then
+  // steps its quadrant p alone to a sum with those bits clear, so d >>> k drops
+  // set bits of d. The next frame's threshold of point p is one LSB either side
+  // of the exact distance to the rounded background, so a background off by
+  // one in any single point flips that block's map bit.
+  task automatic update_rounding();
+    int shifts[3];
+    int first_blocks[3];
+    int seed_sums[3];
+    int step_sums[3];
+    int test_sums[3];
+    int value[64];
+    int mean[4];
+    int distance;
+    int block;
+    bit expected;
+    frame_record record;
+
+    shifts = '{5, 7, 10};
+    first_blocks = '{416, 648, 880};
+    seed_sums = '{1601, 1607, 1663};
+    step_sums = '{1440, 1760, 1472};
+    test_sums = '{1280, 1760, 1152};
+
+    // the sums are chosen for quadrant means
+    if (model.points != 4) begin
+      fail($sformatf("bench scenario: update rounding needs 4 background points, the design has %0d", model.points));
+      return;
+    end
+
+    apb_write(ADDR_CTRL, 32'h1);
+    for (int p = 0; p < 4; p++) begin
+      apb_write(ADDR_THRESH0 + 12'(4 * p), 32'hFFFF);
+    end
+    for (int i = 0; i < 3; i++) begin
+      for (int p = 0; p < model.points; p++) begin
+        for (int q = 0; q < 4; q++) begin
+          scene.set_quadrant_sum(first_blocks[i] + p, q, seed_sums[i] + 16 * q);
+        end
+      end
+    end
+    send_whole(scene);
+
+    for (int i = 0; i < 3; i++) begin
+      // update step, nothing significant
+      apb_write(ADDR_AVG_SHIFT, shifts[i]);
+      for (int p = 0; p < 4; p++) begin
+        apb_write(ADDR_THRESH0 + 12'(4 * p), 32'hFFFF);
+      end
+      for (int p = 0; p < model.points; p++) begin
+        scene.set_quadrant_sum(first_blocks[i] + p, p, step_sums[i] + 64 * p);
+      end
+      send_whole(scene);
+      idle_pixels(1);
+
+      // Below the background the threshold is the exact distance, so the
+      // block must stay quiet. Above it, one less, so the block must code.
+      expected = 1'b0;
+      for (int p = 0; p < model.points; p++) begin
+        block = first_blocks[i] + p;
+        scene.set_quadrant_sum(block, p, test_sums[i] + 64 * p);
+        scene.get_block(block, value);
+        region_means(value, model.points, mean);
+        distance = mean[p] - model.background[block][p];
+        if (distance > 0) begin
+          distance = distance - 1;
+          expected = 1'b1;
+        end
+        if (distance == 0 || distance < -65535 || distance > 65535) begin
+          fail($sformatf("bench scenario: rounding step %0d has distance %0d at point %0d", i, distance, p));
+        end
+        apb_write(ADDR_THRESH0 + 12'(4 * p), distance < 0 ? -distance : distance);
+      end
+      send_whole(scene);
+      idle_pixels(1);
+
+      record = frames[frames.size() - 1];
+      for (int p = 0; p < model.points; p++) begin
+        block = first_blocks[i] + p;
+        if (record.aborted || record.words[block / 64][block % 64] != expected) begin
+          fail($sformatf("bench scenario: block %0d was planned %s in rounding step %0d", block,
+                         expected ? "significant" : "quiet", i));
+        end
+      end
+    end
+    checkpoint("update rounding");
   endtask
 
   task automatic test_core_reset();
@@ -1475,6 +1584,37 @@ module frame_store_tb;
       fail("bench scenario: the frame start right after the short reset was not the first frame of its epoch");
     end
     expect_outcome(0, OUTCOME_COMMITTED, "frame started in the first cycle after reset");
+    expect_outcome(1, OUTCOME_COMMITTED, "frame after it");
+
+    // reset in the last line of strip 4, while strip 3 is read back for coding
+    // and the background write-backs of strip 4 are under way
+    for (int b = 96; b < 160; b++) begin
+      scene.paint_noise_block(b, stimulus, 0, 255);
+    end
+    fork
+      send_whole(scene);
+      begin
+        wait_beat((8 * 4 + 7) * LINE_BEATS + 20);
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+      end
+    join
+    idle_pixels(1);
+    wait_reset_window();
+    scene.paint_scene(11);
+    send_whole(scene);
+    for (int b = 96; b < 160; b++) begin
+      scene.paint_noise_block(b, stimulus, 0, 255);
+    end
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("after a reset in a strip's last line");
+    if (frames.size() != 2 || frames[0].seeding != 1'b1) begin
+      fail("bench scenario: the reset in the last line did not start a new epoch with a seeding frame");
+    end
+    expect_outcome(0, OUTCOME_COMMITTED, "seeding frame after the reset in the last line");
     expect_outcome(1, OUTCOME_COMMITTED, "frame after it");
   endtask
 
