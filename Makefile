@@ -24,9 +24,9 @@ help:
 lock:
 	signoff lock
 
-# Bench, mutants and the design description, as sign-off runs them
+# Bench, coverage, mutants and the design description, as sign-off runs them
 bench-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
 # Reference model self-test
 model-test:
@@ -39,7 +39,7 @@ checks-selftest: setup
 
 # Constraints and taps on the placed layout
 early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
 ci: lock model-test checks-selftest bench-signoff place check-floorplan equivalence-placed early
 

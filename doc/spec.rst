@@ -241,6 +241,8 @@ The outline is a rectangle of about 1.6:1 with the long side east-west, sized at
 
 The SRAMs are 784.5 um wide with every signal pin on the Metal2 bottom edge, and they block Metal1 to Metal4. They stand in a west and an east column, only in R0 or MX, in facing pairs: the upper macro of a pair is R0 with its pins down and the lower one is MX with its pins up, so both pin edges face one shared channel and no pin edge faces the core boundary. Each channel carries about 280 live nets (two macros of 64 data in, 64 data out and 12 address and control pins, less the outputs of the idle side), which at a Metal2 and Metal3 track pitch near 0.5 um and about half the tracks usable gives roughly 110 to 135 um.
 
+Each column stands 15 um off its side edge. No vertical signal layer crosses a macro (Metal5 runs east-west and Metal1 to Metal4 are blocked), so a net from the outer end of a channel to the band beyond the next macro would otherwise detour some 2 mm around it. The escape is narrower than a strip that takes cells, so it carries wires only, and the die is widened at the same area, which makes the outline 1.64:1.
+
 The west column holds the strip buffers and the background store around the ingress band, level with the pixel pins, with the background compare in the background channel. The east column holds the burst store around the drain band, level with the drain pins. The keep-out for the TSV field is an explicit rectangle of about 15% of the outline, centred east-west between the columns with its centre north of the die centre. It is narrower than the gap by a routing corridor on each side, sized from the nets that pass (about 130 um each), which gives roughly 570 x 960 um. The coder, packer and allocator sit south of it, so the data flows west to east along the south half, and the north channels reach the south band through the corridors.
 
 Power grid

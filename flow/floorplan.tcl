@@ -37,6 +37,11 @@ set die_height [expr {$die_width / $aspect_ratio}]
 set die_area [expr {$die_width * $die_height}]
 set die_width [expr {$die_width + 2.0 * $side_escape}]
 set die_height [expr {$die_area / $die_width}]
+puts [format "Outline from the netlist: %.2f x %.2f um" $die_width $die_height]
+if {[info exists frozen_outline]} {
+  lassign $frozen_outline die_width die_height
+  puts [format "Outline frozen at %.2f x %.2f um" $die_width $die_height]
+}
 
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
