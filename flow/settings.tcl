@@ -60,6 +60,9 @@ set corridor_width 130.0
 # macro detour some 2 mm around it (1.5 ns of slew on one such net). The escape
 # is narrower than the strips that get cells, so it carries wires only.
 set side_escape 15.0
+# Outline fixed at RTL freeze from the approved-list netlist of commit f73730c
+# (526,230 um2 of cells after scan replacement, 1,086,975 um2 of SRAM)
+set frozen_outline {2457.12 1500.66}
 set macro_halo 5.0
 
 # Blocked strips narrower than this are left without cells

@@ -46,3 +46,23 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 621,441
      - r03_first_route.rst
+   * - R04a
+     - 7e80530
+     - whole sign-off run
+     - +0.499
+     - 0
+     - +0.123
+     - 0
+     - 0
+     - 626,765
+     - r04_signoff.rst
+   * - R04b
+     - 67e902b (RTL f73730c)
+     - whole sign-off run, SIGNOFF PASS
+     - +0.209
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 630,573
+     - r04_signoff.rst
