@@ -2,13 +2,8 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 
-set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach master $macro_masters {
-  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
-}
-foreach lib $fast_libs {
-  read_liberty $lib
-}
+# Slow and fast corners
+read_fast_libraries
 set rules_file $platform_dir/rcx_patterns.rules
 set views_dir [setting_from_env VIEWS_DIR $project_dir/build/views]
 set ::clock_tree_built 1
@@ -39,20 +34,6 @@ if {$view eq "abstract"} {
   return
 } elseif {$view ne ""} {
   error "unknown view $view"
-}
-
-# Via resistance
-# The platform's RC script gives every via a tenth of the resistance that the
-# technology LEF states, which sign-off uses, so estimates and extraction take
-# the LEF's values.
-proc use_lef_via_resistance {} {
-  set layer ""
-  foreach line [split [read_file $::tech_lef] "\n"] {
-    regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
-    if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
-      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-    }
-  }
 }
 
 define_scene slow -liberty $slow_libs

@@ -3,29 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # Slow and fast corners
-set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-foreach master $macro_masters {
-  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
-}
-foreach lib $fast_libs {
-  read_liberty $lib
-}
+read_fast_libraries
 define_scene slow -liberty $slow_libs
 define_scene fast -liberty $fast_libs
-
-# Via resistance
-# The platform's RC script gives every via a tenth of the resistance that the
-# technology LEF states, which sign-off uses, so estimates and extraction take
-# the LEF's values.
-proc use_lef_via_resistance {} {
-  set layer ""
-  foreach line [split [read_file $::tech_lef] "\n"] {
-    regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
-    if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
-      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-    }
-  }
-}
 
 set ::clock_tree_built 1
 load_stage 4_cts

@@ -34,6 +34,10 @@ set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
   lappend slow_libs $sram_dir/lib/${master}_slow_1p08V_125C.lib
 }
+set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+foreach master $macro_masters {
+  lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+}
 set dont_use_file $project_dir/build/setup/dont_use.txt
 set rc_script $platform_dir/setRC.tcl
 set site CoreSite

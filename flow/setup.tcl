@@ -154,3 +154,26 @@ proc find_macros {} {
   }
   return $found
 }
+
+# Slow and fast corners
+# The slow libraries are read first, so that pins and functions come from them.
+proc read_fast_libraries {} {
+  foreach lib $::fast_libs {
+    read_liberty $lib
+  }
+}
+
+# Via resistance
+# The platform's RC script gives every via a tenth of the resistance that the
+# technology LEF states, which sign-off uses. Long nets that detour round the
+# macros cross many vias, so estimates and extraction take the LEF's values,
+# again after every read of the constraints.
+proc use_lef_via_resistance {} {
+  set layer ""
+  foreach line [split [read_file $::tech_lef] "\n"] {
+    regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
+    if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
+}

@@ -19,26 +19,13 @@ proc clock_arrival {pin scene clock} {
 # the script only judges the table that ARRIVALS names.
 if {[info commands read_db] ne ""} {
   source [file join [file dirname [file normalize [info script]]] .. flow setup.tcl]
-  set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
-  foreach master $macro_masters {
-    lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
-  }
-  foreach lib $fast_libs {
-    read_liberty $lib
-  }
+  read_fast_libraries
   define_scene slow -liberty $slow_libs
   define_scene fast -liberty $fast_libs
   set stage [setting_from_env STAGE 6_final]
   set ::clock_tree_built 1
   load_stage $stage
-  # The technology LEF's via resistance, as the flow and sign-off use it
-  set layer ""
-  foreach line [split [read_file $tech_lef] "\n"] {
-    regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer
-    if {[regexp {^\s*RESISTANCE\s+([0-9.]+)\s*;} $line -> ohms] && [[[ord::get_db_tech] findLayer $layer] getType] eq "CUT"} {
-      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-    }
-  }
+  use_lef_via_resistance
   if {[file exists $results_dir/$stage.spef]} {
     read_spef $results_dir/$stage.spef
     set parasitics "extracted"
