@@ -28,9 +28,10 @@ lock:
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
 
-# Reference model self-test
+# Reference model self-test, and the same test failing on a wrong expected header
 model-test:
 	python3 model/test_model.py
+	status=0; python3 model/test_model.py --expect-header 0xC28826 > $(BUILD)/model_test_bad.log 2>&1 || status=$$?; test $$status -eq 1
 
 # The project's own checks, each shown failing on a bad input
 checks-selftest: setup

@@ -1,7 +1,7 @@
 Frame store interface
 =====================
 
-The frame store takes a 256 x 256 frame of 8-bit pixels as 8 pixels a clock, keeps a running background of every 8x8 block, and appends only the blocks that changed to a ring of 2,048 64-bit words, which the serializer drains one word a clock. This page specifies what is seen at the ports and registers, fully enough to verify the block from it. The specification (doc/spec.rst) derives the sizes and timing behind it.
+The frame store takes a 256 x 256 frame of 8-bit pixels as 8 pixels a clock, keeps a running background of every 8x8 block, and appends only the blocks that changed to a ring of 2,048 64-bit words, which the serializer drains one word a clock. This page specifies what is seen at the ports and registers, fully enough to verify the block from it. The Frame store specification derives the sizes and timing behind it.
 
 All pixel, drain and core register activity is on ``clk``. The APB port is on ``pclk``, asynchronous to ``clk``.
 

@@ -3,7 +3,7 @@ Frame store specification
 
 The frame store sits on the logic die of the inspection sensor, behind the readout. It takes a 256 x 256 frame of 8-bit pixels at 8 pixels a clock, keeps a running background of every 8x8 block, and stores only the blocks that changed. Each stored block is predicted inside the block, coded with one residual width, and appended as a slot to a ring of 2,048 words in four SRAM banks, which the serializer drains one 64-bit word a clock. The block is one flat level, ``frame_store``, on IHP SG13G2 at 118 MHz (8.47 ns), with eight single-port SRAM macros and about 30,000 placed instances, built from the approved cell list.
 
-What is seen at the ports and registers is specified in the interface specification (doc/interface.rst). This page gives the plan behind it: the units, the schedule, the memories and why they are that size, the clocks and modes, the timing budgets and the floorplan.
+What is seen at the ports and registers is specified in the Frame store interface. This page gives the plan behind it: the units, the schedule, the memories and why they are that size, the clocks and modes, the timing budgets and the floorplan.
 
 Data flow
 ---------
@@ -113,7 +113,7 @@ A read issued in cycle k is in the wrapper register in k+1 and in the output FIF
 Frame record
 ~~~~~~~~~~~~
 
-Frame start markers travel in block order through coder and packer, behind the previous frame's last block. The allocator takes, in this order, the previous frame's last slot, that frame's commit, and then the new frame's reservation of 16 words for its map. Slots follow in block order. Map word j covers strips 2j and 2j+1 and is sent once both strips are coded. The frame commits when its last slot and its last map word are written, and only committed words are drained. If the reservation or a slot does not fit, the head returns to the frame's first word, which is the commit pointer, and the rest of the frame is discarded. An abort travels the same path as a frame marker, so an abort of frame f+1 can never drop frame f, whose commit is already ahead of it. The ring protocol was model-checked before its RTL was written (doc/ring_model.rst).
+Frame start markers travel in block order through coder and packer, behind the previous frame's last block. The allocator takes, in this order, the previous frame's last slot, that frame's commit, and then the new frame's reservation of 16 words for its map. Slots follow in block order. Map word j covers strips 2j and 2j+1 and is sent once both strips are coded. The frame commits when its last slot and its last map word are written, and only committed words are drained. If the reservation or a slot does not fit, the head returns to the frame's first word, which is the commit pointer, and the rest of the frame is discarded. An abort travels the same path as a frame marker, so an abort of frame f+1 can never drop frame f, whose commit is already ahead of it. The ring protocol was model-checked before its RTL was written, as Ring protocol models describes.
 
 Frame context
 ~~~~~~~~~~~~~

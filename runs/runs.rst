@@ -25,7 +25,7 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - --
      - --
      - 443,116
-     - r01_first_synthesis.rst
+     - First synthesis and the choice of BG_POINTS
    * - R02
      - 5a968e2
      - global placement
@@ -35,7 +35,7 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - --
      - 574,088
-     - r02_first_placement.rst
+     - First placement on the designed floorplan
    * - R03
      - 6a3be47 (06:44 netlist)
      - GDS, layout sign-off groups
@@ -45,7 +45,7 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 0
      - 621,441
-     - r03_first_route.rst
+     - First clock tree, route and layout sign-off checks
    * - R04a
      - 7e80530
      - whole sign-off run
@@ -55,7 +55,7 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 0
      - 626,765
-     - r04_signoff.rst
+     - Whole sign-off run and RTL freeze
    * - R04b
      - 67e902b (RTL f73730c)
      - whole sign-off run, SIGNOFF PASS
@@ -65,4 +65,4 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 0
      - 630,573
-     - r04_signoff.rst
+     - Whole sign-off run and RTL freeze
