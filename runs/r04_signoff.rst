@@ -80,6 +80,8 @@ Mutant survivors of the second run, each worked through without a proof:
 - ``u_bg_update.writeback_pending`` never reset: the leftover write-back lands a few cycles after reset, before any beat is taken, and the seeding frames that follow every reset overwrite all 1,024 background words before any is read.
 - ``u_block_coder`` with ``free`` ignoring ``active``: a strip task can only arrive in or after the cycle the previous strip's reads end, because strips are at least 256 beats.
 
+A release run then rebuilt everything from a clean clone of commit b4021ba with ``make signoff`` (33 min in all, 4 threads for the layout and 8 for the sign-off command): the same figures, ``SIGNOFF PASS frame_store: 30 passed``, the record check within its 2% of runs/signoff.csv, and every one of the project's own checks passed, each also failing on its bad input.
+
 RTL freeze was declared after this run. The outline is fixed at 2457.12 x 1500.66 um (die area 3,687,302 um2) from the approved-list netlist of commit f73730c (526,230 um2 of standard cells after scan replacement and 1,086,975 um2 of SRAM), at 52.8% of the core less the keep-out.
 
 Not checked by this run: metal density (no fill is drawn), the inside of the SRAM macros, glitch power, and the crossing from ``rst_n`` into the bridge's capture flop, which is listed with its reason rather than verified.

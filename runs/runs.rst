@@ -66,3 +66,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 630,573
      - Whole sign-off run and RTL freeze
+   * - R04c
+     - b4021ba, clean clone
+     - make signoff, SIGNOFF PASS
+     - +0.209
+     - 0
+     - +0.116
+     - 0
+     - 0
+     - 630,573
+     - Whole sign-off run and RTL freeze
