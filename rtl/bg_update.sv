@@ -256,7 +256,19 @@ module bg_update #(
 
   assign set_decision = compare_mark & ~strip_begin[compare_buffer];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each buffer's bits are clocked only when its strip begins or one of its blocks is decided.
+  logic [1:0] decision_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_decision
+    clock_gate u_decision_gate (
+      .clk       (clk),
+      .enable    (strip_begin[b] | (set_decision & (compare_buffer == 1'(b)))),
+      .scan_en   (scan_en),
+      .gated_clk (decision_clk[b])
+    );
+  end
+
+  always_ff @(posedge decision_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       sig_done0 <= '0;
       sig_map0 <= '0;
@@ -268,7 +280,7 @@ module bg_update #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge decision_clk[1] or negedge rst_n) begin
     if (!rst_n) begin
       sig_done1 <= '0;
       sig_map1 <= '0;

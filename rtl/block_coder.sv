@@ -181,11 +181,30 @@ module block_coder (
   assign abort_task = task_valid & task_abort;
   assign next_block = start_task ? offered_take : (searching & current_take);
 
+  // Columns still to search in the current strip
+  logic mask_clk;
+
+  clock_gate u_mask_gate (
+    .clk       (clk),
+    .enable    (start_task | (searching & current_take)),
+    .scan_en   (scan_en),
+    .gated_clk (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      column_mask <= '0;
+    end else if (start_task) begin
+      column_mask <= offered_take ? offered_lower : '1;
+    end else if (searching & current_take) begin
+      column_mask <= current_lower;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       current_abort <= 1'b0;
-      column_mask <= '0;
       sb_rd_en <= 1'b0;
       read_row <= '0;
       read_column <= '0;
@@ -201,12 +220,6 @@ module block_coder (
         current_abort <= 1'b0;
       end else if (abort_task & active & ~ending) begin
         current_abort <= 1'b1;
-      end
-
-      if (start_task) begin
-        column_mask <= offered_take ? offered_lower : '1;
-      end else if (searching & current_take) begin
-        column_mask <= current_lower;
       end
 
       if (next_block) begin

@@ -97,22 +97,34 @@ module pix_ingress #(
   assign block_buffer = buffer;
 
   // Position of the next beat
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic position_clk;
+
+  clock_gate u_position_gate (
+    .clk       (clk),
+    .enable    (accept),
+    .scan_en   (scan_en),
+    .gated_clk (position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= '0;
       line_count <= '0;
+    end else if (start) begin
+      beat_count <= 5'd1;
+      line_count <= 8'd0;
+    end else if (in_frame) begin
+      beat_count <= beat_count + 5'd1;
+      line_count <= line_count + 8'(beat_count == 5'd31);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_open <= 1'b0;
       buffer <= 1'b0;
       strip_tasks <= 1'b0;
     end else begin
-      if (start) begin
-        beat_count <= 5'd1;
-        line_count <= 8'd0;
-      end else if (in_frame) begin
-        beat_count <= beat_count + 5'd1;
-        line_count <= line_count + 8'(beat_count == 5'd31);
-      end
-
       if (start) begin
         frame_open <= 1'b1;
       end else if (line_error || frame_last) begin
@@ -173,20 +185,20 @@ module pix_ingress #(
 
   assign cfg_thresholds = {cfg_thresh3, cfg_thresh2, cfg_thresh1, cfg_thresh0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sequence_count <= '0;
-    end else if (start) begin
-      sequence_count <= sequence_count + 16'd1;
-    end
-  end
-
   clock_gate u_context_gate (
     .clk       (clk),
     .enable    (start),
     .scan_en   (scan_en),
     .gated_clk (context_clk)
   );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_count <= '0;
+    end else if (start) begin
+      sequence_count <= sequence_count + 16'd1;
+    end
+  end
 
   always_ff @(posedge context_clk) begin
     frame_sequence <= sequence_count;

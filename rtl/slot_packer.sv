@@ -137,7 +137,16 @@ module slot_packer (
   assign queue_full = write_pointer == {~read_pointer[2], read_pointer[1:0]};
   assign head = queue_entry[read_pointer[1:0]];
 
-  always_ff @(posedge clk) begin
+  logic queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk       (clk),
+    .enable    (queue_push),
+    .scan_en   (scan_en),
+    .gated_clk (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (queue_push) begin
       queue_entry[write_pointer[1:0]] <= arriving;
     end
