@@ -33,7 +33,8 @@ proc is_repeater {inst} {
 # without a reset, through trees of buffers and inverters behind a single tie
 # cell. The timer holds such nets constant, so no repair sees their slew, while
 # sign-off times them. The trees go, and the pins get tie cells of their own,
-# one for every 8 pins of one value within a 20 um square.
+# one for every 8 pins of one value within a 20 um square. The spare cells keep
+# their own tie cells.
 proc tie_output {inst} {
   return [$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
 }
@@ -43,7 +44,7 @@ set tie_group_span 20.0
 set ends {}
 set repeaters {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set tie_net [[tie_output $inst] getNet]
@@ -111,7 +112,7 @@ dict for {key pins} $groups {
 
 # Ties left without loads
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+  if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo} || [string match ${spare_prefix}* [$inst getName]]} {
     continue
   }
   set net [[tie_output $inst] getNet]

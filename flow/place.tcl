@@ -22,6 +22,45 @@ puts "Scan placement and stitching: [expr {[clock seconds] - $start}] s"
 global_placement -timing_driven -virtual_cts -density $place_density
 puts "Global placement done: [expr {[clock seconds] - $start}] s"
 
+# SRAM read registers
+# Each wrapper's output register goes beside its A_DOUT pin, and the read flag
+# and clock gate beside the middle of the pin edge, in the channel that the
+# pins face. Left free, the placer drew part of the south burst pair's
+# registers across BURST1 toward the drain FIFO. Their A_DOUT nets then ran
+# round the end of the macro (1.3 ns, the worst setup path), and their gated
+# clock branch spread along with them, 0.3 ns later than the other registers.
+set block [ord::get_db_block]
+set read_register_offset 8.0
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+dict for {role macro} [find_macros] {
+  set box [$macro getBBox]
+  set pins_up [expr {[$macro getOrient] eq "MX"}]
+  set edge_y [microns [expr {$pins_up ? [$box yMax] : [$box yMin]}]]
+  set y [expr {$pins_up ? $edge_y + $read_register_offset : $edge_y - $read_register_offset - $row_height}]
+  set middle_x [microns [$box xCenter]]
+  set wrapper [regsub {[./\\]+u_macro$} [$macro getName] ""]
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string first "${wrapper}." $name] != 0 || $inst eq $macro} {
+      continue
+    }
+    if {[regexp {read_data\[([0-9]+)\]} $name -> bit]} {
+      set x [microns [[$macro findITerm "A_DOUT\[$bit\]"] getBBox] xCenter]]
+    } elseif {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
+      set x $middle_x
+    } else {
+      continue
+    }
+    $inst setLocation [dbu $x] [dbu $y]
+    incr moved
+  }
+  puts "SRAM $role: $moved read registers and gates moved beside the pins"
+}
+
+# Spare cells
+source [file join $flow_dir spares.tcl]
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

@@ -80,6 +80,11 @@ set scan_twins {
 set core_chain_count 8
 set scan_no_end_pattern {sync.*stage1|core_reset_capture}
 
+# Spare cells
+# Every spare instance name starts with this prefix, which the scan and
+# conformance checks read too.
+set spare_prefix spare_
+
 # Routing
 set signal_layers Metal2-Metal5
 set pin_layers_horizontal Metal3
