@@ -48,9 +48,9 @@ $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST) $(P
 $(PNR_DIR)/2_pdn.odb: flow/pdn.tcl $(PNR_SCRIPTS) $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_stage,pdn,2_pdn,power_grid)
 
-$(PNR_DIR)/3_place.odb: flow/place.tcl $(PNR_SCRIPTS) $(PNR_DIR)/2_pdn.odb
+$(PNR_DIR)/3_place.odb: flow/place.tcl flow/spares.tcl $(PNR_SCRIPTS) $(PNR_DIR)/2_pdn.odb
 	$(call pnr_stage,place,3_place,placement power_grid clocked)
-	grep -E '^(Scan chain|Design area|wns|tns|Total  )|GRT-9011' $(PNR_DIR)/3_place.log || true
+	grep -E '^(Scan chain|SRAM|Spare|Design area|wns|tns|Total  )|GRT-9011' $(PNR_DIR)/3_place.log || true
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
 
