@@ -156,6 +156,7 @@ def main():
     parser.add_argument("design", help="Verilog netlist (.v) or DEF (.def)")
     parser.add_argument("--approved", default="build/setup/approved_cells.txt")
     parser.add_argument("--physical", default="build/setup/physical_cells.txt")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, counted apart")
     options = parser.parse_args()
 
     try:
@@ -186,7 +187,11 @@ def main():
     by_cell = collections.Counter(cell for _, _, cell in outside)
     for cell, count in sorted(by_cell.items()):
         print(f"total       {cell:<24} {count}")
-    print(f"{len(outside)} of {len(instances)} instances outside the approved list in {options.design}")
+    spares = [cell for _, name, cell in instances if name.startswith(options.spare_prefix)]
+    spare_mix = ", ".join(f"{count} {cell}" for cell, count in sorted(collections.Counter(spares).items()))
+    print(f"spare cells {len(spares)}{': ' + spare_mix if spares else ''}")
+    print(f"{len(outside)} of {len(instances)} instances outside the approved list in {options.design} "
+          f"({len(instances) - len(spares)} for the function, {len(spares)} spare)")
     return 1 if outside else 0
 
 

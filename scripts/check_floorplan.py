@@ -487,7 +487,16 @@ class Checker:
             for instance, pin in connections:
                 self.pin_net[(instance, pin)] = net
         self.output_ports = {name for name, pin in self.layout.pins.items() if pin["direction"] == "OUTPUT"}
-        flops = {name for name, value in self.layout.components.items() if value[0] in self.library.flops}
+        spare_prefix = self.settings["spare_prefix"]
+        all_flops = {name for name, value in self.layout.components.items() if value[0] in self.library.flops}
+        spares = sorted(name for name in all_flops if name.startswith(spare_prefix))
+        flops = all_flops - set(spares)
+        chained = {name for chain in self.chains for name in chain["flops"]}
+        spare_on_chain = sorted(set(spares) & chained)
+        spare_enable = sorted(name for name in spares if self.driver(name, "SCE") == "scan_en")
+        self.report("spare flops", bool(spares) and not spare_on_chain and not spare_enable,
+                    "%d spare flops (%s*), off the chains: %d on a chain, %d with SCE from scan_en"
+                    % (len(spares), spare_prefix, len(spare_on_chain), len(spare_enable)))
         plain = sorted(name for name in flops if self.layout.components[name][0] not in self.library.scan_flops)
         self.report("scan flops", not plain and bool(flops), "%d flops, %d without scan%s"
                     % (len(flops), len(plain), (": " + ", ".join(plain[:5])) if plain else ""))

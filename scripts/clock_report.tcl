@@ -1,7 +1,9 @@
-# Core clock tree by our own measure: register arrival spread, insertion delay, SRAM lead
+# Clock trees by our own measure: gated share, insertion delay, register arrival spread, SRAM lead
 
 set sram_lead_min 0.4
 set sram_lead_max 0.8
+set register_spread_max 0.25
+set spare_prefix spare_
 set arrivals_file $::env(ARRIVALS)
 
 # Clock arrival at a pin in one scene, midway between early and late
@@ -34,6 +36,32 @@ if {[info commands read_db] ne ""} {
     set parasitics "estimated from placement"
   }
 
+  # A register is gated when a clock gate stands between it and the clock port.
+  proc behind_gate {inst} {
+    set iterm [$inst findITerm CLK]
+    while {[set net [$iterm getNet]] ne "NULL"} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return 0
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match "*lgcp*" $master]} {
+        return 1
+      }
+      if {![regexp {_(buf|inv)_[0-9]+$} $master]} {
+        error "the clock of [$inst getName] passes [$driver getName] ($master)"
+      }
+      set iterm [$driver findITerm A]
+    }
+    return 0
+  }
+
+  set block [ord::get_db_block]
   set table [open $arrivals_file w]
   puts $table "# Clock arrivals of $stage ($parasitics parasitics), written by scripts/clock_report.tcl"
   puts $table "# scene clock kind name arrival_ns"
@@ -42,8 +70,16 @@ if {[info commands read_db] ne ""} {
       if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
         continue
       }
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[string match ${spare_prefix}* [$inst getName]]} {
+        set kind spare
+      } elseif {[behind_gate $inst]} {
+        set kind gated
+      } else {
+        set kind register
+      }
       foreach scene {slow fast} {
-        puts $table [format "%s %s register %s %.4f" $scene $clock [get_full_name $pin] [clock_arrival $pin $scene $clock]]
+        puts $table [format "%s %s %s %s %.4f" $scene $clock $kind [get_full_name $pin] [clock_arrival $pin $scene $clock]]
       }
     }
   }
@@ -59,6 +95,8 @@ if {[info commands read_db] ne ""} {
 # Judge
 set channel [open $arrivals_file r]
 set registers {}
+set gated_count {}
+set spares {}
 set srams {}
 set line_number 0
 foreach line [split [read $channel] "\n"] {
@@ -71,7 +109,12 @@ foreach line [split [read $channel] "\n"] {
   }
   lassign $line scene clock kind name arrival
   switch $kind {
-    register { dict lappend registers "$scene $clock" $arrival }
+    register -
+    gated {
+      dict lappend registers "$scene $clock" $arrival
+      dict incr gated_count "$scene $clock" [expr {$kind eq "gated"}]
+    }
+    spare { dict lappend spares "$scene $clock" $arrival }
     sram { dict set srams $name $scene $arrival }
     default { error "$arrivals_file line $line_number: unknown kind $kind" }
   }
@@ -81,21 +124,28 @@ if {![dict exists $registers "slow clk"] || [dict size $srams] == 0} {
   error "$arrivals_file holds no clk registers or no SRAMs at slow"
 }
 
-puts [format "%-6s %-5s %9s %9s %9s %9s %9s" scene clock registers mean earliest latest spread]
+# Insertion delay is the mean register arrival; spare flops stand apart.
+puts [format "%-6s %-5s %9s %7s %9s %9s %9s %9s %6s" scene clock registers gated mean earliest latest spread spares]
 set means {}
+set misses {}
 dict for {key times} $registers {
   lassign $key scene clock
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set earliest [tcl::mathfunc::min {*}$times]
   set latest [tcl::mathfunc::max {*}$times]
+  set spread [expr {$latest - $earliest}]
+  set share [expr {100.0 * [dict get $gated_count $key] / [llength $times]}]
+  set spare_count [expr {[dict exists $spares $key] ? [llength [dict get $spares $key]] : 0}]
   dict set means $key $mean
-  puts [format "%-6s %-5s %9d %9.3f %9.3f %9.3f %9.3f" $scene $clock [llength $times] $mean $earliest $latest \
-    [expr {$latest - $earliest}]]
+  puts [format "%-6s %-5s %9d %6.1f%% %9.3f %9.3f %9.3f %9.3f %6d" $scene $clock [llength $times] $share $mean $earliest \
+    $latest $spread $spare_count]
+  if {$scene eq "slow" && $spread > $register_spread_max} {
+    lappend misses [format "%s registers spread over %.3f ns at slow, more than %.2f ns" $clock $spread $register_spread_max]
+  }
 }
 
 puts ""
 puts [format "%-8s %12s %10s %12s %10s" SRAM "slow clock" "slow lead" "fast clock" "fast lead"]
-set misses {}
 dict for {name scenes} $srams {
   set row [list $name]
   foreach scene {slow fast} {
@@ -107,7 +157,8 @@ dict for {name scenes} $srams {
     set lead [expr {[dict get $means "$scene clk"] - $arrival}]
     lappend row [format %.3f $arrival] [format %.3f $lead]
     if {$scene eq "slow" && ($lead < $sram_lead_min || $lead > $sram_lead_max)} {
-      lappend misses [format "%s leads the registers by %.3f ns" $name $lead]
+      lappend misses [format "%s leads the registers by %.3f ns, outside %.1f to %.1f ns at slow" \
+        $name $lead $sram_lead_min $sram_lead_max]
     }
   }
   puts [format "%-8s %12s %10s %12s %10s" {*}$row]
@@ -116,8 +167,9 @@ dict for {name scenes} $srams {
 puts ""
 if {[llength $misses] > 0} {
   foreach miss $misses {
-    puts "MISS $miss, outside $sram_lead_min to $sram_lead_max ns at slow"
+    puts "MISS $miss"
   }
   exit 1
 }
-puts "PASS every SRAM clock leads the register mean by $sram_lead_min to $sram_lead_max ns at slow"
+puts "PASS every SRAM clock leads the register mean by $sram_lead_min to $sram_lead_max ns at slow,\
+ and the registers of each clock spread by $register_spread_max ns at most"

@@ -116,7 +116,7 @@ def read_netlist(path, top):
     return instances, ports
 
 
-def check(chains, instances, ports, storage):
+def check(chains, instances, ports, storage, spare_prefix):
     errors = []
     for port in ("scan_in", "scan_out"):
         if ports.get(port) != len(chains):
@@ -129,13 +129,16 @@ def check(chains, instances, ports, storage):
                 errors.append(f"{flop} is on chain {owner[flop][0]} and again on chain {index}")
                 continue
             owner[flop] = (index, position)
+            if flop.startswith(spare_prefix):
+                errors.append(f"chain {index} position {position}: {flop} is a spare flop")
             cell = instances.get(flop)
             if cell is None:
                 errors.append(f"chain {index} position {position}: {flop} is not in the netlist")
             elif cell not in storage:
                 errors.append(f"chain {index} position {position}: {flop} is a {cell}, not a flop")
 
-    unchained = sorted(name for name, cell in instances.items() if cell in storage and name not in owner)
+    unchained = sorted(name for name, cell in instances.items()
+                       if cell in storage and name not in owner and not name.startswith(spare_prefix))
     for name in unchained:
         errors.append(f"{name} ({instances[name]}) is on no chain")
     return errors
@@ -174,13 +177,14 @@ def main():
     parser.add_argument("--top", default="frame_store")
     parser.add_argument("--clocks", nargs="+", choices=CLOCKS, help="clock of each chain, chain 0 first")
     parser.add_argument("--include", help="testbench include to write")
+    parser.add_argument("--spare-prefix", default="spare_", help="name prefix of the spare cells, which stay off the chains")
     args = parser.parse_args()
 
     try:
         storage = storage_cells(args.liberty)
         chains = read_chains(args.chains)
         instances, ports = read_netlist(args.netlist, args.top)
-        errors = check(chains, instances, ports, storage)
+        errors = check(chains, instances, ports, storage, args.spare_prefix)
         if args.clocks and args.clocks != [chain["clock"] for chain in chains]:
             errors.append("chain clocks are " + " ".join(chain["clock"] for chain in chains) + ", not " + " ".join(args.clocks))
     except CheckError as error:
@@ -188,7 +192,8 @@ def main():
         return 1
 
     flops = sum(1 for cell in instances.values() if cell in storage)
-    print(f"{len(instances)} instances, {flops} flops, {len(chains)} chains")
+    spare_flops = sum(1 for name, cell in instances.items() if cell in storage and name.startswith(args.spare_prefix))
+    print(f"{len(instances)} instances, {flops} flops ({spare_flops} of them spare, off the chains), {len(chains)} chains")
     for index, chain in enumerate(chains):
         print(f"chain {index}  {chain['clock']:<4}  {chain['length']:5d} flops")
     for error in errors[:40]:
@@ -200,7 +205,7 @@ def main():
 
     if args.include:
         write_include(args.include, chains, args.chains)
-    print("every flop is on exactly one chain")
+    print("every flop but the spares is on exactly one chain")
     return 0
 
 
