@@ -93,3 +93,28 @@ Second round
      - serious
      - The synchronizer's reset value is not taken as a low request. After each reset the core takes no request until the bridge's flag has risen and fallen, by which time the bridge has dropped the request.
      - bench ``test=core_reset``, short reset with a write pending
+
+Closure review
+--------------
+
+The signed layout of run R04b was reviewed as a production hand-off, with the same rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The layout has no spare cells. A logic fault found once the base layers are made can only be mended with a new full mask set.
+     - serious
+     - 24 clusters of 13 spare cells (312) in the ingress band, the coder area and the drain band, placed before legalization, inputs tied low and outputs open. Their flops are on no chain.
+     - floorplan check (spare flops off the chains), conformance check (spares counted apart), run R05
+   * - H2
+     - No figure shows the required clock gating, and the register clock spread grew from 0.212 ns (R03) to 0.42 ns (R04b) while setup slack fell to +0.209 ns. The latest sinks and the worst path were the read registers of BURST0 and BURST1, placed across BURST1 in the drain band, with their gated branch following them round the macro.
+     - serious
+     - The placement stage keeps every read register beside its ``A_DOUT`` pin. Five register groups with a shared enable that were on the free clock are now gated. The clock report gives the gated share, insertion delay and spread, and misses a spread over 0.25 ns.
+     - ``make clock-report``, run R05

@@ -241,6 +241,8 @@ The outline is a rectangle of about 1.6:1 with the long side east-west, sized at
 
 The SRAMs are 784.5 um wide with every signal pin on the Metal2 bottom edge, and they block Metal1 to Metal4. They stand in a west and an east column, only in R0 or MX, in facing pairs: the upper macro of a pair is R0 with its pins down and the lower one is MX with its pins up, so both pin edges face one shared channel and no pin edge faces the core boundary. Each channel carries about 280 live nets (two macros of 64 data in, 64 data out and 12 address and control pins, less the outputs of the idle side), which at a Metal2 and Metal3 track pitch near 0.5 um and about half the tracks usable gives roughly 110 to 135 um.
 
+Each wrapper's read register stands in the channel beside its macro's ``A_DOUT`` pins, with its read flag and clock gate at the middle of the pin edge. The SRAM read path takes most of the cycle (6.8 ns at slow for the 512x64), so the wire from ``A_DOUT`` to the register must stay short, and the wire from the register on to the logic in the band has a whole cycle.
+
 Each column stands 15 um off its side edge. No vertical signal layer crosses a macro (Metal5 runs east-west and Metal1 to Metal4 are blocked), so a net from the outer end of a channel to the band beyond the next macro would otherwise detour some 2 mm around it. The escape is narrower than a strip that takes cells, so it carries wires only, and the die is widened at the same area, which makes the outline 1.64:1.
 
 The west column holds the strip buffers and the background store around the ingress band, level with the pixel pins, with the background compare in the background channel. The east column holds the burst store around the drain band, level with the drain pins. The keep-out for the TSV field is an explicit rectangle of about 15% of the outline, centred east-west between the columns with its centre north of the die centre. It is narrower than the gap by a routing corridor on each side, sized from the nets that pass (about 130 um each), which gives roughly 570 x 960 um. The coder, packer and allocator sit south of it, so the data flows west to east along the south half, and the north channels reach the south band through the corridors.
@@ -253,9 +255,43 @@ Signals route on Metal1 to Metal5. The core grid uses Metal1 rails, TopMetal1 st
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too.
+The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. The registers of each clock must arrive within 0.25 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
+
+Every group of registers that shares an enable in the RTL sits behind a ``clock_gate`` wrapper, which also takes the gated registers' share of the tree off the free clock. Registers that load every cycle (the pixel input register, the region sums) and counters or flags of five bits or fewer stay on the free clock, because a gate costs about as much as it would save there. The clock report gives the share of registers behind a gate for each clock.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only change needs cells already in the base layers. The placement stage adds 24 clusters of 13 spare cells (312, about 1% of the instances) after global placement and before legalization, 8 clusters each in the ingress band, the coder area south of the keep-out and the drain band, on a grid of 4 by 2 over each area. Those are the three areas where logic sits, and a point in them is then within about 170 um of a cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per cluster
+     - why
+   * - ``sg13g2_inv_2``
+     - 3
+     - inversions and small repairs of polarity
+   * - ``sg13g2_nand2_2``
+     - 2
+     - any logic function, with the NOR2 and inverters
+   * - ``sg13g2_nor2_2``
+     - 2
+     - same
+   * - ``sg13g2_mux2_2``
+     - 2
+     - a changed data select
+   * - ``sg13g2_sdfrbpq_2``
+     - 1
+     - a missing pipeline stage or state bit
+   * - ``sg13g2_tielo``
+     - 3
+     - ties the other inputs, at most 8 each
+
+Every spare input is tied low, and every output is left open. The spare flop is clocked from ``clk`` through the tree, so a change can use it without new clock wiring, and its reset is held low, so its output is a constant 0. Spare flops are on no scan chain, and their scan enable is tied low. A spare NAND2 also gives a constant 1 for a change that needs one. Every spare instance name starts with ``spare_``, and the conformance check, the scan checks and the clock report count them apart from the function.
 
 Scan
 ~~~~
 
-Full scan with nine chains: chains 0 to 7 on ``clk`` (including the gated branches) and chain 8 on ``pclk``. The flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree.
+Full scan with nine chains: chains 0 to 7 on ``clk`` (including the gated branches) and chain 8 on ``pclk``. The flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree. The 24 spare flops are the only flops off the chains.
