@@ -1,40 +1,11 @@
-# Frame store fill, final checks, parasitics and hand-off views
+# Frame store fill, final checks and parasitics
 
 source [file join [file dirname [info script]] setup.tcl]
 
 # Slow and fast corners
 read_fast_libraries
 set rules_file $platform_dir/rcx_patterns.rules
-set views_dir [setting_from_env VIEWS_DIR $project_dir/build/views]
 set ::clock_tree_built 1
-
-# Hand-off views
-# A view session loads the final database alone. Each corner's timing view is
-# written in a session that knows only that corner, since several loaded
-# corners mix their delays in the model, and from constraints without driving
-# cells, so that the integrator's own drivers count once. The functional mode
-# is the one the die runs in.
-set view [setting_from_env VIEW ""]
-set view_stage [setting_from_env VIEW_STAGE 7_eco]
-if {$view eq "abstract"} {
-  read_db $results_dir/$view_stage.odb
-  file mkdir $views_dir
-  write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
-  return
-} elseif {$view in {slow fast}} {
-  define_scene $view -liberty [set ${view}_libs]
-  read_db $results_dir/$view_stage.odb
-  set ::timing_view 1
-  set sdc_mode func
-  read_constraints
-  read_spef $results_dir/$view_stage.spef
-  file mkdir $views_dir
-  write_timing_model -scene $view -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
-  report_checks -path_delay min_max -scenes $view -group_path_count 1
-  return
-} elseif {$view ne ""} {
-  error "unknown view $view"
-}
 
 define_scene slow -liberty $slow_libs
 define_scene fast -liberty $fast_libs
