@@ -128,9 +128,9 @@ views: $(foreach view,$(VIEW_NAMES),$(VIEWS_DIR)/$(view).log) $(VIEWS_DIR)/frame
 	cp $(PNR_SDC) $(VIEWS_DIR)/frame_store.sdc
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/%.log: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
+$(VIEWS_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
 	mkdir -p $(VIEWS_DIR)
-	printf 'check_run {placement routed}\nsource %s\n' flow/finish.tcl > $(VIEWS_DIR)/$*.run.tcl
+	printf 'check_run {placement routed}\nsource %s\n' flow/views.tcl > $(VIEWS_DIR)/$*.run.tcl
 	$(PNR_ENV) VIEW=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYPNR) -no_init -threads $(PNR_THREADS) \
 	  $(PNR_FLAGS) $(VIEW_FLAGS) -exit $(VIEWS_DIR)/$*.run.tcl > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
