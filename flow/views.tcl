@@ -26,7 +26,7 @@ switch $view {
     set ::timing_view 1
     set sdc_mode func
     read_constraints
-    read_spef $results_dir/$view_stage.spef
+    read_spef $views_dir/${design}_$view.spef
     write_timing_model -scene $view -library_name ${design}_$view -cell_name $design $views_dir/${design}_$view.lib
     report_checks -path_delay min_max -scenes $view -group_path_count 1
   }
