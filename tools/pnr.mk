@@ -118,22 +118,38 @@ $(PNR_DIR)/$(SIGNED_STAGE).def $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_
 # The timing model drops the exceptions that end inside the block, the bounded
 # clock crossings, and so errs on the tight side (LPN-0006). The views are
 # timed in the functional mode, where the scan ports reach nothing, so the end
-# checks leave timing out.
+# checks leave timing out. Logs and run scripts go beside the views, in
+# VIEWS_RUN_DIR, so that build/views holds the hand-off set alone.
 VIEWS_DIR ?= build/views
+VIEWS_RUN_DIR ?= build/views_run
 VIEW_NAMES := abstract slow fast
+VIEW_CORNERS := slow fast
 VIEW_FLAGS := $(TWO_CORNER_FLAGS) --allow LPN-0006
-views: $(foreach view,$(VIEW_NAMES),$(VIEWS_DIR)/$(view).log) $(VIEWS_DIR)/frame_store.gds
+views: $(foreach view,$(VIEW_NAMES),$(VIEWS_RUN_DIR)/$(view).log) $(VIEWS_DIR)/frame_store.gds
 	cp $(PNR_DIR)/$(SIGNED_STAGE).v $(VIEWS_DIR)/frame_store.v
-	cp $(PNR_DIR)/$(SIGNED_STAGE).spef $(VIEWS_DIR)/frame_store.spef
 	cp $(PNR_SDC) $(VIEWS_DIR)/frame_store.sdc
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
-	mkdir -p $(VIEWS_DIR)
-	printf 'check_run {placement routed}\nsource %s\n' flow/views.tcl > $(VIEWS_DIR)/$*.run.tcl
+$(VIEWS_RUN_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
+	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
+	printf 'check_run {placement routed}\nsource %s\n' flow/views.tcl > $(VIEWS_RUN_DIR)/$*.run.tcl
 	$(PNR_ENV) VIEW=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYPNR) -no_init -threads $(PNR_THREADS) \
-	  $(PNR_FLAGS) $(VIEW_FLAGS) -exit $(VIEWS_DIR)/$*.run.tcl > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+	  $(PNR_FLAGS) $(VIEW_FLAGS) -exit $(VIEWS_RUN_DIR)/$*.run.tcl > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
+
+# Each corner's timing view is timed with that corner's parasitics.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_RUN_DIR)/$(corner).log): $(VIEWS_RUN_DIR)/%.log: $(VIEWS_DIR)/frame_store_%.spef
+
+# Parasitics by corner, extracted as sign-off extracts them. The router's own
+# extraction gave 3% more wire capacitance in all than sign-off's on the signed
+# layout, and up to 2.9 times on single nets, and it cannot scale a corner
+# (adjust_rc), so OpenROAD extracts these from the signed DEF.
+OPENROAD ?= openroad
+$(VIEWS_DIR)/frame_store_%.spef: flow/parasitics.tcl flow/settings.tcl $(PNR_DIR)/$(SIGNED_STAGE).def
+	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
+	$(PNR_ENV) CORNER=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) -no_splash -no_init -threads 1 \
+	  -exit flow/parasitics.tcl > $(VIEWS_RUN_DIR)/parasitics_$*.log 2>&1 \
+	|| { tail -20 $(VIEWS_RUN_DIR)/parasitics_$*.log; rm -f $@; exit 1; }
 
 # GDS: KLayout merges the kit's cell and SRAM layouts into the routed DEF.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
