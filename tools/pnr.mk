@@ -122,12 +122,12 @@ $(PNR_DIR)/$(SIGNED_STAGE).def $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_
 # VIEWS_RUN_DIR, so that build/views holds the hand-off set alone.
 VIEWS_DIR ?= build/views
 VIEWS_RUN_DIR ?= build/views_run
-VIEW_NAMES := abstract slow fast
+VIEW_NAMES := abstract slow fast func shift capture
+VIEW_MODES := func shift capture
 VIEW_CORNERS := slow fast
 VIEW_FLAGS := $(TWO_CORNER_FLAGS) --allow LPN-0006
 views: $(foreach view,$(VIEW_NAMES),$(VIEWS_RUN_DIR)/$(view).log) $(VIEWS_DIR)/frame_store.gds
 	cp $(PNR_DIR)/$(SIGNED_STAGE).v $(VIEWS_DIR)/frame_store.v
-	cp $(PNR_SDC) $(VIEWS_DIR)/frame_store.sdc
 	ls -l $(VIEWS_DIR)
 
 $(VIEWS_RUN_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
@@ -139,6 +139,9 @@ $(VIEWS_RUN_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE)
 
 # Each corner's timing view is timed with that corner's parasitics.
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_RUN_DIR)/$(corner).log): $(VIEWS_RUN_DIR)/%.log: $(VIEWS_DIR)/frame_store_%.spef
+
+# Each mode's constraints take their reference register from both corners.
+$(foreach mode,$(VIEW_MODES),$(VIEWS_RUN_DIR)/$(mode).log): $(PNR_SDC) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frame_store_$(corner).spef)
 
 # Parasitics by corner, extracted as sign-off extracts them. The router's own
 # extraction gave 3% more wire capacitance in all than sign-off's on the signed
