@@ -17,7 +17,124 @@ file mkdir $views_dir
 switch $view {
   abstract {
     read_db $results_dir/$view_stage.odb
-    write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
+    set block [ord::get_db_block]
+
+    # Layers
+    set routing_layers {}
+    set cut_layers {}
+    set abstract_layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      if {[$layer getType] eq "ROUTING"} {
+        lappend routing_layers [$layer getName]
+        lappend abstract_layers [$layer getName]
+      } elseif {[$layer getType] eq "CUT" && [[$layer getLowerLayer] getType] eq "ROUTING"} {
+        lappend cut_layers [$layer getName]
+        lappend abstract_layers [$layer getName]
+      }
+    }
+
+    # TSV keep-out
+    # It is the hard placement blockage that the floorplan also obstructs on
+    # every routing layer.
+    set obstructed {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      dict lappend obstructed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [[$box getTechLayer] getName]
+    }
+    set keepouts {}
+    foreach blockage [$block getBlockages] {
+      set box [$blockage getBBox]
+      set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      if {![$blockage isSoft] && [dict exists $obstructed $corners]
+          && [lsort -unique [dict get $obstructed $corners]] eq [lsort $routing_layers]} {
+        lappend keepouts $corners
+      }
+    }
+    if {[llength $keepouts] != 1} {
+      error "[llength $keepouts] placement blockages are obstructed on every routing layer, the keep-out should be one"
+    }
+    set keepout [format "%.3f %.3f %.3f %.3f" {*}[lmap value [lindex $keepouts 0] {microns $value}]]
+    puts "Keep-out $keepout"
+
+    # Supply pins
+    # The die grid lands on the supply straps, so their layer stays open
+    # outside the keep-out. That is safe only while every shape of the block
+    # on that layer lies inside one of its supply pins.
+    set pin_boxes {}
+    foreach bterm [$block getBTerms] {
+      if {[$bterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set exposed 0
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || ![dict exists $pin_boxes [[$sbox getTechLayer] getName]]} {
+            continue
+          }
+          set inside 0
+          foreach pin_box [dict get $pin_boxes [[$sbox getTechLayer] getName]] {
+            lassign $pin_box x0 y0 x1 y1
+            if {[$sbox xMin] >= $x0 && [$sbox yMin] >= $y0 && [$sbox xMax] <= $x1 && [$sbox yMax] <= $y1} {
+              set inside 1
+              break
+            }
+          }
+          if {!$inside} {
+            incr exposed
+          }
+        }
+      }
+    }
+    if {$exposed > 0} {
+      error "$exposed grid shapes on [dict keys $pin_boxes] lie outside the supply pins"
+    }
+    puts "Supply pins on [dict keys $pin_boxes]: [llength [concat {*}[dict values $pin_boxes]]] straps"
+
+    # Abstract
+    # The router closes every layer that the block uses over the whole die,
+    # the supply pins' layer too. That layer is opened again and closed over
+    # the keep-out alone, and each layer that the router left open gets the
+    # keep-out. Cut layers are closed over the keep-out, which must stay empty
+    # on every layer. Elsewhere the metal below each of them is closed
+    # already, so the die can place no via there anyway.
+    set written $views_dir/$design.lef.written
+    write_abstract_lef -bloat_occupied_layers $written
+    set text [read_file $written]
+    file delete $written
+    if {![regexp -indices {\n  OBS\n.*?\n  END\n} $text span]} {
+      error "the abstract has no obstructions"
+    }
+    set rectangles {}
+    set layer ""
+    foreach line [split [string range $text {*}$span] "\n"] {
+      regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer
+      if {[regexp {^\s*RECT\s+(.*\S)\s*;} $line -> corners]} {
+        dict lappend rectangles $layer [join $corners]
+      }
+    }
+    set obstructions "\n  OBS\n"
+    foreach layer $abstract_layers {
+      if {[dict exists $pin_boxes $layer] || $layer in $cut_layers || ![dict exists $rectangles $layer]} {
+        set boxes [list $keepout]
+      } else {
+        set boxes [dict get $rectangles $layer]
+      }
+      append obstructions "    LAYER $layer ;\n"
+      foreach box $boxes {
+        append obstructions "     RECT  $box ;\n"
+      }
+    }
+    append obstructions "  END\n"
+    set channel [open $views_dir/$design.lef w]
+    puts -nonewline $channel [string replace $text {*}$span $obstructions]
+    close $channel
   }
   slow -
   fast {
