@@ -122,7 +122,7 @@ $(PNR_DIR)/$(SIGNED_STAGE).def $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_
 # VIEWS_RUN_DIR, so that build/views holds the hand-off set alone.
 VIEWS_DIR ?= build/views
 VIEWS_RUN_DIR ?= build/views_run
-VIEW_NAMES := abstract slow fast func shift capture
+VIEW_NAMES := abstract scan slow fast func shift capture
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow fast
 VIEW_FLAGS := $(TWO_CORNER_FLAGS) --allow LPN-0006
