@@ -73,7 +73,7 @@ equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_CANDIDATE=$(PLACED_NETLIST) EQ_SCAN=1
 
 # Clock tree, routing and finish
-.PHONY: cts grt route final gds views hold-area clock-report eco
+.PHONY: cts grt route final gds views check-views hold-area clock-report eco
 
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_2_route.odb
@@ -126,9 +126,13 @@ VIEW_NAMES := abstract scan slow fast func shift capture
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow fast
 VIEW_FLAGS := $(TWO_CORNER_FLAGS) --allow LPN-0006
-views: $(foreach view,$(VIEW_NAMES),$(VIEWS_RUN_DIR)/$(view).log) $(VIEWS_DIR)/frame_store.gds
-	cp $(PNR_DIR)/$(SIGNED_STAGE).v $(VIEWS_DIR)/frame_store.v
+VIEW_LOGS := $(foreach view,$(VIEW_NAMES),$(VIEWS_RUN_DIR)/$(view).log)
+views: check-views
 	ls -l $(VIEWS_DIR)
+
+$(VIEWS_DIR)/frame_store.v: $(PNR_DIR)/$(SIGNED_STAGE).v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 $(VIEWS_RUN_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
 	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
@@ -153,6 +157,28 @@ $(VIEWS_DIR)/frame_store_%.spef: flow/parasitics.tcl flow/settings.tcl $(PNR_DIR
 	$(PNR_ENV) CORNER=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) -no_splash -no_init -threads 1 \
 	  -exit flow/parasitics.tcl > $(VIEWS_RUN_DIR)/parasitics_$*.log 2>&1 \
 	|| { tail -20 $(VIEWS_RUN_DIR)/parasitics_$*.log; rm -f $@; exit 1; }
+
+# The delivered set read back in clean sessions, first in the router as a
+# timer for each corner, then against the signed DEF and the RTL. The check
+# must also miss on an abstract whose keep-out is open on TopMetal2.
+VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_ARGS = --views $(VIEWS_DIR) --def $(PNR_DIR)/$(SIGNED_STAGE).def \
+	--timer $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timer_$(corner).log)
+check-views: scripts/check_views.py scripts/check_views.tcl tests/cases/views_open_keepout.sed $(VIEW_LOGS) \
+  $(VIEWS_DIR)/frame_store.gds $(VIEWS_DIR)/frame_store.v
+	mkdir -p $(VIEWS_CHECK_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) CORNER=$$corner $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit scripts/check_views.tcl \
+	    > $(VIEWS_CHECK_DIR)/timer_$$corner.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/timer_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) | tee $(VIEWS_CHECK_DIR)/check_views.txt
+	sed -f tests/cases/views_open_keepout.sed $(VIEWS_DIR)/frame_store.lef > $(VIEWS_CHECK_DIR)/open_keepout.lef
+	if cmp -s $(VIEWS_DIR)/frame_store.lef $(VIEWS_CHECK_DIR)/open_keepout.lef; then echo "views_open_keepout.sed changed nothing"; exit 1; fi
+	if $(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) --lef $(VIEWS_CHECK_DIR)/open_keepout.lef \
+	  > $(VIEWS_CHECK_DIR)/check_views_bad.txt; then \
+	  echo "check_views.py passed an abstract with the keep-out open"; exit 1; \
+	fi
+	grep '^MISS' $(VIEWS_CHECK_DIR)/check_views_bad.txt
 
 # GDS: KLayout merges the kit's cell and SRAM layouts into the routed DEF.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
