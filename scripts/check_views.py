@@ -2,6 +2,7 @@
 """Reads the hand-off views back and holds them to the signed layout, the RTL and the floorplan."""
 
 import argparse
+import itertools
 import os
 import re
 import sys
@@ -290,6 +291,9 @@ def main():
                    if name not in layout.pins or sorted(signals[name]["shapes"].items()) != sorted(
                        (layer, [tuple(round(v, 3) for v in box) for box in boxes])
                        for layer, boxes in layout.pins[name]["shapes"].items())]
+        shapes = [(name, layer, box) for name, pin in signals.items() for layer, boxes in pin["shapes"].items() for box in boxes]
+        faults += ["%s and %s overlap on %s" % (a[0], b[0], a[1]) for a, b in itertools.combinations(shapes, 2)
+                   if a[1] == b[1] and overlaps(a[2], b[2])]
         checker.report("pins", not faults, "%d signal pins for %d RTL port bits%s"
                        % (len(signals), len(ports), "; " + "; ".join(faults[:5]) if faults else ""))
 
