@@ -93,3 +93,33 @@ Second round
      - serious
      - The synchronizer's reset value is not taken as a low request. After each reset the core takes no request until the bridge's flag has risen and fallen, by which time the bridge has dropped the request.
      - bench ``test=core_reset``, short reset with a write pending
+
+Hand-off views
+--------------
+
+The hand-off views of the signed database were read as die integration reads them, with the integrator's own timer and router and without the sign-off installation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H5
+     - The delivered SDC was a copy of the constraints source. In the integrator's timer its ``source`` of the sign-off helper fails, and without ``SIGNOFF_MODE`` set it gives the func mode alone, so neither the port budgets nor the shift and capture modes can be read.
+     - serious
+     - One SDC a mode (func, shift, capture), written from the signed database after the mode's constraints are loaded. Port delays are numbers against a named reference register, the driving cells name no library, and the first line names the generator, source and mode.
+     - views check, constraints items: every mode read at both corners with no timer message
+   * - H6
+     - The abstract carried only what the abstract writer closes. With obstructions on Metal1 to Metal5 alone, the die grid can run TopMetal1 or TopMetal2 over the TSV field. On the signed database the writer closed TopMetal2 over the whole die instead, on top of the supply straps that the die grid must land on.
+     - serious
+     - The keep-out is found in the database and obstructed on every routing and via layer. Metal1 to TopMetal1 stay closed over the whole die, and TopMetal2 is closed over the keep-out alone, so the supply straps stay open.
+     - views check, keep-out and supply pins items; the abstract with the keep-out open on TopMetal2 (``views_open_keepout.sed``) must miss
+   * - H7
+     - One SPEF named no corner. It was the router's own extraction, which gives 3% more wire capacitance in all than sign-off's nominal and up to 2.9 times on single nets, so the die timed the block with parasitics that were never signed at either corner.
+     - serious
+     - ``frame_store_slow.spef`` (max RC) and ``frame_store_fast.spef`` (min RC), extracted from the signed DEF as sign-off extracts, with the nominal capacitance times 1.12 and 0.88. Each corner's timing view is written with its own SPEF.
+     - views check, parasitics items: the netlist and each SPEF load together with every loaded net annotated

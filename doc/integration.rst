@@ -1,7 +1,7 @@
 Frame store integration notes
 =============================
 
-The frame store is handed to die integration as one hard block, ``frame_store``, with its GDS, an abstract, timing views at the slow and fast corners, the signed netlist with its parasitics, and the constraints. ``make views`` writes them to build/views/ from the signed database, which is the ECO round's. This page gives what the integrator needs beyond the Frame store interface.
+The frame store goes to die integration as one hard block, ``frame_store``, taken from the signed database of the ECO round. ``make views`` writes the hand-off set to build/views/ from that database and then reads the set back in clean sessions with the views check (``scripts/check_views.tcl`` in the timer, then ``scripts/check_views.py``). What is seen at the ports and registers is given in the Frame store interface. The figures on this page come from run R04b, whose database is the current one, unless another run is named.
 
 Views
 -----
@@ -9,49 +9,166 @@ Views
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - file
-     - notes
-   * - layout
-     - ``frame_store.gds``
-     - the kit's cell and SRAM layouts merged in, no metal fill
-   * - abstract
-     - ``frame_store.lef``
-     - pins, obstructions on Metal1 to Metal5 over the whole block, supply pins on TopMetal2
-   * - timing, slow corner
-     - ``frame_store_slow.lib``
-     - 1.08 V, 125 C, written in a session with that corner alone
-   * - timing, fast corner
-     - ``frame_store_fast.lib``
-     - 1.32 V, -40 C, written in a session with that corner alone
-   * - netlist
-     - ``frame_store.v``
-     - the signed netlist without fill cells, scan stitched
-   * - parasitics
-     - ``frame_store.spef``
-     - extracted from the signed layout
-   * - constraints
-     - ``frame_store.sdc``
-     - all modes, selected by ``SIGNOFF_MODE`` (func, shift, capture)
+   * - file
+     - contents
+     - corner or mode
+   * - ``frame_store.gds``
+     - layout with the kit's cell and SRAM layouts merged in, no metal fill
+     - --
+   * - ``frame_store.lef``
+     - abstract: outline, pins, obstructions, supply straps
+     - --
+   * - ``frame_store.v``
+     - signed netlist without fill cells, scan stitched
+     - --
+   * - ``frame_store_slow.lib``
+     - timing view
+     - slow (1.08 V, 125 C), func mode
+   * - ``frame_store_fast.lib``
+     - timing view
+     - fast (1.32 V, -40 C, SRAMs at -55 C), func mode
+   * - ``frame_store_slow.spef``
+     - parasitics
+     - slow, max RC
+   * - ``frame_store_fast.spef``
+     - parasitics
+     - fast, min RC
+   * - ``frame_store_func.sdc``, ``frame_store_shift.sdc``, ``frame_store_capture.sdc``
+     - constraints
+     - one mode each
+   * - ``frame_store_scan.txt``
+     - scan chain order
+     - --
 
-The timing views were written from constraints without the input driving cells, so that the integrator's own drivers are counted once. They leave out the paths that end inside the block on a bounded clock crossing, which makes them slightly pessimistic at the ports.
+The die can time the block as one Liberty cell or flat, from its netlist. Flat, the timer reads the kit's cell and SRAM libraries of one corner, the netlist, the SPEF of the same corner and the SDC of one mode. At the slow corner in the func mode, for example::
+
+    read_liberty sg13g2_stdcell_slow_1p08V_125C.lib
+    read_liberty RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+    read_liberty RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+    read_verilog frame_store.v
+    link_design frame_store
+    read_spef frame_store_slow.spef
+    read_sdc frame_store_func.sdc
+
+Each timing view was written in a session with its corner alone, because several loaded corners mix their delays in the model, and from the func mode's constraints without driving cells, so that the die's own drivers count once. The views leave out the paths that end inside the block on a bounded clock crossing, which makes them slightly pessimistic at the ports. In them ``test_mode`` and ``scan_en`` are held at 0 and have no arcs, and neither have the 19 inputs that the logic does not read (``apb_paddr[1:0]``, ``apb_penable``, ``apb_pwdata[31:16]``).
+
+The parasitics are extracted from the signed layout as sign-off extracts them, with the kit's rules, and the capacitance is scaled by 1.12 at the slow corner and 0.88 at the fast one. The 19 unread inputs have no wire inside the block and so no entry in the SPEF. Every loaded net has one.
+
+Each SDC holds sign-off's constraints of one mode (see the Frame store specification, Clocks, resets and modes), written out from the signed database. Its port delays are plain numbers against a reference register (``-reference_pin``), the register whose clock arrival lies nearest the mean at both corners, so the budgets count from the mean register arrival as at sign-off. The files keep sign-off's port drivers (``sg13g2_buf_4``, with no library named, so that each corner takes its own) and loads of 10 fF, which the die's own replace when the block is timed in place. The first line of each file names the script, the source and the mode.
 
 Outline, keep-out and pins
 --------------------------
 
-The die is 2457.12 x 1500.66 um. The TSV keep-out to the sensor die is the rectangle from (944.64, 525.42) to (1512.96, 1500.66) um, which runs up to the north edge. The block draws no cell, wire or supply shape inside it on any layer, and the integrator must keep it clear too. Pixel pins are on the west edge between y = 368 and 983 um, drain pins on the east edge between y = 516 and 983 um, and the APB, clock, reset and test pins on the south edge with ``clk`` near the middle. Signal pins are on Metal2 to Metal4 and no signal wire is above Metal5.
+The block is 2457.12 x 1500.66 um with its origin at the lower left corner. The TSV keep-out to the sensor die is the rectangle from (944.64, 525.42) to (1512.96, 1500.66) um, 568.32 x 975.24 um, which runs up to the north edge. The block has no cell, wire, via or supply shape inside it, and the die must keep it clear on every layer as well.
+
+In the abstract, Metal1 to TopMetal1 are obstructed over the whole outline, which covers the keep-out. TopMetal2 and the via layers Via1 to TopVia2 are obstructed over the keep-out rectangle alone, so TopMetal2 stays open for the die grid to land on the supply straps.
+
+Every signal pin is a 0.2 x 0.72 um rectangle at the edge, on Metal2 or Metal4 along the south edge and on Metal3 along the west and east edges. Signal wires stay on Metal5 and below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - pin centres (um)
+   * - ``pix_data``, ``pix_valid``, ``pix_line_start``, ``pix_frame_start``
+     - west
+     - y = 378.4 to 588.4
+   * - ``drn_valid``, ``drn_ready``, ``drn_data``
+     - east
+     - y = 593.5 to 747.2
+   * - APB, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``
+     - south
+     - x = 820.3 to 907.7, with ``apb_pwdata[31:25]`` (unread) at x = 1630.6 to 1633.4
+   * - ``scan_out``
+     - south
+     - x = 1198.6 to 1265.8
+   * - ``clk``
+     - south
+     - x = 1228.8
+   * - ``scan_in``
+     - south
+     - x = 1633.4 to 1637.3
 
 Power
 -----
 
-``VDD`` and ``VSS`` are the block's supply pins, on TopMetal2 straps that cross the block north to south, split by the keep-out. The die grid should land on every strap. The block's own static drop is 0.042% at the workload's power of 17.5 mW (run record R04), against a limit of 3% per rail for the block. The drop of the die grid above comes on top of it, so the die's own share is 3% less the block's.
+``VDD`` and ``VSS`` are the block's supply pins. They are TopMetal2 straps 5 um wide that run east-west, 48 um apart for each net and alternating every 24 um (``VSS`` from y = 24.84 um, ``VDD`` from y = 48.84 um). Below the keep-out a strap spans the core from x = 10.08 to 2447.04 um. Level with the keep-out each strap is split into a west part that ends at x = 942.64 um and an east part that starts at x = 1514.96 um. The abstract lists them as 50 ``VDD`` and 51 ``VSS`` shapes. The die grid must land on every one of them, both parts of a split strap included, with TopMetal2 rails on the same tracks that overlap the straps along their length.
+
+The block's own static drop is 0.042% of the supply at the workload's 17.5 mW, with every strap fed along its length. The limit of 3% per rail covers the block and the die grid above it together, because their drops add, which leaves 2.958% to the die between its supply pads or bumps and the block's straps. A die grid that touches the straps only at the block's edges would raise the block's own share.
 
 Clocks and resets
 -----------------
 
-``clk`` (8.47 ns) and ``pclk`` (20 ns) are asynchronous to each other. The block's registers see ``clk`` 1.7 ns after the pin at the slow corner, and the SRAM clock pins are clocked about 0.55 ns ahead of the register mean. The port budgets in the constraints count from the mean register arrival. ``rst_n`` and ``presetn`` may be asserted at any time. Each is released inside the block through a two-flop synchronizer, so the integrator needs no reset synchronizer of its own.
+``clk`` (8.47 ns) and ``pclk`` (20 ns) are asynchronous to each other. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.53 to 0.56 ns at the slow corner and 0.26 to 0.29 ns at the fast corner, to cover the SRAM input hold times. The timing views contain the clock tree delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean (ns)
+     - earliest to latest (ns)
+   * - ``clk``
+     - slow
+     - 5,656
+     - 1.676
+     - 1.563 to 1.986
+   * - ``clk``
+     - fast
+     - 5,656
+     - 0.788
+     - 0.728 to 1.030
+   * - ``pclk``
+     - slow
+     - 70
+     - 0.621
+     - 0.610 to 0.627
+   * - ``pclk``
+     - fast
+     - 70
+     - 0.271
+     - 0.262 to 0.275
+
+Both resets are active low, may be asserted at any time, and are asserted at once. Each is released inside the block through a two-flop synchronizer on its own clock, so the die needs no reset synchronizer of its own. The Frame store interface (section Resets) gives the whole behaviour. The bench tests ``core_reset`` and ``apb_reset`` cover it in run R04b.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - first access after the release
+   * - ``rst_n``
+     - Pixel beats are taken from the first beat with ``pix_frame_start`` = 1 after the core leaves reset. ``drn_valid`` is 0 until a frame has been committed. APB accesses fail with ``apb_pslverr`` = 1 until the bridge has acknowledged the reset, up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns), and complete normally after that.
+   * - ``presetn``
+     - The first APB access completes normally, with extra wait states if the core is still finishing the previous handshake. The core's traffic does not see the APB reset.
 
 Scan
 ----
 
-The block has nine scan chains: chains 0 to 7 on ``clk`` with 707 flops each and chain 8 on ``pclk`` with 70 flops. In test mode hold ``test_mode`` at 1, shift with ``scan_en`` at 1, and run both clocks at 25 MHz. The resets come from the pins in test mode. The chain order is written by the flow to build/pnr/scan_chains.txt.
+The block has nine scan chains: chains 0 to 7 on ``clk`` with 707 flops each, and chain 8 on ``pclk`` with 70. Every one of the 5,726 flops is on a chain. Off the chains are the latches of the 129 clock gates (``sg13g2_lgcp_1``), which pass the clock during shift because each gate's enable is ORed with ``scan_en``, and the SRAM arrays, whose BIST pins are tied off. No chain crosses between the clocks, because the approved list has no lockup latch, and no chain ends on a synchronizer's first stage.
+
+In test, hold ``test_mode`` at 1, shift with ``scan_en`` at 1, capture with ``scan_en`` at 0, and run both clocks at 25 MHz (40 ns). The resets come from the pins in test mode, because the reset synchronizers are bypassed. ``frame_store_scan.txt`` gives each chain's clock, scan-in and scan-out ports and length, then its flops in shift order from scan-in to scan-out, named as in the netlist without the Verilog escape. Every link of it was traced through the signed netlist when the view was written, and ``make scan-shift`` shifted a pattern through every chain of the placed netlist in run R04b.
+
+Spare cells
+-----------
+
+Spare cells are placed over the core for metal-only changes, and every one of them is named with the prefix ``spare_``. The R04b database has none yet. A spare's inputs are tied and its output is left open, so it draws only leakage. For a metal-only change, pick spares close to the logic to be changed, take their inputs off the ties, and connect them with new wiring on the metal and via layers alone, leaving the cells' own layers and every other cell where they are. The changed netlist is then proved equal to the changed RTL, and the changed layout goes through sign-off, as in any ECO round.
+
+Metal fill and density
+----------------------
+
+The block is delivered without metal fill, and the kit's density rules were not checked on it (run R04b). Fill and the density checks are left to the die: the die's fill covers the block's area like any other, and the die's density check covers the block. The fill must stay out of the TSV keep-out on every layer.
+
+Approved cell list
+------------------
+
+The yield team's approved list is built by ``scripts/cell_list.py`` from the installed slow Liberty, and ``scripts/check_cells.py`` lists every instance of a netlist or DEF whose cell is not on it. The block itself has none outside the list: 0 of 31,012 instances in the netlist and 0 of 131,131 placed components in the layout (``make conformance``). The integrator builds the list and checks the die's own netlist, joined with ``frame_store.v`` so that the block's instance is read as the module it is::
+
+    python3 scripts/cell_list.py --out build/setup \
+      --liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+    cat die.v build/views/frame_store.v > build/die_with_store.v
+    python3 scripts/check_cells.py --approved build/setup/approved_cells.txt \
+      --physical build/setup/physical_cells.txt build/die_with_store.v
+
+The check exits with 1 and lists the instances when any cell is outside the list. It counts only the kit's SRAMs as macros, so on the die's DEF the block's own instance is the one entry to expect in its report.
