@@ -114,12 +114,12 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/
 SIGNED_STAGE := 7_eco
 $(PNR_DIR)/$(SIGNED_STAGE).def $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).spef $(PNR_DIR)/final.def: $(PNR_DIR)/$(SIGNED_STAGE).odb
 
-# Hand-off views, one session each: the abstract, then each corner's timing.
-# The timing model drops the exceptions that end inside the block, the bounded
-# clock crossings, and so errs on the tight side (LPN-0006). The views are
-# timed in the functional mode, where the scan ports reach nothing, so the end
-# checks leave timing out. Logs and run scripts go beside the views, in
-# VIEWS_RUN_DIR, so that build/views holds the hand-off set alone.
+# Hand-off views, one session each: the abstract, the scan order, each
+# corner's timing and each mode's constraints. The timing model drops the
+# exceptions that end inside the block, the bounded clock crossings, and so
+# errs on the tight side (LPN-0006). The end checks of a view session leave
+# timing out. Logs and run scripts go beside the views, in VIEWS_RUN_DIR, so
+# that build/views holds the hand-off set alone.
 VIEWS_DIR ?= build/views
 VIEWS_RUN_DIR ?= build/views_run
 VIEW_NAMES := abstract scan slow fast func shift capture
