@@ -73,7 +73,7 @@ equivalence-placed: $(PLACED_NETLIST)
 	$(MAKE) equivalence EQ_CANDIDATE=$(PLACED_NETLIST) EQ_SCAN=1
 
 # Clock tree, routing and finish
-.PHONY: cts grt route final gds views hold-area clock-report eco
+.PHONY: cts grt route final gds views check-views hold-area clock-report eco
 
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_2_route.odb
@@ -114,26 +114,71 @@ $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.spef: $(PNR_DIR)/
 SIGNED_STAGE := 7_eco
 $(PNR_DIR)/$(SIGNED_STAGE).def $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).spef $(PNR_DIR)/final.def: $(PNR_DIR)/$(SIGNED_STAGE).odb
 
-# Hand-off views, one session each: the abstract, then each corner's timing.
-# The timing model drops the exceptions that end inside the block, the bounded
-# clock crossings, and so errs on the tight side (LPN-0006). The views are
-# timed in the functional mode, where the scan ports reach nothing, so the end
-# checks leave timing out.
+# Hand-off views, one session each: the abstract, the scan order, each
+# corner's timing and each mode's constraints. The timing model drops the
+# exceptions that end inside the block, the bounded clock crossings, and so
+# errs on the tight side (LPN-0006). The end checks of a view session leave
+# timing out. Logs and run scripts go beside the views, in VIEWS_RUN_DIR, so
+# that build/views holds the hand-off set alone.
 VIEWS_DIR ?= build/views
-VIEW_NAMES := abstract slow fast
+VIEWS_RUN_DIR ?= build/views_run
+VIEW_NAMES := abstract scan slow fast func shift capture
+VIEW_MODES := func shift capture
+VIEW_CORNERS := slow fast
 VIEW_FLAGS := $(TWO_CORNER_FLAGS) --allow LPN-0006
-views: $(foreach view,$(VIEW_NAMES),$(VIEWS_DIR)/$(view).log) $(VIEWS_DIR)/frame_store.gds
-	cp $(PNR_DIR)/$(SIGNED_STAGE).v $(VIEWS_DIR)/frame_store.v
-	cp $(PNR_DIR)/$(SIGNED_STAGE).spef $(VIEWS_DIR)/frame_store.spef
-	cp $(PNR_SDC) $(VIEWS_DIR)/frame_store.sdc
+VIEW_LOGS := $(foreach view,$(VIEW_NAMES),$(VIEWS_RUN_DIR)/$(view).log)
+views: check-views
 	ls -l $(VIEWS_DIR)
 
-$(VIEWS_DIR)/%.log: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
+$(VIEWS_DIR)/frame_store.v: $(PNR_DIR)/$(SIGNED_STAGE).v
 	mkdir -p $(VIEWS_DIR)
-	printf 'check_run {placement routed}\nsource %s\n' flow/finish.tcl > $(VIEWS_DIR)/$*.run.tcl
+	cp $< $@
+
+$(VIEWS_RUN_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
+	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
+	printf 'check_run {placement routed}\nsource %s\n' flow/views.tcl > $(VIEWS_RUN_DIR)/$*.run.tcl
 	$(PNR_ENV) VIEW=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYPNR) -no_init -threads $(PNR_THREADS) \
-	  $(PNR_FLAGS) $(VIEW_FLAGS) -exit $(VIEWS_DIR)/$*.run.tcl > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
+	  $(PNR_FLAGS) $(VIEW_FLAGS) -exit $(VIEWS_RUN_DIR)/$*.run.tcl > $@.run 2>&1 || { tail -30 $@.run; exit 1; }
 	mv $@.run $@
+
+# Each corner's timing view is timed with that corner's parasitics.
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS_RUN_DIR)/$(corner).log): $(VIEWS_RUN_DIR)/%.log: $(VIEWS_DIR)/frame_store_%.spef
+
+# Each mode's constraints take their reference register from both corners.
+$(foreach mode,$(VIEW_MODES),$(VIEWS_RUN_DIR)/$(mode).log): $(PNR_SDC) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frame_store_$(corner).spef)
+
+# Parasitics by corner, extracted as sign-off extracts them. The router's own
+# extraction gave 3% more wire capacitance in all than sign-off's on the signed
+# layout, and up to 2.9 times on single nets, and it cannot scale a corner
+# (adjust_rc), so OpenROAD extracts these from the signed DEF.
+OPENROAD ?= openroad
+$(VIEWS_DIR)/frame_store_%.spef: flow/parasitics.tcl flow/settings.tcl $(PNR_DIR)/$(SIGNED_STAGE).def
+	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
+	$(PNR_ENV) CORNER=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) -no_splash -no_init -threads 1 \
+	  -exit flow/parasitics.tcl > $(VIEWS_RUN_DIR)/parasitics_$*.log 2>&1 \
+	|| { tail -20 $(VIEWS_RUN_DIR)/parasitics_$*.log; rm -f $@; exit 1; }
+
+# The delivered set read back in clean sessions, first in the router as a
+# timer for each corner, then against the signed DEF and the RTL. The check
+# must also miss on an abstract whose keep-out is open on TopMetal2.
+VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_ARGS = --views $(VIEWS_DIR) --def $(PNR_DIR)/$(SIGNED_STAGE).def \
+	--timer $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timer_$(corner).log)
+check-views: scripts/check_views.py scripts/check_views.tcl tests/cases/views_open_keepout.sed $(VIEW_LOGS) \
+  $(VIEWS_DIR)/frame_store.gds $(VIEWS_DIR)/frame_store.v
+	mkdir -p $(VIEWS_CHECK_DIR)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) CORNER=$$corner $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit scripts/check_views.tcl \
+	    > $(VIEWS_CHECK_DIR)/timer_$$corner.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/timer_$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) | tee $(VIEWS_CHECK_DIR)/check_views.txt
+	sed -f tests/cases/views_open_keepout.sed $(VIEWS_DIR)/frame_store.lef > $(VIEWS_CHECK_DIR)/open_keepout.lef
+	if cmp -s $(VIEWS_DIR)/frame_store.lef $(VIEWS_CHECK_DIR)/open_keepout.lef; then echo "views_open_keepout.sed changed nothing"; exit 1; fi
+	if $(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) --lef $(VIEWS_CHECK_DIR)/open_keepout.lef \
+	  > $(VIEWS_CHECK_DIR)/check_views_bad.txt; then \
+	  echo "check_views.py passed an abstract with the keep-out open"; exit 1; \
+	fi
+	grep '^MISS' $(VIEWS_CHECK_DIR)/check_views_bad.txt
 
 # GDS: KLayout merges the kit's cell and SRAM layouts into the routed DEF.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
