@@ -58,3 +58,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 2457.12 x 1500.66 um, from the starting
+# utilization of 53% over the restricted-list netlist
+[[goal]]
+figure = "die_area_um2"
+max = 3687400
