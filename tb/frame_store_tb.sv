@@ -980,13 +980,19 @@ module frame_store_tb;
     drain_window_words = 0;
     window_start = -1;
     window_end = -1;
+    if (frames.size() != 5) begin
+      fail($sformatf("workload: %0d frames seen at the pixel port, 5 sent", frames.size()));
+    end
+
+    // Only frames that committed and matched the model count as processed
     foreach (frames[i]) begin
-      if (frames[i].outcome == OUTCOME_COMMITTED || frames[i].outcome == OUTCOME_OVERFLOW) begin
-        pixels_counted += 65536;
-      end
-      if (frames[i].outcome == OUTCOME_COMMITTED) begin
+      if (frames[i].outcome != OUTCOME_COMMITTED) begin
+        fail($sformatf("workload: frame %0d (sequence %0d) did not commit and match, outcome %0d", i,
+                       frames[i].sequence_number, frames[i].outcome));
+      end else begin
         longint first;
         longint last;
+        pixels_counted += 65536;
         first = drained_cycle[frames[i].first_word];
         last = drained_cycle[frames[i].first_word + frames[i].size() - 1];
         // records that follow each other closely share one busy window
@@ -1004,6 +1010,9 @@ module frame_store_tb;
     end
     if (window_end >= 0) begin
       drain_window_cycles += window_end - window_start + 1;
+    end
+    if (frames.size() == 0) begin
+      return;
     end
     all_first_beat = frames[0].first_cycle;
     all_last_beat = frames[frames.size() - 1].last_cycle;
