@@ -57,6 +57,13 @@ def random_block(seed):
     return [[generator.randrange(256) for _ in range(8)] for _ in range(8)]
 
 
+def mean_weight(quadrant, points):
+    """Weight of a pixel sum in the mean of the point that holds the quadrant."""
+    if points == 4 or (points == 3 and quadrant < 2):
+        return 16
+    return 8
+
+
 def nudge_quadrant(image, index, quadrant, step, extra):
     """Add step to every pixel of one quadrant, and extra to its first pixel."""
     block = model.block_of(image, index)
@@ -76,7 +83,7 @@ NEGATIVE_ABOVE_THRESHOLD = 502
 NOISE_BLOCKS = {70: 3, 200: 4, 301: 5, 450: 6, 611: 7, 777: 8}
 
 
-def scenario_images():
+def scenario_images(points):
     seeding = base_image()
 
     first = base_image()
@@ -86,10 +93,12 @@ def scenario_images():
         put_block(first, index, noisy_block(190, width))
     put_block(first, 1023, random_block(1023))
 
-    # Quadrant sums moved by 64 and 65 give |d| of exactly the threshold and one step above.
-    nudge_quadrant(first, NEAR_THRESHOLD, 0, 4, 0)
-    nudge_quadrant(first, ABOVE_THRESHOLD, 0, 4, 1)
-    nudge_quadrant(first, NEGATIVE_ABOVE_THRESHOLD, 3, -4, -1)
+    # A quadrant sum moved by exactly the threshold over the point's weight gives |d| equal to
+    # the threshold, and one more on the first pixel gives a step above. Half points weigh 8,
+    # so they need twice the step of quadrant points.
+    nudge_quadrant(first, NEAR_THRESHOLD, 0, THRESHOLD // 16 // mean_weight(0, points), 0)
+    nudge_quadrant(first, ABOVE_THRESHOLD, 0, THRESHOLD // 16 // mean_weight(0, points), 1)
+    nudge_quadrant(first, NEGATIVE_ABOVE_THRESHOLD, 3, -(THRESHOLD // 16 // mean_weight(3, points)), -1)
 
     second = [list(row) for row in first]
     for index in (0, 33, 70, 450):
@@ -101,12 +110,12 @@ def scenario_images():
     return [seeding, first, second]
 
 
-def run_scenario():
-    store = model.FrameStore(points=POINTS)
+def run_scenario(points):
+    store = model.FrameStore(points=points)
     store.write(model.AVG_SHIFT, AVG_SHIFT)
     for address in model.THRESHOLDS:
         store.write(address, THRESHOLD)
-    images = scenario_images()
+    images = scenario_images(points)
     beats = []
     for image in images:
         for data, frame_start, line_start in model.frame_beats(image):
@@ -145,9 +154,9 @@ def hex_lines(words):
     return "".join(f"{word:016x}\n" for word in words)
 
 
-def build():
+def build(points=POINTS):
     """Return {file name: contents}."""
-    store, beats = run_scenario()
+    store, beats = run_scenario(points)
     check_scenario(store)
     expected = store.drained_words()
     counters = store.counters()
@@ -164,7 +173,7 @@ def build():
             f"slot_count {low}",
             f"frame_count {counters['frame']}",
             f"bg_valid {int(store.bg_valid)}",
-            f"bg_points {POINTS}",
+            f"bg_points {points}",
             f"avg_shift {AVG_SHIFT}",
             f"thresholds 0x{THRESHOLD:04x}"]
     for frame in store.frames:
@@ -181,10 +190,12 @@ def build():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--output", default=DEFAULT_OUTPUT, help="folder for the vector files")
+    parser.add_argument("--points", type=int, choices=(2, 3, 4), default=POINTS,
+                        help="background points per block (BG_POINTS)")
     arguments = parser.parse_args()
 
     os.makedirs(arguments.output, exist_ok=True)
-    for name, text in build().items():
+    for name, text in build(arguments.points).items():
         with open(os.path.join(arguments.output, name), "w") as handle:
             handle.write(text)
         print(f"wrote {name} ({len(text)} bytes)")

@@ -336,6 +336,12 @@ class Vectors(unittest.TestCase):
                 position += 1 + width
         self.assertEqual(position, len(words))
 
+    def test_scenario_at_two_and_three_points(self):
+        for points in (2, 3):
+            store, _ = gen_cases.run_scenario(points)
+            gen_cases.check_scenario(store)
+            self.assertEqual(store.read(model.ID), (0x4653_0100 | points, False))
+
     def test_files_match_generator(self):
         for name, text in gen_cases.build().items():
             path = os.path.join(gen_cases.DEFAULT_OUTPUT, name)

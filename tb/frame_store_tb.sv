@@ -18,6 +18,13 @@ module frame_store_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_PATTERN = 3;
 
+  // Background points of the design under test
+`ifdef BG_POINTS
+  localparam int POINTS = `BG_POINTS;
+`else
+  localparam int POINTS = 4;
+`endif
+
   typedef struct {
     int frame_start_beat;
     int stop_after;
@@ -54,7 +61,15 @@ module frame_store_tb;
   logic [8:0]  scan_in;
   logic [8:0]  scan_out;
 
+  // Without BG_POINTS the design stands as it is, because the sign-off bench
+  // must not override its parameters.
+`ifdef BG_POINTS
+  frame_store #(
+    .BG_POINTS (POINTS)
+  ) dut (
+`else
   frame_store dut (
+`endif
     .clk             (clk),
     .rst_n           (rst_n),
     .pix_valid       (pix_valid),
@@ -910,10 +925,8 @@ module frame_store_tb;
   task automatic read_points();
     logic [31:0] id;
     apb_read(ADDR_ID, id);
-    if (id[31:8] !== ID_UPPER[31:8] || id[7:0] < 2 || id[7:0] > 4) begin
-      fail($sformatf("ID reads 0x%08h", id));
-    end else begin
-      model.points = id[7:0];
+    if (id !== (ID_UPPER | 32'(POINTS))) begin
+      fail($sformatf("ID reads 0x%08h, expected %0d background points", id, POINTS));
     end
   endtask
 
@@ -1398,10 +1411,10 @@ module frame_store_tb;
   endtask
 
   // Blocks are seeded on quadrant sums with low bits set. Block first + p then
-  // steps its quadrant p alone to a sum with those bits clear, so d >>> k drops
-  // set bits of d. The next frame's threshold of point p is one LSB either side
-  // of the exact distance to the rounded background, so a background off by
-  // one in any single point flips that block's map bit.
+  // steps one quadrant of its point p alone to a sum with those bits clear, so
+  // d >>> k drops set bits of d. The next frame's threshold of point p is one
+  // LSB either side of the exact distance to the rounded background, so a
+  // background off by one in any single point flips that block's map bit.
   task automatic update_rounding();
     int shifts[3];
     int first_blocks[3];
@@ -1420,12 +1433,6 @@ module frame_store_tb;
     seed_sums = '{1601, 1607, 1663};
     step_sums = '{1440, 1760, 1472};
     test_sums = '{1280, 1760, 1152};
-
-    // the sums are chosen for quadrant means
-    if (model.points != 4) begin
-      fail($sformatf("bench scenario: update rounding needs 4 background points, the design has %0d", model.points));
-      return;
-    end
 
     apb_write(ADDR_CTRL, 32'h1);
     for (int p = 0; p < 4; p++) begin
@@ -1447,7 +1454,7 @@ module frame_store_tb;
         apb_write(ADDR_THRESH0 + 12'(4 * p), 32'hFFFF);
       end
       for (int p = 0; p < model.points; p++) begin
-        scene.set_quadrant_sum(first_blocks[i] + p, p, step_sums[i] + 64 * p);
+        scene.set_quadrant_sum(first_blocks[i] + p, point_quadrant(p), step_sums[i] + 64 * p);
       end
       send_whole(scene);
       idle_pixels(1);
@@ -1457,7 +1464,7 @@ module frame_store_tb;
       expected = 1'b0;
       for (int p = 0; p < model.points; p++) begin
         block = first_blocks[i] + p;
-        scene.set_quadrant_sum(block, p, test_sums[i] + 64 * p);
+        scene.set_quadrant_sum(block, point_quadrant(p), test_sums[i] + 64 * p);
         scene.get_block(block, value);
         region_means(value, model.points, mean);
         distance = mean[p] - model.background[block][p];
@@ -1484,6 +1491,11 @@ module frame_store_tb;
     end
     checkpoint("update rounding");
   endtask
+
+  // A quadrant inside point p's region: with two points, point 1 is the lower half
+  function automatic int point_quadrant(int point);
+    return (model.points == 2) ? 2 * point : point;
+  endfunction
 
   task automatic test_core_reset();
     send_options_t options;
@@ -1856,6 +1868,7 @@ module frame_store_tb;
     int mismatches;
     bit models_agree;
     string folder;
+    int vector_points;
 
     // Each file is read into two arrays filled with different values, so a
     // line is present wherever either array changed.
@@ -1887,8 +1900,12 @@ module frame_store_tb;
       fail($sformatf("vector files unreadable or incomplete: %0d beats, %0d words", beats, words));
       return;
     end
-    if (model.points != 4) begin
-      fail($sformatf("the vectors are for 4 background points, the design has %0d", model.points));
+    if (!$value$plusargs("vectors_points=%d", vector_points)) begin
+      vector_points = 4;
+    end
+    if (model.points != vector_points) begin
+      fail($sformatf("the vectors are for %0d background points, the design has %0d", vector_points,
+                     model.points));
     end
 
     for (int i = 0; i < beats; i++) begin
@@ -2064,7 +2081,7 @@ module frame_store_tb;
     ready_random = new(seed + 7);
     scene = new();
     received = new();
-    model = new(4);
+    model = new(POINTS);
     new_epoch();
 
     start_test();
