@@ -65,10 +65,10 @@
       "+test=config",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=registers",
-      "+test=vectors",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=registers,vectors",
+      "+test=random,random +seed=1",
+      "+test=abort_coding",
+      "+test=reset_coding"
     ],
     "defines": [
       "FUNCTIONAL"

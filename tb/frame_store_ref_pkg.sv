@@ -363,7 +363,6 @@ package frame_store_ref_pkg;
     longint last_cycle;
     bit [63:0] words[$];
     int slot_words[$];
-    int significant_done;
 
     // filled in when the drained words are matched
     int outcome;
@@ -372,7 +371,6 @@ package frame_store_ref_pkg;
     function new();
       outcome = OUTCOME_OPEN;
       first_word = -1;
-      significant_done = 0;
     endfunction
 
     function int size();
@@ -492,9 +490,6 @@ package frame_store_ref_pkg;
               background[b][p] = background[b][p] + (difference >>> open_settings.avg_shift);
             end
           end
-          if (significant[b]) begin
-            record.significant_done++;
-          end
         end
       end
 
@@ -516,6 +511,17 @@ package frame_store_ref_pkg;
         if (open_seeding && !open_relearn_again) begin
           seed_pending = 1'b0;
           background_valid = 1'b1;
+        end
+      end else begin
+        // An aborted frame still appends the slots of every strip it completed,
+        // because the abort waits behind that strip's coding.
+        for (int b = 0; b < (beats_taken / (8 * LINE_BEATS)) * 32; b++) begin
+          if (significant[b]) begin
+            bit [63:0] slot[$];
+            received.get_block(b, value);
+            append_slot(slot, b, value, open_sequence);
+            record.slot_words.push_back(slot.size());
+          end
         end
       end
 

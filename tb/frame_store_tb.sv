@@ -97,7 +97,10 @@ module frame_store_tb;
 
   // Bench state
   real clk_period_ns;
+  string test_list;
+  string test_names[$];
   string test_name;
+  int unsigned first_seed;
   int unsigned seed;
   int errors;
   bit checks_enabled;
@@ -364,15 +367,17 @@ module frame_store_tb;
 
       record = frames[match_frame];
 
+      occupancy_max = delivered_words - drained_before(record.first_cycle);
+
       if (record.aborted) begin
         record.outcome = OUTCOME_MALFORMED;
         count_malformed++;
-        count_slot_high += record.significant_done;
+        count_slot_low += record.slots_fitting(RING_WORDS - occupancy_max);
+        count_slot_high += record.slot_words.size();
         match_frame++;
         continue;
       end
 
-      occupancy_max = delivered_words - drained_before(record.first_cycle);
       occupancy_min = delivered_words - drained_before(record.last_cycle + COMMIT_LATENCY) - DRAIN_SLACK;
       if (occupancy_min < 0) begin
         occupancy_min = 0;
@@ -1287,6 +1292,68 @@ module frame_store_tb;
     expect_outcome(base + 1, OUTCOME_COMMITTED, "frame started at the next beat");
   endtask
 
+  // A framing error while a strip is read back for coding, and a frame start
+  // in the very next beat whose strip 0 is fully significant. The abort must
+  // wait behind the coded strip's slots, which only SLOT_COUNT shows, so the
+  // ring is kept nearly empty and the count is exact.
+  task automatic test_abort_coding();
+    send_options_t options;
+    int strips[4];
+    int base;
+    int strip_end;
+
+    apb_write(ADDR_AVG_SHIFT, 0);
+    scene.paint_scene(0);
+    send_whole(scene);
+    checkpoint("seeding frame");
+
+    strips = '{3, 10, 20, 30};
+    for (int round = 0; round < 4; round++) begin
+      base = model.frame_starts;
+      strip_end = (strips[round] + 1) * 8 * LINE_BEATS;
+      for (int b = 32 * strips[round]; b < 32 * strips[round] + 32; b++) begin
+        scene.paint_noise_block(b, stimulus, 0, 255);
+      end
+      options = whole_frame();
+      case (round)
+        // early frame start at the first beat after the strip
+        0: options.stop_after = strip_end;
+        // missing line start at the first beat after the strip
+        1: begin
+          options.drop_line_start = strip_end;
+          options.stop_after = strip_end + 1;
+        end
+        // misplaced line start at the second beat after the strip
+        2: begin
+          options.extra_line_start = strip_end + 1;
+          options.stop_after = strip_end + 2;
+        end
+        // misplaced line start halfway through the strip's coding
+        default: begin
+          options.extra_line_start = strip_end + 129;
+          options.stop_after = strip_end + 130;
+        end
+      endcase
+      send_frame(scene, options);
+      for (int b = 0; b < 32; b++) begin
+        scene.paint_noise_block(b, stimulus, 0, 255);
+      end
+      send_whole(scene);
+      idle_pixels(1);
+      checkpoint($sformatf("abort after strip %0d", strips[round]));
+      expect_outcome(base, OUTCOME_MALFORMED, "frame aborted while a strip is coded");
+      expect_outcome(base + 1, OUTCOME_COMMITTED, "frame started right behind the abort");
+      if (frames.size() > base && frames[base].slot_words.size() < 32) begin
+        fail($sformatf("bench scenario: the aborted frame codes %0d slots, planned at least 32",
+                       frames[base].slot_words.size()));
+      end
+      if (count_slot_low != count_slot_high) begin
+        fail($sformatf("bench scenario: SLOT_COUNT is not exact after strip %0d (%0d to %0d)", strips[round],
+                       count_slot_low, count_slot_high));
+      end
+    end
+  endtask
+
   task automatic test_backpressure();
     apb_write(ADDR_AVG_SHIFT, 0);
     scene.paint_scene(0);
@@ -1637,6 +1704,109 @@ module frame_store_tb;
     end
     expect_outcome(0, OUTCOME_COMMITTED, "seeding frame after the reset in the last line");
     expect_outcome(1, OUTCOME_COMMITTED, "frame after it");
+  endtask
+
+  // Core resets in the last line of strip 4, where one background bank or the
+  // other has a write-back pending in every cycle and strip 3, which sits in
+  // strip buffer 1, is read back for coding. Each round moves the reset by a
+  // cycle and changes its shape. After the release the pixel port gets a frame
+  // start in the first cycle, which the core is still too early to take, or in
+  // the first cycle that it takes, and the APB port an access in the first pclk
+  // cycle.
+  task automatic test_reset_coding();
+    send_options_t options;
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    longint first_taken;
+
+    scene.paint_scene(0);
+    send_whole(scene);
+    for (int round = 0; round < 4; round++) begin
+      for (int b = 96; b < 160; b++) begin
+        scene.paint_noise_block(b, stimulus, 0, 255);
+      end
+      options = whole_frame();
+      options.stop_after = (8 * 4 + 7) * LINE_BEATS + 8 + round + 6 * (round / 2);
+      send_frame(scene, options);
+
+      // the last beat sent is on the pins until the next rising edge
+      case (round)
+        0: begin
+          #1;
+          rst_n = 1'b0;
+          #1;
+          rst_n = 1'b1;
+        end
+        1: begin
+          #2;
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          #1;
+          rst_n = 1'b1;
+        end
+        2: begin
+          #(clk_period_ns / 2.0 - 1.0);
+          rst_n = 1'b0;
+          #0.5;
+          rst_n = 1'b1;
+        end
+        default: begin
+          @(posedge clk);
+          #1;
+          rst_n = 1'b0;
+          @(posedge clk);
+          #1;
+          rst_n = 1'b1;
+        end
+      endcase
+
+      fork
+        begin
+          apb_access(1'b0, ADDR_ID, 32'h0, read_data, error, completed);
+          if (!completed || !error) begin
+            fail($sformatf("reset round %0d: the read in the first pclk cycle after rst_n rose did not fail", round));
+          end
+        end
+        begin
+          scene.paint_scene(round + 1);
+          if (round % 2 == 0) begin
+            // Ignored, and so are the beats behind it, because no frame is open
+            // until the next frame start.
+            pix_valid = 1'b1;
+            pix_frame_start = 1'b1;
+            pix_line_start = 1'b0;
+            pix_data = scene.beat(0);
+            options = whole_frame();
+            options.stop_after = 40;
+            send_frame(scene, options);
+          end else begin
+            // taken: the frame start lands on the third rising edge after the release
+            pix_valid = 1'b0;
+            while (release_edges < 1) begin
+              @(negedge clk);
+            end
+            first_taken = cycle + 2;
+          end
+          send_whole(scene);
+        end
+      join
+
+      for (int b = 96; b < 160; b++) begin
+        scene.paint_noise_block(b, stimulus, 0, 255);
+      end
+      send_whole(scene);
+      idle_pixels(1);
+      checkpoint($sformatf("after reset round %0d", round));
+      if (frames.size() != 2 || !frames[0].seeding) begin
+        fail($sformatf("bench scenario: reset round %0d did not start a new epoch with a seeding frame", round));
+      end else if (round % 2 == 1 && frames[0].first_cycle != first_taken) begin
+        fail($sformatf("bench scenario: reset round %0d started its frame %0d cycles after the first one taken",
+                       round, frames[0].first_cycle - first_taken));
+      end
+      expect_outcome(0, OUTCOME_COMMITTED, "seeding frame after the reset");
+      expect_outcome(1, OUTCOME_COMMITTED, "frame after it, strips 3 and 4 significant");
+    end
   endtask
 
   // A write that the bridge finished before the reset fell was not waiting,
@@ -2030,6 +2200,29 @@ module frame_store_tb;
     $finish;
   end
 
+  task automatic run_test();
+    start_test();
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, %0d background points", test_name, seed, clk_period_ns,
+                   model.points));
+
+    case (test_name)
+      "workload": test_workload();
+      "worst_strip": test_worst_strip();
+      "overflow": test_overflow();
+      "malformed": test_malformed();
+      "backpressure": test_backpressure();
+      "config": test_config();
+      "core_reset": test_core_reset();
+      "apb_reset": test_apb_reset();
+      "registers": test_registers();
+      "vectors": test_vectors();
+      "random": test_random();
+      "abort_coding": test_abort_coding();
+      "reset_coding": test_reset_coding();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
   // Main sequence
   initial begin
     errors = 0;
@@ -2071,43 +2264,47 @@ module frame_store_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", test_list)) begin
+      test_list = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    if (!$value$plusargs("seed=%d", first_seed)) begin
+      first_seed = 1;
     end
-    stimulus = new(seed);
-    ready_random = new(seed + 7);
-    scene = new();
-    received = new();
-    model = new(POINTS);
-    new_epoch();
 
-    start_test();
-    note($sformatf("test %s, seed %0d, clk %0.3f ns, %0d background points", test_name, seed, clk_period_ns,
-                   model.points));
+    // A run may name several tests, separated by commas. Each starts from its
+    // own resets, and the seed counts up from one test to the next.
+    test_names.delete();
+    test_name = "";
+    foreach (test_list[i]) begin
+      if (test_list[i] == ",") begin
+        test_names.push_back(test_name);
+        test_name = "";
+      end else begin
+        test_name = {test_name, test_list[i]};
+      end
+    end
+    test_names.push_back(test_name);
 
-    case (test_name)
-      "workload": test_workload();
-      "worst_strip": test_worst_strip();
-      "overflow": test_overflow();
-      "malformed": test_malformed();
-      "backpressure": test_backpressure();
-      "config": test_config();
-      "core_reset": test_core_reset();
-      "apb_reset": test_apb_reset();
-      "registers": test_registers();
-      "vectors": test_vectors();
-      "random": test_random();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_names[t]) begin
+      test_name = test_names[t];
+      seed = first_seed + t;
+      stimulus = new(seed);
+      ready_random = new(seed + 7);
+      ready_run = 0;
+      ready_state = 1'b1;
+      ready_low_index = 0;
+      scene = new();
+      received = new();
+      model = new(POINTS);
+      new_epoch();
+      run_test();
+    end
 
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+      $display("BENCH FAIL: %0d errors in test %s", errors, test_list);
       $error("frame_store_tb failed");
     end
     $finish;
