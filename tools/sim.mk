@@ -1,5 +1,6 @@
 # Bench runs under the Poppy simulator (four-state), one log per run
-BENCH_TESTS ?= workload worst_strip overflow malformed backpressure config core_reset apb_reset registers vectors
+BENCH_TESTS ?= workload worst_strip overflow malformed backpressure config core_reset apb_reset registers vectors \
+	abort_coding reset_coding
 POPPY_SEED ?= 1
 
 .PHONY: bench
@@ -9,6 +10,22 @@ $(BUILD)/bench/%.log: $(RTL) $(wildcard tb/*.sv) tb/bench.f
 	mkdir -p $(BUILD)/bench
 	poppy sim -f tb/bench.f --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
+# A short set at the other accepted background point counts, one log per count and test.
+# The vector files hold four points, so vectors is left out.
+POINTS_COUNTS ?= 2 3
+POINTS_TESTS ?= workload worst_strip config random
+POINTS_SEED ?= 3
+
+.PHONY: bench-points
+bench-points: $(foreach points,$(POINTS_COUNTS),$(foreach test,$(POINTS_TESTS),$(BUILD)/bench_points/$(points)/$(test).log))
+
+$(BUILD)/bench_points/%.log: $(RTL) $(wildcard tb/*.sv) tb/bench.f
+	mkdir -p $(dir $@)
+	poppy sim -f tb/bench.f +define+BG_POINTS=$(*D) --top frame_store_tb --seed $(POPPY_SEED) +test=$(*F) +seed=$(POINTS_SEED) +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
+	grep -m 1 ' background points' $@.run
 	mv $@.run $@
 
 # Gate-level runs under the simulator, with the kit's cell and SRAM models and no timing
