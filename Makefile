@@ -16,10 +16,10 @@ include tools/equivalence.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: conformance model help lock bench bench-signoff model-test checks-selftest early ci signoff views
+.PHONY: conformance model help lock bench bench-points bench-signoff model-test checks-selftest early ci signoff views
 
 help:
-	@echo "targets: setup synth equivalence floorplan place picture check-floorplan bench model ci signoff views"
+	@echo "targets: setup synth equivalence floorplan place picture check-floorplan bench bench-points model ci signoff views"
 
 lock:
 	signoff lock
@@ -42,7 +42,7 @@ checks-selftest: setup
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: lock model-test checks-selftest bench-signoff place check-floorplan equivalence-placed early
+ci: lock model-test checks-selftest bench-signoff bench-points place check-floorplan equivalence-placed early
 
 # Approved-list conformance of the final netlist and layout
 conformance: eco

@@ -112,18 +112,3 @@ modes = ["capture"]
 from = ["rst_n", "presetn"]
 reason = "in test_mode the reset synchronizers are bypassed and the tester drives the resets from the pins with the clocks stopped"
 
-# The same testbench at the other accepted background point counts. The
-# vector files are built for four points, so these runs leave them out.
-[[extra_bench]]
-top = "frame_store_tb"
-files = ["tb/frame_store_ref_pkg.sv", "tb/frame_store_tb.sv"]
-defines = ["FUNCTIONAL", "BG_POINTS=2"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=worst_strip", "+test=config", "+test=random +seed=3"]
-
-[[extra_bench]]
-top = "frame_store_tb"
-files = ["tb/frame_store_ref_pkg.sv", "tb/frame_store_tb.sv"]
-defines = ["FUNCTIONAL", "BG_POINTS=3"]
-timescale = "1ns/1ps"
-plusargs = ["+test=workload", "+test=worst_strip", "+test=config", "+test=random +seed=3"]
