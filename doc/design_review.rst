@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 First round
 -----------
@@ -93,3 +93,31 @@ Second round
      - serious
      - The synchronizer's reset value is not taken as a low request. After each reset the core takes no request until the bridge's flag has risen and fallen, by which time the bridge has dropped the request.
      - bench ``test=core_reset``, short reset with a write pending
+
+Closure round
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H3
+     - Three mutants survived sign-off on an argument alone: the strip buffer's data select without its reset, the coder's ``free`` term ignoring ``active``, and the background write-back pending flag without its reset. With the coder mutant, a frame aborted while strip 3 is coded sends its abort ahead of strip 3's slots, so SLOT_COUNT reads 32 where 64 is right, and the bench accepted any count from zero for an aborted frame.
+     - minor
+     - An aborted frame is expected to append the slots of every strip it completed, and the slot count is exact while the ring is nearly empty. Directed tests abort a frame by each framing error while a strip is coded, and reset the core where a write-back is pending and a strip read is in flight, with a frame start and an APB access in the first cycle after the release. The two reset mutants stay unobservable at the ports, as run record R05 explains.
+     - bench ``test=abort_coding`` and ``test=reset_coding``; mutants at sign-off
+   * - H4
+     - ``BG_POINTS`` accepts 2 to 4, but the bench, the vector generator and synthesis had only run at 4, so a fault in the half-block points or the unused lanes would go unseen.
+     - minor
+     - The bench takes ``BG_POINTS`` from a define and the vector generator from an option. A short bench set runs at 2 and 3 points in CI, and both counts were synthesized.
+     - ``make bench-points`` (``test=workload``, ``test=worst_strip``, ``test=config`` and ``test=random`` at 2 and 3 points); run record R01
+   * - H8
+     - The workload's pixel rate counted overflowed frames as processed and asserted no outcome. With one frame of 400 changed blocks added, three frames are dropped and the figure still read 8.0.
+     - serious
+     - Only frames that commit and match the reference model count, and the workload fails unless all five do. The same case now reads 3.2 and fails.
+     - bench ``test=workload``, pixel rate and drain figures

@@ -105,6 +105,8 @@ Bandwidth
 
 A width-9 block gives a header and 9 payload words, 10 words in the 8 cycles of its reads. That is why the packer writes up to two consecutive words a cycle, which always land in two different banks. Packer writes win a bank over drain reads, so the strip schedule never slips and the drain only waits. With every block of a frame significant at width 9 a frame would need 16 + 1,024 x 10 = 10,256 words, five times the ring, so heavy frames are dropped by design. The drain moves at most 8,192 words in a frame time, and a frame of up to about 2,000 words is stored with room to spare when the serializer keeps up.
 
+The sustained workload of the testbench measures the pixel rate. It sends a seeding frame and four frames with 50 to 80 blocks repainted at random, back to back and with ``drn_ready`` held at 1. The rate counts only the pixels of frames that were committed and drained exactly as the reference model expects, over the cycles from the first beat to the last, and the run fails unless all five frames are. A dropped frame therefore lowers the figure instead of passing as processed. The drain rate that the same run prints is the words drained over the cycles in which the drain was busy with committed records.
+
 Drain loop
 ~~~~~~~~~~
 
