@@ -111,3 +111,4 @@ scheme = "other"
 modes = ["capture"]
 from = ["rst_n", "presetn"]
 reason = "in test_mode the reset synchronizers are bypassed and the tester drives the resets from the pins with the clocks stopped"
+
