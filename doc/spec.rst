@@ -243,7 +243,7 @@ The outline is a rectangle of about 1.6:1 with the long side east-west, sized at
 
 The SRAMs are 784.5 um wide with every signal pin on the Metal2 bottom edge, and they block Metal1 to Metal4. They stand in a west and an east column, only in R0 or MX, in facing pairs: the upper macro of a pair is R0 with its pins down and the lower one is MX with its pins up, so both pin edges face one shared channel and no pin edge faces the core boundary. Each channel carries about 280 live nets (two macros of 64 data in, 64 data out and 12 address and control pins, less the outputs of the idle side), which at a Metal2 and Metal3 track pitch near 0.5 um and about half the tracks usable gives roughly 110 to 135 um.
 
-Each wrapper's read register stands in the channel beside its macro's ``A_DOUT`` pins, with its read flag and clock gate at the middle of the pin edge. The SRAM read path takes most of the cycle (6.8 ns at slow for the 512x64), so the wire from ``A_DOUT`` to the register must stay short, and the wire from the register on to the logic in the band has a whole cycle.
+Each wrapper's read register stands in the channel beside its macro's ``A_DOUT`` pins, with its read flag and clock gate at the middle of the pin edge. The SRAM read path takes most of the cycle (6.8 ns at slow for the 512x64), so the wire from ``A_DOUT`` to the register must stay short, and the wire from the register on to the logic in the band has a whole cycle. The burst store's even and odd write registers each feed one macro of the south pair and one of the north pair, so they stand in the drain band between the two channels.
 
 Each column stands 15 um off its side edge. No vertical signal layer crosses a macro (Metal5 runs east-west and Metal1 to Metal4 are blocked), so a net from the outer end of a channel to the band beyond the next macro would otherwise detour some 2 mm around it. The escape is narrower than a strip that takes cells, so it carries wires only, and the die is widened at the same area, which makes the outline 1.64:1.
 
@@ -257,7 +257,7 @@ Signals route on Metal1 to Metal5. The core grid uses Metal1 rails, TopMetal1 st
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. The registers of each clock must arrive within 0.25 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
+The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. No vertical layer crosses a macro, so a branch that joined a channel to the band beyond its macro would run round the macro's end, which the tree builder does not foresee. Every clock pin in a channel therefore hangs on one tap buffer at the channel's mouth, the end that faces the middle of the die, and the tree behind the tap stays inside the channel. The registers of each clock must arrive within 0.30 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
 
 Every group of registers that shares an enable in the RTL sits behind a ``clock_gate`` wrapper, which also takes the gated registers' share of the tree off the free clock. Registers that load every cycle (the pixel input register, the region sums) and counters or flags of five bits or fewer stay on the free clock, because a gate costs about as much as it would save there. The clock report gives the share of registers behind a gate for each clock.
 

@@ -187,10 +187,49 @@ dict for {role inst} $macros {
   $pin disconnect
 }
 
+# Channel clock taps
+# The tree builder measures its wires as the crow flies, but no vertical layer
+# crosses a macro, so a branch that joins a channel to the band beyond a macro
+# is routed round the macro's end. One such branch crossed BURST1 three times
+# and came 0.9 ns after the mean. Every clock pin in a channel therefore hangs
+# on one buffer at the channel's mouth, the end that faces the middle of the
+# die, and the tree behind that buffer stays inside the channel.
+set channel_tap_buffer sg13g2_buf_16
+set die_middle_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+foreach {upper lower} {SB1 SB0 BG1 BG0 BURST1 BURST0 BURST3 BURST2} {
+  set upper_box [[dict get $macros $upper] getBBox]
+  set lower_box [[dict get $macros $lower] getBBox]
+  set x0 [$lower_box xMin]
+  set x1 [$lower_box xMax]
+  set y0 [$lower_box yMax]
+  set y1 [$upper_box yMin]
+  set pins {}
+  foreach iterm [$clock_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      lappend pins $iterm
+    }
+  }
+  set mouth_x [expr {$x1 < $die_middle_x ? [microns $x1] + 2.0 : [microns $x0] - 12.0}]
+  set tap_net [make_buffer channel_clock_$upper $channel_tap_buffer $clock_net $mouth_x [microns [expr {($y0 + $y1) / 2}]] CLOCK]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  puts "Channel $upper/$lower: [llength $pins] clock pins on a tap at its mouth"
+}
+detailed_placement
+
 # Register trees
-# Leaves of at most 8 registers keep the library's fanout limit.
+# Leaves of at most 8 registers keep the library's fanout limit. Skew is
+# bounded, or the tree builder spends it on timing. This tree cannot be built
+# tighter than about 0.10 ns, with some 0.05 ns more for routing.
+set clock_max_skew 0.15
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_enable -sink_clustering_size 8 -balance_levels
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

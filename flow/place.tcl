@@ -30,9 +30,10 @@ puts "Global placement done: [expr {[clock seconds] - $start}] s"
 # round the end of the macro (1.3 ns, the worst setup path), and their gated
 # clock branch spread along with them, 0.3 ns later than the other registers.
 set block [ord::get_db_block]
+set macros [find_macros]
 set read_register_offset 8.0
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
-dict for {role macro} [find_macros] {
+dict for {role macro} $macros {
   set box [$macro getBBox]
   set pins_up [expr {[$macro getOrient] eq "MX"}]
   set edge_y [microns [expr {$pins_up ? [$box yMax] : [$box yMin]}]]
@@ -57,6 +58,31 @@ dict for {role macro} [find_macros] {
   }
   puts "SRAM $role: $moved read registers and gates moved beside the pins"
 }
+
+# Burst write data
+# The even and odd write registers each feed one macro of the south pair and
+# one of the north pair, so they belong in the drain band between the two
+# channels. Left free, some of them fell into channel A, and their gated
+# clock branch then ran round BURST1 and came 0.2 ns after the other
+# registers. Those outside the band move to its nearer edge.
+set drain_y0 [[[dict get $macros BURST1] getBBox] yMax]
+set drain_y1 [[[dict get $macros BURST2] getBBox] yMin]
+set band_margin [dbu [expr {2 * $row_height}]]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_burst_store[./\\]+((even|odd)_data|u_(even|odd)_gate)} [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  if {$y < $drain_y0 + $band_margin} {
+    $inst setLocation $x [expr {$drain_y0 + $band_margin}]
+    incr moved
+  } elseif {$y > $drain_y1 - $band_margin} {
+    $inst setLocation $x [expr {$drain_y1 - $band_margin}]
+    incr moved
+  }
+}
+puts "Burst write data: $moved registers and gates moved into the drain band"
 
 # Spare cells
 source [file join $flow_dir spares.tcl]

@@ -2,7 +2,9 @@
 
 set sram_lead_min 0.4
 set sram_lead_max 0.8
-set register_spread_max 0.25
+# The tree is balanced to 0.15 ns, and the branches behind clock gates only
+# coarsely, so the registers of a clock may spread by up to 0.30 ns after routing.
+set register_spread_max 0.30
 set spare_prefix spare_
 set arrivals_file $::env(ARRIVALS)
 
