@@ -16,7 +16,7 @@ include tools/equivalence.mk
 include tools/pnr.mk
 include tools/sim.mk
 
-.PHONY: conformance model help lock bench bench-points bench-signoff model-test checks-selftest early ci signoff views
+.PHONY: conformance model help lock bench bench-points bench-signoff model-test checks-selftest early ci signoff release views
 
 help:
 	@echo "targets: setup synth equivalence floorplan place picture check-floorplan bench bench-points model ci signoff views"
@@ -49,10 +49,16 @@ conformance: eco
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).v
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).def
 
-# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 signoff: eco gds views
-	signoff run $(SIGNOFF_CONFIG) -j 8
+	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
+
+# The release bars on the signed layout, after make signoff; nothing may be open
+release:
+	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
 
 # Ring protocol models (outside CI; needs the rumur package)
 model:
