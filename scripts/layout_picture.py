@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Draws a placed frame store DEF as a small PNG: macros, keep-out, pins and cell density."""
+"""Draws a placed or routed frame store DEF as a small PNG: macros, keep-out, pins, cell density and spare cells."""
 
 import argparse
 import os
@@ -24,6 +24,7 @@ STYLE = {
     "pin_edge": (0xE55934, 0xE55934, 0),
     "keepout": (0xC0392B, 0x7B241C, 9),
     "pins": (0xF39C12, 0xF39C12, 0),
+    "spares": (0xD81B60, 0xD81B60, 0),
     "labels": (0x000000, 0x000000, 0),
 }
 BIN_UM = 8.0
@@ -69,7 +70,7 @@ def main():
     rows = int((die[3] - die[1]) / BIN_UM) + 1
     density = [[0.0] * columns for _ in range(rows)]
     for name, (master, x, y, orient, _) in layout.components.items():
-        if library.kind.get(master) != "CORE":
+        if library.kind.get(master) != "CORE" or re.search(r"_(fill|decap)_", master):
             continue
         width, height = library.size[master]
         column, row = int((x - die[0]) / BIN_UM), int((y - die[1]) / BIN_UM)
@@ -111,6 +112,17 @@ def main():
         px, py = pin["place"]
         draw("pins", (px - pin_um / 2, py - pin_um / 2, px + pin_um / 2, py + pin_um / 2))
 
+    # Spare cells as marks larger than the cells, so the clusters show
+    spare_prefix = settings.get("spare_prefix", "spare_")
+    spare_um = 10.0
+    spares = 0
+    for name, (master, x, y, orient, _) in layout.components.items():
+        if name.startswith(spare_prefix):
+            width, height = library.size[master]
+            cx, cy = x + width / 2, y + height / 2
+            draw("spares", (cx - spare_um / 2, cy - spare_um / 2, cx + spare_um / 2, cy + spare_um / 2))
+            spares += 1
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -132,8 +144,8 @@ def main():
     view.zoom_box(db.DBox(die[0] - margin, die[1] - margin, die[2] + margin, die[3] + margin))
     height = int(args.width * (die[3] - die[1] + 2 * margin) / (die[2] - die[0] + 2 * margin))
     view.save_image(args.output, args.width, height)
-    print("wrote %s (%d x %d), keep-out %s, corridors at least %s um"
-          % (args.output, args.width, height, tuple(round(value, 1) for value in keepout), settings.get("corridor_width")))
+    print("wrote %s (%d x %d), keep-out %s, corridors at least %s um, %d spare cells"
+          % (args.output, args.width, height, tuple(round(value, 1) for value in keepout), settings.get("corridor_width"), spares))
     return 0
 
 
