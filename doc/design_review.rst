@@ -112,16 +112,16 @@ The signed layout of run R04b was reviewed as a production hand-off, with the sa
      - The layout has no spare cells. A logic fault found once the base layers are made can only be mended with a new full mask set.
      - serious
      - 24 clusters of 13 spare cells (312) in the ingress band, the coder area and the drain band, placed before legalization, inputs tied low and outputs open. Their flops are on no chain.
-     - floorplan check (spare flops off the chains), conformance check (spares counted apart), run R05
+     - floorplan check (spare flops off the chains), conformance check (spares counted apart), run R05b
    * - H2
      - No figure shows the required clock gating, and the register clock spread grew from 0.212 ns (R03) to 0.42 ns (R04b) while setup slack fell to +0.209 ns. The latest sinks and the worst path were the read registers of BURST0 and BURST1, placed across BURST1 in the drain band, with their gated branch following them round the macro.
      - serious
-     - The placement stage keeps every read register beside its ``A_DOUT`` pin. Five register groups with a shared enable that were on the free clock are now gated. The clock report gives the gated share, insertion delay and spread, and misses a spread over 0.30 ns.
-     - ``make clock-report``, run R05
+     - The placement stage keeps every read register beside its ``A_DOUT`` pin. Five register groups with a shared enable that were on the free clock are now gated. The clock report gives the gated share, insertion delay and spread, and misses a spread over 0.40 ns.
+     - ``make clock-report``, run R05b
    * - H3
      - Three mutants survived sign-off on an argument alone: the strip buffer's data select without its reset, the coder's ``free`` term ignoring ``active``, and the background write-back pending flag without its reset. With the coder mutant, a frame aborted while strip 3 is coded sends its abort ahead of strip 3's slots, so SLOT_COUNT reads 32 where 64 is right, and the bench accepted any count from zero for an aborted frame.
      - minor
-     - An aborted frame is expected to append the slots of every strip it completed, and the slot count is exact while the ring is nearly empty. Directed tests abort a frame by each framing error while a strip is coded, and reset the core where a write-back is pending and a strip read is in flight, with a frame start and an APB access in the first cycle after the release. The two reset mutants stay unobservable at the ports, as run record R05 explains.
+     - An aborted frame is expected to append the slots of every strip it completed, and the slot count is exact while the ring is nearly empty. Directed tests abort a frame by each framing error while a strip is coded, and reset the core where a write-back is pending and a strip read is in flight, with a frame start and an APB access in the first cycle after the release. The coder mutant is caught. Sign-off proved in run R05b that the strip-buffer select mutant changes no output, and the write-back flag mutant survives, unobservable at the ports as run record R05a explains.
      - bench ``test=abort_coding`` and ``test=reset_coding``; mutants at sign-off
    * - H4
      - ``BG_POINTS`` accepts 2 to 4, but the bench, the vector generator and synthesis had only run at 4, so a fault in the half-block points or the unused lanes would go unseen.

@@ -146,14 +146,18 @@ Both resets are active low, may be asserted at any time, and are asserted at onc
 Scan
 ----
 
-The block has nine scan chains: chains 0 to 7 on ``clk`` with 707 flops each, and chain 8 on ``pclk`` with 70. Every one of the 5,726 flops is on a chain. Off the chains are the latches of the 129 clock gates (``sg13g2_lgcp_1``), which pass the clock during shift because each gate's enable is ORed with ``scan_en``, and the SRAM arrays, whose BIST pins are tied off. No chain crosses between the clocks, because the approved list has no lockup latch, and no chain ends on a synchronizer's first stage.
+The block has nine scan chains: chains 0 to 7 on ``clk`` with 707 flops each, and chain 8 on ``pclk`` with 70. Every one of the 5,726 functional flops is on a chain. The 24 spare flops are not, and their scan enable and scan data inputs are tied low. Off the chains are the latches of the 129 clock gates (``sg13g2_lgcp_1``), which pass the clock during shift because each gate's enable is ORed with ``scan_en``, and the SRAM arrays, whose BIST pins are tied off. No chain crosses between the clocks, because the approved list has no lockup latch, and no chain ends on a synchronizer's first stage.
 
 In test, hold ``test_mode`` at 1, shift with ``scan_en`` at 1, capture with ``scan_en`` at 0, and run both clocks at 25 MHz (40 ns). The resets come from the pins in test mode, because the reset synchronizers are bypassed. ``frame_store_scan.txt`` gives each chain's clock, scan-in and scan-out ports and length, then its flops in shift order from scan-in to scan-out, named as in the netlist without the Verilog escape. Every link of it was traced through the signed netlist when the view was written, and ``make scan-shift`` shifted a pattern through every chain of the placed netlist in run R04b.
 
 Spare cells
 -----------
 
-Spare cells are placed over the core for metal-only changes, and every one of them is named with the prefix ``spare_``. The R04b database has none yet. A spare's inputs are tied and its output is left open, so it draws only leakage. For a metal-only change, pick spares close to the logic to be changed, take their inputs off the ties, and connect them with new wiring on the metal and via layers alone, leaving the cells' own layers and every other cell where they are. The changed netlist is then proved equal to the changed RTL, and the changed layout goes through sign-off, as in any ECO round.
+The block holds 312 spare cells for metal-only changes, in 24 clusters of 13: 8 clusters each in the ingress band, the coder area south of the keep-out and the drain band, on a grid of 4 by 2 over each area (see the Frame store specification, section Spare cells, and the layout picture of run R05b, where they show as red marks). Each cluster holds three ``sg13g2_inv_2``, two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_mux2_2``, one ``sg13g2_sdfrbpq_2`` and three ``sg13g2_tielo``. Every spare instance is named ``spare_AREA_N_KIND_M`` (for example ``spare_drain_5_nand2_1``), with AREA one of ``ingress``, ``coder`` and ``drain``, and the tie nets ``spare_AREA_N_tie_M_net``.
+
+Every spare input is tied low, at most 8 inputs to a tie cell, and every output is left open, so a spare draws only leakage. The spare flop is already clocked from ``clk`` through the tree, and its reset is held low. A spare NAND2 with its inputs tied gives a constant 1, which a change can take.
+
+For a metal-only change, pick spares near the logic to be changed, take their inputs off the tie nets, and connect them with new wiring on the metal and via layers alone, leaving the cells' own layers and every other cell where they are. A spare flop that is used needs its reset pin moved from the tie to the reset net of its neighbours. The changed netlist is then proved equal to the changed RTL, and the changed layout goes through sign-off, as in any ECO round. Spare flops are on no scan chain, so a flop taken into use stays off the chains unless the change also stitches it in.
 
 Metal fill and density
 ----------------------

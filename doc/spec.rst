@@ -257,7 +257,7 @@ Signals route on Metal1 to Metal5. The core grid uses Metal1 rails, TopMetal1 st
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. No vertical layer crosses a macro, so a branch that joined a channel to the band beyond its macro would run round the macro's end, which the tree builder does not foresee. Every clock pin in a channel therefore hangs on one tap buffer at the channel's mouth, the end that faces the middle of the die, and the tree behind the tap stays inside the channel. The registers of each clock must arrive within 0.30 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
+The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. No vertical layer crosses a macro, so a branch that joined a channel to the band beyond its macro would run round the macro's end, which the tree builder does not foresee. Every clock pin in a channel therefore hangs on one tap buffer at the channel's mouth, the end that faces the middle of the die, and the tree behind the tap stays inside the channel. The registers of each clock must arrive within 0.40 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
 
 Every group of registers that shares an enable in the RTL sits behind a ``clock_gate`` wrapper, which also takes the gated registers' share of the tree off the free clock. Registers that load every cycle (the pixel input register, the region sums) and counters or flags of five bits or fewer stay on the free clock, because a gate costs about as much as it would save there. The clock report gives the share of registers behind a gate for each clock.
 

@@ -129,7 +129,9 @@ puts "Tie trees: [llength [lsort -unique $repeaters]] buffers and inverters remo
 # Every port that switches meets a buffer first: inputs that reach logic
 # directly get one at the pin, and so do outputs driven straight from logic.
 # The port keeps its net, and the logic moves to the far side of the buffer.
-# The clock ports are left to the trees.
+# The clock ports are left to the trees. An input whose one load is already a
+# buffer keeps it. Port nets and their buffers are kept from later repairs,
+# which once put a register's reset pin back on rst_n beside its buffer.
 set port_buffer sg13g2_buf_4
 set buffered {}
 foreach bterm [$block getBTerms] {
@@ -138,18 +140,20 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ne "SIGNAL" || $name in {clk pclk} || $net eq "NULL"} {
     continue
   }
-  set logic {}
   set drivers {}
+  set loads {}
   foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
     if {[$iterm isOutputSignal]} {
       lappend drivers $iterm
-    } elseif {[$master getName] ne "sg13g2_antennanp" && ![is_repeater [$iterm getInst]]} {
-      lappend logic $iterm
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
     }
   }
-  if {[$bterm getIoType] eq "INPUT" ? [llength $logic] == 0 : [llength $drivers] == 1 && [llength [$net getITerms]] == 1
-      && [is_repeater [[lindex $drivers 0] getInst]]} {
+  set keeper [expr {[$bterm getIoType] eq "INPUT" ? [lindex $loads 0] : [lindex $drivers 0]}]
+  if {[$bterm getIoType] eq "INPUT" ? [llength $loads] == 1 && [is_repeater [$keeper getInst]]
+      : [llength $drivers] == 1 && [llength [$net getITerms]] == 1 && [is_repeater [$keeper getInst]]} {
+    [$keeper getInst] setDoNotTouch 1
+    $net setDoNotTouch 1
     continue
   }
   set label [regsub -all {[][]} $name _]
@@ -168,7 +172,8 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   $buffer setLocation [$box xCenter] [$box yCenter]
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells port_buffer_$label]
+  $buffer setDoNotTouch 1
+  $net setDoNotTouch 1
   lappend buffered $name
 }
 puts "Port buffers: [llength $buffered]"

@@ -28,62 +28,76 @@ proc cell_state {inst} {
 }
 
 remove_fillers
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [cell_state $inst]
-}
-global_route -start_incremental
 
 # Edits
 # Slew on extracted wires: sign-off reads the slow corner with the extracted
 # capacitance a tenth higher than nominal, and buffers added by the route
 # stage's own repair were rerouted after it had judged them. One run left two
 # pins over the 1 ns limit (1.51 ns behind load_slew14266 on a detour around
-# BURST2), so slew and load are repaired once more here with a fifth in hand.
-repair_design -slew_margin 25 -cap_margin 20
-
-detailed_placement
-
-# Touched nets
-# Every net on a cell that is new, gone, moved, resized or rewired loses its
-# wires and is routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [cell_state $inst]
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} {
-    continue
+# BURST2), so slew and load are repaired again here with a fifth in hand.
+# A net that a repair moves from a channel to the band beyond its macro is
+# only seen to detour once it is routed and extracted again, so the round
+# repeats on the new wires until nothing is over the limits, three times at
+# most. Every net on a cell that is new, gone, moved, resized or rewired loses
+# its wires and is routed again.
+set eco_rounds 3
+set touched_total {}
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
   }
-  foreach {pin net} [lindex $state 3] {
-    dict set touched $net 1
-  }
-  if {[dict exists $before $name]} {
-    foreach {pin net} [lindex [dict get $before $name] 3] {
-      dict set touched $net 1
+  global_route -start_incremental
+  repair_design -slew_margin 25 -cap_margin 20
+  detailed_placement
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [cell_state $inst]
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
     }
-  }
-}
-dict for {name state} $before {
-  if {[$block findInst $name] eq "NULL"} {
     foreach {pin net} [lindex $state 3] {
       dict set touched $net 1
     }
+    if {[dict exists $before $name]} {
+      foreach {pin net} [lindex [dict get $before $name] 3] {
+        dict set touched $net 1
+      }
+    }
   }
-}
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach {pin net} [lindex $state 3] {
+        dict set touched $net 1
+      }
+    }
   }
-}
-puts "ECO touches [dict size $touched] nets"
-global_route -end_incremental
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched_total $name 1
+  }
+  global_route -end_incremental
 
-if {[dict size $touched] > 0} {
-  set_thread_count [setting_from_env ROUTE_THREADS $thread_count]
-  detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
-  set_thread_count $thread_count
+  if {[dict size $touched] > 0} {
+    set_thread_count [setting_from_env ROUTE_THREADS $thread_count]
+    detailed_route -output_drc $reports_dir/eco_route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+    set_thread_count $thread_count
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $results_dir/7_eco.spef
+  read_spef $results_dir/7_eco.spef
+  set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  puts "ECO round $round touches [dict size $touched] nets and leaves $electrical slew and load violations"
+  if {$electrical == 0} {
+    break
+  }
 }
+puts "ECO touches [dict size $touched_total] nets"
 
 # Fill and checks
 filler_placement $fillers
@@ -99,11 +113,9 @@ set drc_markers [regexp -all -line {^\s*violation type} [read_file $reports_dir/
 puts "Antenna violations: $antenna_nets"
 puts "Router DRC markers: $drc_markers"
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results_dir/7_eco.spef
-read_spef $results_dir/7_eco.spef
 puts [format "ECO setup: WNS %.3f ns, TNS %.3f ns at slow" [worst_slack -max -scene slow] [total_negative_slack -max -scene slow]]
 puts [format "ECO hold: WNS %.3f ns at slow, %.3f ns at fast" [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/eco_electrical.rpt
 puts "ECO round done: [expr {[clock seconds] - $start}] s"
 
 if {$antenna_nets > 0 || $drc_markers > 0} {

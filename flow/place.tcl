@@ -61,28 +61,33 @@ dict for {role macro} $macros {
 
 # Burst write data
 # The even and odd write registers each feed one macro of the south pair and
-# one of the north pair, so they belong in the drain band between the two
-# channels. Left free, some of them fell into channel A, and their gated
-# clock branch then ran round BURST1 and came 0.2 ns after the other
-# registers. Those outside the band move to its nearer edge.
-set drain_y0 [[[dict get $macros BURST1] getBBox] yMax]
-set drain_y1 [[[dict get $macros BURST2] getBBox] yMin]
-set band_margin [dbu [expr {2 * $row_height}]]
-set moved 0
+# one of the north pair. They stand in a block at the west end of the drain
+# band, beside the corridor, so that their A_DIN nets run down or up the
+# corridor and along the channels, as long as they look to the repairs.
+# Placed freely they fell on both sides of BURST1: their gated clock branch
+# ran round the macro, and so did A_DIN nets, whose slew no repair could
+# foresee before they were routed.
+set drain_x0 [microns [[[dict get $macros BURST1] getBBox] xMin]]
+set drain_y0 [microns [[[dict get $macros BURST1] getBBox] yMax]]
+set drain_y1 [microns [[[dict get $macros BURST2] getBBox] yMin]]
+set write_columns 8
+set write_pitch 10.0
+set write_registers {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_burst_store[./\\]+((even|odd)_data|u_(even|odd)_gate)} [$inst getName]]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  if {$y < $drain_y0 + $band_margin} {
-    $inst setLocation $x [expr {$drain_y0 + $band_margin}]
-    incr moved
-  } elseif {$y > $drain_y1 - $band_margin} {
-    $inst setLocation $x [expr {$drain_y1 - $band_margin}]
-    incr moved
+  if {[regexp {^u_burst_store[./\\]+((even|odd)_data|u_(even|odd)_gate)} [$inst getName]]} {
+    lappend write_registers $inst
   }
 }
-puts "Burst write data: $moved registers and gates moved into the drain band"
+set write_rows [expr {([llength $write_registers] + $write_columns - 1) / $write_columns}]
+set first_y [expr {($drain_y0 + $drain_y1) / 2.0 - $write_rows * $row_height / 2.0}]
+set index 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $write_registers] {
+  set x [expr {$drain_x0 + $write_pitch * (1 + $index % $write_columns)}]
+  set y [expr {$first_y + $row_height * ($index / $write_columns)}]
+  $inst setLocation [dbu $x] [dbu $y]
+  incr index
+}
+puts "Burst write data: [llength $write_registers] registers and gates at the west end of the drain band"
 
 # Spare cells
 source [file join $flow_dir spares.tcl]

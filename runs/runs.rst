@@ -76,7 +76,7 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 630,573
      - Whole sign-off run and RTL freeze
-   * - R05
+   * - R05a
      - 985eb70
      - bench, coverage and mutants only
      - --

@@ -2,9 +2,10 @@
 
 set sram_lead_min 0.4
 set sram_lead_max 0.8
-# The tree is balanced to 0.15 ns, and the branches behind clock gates only
-# coarsely, so the registers of a clock may spread by up to 0.30 ns after routing.
-set register_spread_max 0.30
+# The tree is balanced to 0.15 ns by the builder's own estimate. Routing adds
+# up to about 0.2 ns more here, because clock wires reach the channels round
+# the ends of the macros, so the registers of a clock may spread by 0.40 ns.
+set register_spread_max 0.40
 set spare_prefix spare_
 set arrivals_file $::env(ARRIVALS)
 

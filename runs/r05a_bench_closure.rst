@@ -1,5 +1,5 @@
-R05 Bench closure: workload figure, point counts and mutant survivors
-======================================================================
+R05a Bench closure: workload figure, point counts and mutant survivors
+=======================================================================
 
 After the first sign-off we went back to what the bench could miss. The workload counted overflowed frames in its pixel rate, ``BG_POINTS`` had only ever been simulated at 4, and three mutants had survived on an argument alone. The RTL is that of the freeze and was not changed, and no test found a design fault.
 
@@ -20,7 +20,7 @@ The function checks ran on commit 985eb70 with ``signoff run signoff/frame_store
 
    * - figure
      - R04b (f73730c)
-     - R05 (985eb70)
+     - R05a (985eb70)
    * - bench runs passed
      - 12 of 12
      - 12 of 12
