@@ -149,6 +149,9 @@ foreach bterm [$block getBTerms] {
       lappend loads $iterm
     }
   }
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 0} {
+    continue
+  }
   set keeper [expr {[$bterm getIoType] eq "INPUT" ? [lindex $loads 0] : [lindex $drivers 0]}]
   if {[$bterm getIoType] eq "INPUT" ? [llength $loads] == 1 && [is_repeater [$keeper getInst]]
       : [llength $drivers] == 1 && [llength [$net getITerms]] == 1 && [is_repeater [$keeper getInst]]} {
