@@ -1,7 +1,7 @@
 Frame store integration notes
 =============================
 
-The frame store goes to die integration as one hard block, ``frame_store``, taken from the signed database of the ECO round. ``make views`` writes the hand-off set to build/views/ from that database and then reads the set back in clean sessions with the views check (``scripts/check_views.tcl`` in the timer, then ``scripts/check_views.py``). What is seen at the ports and registers is given in the Frame store interface. The figures on this page come from run R04b, whose database is the current one, unless another run is named.
+The frame store goes to die integration as one hard block, ``frame_store``, taken from the signed database of the ECO round. ``make views`` writes the hand-off set to build/views/ from that database and then reads the set back in clean sessions with the views check (``scripts/check_views.tcl`` in the timer, then ``scripts/check_views.py``). What is seen at the ports and registers is given in the Frame store interface. The figures on this page come from run R05b, whose database is the current one, unless another run is named.
 
 Views
 -----
@@ -73,16 +73,19 @@ Every signal pin is a 0.2 x 0.72 um rectangle at the edge, on Metal2 or Metal4 a
      - pin centres (um)
    * - ``pix_data``, ``pix_valid``, ``pix_line_start``, ``pix_frame_start``
      - west
-     - y = 378.4 to 588.4
+     - y = 378.4 to 608.6
    * - ``drn_valid``, ``drn_ready``, ``drn_data``
      - east
-     - y = 593.5 to 747.2
-   * - APB, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``, ``scan_en``
+     - y = 615.3 to 751.4
+   * - APB, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``
      - south
      - x = 820.3 to 907.7, with ``apb_pwdata[31:25]`` (unread) at x = 1630.6 to 1633.4
+   * - ``scan_en``
+     - south
+     - x = 1521.1
    * - ``scan_out``
      - south
-     - x = 1198.6 to 1265.8
+     - x = 1199.5 to 1266.7
    * - ``clk``
      - south
      - x = 1228.8
@@ -95,12 +98,12 @@ Power
 
 ``VDD`` and ``VSS`` are the block's supply pins. They are TopMetal2 straps 5 um wide that run east-west, 48 um apart for each net and alternating every 24 um (``VSS`` from y = 24.84 um, ``VDD`` from y = 48.84 um). Below the keep-out a strap spans the core from x = 10.08 to 2447.04 um. Level with the keep-out each strap is split into a west part that ends at x = 942.64 um and an east part that starts at x = 1514.96 um. The abstract lists them as 50 ``VDD`` and 51 ``VSS`` shapes. The die grid must land on every one of them, both parts of a split strap included, with TopMetal2 rails on the same tracks that overlap the straps along their length.
 
-The block's own static drop is 0.042% of the supply at the workload's 17.5 mW, with every strap fed along its length. The limit of 3% per rail covers the block and the die grid above it together, because their drops add, which leaves 2.958% to the die between its supply pads or bumps and the block's straps. A die grid that touches the straps only at the block's edges would raise the block's own share.
+The block's own static drop is 0.037% of the supply at the workload's 16.7 mW (run R05b), with every strap fed along its length. The limit of 3% per rail covers the block and the die grid above it together, because their drops add, which leaves 2.963% to the die between its supply pads or bumps and the block's straps. A die grid that touches the straps only at the block's edges would raise the block's own share.
 
 Clocks and resets
 -----------------
 
-``clk`` (8.47 ns) and ``pclk`` (20 ns) are asynchronous to each other. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.53 to 0.56 ns at the slow corner and 0.26 to 0.29 ns at the fast corner, to cover the SRAM input hold times. The timing views contain the clock tree delays.
+``clk`` (8.47 ns) and ``pclk`` (20 ns) are asynchronous to each other. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.49 to 0.56 ns at the slow corner and 0.22 to 0.29 ns at the fast corner (run R05b), to cover the SRAM input hold times. 94.2% of the ``clk`` registers and 84.3% of the ``pclk`` registers sit behind one of the 134 clock gates. The timing views contain the clock tree delays.
 
 .. list-table::
    :header-rows: 1
@@ -113,25 +116,25 @@ Clocks and resets
    * - ``clk``
      - slow
      - 5,656
-     - 1.676
-     - 1.563 to 1.986
+     - 1.658
+     - 1.493 to 1.843
    * - ``clk``
      - fast
      - 5,656
-     - 0.788
-     - 0.728 to 1.030
+     - 0.774
+     - 0.723 to 0.922
    * - ``pclk``
      - slow
      - 70
-     - 0.621
-     - 0.610 to 0.627
+     - 0.735
+     - 0.722 to 0.744
    * - ``pclk``
      - fast
      - 70
-     - 0.271
-     - 0.262 to 0.275
+     - 0.321
+     - 0.311 to 0.326
 
-Both resets are active low, may be asserted at any time, and are asserted at once. Each is released inside the block through a two-flop synchronizer on its own clock, so the die needs no reset synchronizer of its own. The Frame store interface (section Resets) gives the whole behaviour. The bench tests ``core_reset`` and ``apb_reset`` cover it in run R04b.
+Both resets are active low, may be asserted at any time, and are asserted at once. Each is released inside the block through a two-flop synchronizer on its own clock, so the die needs no reset synchronizer of its own. The Frame store interface (section Resets) gives the whole behaviour. The bench tests ``core_reset``, ``apb_reset`` and ``reset_coding`` cover it in run R05b.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +149,9 @@ Both resets are active low, may be asserted at any time, and are asserted at onc
 Scan
 ----
 
-The block has nine scan chains: chains 0 to 7 on ``clk`` with 707 flops each, and chain 8 on ``pclk`` with 70. Every one of the 5,726 functional flops is on a chain. The 24 spare flops are not, and their scan enable and scan data inputs are tied low. Off the chains are the latches of the 129 clock gates (``sg13g2_lgcp_1``), which pass the clock during shift because each gate's enable is ORed with ``scan_en``, and the SRAM arrays, whose BIST pins are tied off. No chain crosses between the clocks, because the approved list has no lockup latch, and no chain ends on a synchronizer's first stage.
+The block has nine scan chains: chains 0 to 7 on ``clk`` with 707 flops each, and chain 8 on ``pclk`` with 70. Every one of the 5,726 functional flops is on a chain. The 24 spare flops are not, and their scan enable and scan data inputs are tied low. Off the chains are the latches of the 134 clock gates (``sg13g2_lgcp_1``), which pass the clock during shift because each gate's enable is ORed with ``scan_en``, and the SRAM arrays, whose BIST pins are tied off. No chain crosses between the clocks, because the approved list has no lockup latch, and no chain ends on a synchronizer's first stage.
 
-In test, hold ``test_mode`` at 1, shift with ``scan_en`` at 1, capture with ``scan_en`` at 0, and run both clocks at 25 MHz (40 ns). The resets come from the pins in test mode, because the reset synchronizers are bypassed. ``frame_store_scan.txt`` gives each chain's clock, scan-in and scan-out ports and length, then its flops in shift order from scan-in to scan-out, named as in the netlist without the Verilog escape. Every link of it was traced through the signed netlist when the view was written, and ``make scan-shift`` shifted a pattern through every chain of the placed netlist in run R04b.
+In test, hold ``test_mode`` at 1, shift with ``scan_en`` at 1, capture with ``scan_en`` at 0, and run both clocks at 25 MHz (40 ns). The resets come from the pins in test mode, because the reset synchronizers are bypassed. ``frame_store_scan.txt`` gives each chain's clock, scan-in and scan-out ports and length, then its flops in shift order from scan-in to scan-out, named as in the netlist without the Verilog escape. Every link of it was traced through the signed netlist when the view was written, and ``make scan-shift`` shifted a pattern through every chain of the placed netlist in run R05b.
 
 Spare cells
 -----------
@@ -162,12 +165,12 @@ For a metal-only change, pick spares near the logic to be changed, take their in
 Metal fill and density
 ----------------------
 
-The block is delivered without metal fill, and the kit's density rules were not checked on it (run R04b). Fill and the density checks are left to the die: the die's fill covers the block's area like any other, and the die's density check covers the block. The fill must stay out of the TSV keep-out on every layer.
+The block is delivered without metal fill, and the kit's density rules were not checked on it (run R05b). Fill and the density checks are left to the die: the die's fill covers the block's area like any other, and the die's density check covers the block. The fill must stay out of the TSV keep-out on every layer.
 
 Approved cell list
 ------------------
 
-The yield team's approved list is built by ``scripts/cell_list.py`` from the installed slow Liberty, and ``scripts/check_cells.py`` lists every instance of a netlist or DEF whose cell is not on it. The block itself has none outside the list: 0 of 31,012 instances in the netlist and 0 of 131,131 placed components in the layout (``make conformance``). The integrator builds the list and checks the die's own netlist, joined with ``frame_store.v`` so that the block's instance is read as the module it is::
+The yield team's approved list is built by ``scripts/cell_list.py`` from the installed slow Liberty, and ``scripts/check_cells.py`` lists every instance of a netlist or DEF whose cell is not on it. The block itself has none outside the list: 0 of 31,415 instances in the netlist and 0 of 130,710 placed components in the layout, of them 312 spare cells (``make conformance``, run R05b). The integrator builds the list and checks the die's own netlist, joined with ``frame_store.v`` so that the block's instance is read as the module it is::
 
     python3 scripts/cell_list.py --out build/setup \
       --liberty $PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib

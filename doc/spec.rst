@@ -291,7 +291,7 @@ A metal-only change needs cells already in the base layers. The placement stage 
      - 3
      - ties the other inputs, at most 8 each
 
-Every spare input is tied low, and every output is left open. The spare flop is clocked from ``clk`` through the tree, so a change can use it without new clock wiring, and its reset is held low, so its output is a constant 0. Spare flops are on no scan chain, and their scan enable is tied low. A spare NAND2 also gives a constant 1 for a change that needs one. Every spare instance name starts with ``spare_``, and the conformance check, the scan checks and the clock report count them apart from the function.
+Every spare input is tied low, and every output is left open. The spare flop is clocked from ``clk`` through the tree, so a change can use it without new clock wiring, and its reset is held low, so its output is a constant 0. Spare flops are on no scan chain, and their scan enable is tied low. A spare NAND2 also gives a constant 1 for a change that needs one. Every spare instance name starts with ``spare_``, and the conformance check, the scan checks and the clock report count them apart from the function. Sign-off's structure check finds no constant output among them, because their outputs drive no net, so the sign-off configuration lists none.
 
 Scan
 ~~~~

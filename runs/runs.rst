@@ -86,3 +86,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - --
      - --
      - Bench closure: workload figure, point counts and mutant survivors
+   * - R05b
+     - b8467d4
+     - make signoff, SIGNOFF PASS
+     - +1.232
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 636,374
+     - Closure sign-off: spare cells, clock tree and the locked outline
