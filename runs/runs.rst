@@ -96,3 +96,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 636,374
      - Closure sign-off: spare cells, clock tree and the locked outline
+   * - R06
+     - 6132936, clean clone
+     - make signoff and the release bars, SIGNOFF PASS
+     - +1.232
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 636,374
+     - Release 1.0 from a clean clone
