@@ -11,6 +11,17 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 export PDK_ROOT ?= /opt/pdk
 
+# Stages redo when the content of a committed input changes, not its date:
+# they depend on a checksum stamp of each input, which is rewritten only when
+# the checksum differs.
+STAMP_DIR := $(BUILD)/stamps
+content = $(patsubst %,$(STAMP_DIR)/%.md5,$(1))
+$(STAMP_DIR)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+.PHONY: FORCE
+FORCE:
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
