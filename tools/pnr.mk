@@ -41,20 +41,20 @@ pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 picture: $(LAYOUT_PICTURE)
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_NETLIST) $(PNR_SDC) $(SETUP_DIR)/approved_cells.txt
+$(PNR_DIR)/1_floorplan.odb: $(call content,flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_SDC)) $(PNR_NETLIST) $(SETUP_DIR)/approved_cells.txt
 	$(call pnr_stage,floorplan,1_floorplan,)
 	grep -E '^(Die|Keep-out|Utilization|Channel|Scan swap)' $(PNR_DIR)/1_floorplan.log || true
 
-$(PNR_DIR)/2_pdn.odb: flow/pdn.tcl $(PNR_SCRIPTS) $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/2_pdn.odb: $(call content,flow/pdn.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_stage,pdn,2_pdn,power_grid)
 
-$(PNR_DIR)/3_place.odb: flow/place.tcl flow/spares.tcl $(PNR_SCRIPTS) $(PNR_DIR)/2_pdn.odb
+$(PNR_DIR)/3_place.odb: $(call content,flow/place.tcl flow/spares.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/2_pdn.odb
 	$(call pnr_stage,place,3_place,placement power_grid clocked)
 	grep -E '^(Scan chain|SRAM|Spare|Design area|wns|tns|Total  )|GRT-9011' $(PNR_DIR)/3_place.log || true
 
 $(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
 
-$(LAYOUT_PICTURE): scripts/layout_picture.py scripts/check_floorplan.py $(PLACED_DEF)
+$(LAYOUT_PICTURE): $(call content,scripts/layout_picture.py scripts/check_floorplan.py) $(PLACED_DEF)
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(PLACED_DEF) -o $@
 
 # The check must pass on the placed design and miss on a copy with one macro flipped.
@@ -88,23 +88,23 @@ $(PNR_DIR)/4_cts.odb $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/6_final.odb grt: PNR_FL
 # enclosure rules, which it does not check (DRT-9890).
 $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/6_final.odb: PNR_FLAGS += --allow DRT-9890
 
-$(PNR_DIR)/4_cts.odb: flow/cts.tcl $(PNR_SCRIPTS) $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/4_cts.odb: $(call content,flow/cts.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/3_place.odb
 	$(call pnr_stage,cts,4_cts,placement power_grid clocked)
 	grep -E '^(Tie|Port|SRAM|Tree|Registers|Setup|Hold|Design area)|RSZ-0032' $(PNR_DIR)/4_cts.log || true
 
 # The route stage saves 5_1_grt on the way and stops there when the global
 # routes overflow or miss timing by more than a little. grt stops there anyway,
 # for trying settings.
-grt: flow/route.tcl $(PNR_SCRIPTS) $(PNR_DIR)/4_cts.odb
+grt: $(call content,flow/route.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,route,5_1_grt,placement)
 	grep -E '^(Global|Repaired|Antenna)|GRT-901[01]' $(PNR_DIR)/5_1_grt.log || true
 grt: PNR_ENV += GLOBAL_ROUTE_ONLY=1
 
-$(PNR_DIR)/5_2_route.odb: flow/route.tcl $(PNR_SCRIPTS) $(PNR_DIR)/4_cts.odb
+$(PNR_DIR)/5_2_route.odb: $(call content,flow/route.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,route,5_2_route,placement,$(ROUTE_THREADS))
 	grep -E '^(Global|Repaired|Slew|Antenna|Repair on|Router violations)|GRT-901[01]' $(PNR_DIR)/5_2_route.log || true
 
-$(PNR_DIR)/6_final.odb: flow/finish.tcl $(PNR_SCRIPTS) $(PNR_DIR)/5_2_route.odb
+$(PNR_DIR)/6_final.odb: $(call content,flow/finish.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/5_2_route.odb
 	$(call pnr_stage,finish,6_final,placement routed antennas)
 	grep -E '^(Antenna|Router DRC|Final|Cells)' $(PNR_DIR)/6_final.log || true
 
@@ -134,7 +134,7 @@ $(VIEWS_DIR)/frame_store.v: $(PNR_DIR)/$(SIGNED_STAGE).v
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
-$(VIEWS_RUN_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE).odb
+$(VIEWS_RUN_DIR)/%.log: $(call content,flow/views.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/$(SIGNED_STAGE).odb
 	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
 	printf 'check_run {placement routed}\nsource %s\n' flow/views.tcl > $(VIEWS_RUN_DIR)/$*.run.tcl
 	$(PNR_ENV) VIEW=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(LAYPNR) -no_init -threads $(PNR_THREADS) \
@@ -145,14 +145,14 @@ $(VIEWS_RUN_DIR)/%.log: flow/views.tcl $(PNR_SCRIPTS) $(PNR_DIR)/$(SIGNED_STAGE)
 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_RUN_DIR)/$(corner).log): $(VIEWS_RUN_DIR)/%.log: $(VIEWS_DIR)/frame_store_%.spef
 
 # Each mode's constraints take their reference register from both corners.
-$(foreach mode,$(VIEW_MODES),$(VIEWS_RUN_DIR)/$(mode).log): $(PNR_SDC) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frame_store_$(corner).spef)
+$(foreach mode,$(VIEW_MODES),$(VIEWS_RUN_DIR)/$(mode).log): $(call content,$(PNR_SDC)) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/frame_store_$(corner).spef)
 
 # Parasitics by corner, extracted as sign-off extracts them. The router's own
 # extraction gave 3% more wire capacitance in all than sign-off's on the signed
 # layout, and up to 2.9 times on single nets, and it cannot scale a corner
 # (adjust_rc), so OpenROAD extracts these from the signed DEF.
 OPENROAD ?= openroad
-$(VIEWS_DIR)/frame_store_%.spef: flow/parasitics.tcl flow/settings.tcl $(PNR_DIR)/$(SIGNED_STAGE).def
+$(VIEWS_DIR)/frame_store_%.spef: $(call content,flow/parasitics.tcl flow/settings.tcl) $(PNR_DIR)/$(SIGNED_STAGE).def
 	mkdir -p $(VIEWS_DIR) $(VIEWS_RUN_DIR)
 	$(PNR_ENV) CORNER=$* VIEW_STAGE=$(SIGNED_STAGE) VIEWS_DIR=$(abspath $(VIEWS_DIR)) $(OPENROAD) -no_splash -no_init -threads 1 \
 	  -exit flow/parasitics.tcl > $(VIEWS_RUN_DIR)/parasitics_$*.log 2>&1 \
@@ -182,7 +182,7 @@ check-views: scripts/check_views.py scripts/check_views.tcl tests/cases/views_op
 
 # GDS: KLayout merges the kit's cell and SRAM layouts into the routed DEF.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
-$(PNR_DIR)/final.gds: scripts/stream_gds.py $(PNR_DIR)/final.def
+$(PNR_DIR)/final.gds: $(call content,scripts/stream_gds.py) $(PNR_DIR)/final.def
 	$(GDS_PYTHON) scripts/stream_gds.py --def $(PNR_DIR)/final.def -o $@ > $(PNR_DIR)/gds.log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/gds.log; rm -f $@; exit 1; }
 	tail -3 $(PNR_DIR)/gds.log
@@ -217,7 +217,7 @@ clock-report: scripts/clock_report.tcl $(PNR_DIR)/$(CLOCK_STAGE).odb
 
 # ECO round on the final database; with no edits it only refills and checks.
 eco: $(PNR_DIR)/7_eco.odb
-$(PNR_DIR)/7_eco.odb: flow/eco.tcl $(PNR_SCRIPTS) $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/7_eco.odb: $(call content,flow/eco.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/6_final.odb
 	$(call pnr_stage,eco,7_eco,placement routed antennas,$(ROUTE_THREADS))
 	grep -E '^(ECO|Antenna|Router DRC)' $(PNR_DIR)/7_eco.log || true
 	cp $(PNR_DIR)/7_eco.def $(PNR_DIR)/final.def

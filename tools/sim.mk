@@ -6,7 +6,7 @@ POPPY_SEED ?= 1
 .PHONY: bench
 bench: $(foreach test,$(BENCH_TESTS),$(BUILD)/bench/$(test).log)
 
-$(BUILD)/bench/%.log: $(RTL) $(wildcard tb/*.sv) tb/bench.f
+$(BUILD)/bench/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f)
 	mkdir -p $(BUILD)/bench
 	poppy sim -f tb/bench.f --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
@@ -21,7 +21,7 @@ POINTS_SEED ?= 3
 .PHONY: bench-points
 bench-points: $(foreach points,$(POINTS_COUNTS),$(foreach test,$(POINTS_TESTS),$(BUILD)/bench_points/$(points)/$(test).log))
 
-$(BUILD)/bench_points/%.log: $(RTL) $(wildcard tb/*.sv) tb/bench.f
+$(BUILD)/bench_points/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f)
 	mkdir -p $(dir $@)
 	poppy sim -f tb/bench.f +define+BG_POINTS=$(*D) --top frame_store_tb --seed $(POPPY_SEED) +test=$(*F) +seed=$(POINTS_SEED) +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }

@@ -15,7 +15,7 @@ SYNTH_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcel
 
 setup: $(SETUP_DIR)/approved_cells.txt
 
-$(SETUP_DIR)/approved_cells.txt: scripts/cell_list.py $(SYNTH_LIBERTY)
+$(SETUP_DIR)/approved_cells.txt: $(call content,scripts/cell_list.py) $(SYNTH_LIBERTY)
 	mkdir -p $(SETUP_DIR)
 	$(PYTHON) scripts/cell_list.py --liberty $(SYNTH_LIBERTY) --out $(SETUP_DIR) > $(SETUP_DIR)/cell_list.log \
 	|| { cat $(SETUP_DIR)/cell_list.log; rm -f $@; exit 1; }
@@ -24,7 +24,7 @@ $(SETUP_DIR)/approved_cells.txt: scripts/cell_list.py $(SYNTH_LIBERTY)
 synth: $(SYNTH_DIR)/frame_store.v $(SYNTH_DIR)/counts.txt
 
 # The netlist is checked against the approved list before it counts as built.
-$(SYNTH_DIR)/frame_store.v: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SETUP_DIR)/approved_cells.txt
+$(SYNTH_DIR)/frame_store.v: $(call content,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl) $(SETUP_DIR)/approved_cells.txt
 	rm -rf $(SYNTH_DIR)/stages $@
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" BG_POINTS=$(BG_POINTS) \
