@@ -43,3 +43,15 @@ The record check found every main figure within 2% of R05b's, and the ECO round 
 It took 959 s of wall time at ``-j 8``. Frozen, rebuilt, levels and faults have nothing to judge in this configuration (no frozen start, no committed view, no hardened block and no listed fault).
 
 The figures of the README's table are those of R05b, which this run repeated. Nothing was left in a pending list, and no extra bench exists. Not checked: the density rules (no fill), and what the release note lists as known limitations.
+
+Confirmation on the final commit
+--------------------------------
+
+After the release, the stages were made to depend on checksum stamps of their committed inputs instead of their dates, and the README was edited. A clean clone of commit 054a94e, with those changes, ran ``make signoff`` once more (2,576 s, same thread counts)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1538 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS frame_store: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every own check passed again with the same figures (hold buffers 2.62%, ``clk`` spread 0.350 ns at slow, floorplan 23 of 23, views 19 of 19, scan shift and reset X-check). The release bars were not run again on this commit.
