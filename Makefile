@@ -22,6 +22,15 @@ $(STAMP_DIR)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
+# Release 1.1 is a metal-only change on the 1.0 layout. Its RTL, reference
+# model and bench are the 1.0 files with eco/frame_store_1.1.patch applied to a
+# copy in build/eco/src, so that the 1.0 files and database stay as they were.
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCH := eco/frame_store_1.1.patch
+ECO_COPIED := rtl tb model tests/cases
+ECO_INPUTS := $(ECO_PATCH) $(RTL) $(wildcard tb/* model/*.py tests/cases/vectors_*)
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
@@ -38,6 +47,16 @@ lock:
 # Bench, coverage, mutants and the design description, as sign-off runs them
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function
+
+# Patched sources of release 1.1
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patched.txt
+$(ECO_SRC)/patched.txt: $(call content,$(ECO_INPUTS))
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r --parents $(ECO_COPIED) $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < $(ECO_PATCH) > $@.run
+	mv $@.run $@
 
 # Reference model self-test, and the same test failing on a wrong expected header
 model-test:
