@@ -112,3 +112,19 @@ reset-xcheck: $(XCHECK_SYNTH_NETLIST) $(XCHECK_PLACED_NETLIST) tb/reset_xcheck_t
 	$(call gate_sim,$(XCHECK_DIR)/known_start,$(XCHECK_SYNTH_NETLIST) tb/reset_xcheck_tb.sv,reset_xcheck_tb,+bg_points=$(BG_POINTS) -initreg 0) && \
 	$(call gate_caught,$(XCHECK_DIR)/known_start,RESET XCHECK)
 	grep -m 3 'start' $(XCHECK_DIR)/known_start/sim.log
+
+# Release 1.1 bench on the patched copy, run from the project's root as sign-off runs it
+ECO_BENCH_TESTS ?= $(BENCH_TESTS) overflow_flag
+ECO_BENCH_DIR ?= $(ECO_DIR)/bench
+
+.PHONY: eco-bench
+eco-bench: $(foreach test,$(ECO_BENCH_TESTS),$(ECO_BENCH_DIR)/$(test).log)
+
+$(ECO_SRC)/bench.f: $(ECO_SRC)/patched.txt
+	sed -e 's#^-y rtl#-y $(ECO_SRC)/rtl#' -e 's#^tb/#$(ECO_SRC)/tb/#' $(ECO_SRC)/tb/bench.f > $@
+
+$(ECO_BENCH_DIR)/%.log: $(ECO_SRC)/bench.f
+	mkdir -p $(ECO_BENCH_DIR)
+	poppy sim -f $< --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
