@@ -83,10 +83,10 @@ final: $(PNR_DIR)/6_final.odb
 # hold the same cells (STA-9719); each corner's scene names its own. The end
 # checks name no scene and take the first, the slow one (STA-1556).
 TWO_CORNER_FLAGS := --allow STA-9719 --allow STA-1556
-$(PNR_DIR)/4_cts.odb $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/6_final.odb grt: PNR_FLAGS += $(TWO_CORNER_FLAGS)
+$(PNR_DIR)/4_cts.odb $(PNR_DIR)/5_2_route.odb $(PNR_DIR)/6_final.odb grt: private PNR_FLAGS += $(TWO_CORNER_FLAGS)
 # The router names the technology LEF's density, current density and preferred
 # enclosure rules, which it does not check (DRT-9890).
-$(PNR_DIR)/5_2_route.odb $(PNR_DIR)/6_final.odb: PNR_FLAGS += --allow DRT-9890
+$(PNR_DIR)/5_2_route.odb $(PNR_DIR)/6_final.odb: private PNR_FLAGS += --allow DRT-9890
 
 $(PNR_DIR)/4_cts.odb: $(call content,flow/cts.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/3_place.odb
 	$(call pnr_stage,cts,4_cts,placement power_grid clocked)
@@ -98,7 +98,7 @@ $(PNR_DIR)/4_cts.odb: $(call content,flow/cts.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/3_p
 grt: $(call content,flow/route.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,route,5_1_grt,placement)
 	grep -E '^(Global|Repaired|Antenna)|GRT-901[01]' $(PNR_DIR)/5_1_grt.log || true
-grt: PNR_ENV += GLOBAL_ROUTE_ONLY=1
+grt: private PNR_ENV += GLOBAL_ROUTE_ONLY=1
 
 $(PNR_DIR)/5_2_route.odb: $(call content,flow/route.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/4_cts.odb
 	$(call pnr_stage,route,5_2_route,placement,$(ROUTE_THREADS))
@@ -221,4 +221,4 @@ $(PNR_DIR)/7_eco.odb: $(call content,flow/eco.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/6_f
 	$(call pnr_stage,eco,7_eco,placement routed antennas,$(ROUTE_THREADS))
 	grep -E '^(ECO|Antenna|Router DRC)' $(PNR_DIR)/7_eco.log || true
 	cp $(PNR_DIR)/7_eco.def $(PNR_DIR)/final.def
-$(PNR_DIR)/7_eco.odb: PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
+$(PNR_DIR)/7_eco.odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
