@@ -52,17 +52,19 @@ $(PNR_DIR)/3_place.odb: $(call content,flow/place.tcl flow/spares.tcl $(PNR_SCRI
 	$(call pnr_stage,place,3_place,placement power_grid clocked)
 	grep -E '^(Scan chain|SRAM|Spare|Design area|wns|tns|Total  )|GRT-9011' $(PNR_DIR)/3_place.log || true
 
-$(PLACED_DEF) $(PLACED_NETLIST) $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
 
 $(LAYOUT_PICTURE): $(call content,scripts/layout_picture.py scripts/check_floorplan.py) $(PLACED_DEF)
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(PLACED_DEF) -o $@
 
 # The check must pass on the placed design and miss on a copy with one macro flipped.
-check-floorplan: $(PLACED_DEF) $(PNR_DIR)/scan_chains.txt
-	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) | tee $(PNR_DIR)/check_floorplan.txt
+CHAIN_LIST ?= $(PNR_DIR)/scan_chains.txt
+FLOORPLAN_FLAGS ?=
+check-floorplan: $(PLACED_DEF) $(CHAIN_LIST)
+	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_LIST) $(FLOORPLAN_FLAGS) | tee $(PNR_DIR)/check_floorplan.txt
 	sed -f tests/cases/floorplan_bad.sed $(PLACED_DEF) > $(PNR_DIR)/floorplan_bad.def
 	if cmp -s $(PLACED_DEF) $(PNR_DIR)/floorplan_bad.def; then echo "floorplan_bad.sed changed nothing"; exit 1; fi
-	if $(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/floorplan_bad.def --chains $(PNR_DIR)/scan_chains.txt \
+	if $(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/floorplan_bad.def --chains $(CHAIN_LIST) $(FLOORPLAN_FLAGS) \
 	  > $(PNR_DIR)/check_floorplan_bad.txt; then \
 	  echo "the floorplan check passed a flipped macro"; exit 1; \
 	fi
@@ -162,8 +164,10 @@ $(VIEWS_DIR)/frame_store_%.spef: $(call content,flow/parasitics.tcl flow/setting
 # timer for each corner, then against the signed DEF and the RTL. The check
 # must also miss on an abstract whose keep-out is open on TopMetal2.
 VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_SAME_ABSTRACT ?=
 VIEWS_CHECK_ARGS = --views $(VIEWS_DIR) --def $(PNR_DIR)/$(SIGNED_STAGE).def \
-	--timer $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timer_$(corner).log)
+	--timer $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timer_$(corner).log) \
+	$(if $(VIEWS_SAME_ABSTRACT),--same-abstract $(VIEWS_SAME_ABSTRACT))
 check-views: scripts/check_views.py scripts/check_views.tcl tests/cases/views_open_keepout.sed $(VIEW_LOGS) \
   $(VIEWS_DIR)/frame_store.gds $(VIEWS_DIR)/frame_store.v
 	mkdir -p $(VIEWS_CHECK_DIR)
@@ -222,3 +226,32 @@ $(PNR_DIR)/7_eco.odb: $(call content,flow/eco.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/6_f
 	grep -E '^(ECO|Antenna|Router DRC)' $(PNR_DIR)/7_eco.log || true
 	cp $(PNR_DIR)/7_eco.def $(PNR_DIR)/final.def
 $(PNR_DIR)/7_eco.odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
+
+# Release 1.1: the metal-only ECO on the 1.0 signed database. The decode nets
+# that it joins are found in the 1.0 netlist first.
+RELEASE_PNR_DIR := $(BUILD)/pnr
+RELEASE_STAGE := 7_eco
+ECO_PNR_DIR ?= $(ECO_DIR)/pnr
+ECO_STAGE := eco1
+ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: eco-layout
+eco-layout: $(ECO_PNR_DIR)/$(ECO_STAGE).odb
+
+$(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt: $(call content,scripts/eco_nets.py) $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).v
+	mkdir -p $(ECO_PNR_DIR)
+	$(PYTHON) scripts/eco_nets.py --netlist $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).v --liberty $(ECO_LIBERTY) \
+	  --source 'u_apb_bridge.req_address[{}]' --bits 10 --decode id=0 --decode status=2 > $@.run || { cat $@.run; exit 1; }
+	mv $@.run $@
+
+$(ECO_PNR_DIR)/$(ECO_STAGE).odb: $(call content,flow/eco1.tcl $(PNR_SCRIPTS)) $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).odb \
+  $(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt
+	$(call pnr_stage,eco1,$(ECO_STAGE),placement routed antennas,$(ROUTE_THREADS))
+	grep -E '^(Decode|Spare|ECO|Antenna|Router DRC)' $(ECO_PNR_DIR)/$(ECO_STAGE).log || true
+	cp $(ECO_PNR_DIR)/$(ECO_STAGE).def $(ECO_PNR_DIR)/final.def
+	cp $(RELEASE_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/$(ECO_STAGE)_chains.txt
+$(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_DIR := $(ECO_PNR_DIR)
+$(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
+$(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_ENV += ECO_START=$(abspath $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).odb) \
+	ECO_NETS=$(abspath $(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt)
+$(addprefix $(ECO_PNR_DIR)/,$(ECO_STAGE).def $(ECO_STAGE).v $(ECO_STAGE).spef final.def $(ECO_STAGE)_chains.txt): $(ECO_PNR_DIR)/$(ECO_STAGE).odb
