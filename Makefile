@@ -72,19 +72,65 @@ checks-selftest: setup
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/signoff/early
 
-ci: lock model-test checks-selftest bench-signoff bench-points place check-floorplan equivalence-placed early
+# Bench, coverage and mutants of release 1.1 on the patched copy
+bench-signoff-eco: eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci-function-eco1
+
+ci: lock model-test checks-selftest bench-signoff bench-signoff-eco bench-points place check-floorplan equivalence-placed early
 
 # Approved-list conformance of the final netlist and layout
-conformance: eco
+conformance: $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).def
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).v
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).def
 
-# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks.
+# Every level from a clean checkout to GDS, the sign-off command, then the project's own checks,
+# for release 1.0 and then for its 1.1 ECO, whose release bars close the run.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 signoff: eco gds views
 	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
 	$(MAKE) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
+	$(MAKE) eco-layout eco-masks eco-synth eco-gds eco-views
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS)
+	$(MAKE) eco-checks
+	signoff run $(ECO_CONFIG) --release -j 8 --out $(BUILD)/signoff/release-eco1
+
+# Release 1.1: the patched RTL synthesized as the equivalence reference, the
+# ECO stage on the 1.0 signed database, the masks it changes, and the own
+# checks and views of its layout, made by the 1.0 rules on the ECO's folders
+ECO_CONFIG := signoff/frame_store_eco1.toml
+ECO_LAYOUT_VARS = PNR_DIR=$(ECO_PNR_DIR) SIGNED_STAGE=$(ECO_STAGE) PLACED_DEF=$(ECO_PNR_DIR)/$(ECO_STAGE).def \
+	CHAIN_LIST=$(ECO_PNR_DIR)/$(ECO_STAGE)_chains.txt FLOORPLAN_FLAGS=--routed \
+	SCAN_NETLIST=$(ECO_PNR_DIR)/$(ECO_STAGE).v SCAN_CHAINS=$(ECO_PNR_DIR)/$(ECO_STAGE)_chains.txt SCAN_DIR=$(ECO_DIR)/scan \
+	XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/frame_store.v \
+	XCHECK_PLACED_NETLIST=$(ECO_PNR_DIR)/$(ECO_STAGE).v XCHECK_TB=$(ECO_SRC)/tb/reset_xcheck_tb.sv \
+	VIEWS_DIR=$(ECO_DIR)/views VIEWS_RUN_DIR=$(ECO_DIR)/views_run VIEWS_CHECK_DIR=$(ECO_DIR)/views_check \
+	VIEWS_SAME_ABSTRACT=$(VIEWS_DIR)/frame_store.lef
+
+.PHONY: eco-synth eco-masks eco-gds eco-views eco-checks bench-signoff-eco
+
+eco-synth: eco-sources
+	$(MAKE) $(ECO_DIR)/synth/frame_store.v SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
+
+# Masks changed between the 1.0 and the 1.1 layout; the check must also fail
+# on a copy with one cell moved.
+eco-masks: eco-layout
+	$(PYTHON) scripts/eco_masks.py --before $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).def --after $(ECO_PNR_DIR)/$(ECO_STAGE).def \
+	| tee $(ECO_PNR_DIR)/masks.txt
+	sed -f tests/cases/eco_moved_cell.sed $(ECO_PNR_DIR)/$(ECO_STAGE).def > $(ECO_PNR_DIR)/masks_bad.def
+	if cmp -s $(ECO_PNR_DIR)/$(ECO_STAGE).def $(ECO_PNR_DIR)/masks_bad.def; then echo "eco_moved_cell.sed changed nothing"; exit 1; fi
+	if $(PYTHON) scripts/eco_masks.py --before $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).def --after $(ECO_PNR_DIR)/masks_bad.def \
+	  > $(ECO_PNR_DIR)/masks_bad.txt; then echo "eco_masks.py passed a moved cell"; exit 1; fi
+	grep '^FAIL' $(ECO_PNR_DIR)/masks_bad.txt
+
+eco-gds: eco-layout
+	$(MAKE) $(ECO_LAYOUT_VARS) gds
+
+eco-views: views eco-layout
+	$(MAKE) $(ECO_LAYOUT_VARS) views
+
+eco-checks: eco-layout eco-synth
+	$(MAKE) $(ECO_LAYOUT_VARS) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
 
 # The release bars on the signed layout, after make signoff; nothing may be open
 release:

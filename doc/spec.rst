@@ -297,3 +297,40 @@ Scan
 ~~~~
 
 Full scan with nine chains: chains 0 to 7 on ``clk`` (including the gated branches) and chain 8 on ``pclk``. The flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree. The 24 spare flops are the only flops off the chains.
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds the sticky ``STATUS.OVERFLOW_SEEN`` flag and raises the ``ID`` version to 2, as ``doc/interface.rst`` describes. The base layers of release 1.0 are fixed, so the change is made in the metal layers alone, with the spare cells that 1.0 carries. The 1.0 RTL, scripts and database stay as they are, and the patched RTL, model and bench are built from a patch in ``eco/`` applied to a copy.
+
+In the RTL the flag is one register of ``csr`` on ``clk`` with the core reset, whose next state is ``overflow_event | (overflow_seen & ~clear_counters)``. Both inputs are registers already (``u_slot_alloc.overflow_event`` and ``u_csr.clear_counters``), so a drop that meets a clear sets the flag while the counter's own clear still wins. The flag joins bit 2 of the ``STATUS`` read value, and the version byte of ``ID`` changes from 0x01 to 0x02, which moves bits 8 and 9 of the read value at the ``ID`` address.
+
+At the gates, the change is made where the read value enters the answer register ``u_csr.ack_rdata``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - spare cells
+     - inputs taken from the 1.0 netlist
+   * - flag register
+     - ``sdfrbpq_2``, D from the flag logic, reset pin moved from its tie to the core reset
+     - a reset net of the ``csr`` registers with fewer than 8 loads
+   * - flag logic
+     - 2 ``inv_2``, 1 ``nor2_2``, 1 ``nand2_2`` (``Q & ~clear`` then OR with the drop)
+     - ``u_slot_alloc.overflow_event``, ``u_csr.clear_counters``
+   * - bit 2
+     - ``mux2_2``, select on the ``STATUS`` decode, 1 takes the flag
+     - the net that is 1 for address 0x008 alone
+   * - bit 8
+     - ``mux2_2``, select on the ``ID`` decode, 1 takes the tie-low it already has
+     - the net that is 1 for address 0x000 alone
+   * - bit 9
+     - ``mux2_2``, select and 1 input both on the ``ID`` decode
+     - same
+
+The old read-value net of each of the three bits moves from the register's D pin to the mux's 0 input. Because the old value of bit 2 is 0 at the ``STATUS`` address, and the other addresses keep their old value, the three muxes give exactly the 1.1 read value. The decode nets are found by a functional query of the 1.0 netlist (every net that depends only on the ten address registers is evaluated over all 1,024 addresses). Every spare is taken from the free cluster nearest to the pins it joins, and a net is joined only where its driver keeps to the library's fanout limit of 8. A spare inverter pair buffers a long net only if the extracted slew or capacitance of the change breaks a limit.
+
+The flag register keeps its clock pin on the ``clk`` tree, so the tree is unchanged. Its scan pins stay tied low and it stays off the chains, so one functional flop is not tested by scan in 1.1. It cannot join a chain without cutting a chain's metal and re-timing that chain's hold, which is more change than one flag justifies.
+
+The layout change is a scripted stage on the 1.0 signed database: the spares are reconnected, the wires of every net whose pins changed are removed, and the router routes those nets again incrementally on Metal1 to Metal5. The supply grid, TopMetal1 and TopMetal2 are not touched. No cell is added, removed or moved. Sign-off runs on both layouts, and the ECO's configuration holds the 1.0 layout's pins, outline, clock tree, base layers and top metals frozen.

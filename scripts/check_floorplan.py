@@ -160,7 +160,12 @@ class Layout:
                 index += 1
             last = None
             while index < len(tokens) and tokens[index] not in ("NEW", "+", ";"):
-                if tokens[index] == "(":
+                if tokens[index] == "RECT" and last is not None:
+                    offsets = [self.um(value) for value in tokens[index + 2:index + 6]]
+                    box = (last[0] + offsets[0], last[1] + offsets[1], last[0] + offsets[2], last[1] + offsets[3])
+                    (self.special_wires if special else self.signal_wires).append((net, layer, box))
+                    index += 7
+                elif tokens[index] == "(":
                     x = last[0] if tokens[index + 1] == "*" else self.um(tokens[index + 1])
                     y = last[1] if tokens[index + 2] == "*" else self.um(tokens[index + 2])
                     if last is not None and (x, y) != last:
@@ -214,7 +219,7 @@ class Library:
         for macro in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1\b", text, re.S | re.M):
             name, body = macro.groups()
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
-            kind = re.search(r"CLASS (\w+)", body)
+            kind = re.search(r"CLASS (\w+(?: SPACER)?)", body)
             self.size[name] = (float(size.group(1)), float(size.group(2)))
             self.kind[name] = kind.group(1) if kind else "CORE"
             for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\b", body, re.S | re.M):
@@ -320,7 +325,7 @@ class Checker:
         self.report("outline", abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
                     "%.2f x %.2f um, %.3f:1 east-west (%.2f +- %.2f)" % (width, height, ratio, ASPECT_RATIO, ASPECT_TOLERANCE))
 
-    def check_utilization(self, keepout):
+    def check_utilization(self, keepout, routed=False):
         cells = macros = 0.0
         for master, *_ in self.layout.components.values():
             width, height = self.library.size[master]
@@ -334,9 +339,14 @@ class Checker:
         keepout_area = max(0.0, inside[2] - inside[0]) * max(0.0, inside[3] - inside[1])
         ours = 100.0 * (cells + macros) / (core_area - keepout_area)
         plain = 100.0 * (cells + macros) / core_area
-        self.report("utilization", abs(ours - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                    "%.1f%% of the core less the keep-out (%.0f +- %.0f), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2"
-                    % (ours, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, plain, cells, macros))
+        detail = ("%.1f%% of the core less the keep-out (%.0f +- %.0f), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2"
+                  % (ours, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, plain, cells, macros))
+        if routed:
+            # The target is the starting utilization, a placement figure. A routed
+            # layout carries the tree and repair buffers on top, so it is shown only.
+            print("note %-24s %s, after the tree and repairs; fill cells not counted" % ("utilization", detail))
+            return
+        self.report("utilization", abs(ours - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, detail)
 
     def check_keepout(self, keepout, macros):
         die = self.layout.die
@@ -559,6 +569,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default=os.path.join(root, "build/pnr/3_place.def"))
     parser.add_argument("--chains", default=None, help="chain list, default beside the DEF")
     parser.add_argument("--settings", default=os.path.join(root, "flow/settings.tcl"))
+    parser.add_argument("--routed", action="store_true", help="a routed layout: utilization is shown, not judged")
     args = parser.parse_args()
     chains_path = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
     try:
@@ -579,7 +590,7 @@ def main():
         macros = checker.macros()
         keepout = checker.keepout()
         checker.check_outline()
-        checker.check_utilization(keepout)
+        checker.check_utilization(keepout, args.routed)
         checker.check_keepout(keepout, macros)
         checker.check_macros(macros)
         checker.check_pins(macros)

@@ -258,6 +258,7 @@ def main():
     parser.add_argument("--def", dest="def_path", default=os.path.join(root, "build/pnr/7_eco.def"))
     parser.add_argument("--rtl", default=os.path.join(root, "rtl/frame_store.sv"))
     parser.add_argument("--timer", nargs="*", default=[], help="reports of scripts/check_views.tcl, one a corner")
+    parser.add_argument("--same-abstract", default=None, help="abstract of an earlier release that this one must equal")
     args = parser.parse_args()
     checker = Checker()
     try:
@@ -408,6 +409,17 @@ def main():
             faults += ["%s is not in the netlist" % flop for flop in flops if flop not in instances]
         checker.report("scan order", len(chains) == CHAIN_COUNT and not faults, "%d chains of %s flops%s"
                        % (len(chains), "/".join(str(len(flops)) for _, flops in chains), "; " + "; ".join(faults[:5]) if faults else ""))
+
+        # Abstract of the earlier release
+        # A metal-only change must leave the abstract as it was. The writer's
+        # first line names its version and is not compared.
+        if args.same_abstract:
+            ours = read(args.lef or view("%s.lef")).splitlines()[1:]
+            theirs = read(args.same_abstract).splitlines()[1:]
+            differ = [index + 2 for index, (a, b) in enumerate(zip(ours, theirs)) if a != b]
+            good = not differ and len(ours) == len(theirs)
+            checker.report("same abstract", good, "%d lines against %s%s" % (len(ours), args.same_abstract,
+                           "" if good else ", first difference at line %d" % (differ[0] if differ else min(len(ours), len(theirs)) + 2)))
 
         # Netlist, parasitics and constraints in the timer
         if len(args.timer) != len(CORNERS):

@@ -80,6 +80,19 @@ def read_chains(path):
     return chains
 
 
+def used_spares(path, names):
+    """Spare flops whose Q pin is connected."""
+    text = open(path).read()
+    used = []
+    for name in names:
+        found = re.search(r"\s" + re.escape(name) + r"\s*\((.*?)\);", text, re.S)
+        if found is None:
+            raise CheckError(f"{path}: spare {name} not found")
+        if re.search(r"\.Q\s*\(\s*\S", found.group(1)):
+            used.append(name)
+    return used
+
+
 def read_netlist(path, top):
     """Instances (name -> cell) and port widths of the top module."""
     instances = {}
@@ -193,7 +206,12 @@ def main():
 
     flops = sum(1 for cell in instances.values() if cell in storage)
     spare_flops = sum(1 for name, cell in instances.items() if cell in storage and name.startswith(args.spare_prefix))
+    # A spare flop whose output drives a net has been put to use by an ECO. It
+    # is a functional flop that no chain reaches, so scan does not test it.
+    used = used_spares(args.netlist, [name for name, cell in instances.items()
+                                      if cell in storage and name.startswith(args.spare_prefix)])
     print(f"{len(instances)} instances, {flops} flops ({spare_flops} of them spare, off the chains), {len(chains)} chains")
+    print(f"{len(used)} spare flops in functional use, not tested by scan" + (": " + " ".join(used) if used else ""))
     for index, chain in enumerate(chains):
         print(f"chain {index}  {chain['clock']:<4}  {chain['length']:5d} flops")
     for error in errors[:40]:
