@@ -314,11 +314,11 @@ At the gates, the change is made where the read value enters the answer register
      - spare cells
      - inputs taken from the 1.0 netlist
    * - flag register
-     - ``sdfrbpq_2``, D from the flag logic, reset pin moved from its tie to the core reset
-     - a reset net of the ``csr`` registers with fewer than 8 loads
+     - ``sdfrbpq_2``, D from the flag logic, reset pin and scan enable moved from their tie to the core reset and ``scan_en``
+     - the nearest reset net of the ``csr`` registers and the nearest leaf of the ``scan_en`` tree, each with fewer than 8 loads
    * - flag logic
-     - 2 ``inv_2``, 1 ``nor2_2``, 1 ``nand2_2`` (``Q & ~clear`` then OR with the drop)
-     - ``u_slot_alloc.overflow_event``, ``u_csr.clear_counters``
+     - 2 ``inv_2`` and 2 ``nor2_2``: Q is inverted, NORed with the clear (``Q & ~clear``), NORed with the drop and inverted
+     - the nearest true copy of ``u_slot_alloc.overflow_event`` through the buffers and inverters behind it, and ``u_csr.clear_counters``
    * - bit 2
      - ``mux2_2``, select on the ``STATUS`` decode, 1 takes the flag
      - the net that is 1 for address 0x008 alone
@@ -331,6 +331,8 @@ At the gates, the change is made where the read value enters the answer register
 
 The old read-value net of each of the three bits moves from the register's D pin to the mux's 0 input. Because the old value of bit 2 is 0 at the ``STATUS`` address, and the other addresses keep their old value, the three muxes give exactly the 1.1 read value. The decode nets are found by a functional query of the 1.0 netlist (every net that depends only on the ten address registers is evaluated over all 1,024 addresses). Every spare is taken from the free cluster nearest to the pins it joins, and a net is joined only where its driver keeps to the library's fanout limit of 8. A spare inverter pair buffers a long net only if the extracted slew or capacitance of the change breaks a limit.
 
-The flag register keeps its clock pin on the ``clk`` tree, so the tree is unchanged. Its scan pins stay tied low and it stays off the chains, so one functional flop is not tested by scan in 1.1. It cannot join a chain without cutting a chain's metal and re-timing that chain's hold, which is more change than one flag justifies.
+The flag register keeps its clock pin on the ``clk`` tree, so the tree is unchanged. It stays off the chains, so one functional flop is not tested by scan in 1.1. It cannot join a chain without cutting a chain's metal and re-timing that chain's hold, which is more change than one flag justifies. Its scan input stays tied low, but its scan enable joins the ``scan_en`` tree, so every shift clock loads a 0 into it. A capture therefore starts from a known flag, and the mux input and gates behind it stay observable through ``ack_rdata[2]``, which is on a chain. With the scan enable tied low the flag would keep taking the shifted data's drop and clear terms, and a pattern generator would have to mask it.
+
+The drop is taken from the nearest true copy of ``overflow_event``, the output of an inverter pair about 0.3 mm from the flag, and not from the register 1.1 mm away. A first trial with the register's own net ran a new branch down the east corridor, and the router then rewired 121 nets that the change did not touch, two clock nets among them. With the copy, exactly the 21 changed nets were rewired.
 
 The layout change is a scripted stage on the 1.0 signed database: the spares are reconnected, the wires of every net whose pins changed are removed, and the router routes those nets again incrementally on Metal1 to Metal5. The supply grid, TopMetal1 and TopMetal2 are not touched. No cell is added, removed or moved. Sign-off runs on both layouts, and the ECO's configuration holds the 1.0 layout's pins, outline, clock tree, base layers and top metals frozen.

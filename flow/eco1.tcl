@@ -82,8 +82,84 @@ foreach label {id status} {
   puts "Decode $label: [[dict get $decode_nets $label] getName] ([loads [dict get $decode_nets $label]] loads)"
 }
 
-set drop_net [[pin [register u_slot_alloc.overflow_event] Q] getNet]
 set clear_net [[pin [register u_csr.clear_counters] Q] getNet]
+
+# Copies of a net through buffers and inverters
+# Each copy comes with its polarity, so that a change can join the nearest
+# true copy of a signal rather than run a long branch from its source.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc copies {net {depth 3}} {
+  set found [list $net 1]
+  set front [list $net 1]
+  for {set level 0} {$level < $depth} {incr level} {
+    set next {}
+    foreach {from polarity} $front {
+      foreach iterm [$from getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv)_\d+$} $master -> kind]} {
+          continue
+        }
+        set output [[$inst findITerm [expr {$kind eq "buf" ? "X" : "Y"}]] getNet]
+        if {$output eq "NULL"} {
+          continue
+        }
+        set copy_polarity [expr {$kind eq "buf" ? $polarity : !$polarity}]
+        lappend next $output $copy_polarity
+        lappend found $output $copy_polarity
+      }
+    }
+    set front $next
+  }
+  return $found
+}
+
+# Nearest true copy with room for one more load
+proc nearest_copy {net point} {
+  set best ""
+  foreach {copy polarity} [copies $net] {
+    if {!$polarity || [loads $copy] >= $::fanout_limit} {
+      continue
+    }
+    set spread [distance [center [driver_of $copy]] $point]
+    if {$best eq "" || $spread < $best_spread} {
+      set best $copy
+      set best_spread $spread
+    }
+  }
+  if {$best eq ""} {
+    error "no copy of [$net getName] has room for a load"
+  }
+  return $best
+}
+
+# Port behind a net, through buffers and inverters, and whether the net is
+# that port's value or its complement
+proc source_port {net} {
+  set polarity 1
+  for {set level 0} {$level < 32} {incr level} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list [[lindex [$net getBTerms] 0] getName] $polarity]
+    }
+    set inst [driver_of $net]
+    if {$inst eq "" || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      return ""
+    }
+    if {$kind eq "inv"} {
+      set polarity [expr {!$polarity}]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
 
 # Free spares
 # A spare is free while its output drives nothing. Each is taken from the
@@ -197,10 +273,40 @@ reconnect [pin $flag D] $seen_next
 reconnect [pin $flag RESET_B] $reset_net
 reconnect [pin [dict get $read_registers 2] A1] $seen
 
+# Scan enable of the flag
+# The flag stays off the chains, but with its scan enable on the scan_en tree
+# it loads its tied-low scan input at every shift clock, so a capture starts
+# from a known 0 and not from what the shifted data made of it. The nearest
+# leaf net of that tree with room for one load is taken.
+set enable_net ""
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}* [$inst getName]] || [$inst findITerm SCE] eq "NULL"} {
+    continue
+  }
+  set net [[pin $inst SCE] getNet]
+  if {$net eq "NULL" || [loads $net] >= $fanout_limit} {
+    continue
+  }
+  set spread [distance [center $inst] $flag_point]
+  if {$enable_net eq "" || $spread < $enable_spread} {
+    if {[source_port $net] eq {scan_en 1}} {
+      set enable_net $net
+      set enable_spread $spread
+    }
+  }
+}
+if {$enable_net eq ""} {
+  error "no leaf of the scan_en tree has room for a load"
+}
+reconnect [pin $flag SCE] $enable_net
+
 # Flag logic: next = drop | (seen & ~clear)
 set seen_inverted [new_net overflow_seen_inverted]
 set kept [new_net overflow_seen_kept]
 set next_inverted [new_net overflow_seen_next_inverted]
+set drop_net [nearest_copy [[pin [register u_slot_alloc.overflow_event] Q] getNet] $flag_point]
+puts "Drop taken from [$drop_net getName] ([loads $drop_net] loads)"
+puts "Reset taken from [$reset_net getName], scan enable from [$enable_net getName]"
 set invert_seen [take_spare inv $flag_point]
 set keep [take_spare nor2 $flag_point]
 set merge [take_spare nor2 $flag_point]

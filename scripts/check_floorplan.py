@@ -503,10 +503,14 @@ class Checker:
         flops = all_flops - set(spares)
         chained = {name for chain in self.chains for name in chain["flops"]}
         spare_on_chain = sorted(set(spares) & chained)
-        spare_enable = sorted(name for name in spares if self.driver(name, "SCE") == "scan_en")
+        # A spare flop whose output drives a net was taken into use by an ECO.
+        # It stays off the chains, and its scan enable may then come from scan_en.
+        in_use = sorted(name for name in spares if (name, "Q") in self.pin_net)
+        spare_enable = sorted(name for name in spares if name not in in_use and self.driver(name, "SCE") == "scan_en")
         self.report("spare flops", bool(spares) and not spare_on_chain and not spare_enable,
-                    "%d spare flops (%s*), off the chains: %d on a chain, %d with SCE from scan_en"
-                    % (len(spares), spare_prefix, len(spare_on_chain), len(spare_enable)))
+                    "%d spare flops (%s*), off the chains: %d on a chain, %d idle with SCE from scan_en, %d in use%s"
+                    % (len(spares), spare_prefix, len(spare_on_chain), len(spare_enable), len(in_use),
+                       (" (" + ", ".join(in_use) + ")") if in_use else ""))
         plain = sorted(name for name in flops if self.layout.components[name][0] not in self.library.scan_flops)
         self.report("scan flops", not plain and bool(flops), "%d flops, %d without scan%s"
                     % (len(flops), len(plain), (": " + ", ".join(plain[:5])) if plain else ""))
