@@ -247,9 +247,10 @@ $(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt: $(call content,scripts/eco_nets.py) $(RELE
 $(ECO_PNR_DIR)/$(ECO_STAGE).odb: $(call content,flow/eco1.tcl $(PNR_SCRIPTS)) $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).odb \
   $(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt
 	$(call pnr_stage,eco1,$(ECO_STAGE),placement routed antennas,$(ROUTE_THREADS))
-	grep -E '^(Decode|Spare|ECO|Antenna|Router DRC)' $(ECO_PNR_DIR)/$(ECO_STAGE).log || true
+	grep -E '^(Decode|Drop|Reset|Spare|ECO|Antenna|Router DRC)' $(ECO_PNR_DIR)/$(ECO_STAGE).log || true
 	cp $(ECO_PNR_DIR)/$(ECO_STAGE).def $(ECO_PNR_DIR)/final.def
 	cp $(RELEASE_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/$(ECO_STAGE)_chains.txt
+	cp $(RELEASE_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/scan_chains.txt
 $(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_DIR := $(ECO_PNR_DIR)
 $(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
 $(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_ENV += ECO_START=$(abspath $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).odb) \
