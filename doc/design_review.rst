@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss, and a last round read the release 1.1 ECO plan before its script was written. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 First round
 -----------
@@ -163,3 +163,51 @@ The hand-off views of the signed database were read as die integration reads the
      - serious
      - ``frame_store_slow.spef`` (max RC) and ``frame_store_fast.spef`` (min RC), extracted from the signed DEF as sign-off extracts, with the nominal capacitance times 1.12 and 0.88. Each corner's timing view is written with its own SPEF.
      - views check, parasitics items: the netlist and each SPEF load together with every loaded net annotated
+
+Release 1.1 ECO
+---------------
+
+The plan for the metal-only change (specification, Release 1.1 change) was reviewed before the ECO script was final, by a reviewer who had no part in the change and was given the requirements, the specification and the plan. The hunt covered the timing of new nets without new buffers, the reset and scan of the spare flop, the clear-and-drop edge and the crossing of the read data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The patch in ``eco/`` was still empty and the interface specification still gave ``ID`` as 0x4653_0104 with no ``STATUS[2]``. The ECO netlist reads version 2 and the flag, so equivalence with the patched design would fail at the next state of ``ack_rdata[2]``, ``[8]`` and ``[9]``, and the flag would match no RTL register.
+     - serious
+     - The patch holds the flag register in ``csr``, ``STATUS`` bit 2 and version 2, with the reference model and bench. The interface specification gives the register, its resets and the drop-and-clear row.
+     - sign-off equiv and rtl of the ECO configuration; patched bench runs with the directed flag tests
+   * - E2
+     - The plan listed 2 INV2, 1 NOR2 and 1 NAND2 for ``drop | (Q & ~clear)``. An exhaustive search over those four gates with the three inputs and constants finds no circuit for it.
+     - minor
+     - The flag logic is 2 INV2 and 2 NOR2: Q inverted, NORed with the clear, NORed with the drop, inverted. The table in the plan says so.
+     - sign-off equiv of the ECO configuration
+   * - E3
+     - A core reset of 5 ns just after the core has answered a ``STATUS`` read with the flag set. ``ack_rdata`` has no reset and keeps the 1, the bridge's synchronized acknowledge completes the access about 33 ns after the reset ended, and that read shows ``OVERFLOW_SEEN`` = 1.
+     - minor
+     - No metal fix at a reasonable cost. The access was performed before the reset, and the rule of release 1.0 already holds for it: a read performed before ``rst_n`` fell may complete with its pre-reset value up to three ``pclk`` cycles after the fall. The interface specification states it for the flag too. An access that starts after the reset window reads 0.
+     - bench directed test: core reset in mid-traffic, then an access in the first cycle after the reset window reads the flag as 0
+   * - E4
+     - With its scan enable tied low the flag keeps taking ``drop | (Q & ~clear)`` from chain flops that carry shift data. A capture of a ``STATUS`` read then loads an uncontrolled value into ``ack_rdata[2]``, and the pattern generator must mask it, so the mux input and the four new gates become untestable, more than the one flop the plan admitted.
+     - major
+     - The flag's scan enable joins the nearest leaf of the ``scan_en`` tree that has room for a load. Its scan input stays tied low, so every shift clock loads 0 and a capture starts from a known flag. It stays off the chains.
+     - ECO stage log (scan enable net); floorplan check of the ECO layout (spare flop in use); scan shift simulation of the ECO netlist
+   * - E5
+     - The drop was taken from the register's own net 1.1 mm away. Its new branch ran down the east corridor and the router rewired 121 nets outside the change, two clock nets among them (``clknet_2_2_0_clk`` lost its taper, up to 5 ps at its sinks), although the plan called the tree unchanged.
+     - minor
+     - The drop is taken from the nearest true copy through the buffers and inverters behind the register, an inverter-pair output about 0.3 mm from the flag. Exactly the 21 changed nets are then rewired, and no clock net.
+     - mask report of the ECO (nets with changed wiring); sign-off frozen check (clock tree, nets rerouted)
+
+Checked and found to hold:
+
+- The decode nets equal the full 10-bit decodes of word addresses 0 and 2 over all 1,024 addresses, and the other addresses keep their old read value.
+- The counter's clock-gate enable is ``overflow_event | clear`` on the same edge as the flag, so a drop and a clear at one edge leave the counter at 0 and the flag at 1.
+- ``ack_rdata`` loads only on ``perform`` and is held while ``ack`` is high, so a change of the flag cannot reach a held answer.
+- The longest new net (the drop, then 1.28 mm long) had a slew of 0.65 ns at slow against the 1.0 ns limit even before it was shortened.
+- The reset net is a leaf of the core reset tree, so an APB reset alone leaves the flag as it is.
