@@ -195,7 +195,7 @@ The plan for the metal-only change (specification, Release 1.1 change) was revie
      - bench directed test: core reset in mid-traffic, then an access in the first cycle after the reset window reads the flag as 0
    * - E4
      - With its scan enable tied low the flag keeps taking ``drop | (Q & ~clear)`` from chain flops that carry shift data. A capture of a ``STATUS`` read then loads an uncontrolled value into ``ack_rdata[2]``, and the pattern generator must mask it, so the mux input and the four new gates become untestable, more than the one flop the plan admitted.
-     - major
+     - serious
      - The flag's scan enable joins the nearest leaf of the ``scan_en`` tree that has room for a load. Its scan input stays tied low, so every shift clock loads 0 and a capture starts from a known flag. It stays off the chains.
      - ECO stage log (scan enable net); floorplan check of the ECO layout (spare flop in use); scan shift simulation of the ECO netlist
    * - E5
