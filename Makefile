@@ -102,6 +102,7 @@ ECO_CONFIG := signoff/frame_store_eco1.toml
 ECO_LAYOUT_VARS = PNR_DIR=$(ECO_PNR_DIR) SIGNED_STAGE=$(ECO_STAGE) PLACED_DEF=$(ECO_PNR_DIR)/$(ECO_STAGE).def \
 	CHAIN_LIST=$(ECO_PNR_DIR)/$(ECO_STAGE)_chains.txt FLOORPLAN_FLAGS=--routed \
 	SCAN_NETLIST=$(ECO_PNR_DIR)/$(ECO_STAGE).v SCAN_CHAINS=$(ECO_PNR_DIR)/$(ECO_STAGE)_chains.txt SCAN_DIR=$(ECO_DIR)/scan \
+	SCAN_BAD_NETLISTS="cut_link inverted_link cross_clock_routed" \
 	XCHECK_DIR=$(ECO_DIR)/xcheck XCHECK_SYNTH_NETLIST=$(ECO_DIR)/synth/frame_store.v \
 	XCHECK_PLACED_NETLIST=$(ECO_PNR_DIR)/$(ECO_STAGE).v XCHECK_TB=$(ECO_SRC)/tb/reset_xcheck_tb.sv \
 	VIEWS_DIR=$(ECO_DIR)/views VIEWS_RUN_DIR=$(ECO_DIR)/views_run VIEWS_CHECK_DIR=$(ECO_DIR)/views_check \
