@@ -55,7 +55,7 @@ gate_pass = { test $$status -eq 0 && grep -q '^$(2) PASS' $(1)/sim.log; } || { t
 gate_caught = { test $$status -ne 0 && grep -q '$(2) FAIL' $(1)/sim.log; } || { echo "$(1): not caught"; tail -40 $(1)/sim.log; exit 1; }
 
 # Scan shift through every chain of the placed netlist
-SCAN_BAD_NETLISTS := cut_link inverted_link cross_clock
+SCAN_BAD_NETLISTS ?= cut_link inverted_link cross_clock
 SCAN_BAD_LISTS := swapped_order moved_flop
 SCAN_CLOCKS := clk clk clk clk clk clk clk clk pclk
 SCAN_CHECK = $(PYTHON) scripts/scan_shift.py --liberty $(SYNTH_LIBERTY) --clocks $(SCAN_CLOCKS)
