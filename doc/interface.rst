@@ -1,7 +1,7 @@
 Frame store interface
 =====================
 
-The frame store takes a 256 x 256 frame of 8-bit pixels as 8 pixels a clock, keeps a running background of every 8x8 block, and appends only the blocks that changed to a ring of 2,048 64-bit words, which the serializer drains one word a clock. This page specifies what is seen at the ports and registers, fully enough to verify the block from it. The Frame store specification derives the sizes and timing behind it.
+The frame store takes a 256 x 256 frame of 8-bit pixels as 8 pixels a clock, keeps a running background of every 8x8 block, and appends only the blocks that changed to a ring of 2,048 64-bit words, which the serializer drains one word a clock. This page specifies what is seen at the ports and registers in release 1.1, fully enough to verify the block from it. The Frame store specification derives the sizes and timing behind it.
 
 All pixel, drain and core register activity is on ``clk``. The APB port is on ``pclk``, asynchronous to ``clk``.
 
@@ -258,7 +258,7 @@ A frame that is not dropped leaves one record in the ring: 16 map words, then on
 Ring and drop
 ~~~~~~~~~~~~~
 
-The ring holds 2,048 words. A frame reserves its 16 map words when its first strip is coded, and each slot is appended when its width is known. If the reservation or a slot does not fit in the words that the drain has not yet read, the frame is dropped: nothing of it is drained, the rest of it is discarded, and it is counted in ``OVERFLOW_COUNT``. A frame is committed, and only then becomes visible to the drain, once its last slot and its last map word are written. A record is never split or reordered, and the words of a dropped frame are never drained.
+The ring holds 2,048 words. A frame reserves its 16 map words when its first strip is coded, and each slot is appended when its width is known. If the reservation or a slot does not fit in the words that the drain has not yet read, the frame is dropped: nothing of it is drained, the rest of it is discarded, and it is counted in ``OVERFLOW_COUNT``. The same count sets ``STATUS.OVERFLOW_SEEN``, which stays set until a ``CLEAR_COUNTERS`` write or a core reset. A frame is committed, and only then becomes visible to the drain, once its last slot and its last map word are written. A record is never split or reordered, and the words of a dropped frame are never drained.
 
 Every frame start leads to exactly one of ``COMMIT_COUNT``, ``OVERFLOW_COUNT`` or ``MALFORMED_COUNT`` being incremented, unless a core reset comes first. A committed frame is counted when it commits, a dropped one when its last strip has been coded, and an aborted one when the abort is seen at the pixel port. A frame that overflowed and was then aborted counts as malformed only.
 
@@ -288,18 +288,18 @@ Registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Counter
    * - 0x000
      - ``ID``
      - RO
-     - 0x4653_0104
-     - ``[31:16]`` 0x4653, ``[15:8]`` version 1, ``[7:0]`` BG_POINTS
+     - 0x4653_0204
+     - ``[31:16]`` 0x4653, ``[15:8]`` version 2, ``[7:0]`` BG_POINTS
    * - 0x004
      - ``CTRL``
      - WO
      - 0
-     - ``[0]`` RELEARN: write 1 to request a seeding frame. ``[1]`` CLEAR_COUNTERS: write 1 to clear the counters at 0x024 to 0x030. Reads as 0.
+     - ``[0]`` RELEARN: write 1 to request a seeding frame. ``[1]`` CLEAR_COUNTERS: write 1 to clear the counters at 0x024 to 0x030 and ``STATUS.OVERFLOW_SEEN``. Reads as 0.
    * - 0x008
      - ``STATUS``
      - RO
      - 0
-     - ``[0]`` BG_VALID: the background has been seeded. ``[1]`` FRAME_OPEN: a frame is open at the pixel port.
+     - ``[0]`` BG_VALID: the background has been seeded. ``[1]`` FRAME_OPEN: a frame is open at the pixel port. ``[2]`` OVERFLOW_SEEN: a frame has been dropped since the last ``CLEAR_COUNTERS`` or core reset. It is set by the event that counts a frame in ``OVERFLOW_COUNT``, and an APB reset leaves it as it is.
    * - 0x00C
      - ``AVG_SHIFT``
      - RW
@@ -398,5 +398,32 @@ Requests that meet
      - the write counts as before the frame start, so that frame seeds
    * - counter increment and ``CLEAR_COUNTERS``
      - the clear wins and the counter reads 0
+   * - drop and ``CLEAR_COUNTERS`` at the same ``clk`` edge
+     - ``OVERFLOW_COUNT`` reads 0 as above, but ``OVERFLOW_SEEN`` reads 1, so that no drop is lost from the flag
+   * - drop and core reset
+     - the reset wins, and ``OVERFLOW_SEEN`` reads 0 in the first access that completes after the reset
+   * - ``OVERFLOW_SEEN`` set and APB reset
+     - the flag stays set, because it is a core register
    * - reset and drain transfer in the same cycle
      - no transfer: ``drn_valid`` is 0 during the reset
+
+Changes from release 1.0
+------------------------
+
+Release 1.1 is a metal-only change of the release 1.0 layout, and only the registers differ. The ports, their timing and the data at the drain are those of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 1.0
+     - release 1.1
+   * - ``ID``
+     - version 1, 0x4653_0104 with 4 points
+     - version 2, 0x4653_0204 with 4 points
+   * - ``STATUS``
+     - bit 2 reads 0
+     - bit 2 is ``OVERFLOW_SEEN``
+   * - ``CTRL``
+     - ``CLEAR_COUNTERS`` clears the counters
+     - ``CLEAR_COUNTERS`` also clears ``OVERFLOW_SEEN``
