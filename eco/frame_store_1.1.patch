@@ -300,7 +300,7 @@ diff -ruN a/tb/frame_store_tb.sv b/tb/frame_store_tb.sv
      check_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset");
      check_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset");
      check_read(ADDR_AVG_SHIFT, 32'h2, 32'hFFFF_FFFF, "AVG_SHIFT reset");
-@@ -2025,6 +2033,236 @@
+@@ -2025,6 +2033,233 @@
      end
    endtask
  
@@ -434,17 +434,14 @@ diff -ruN a/tb/frame_store_tb.sv b/tb/frame_store_tb.sv
 +    check_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "flag_apb_reset, STATUS a frame after presetn");
 +  endtask
 +
-+  // A drop counted at the same clk edge as a CLEAR_COUNTERS pulse. Every
-+  // attempt sends a frame that is larger than the ring, whose drop is counted
-+  // a fixed number of cycles after its last beat, and writes CTRL a fixed time
-+  // after the attempt starts. Attempts start on the 2,000-cycle period of clk
-+  // and pclk (16.94 us), so the clear lands at the same cycle every time. The
-+  // frame is delayed by a shift of whole cycles, and so is its drop.
-+  // OVERFLOW_COUNT reads 0 when the drop comes at or before the clear, and 1
-+  // when it comes after, so a shift that reads 0 next to one that reads 1 is the
-+  // shift at which both meet. The flag must read 1 there and after, and 0
-+  // before. The first shift is one cycle early, so a clear in the cycle after
-+  // the drop is seen as well.
++  // A drop at the same clk edge as a CLEAR_COUNTERS pulse. Each attempt sends
++  // a frame larger than the ring and writes CTRL at fixed times from a start on
++  // the 2,000-cycle common period of clk and pclk, so the clear always lands in
++  // the same cycle. The frame, and with it the drop, is delayed by a shift of
++  // whole cycles. OVERFLOW_COUNT reads 0 when the drop comes at or before the
++  // clear and 1 after it, so the shift that reads 0 next to one that reads 1 is
++  // where both meet, and the flag must read 1 there. The first shift is one
++  // cycle early, which also shows a clear in the cycle after a drop.
 +  localparam int PHASE_PERIOD = 2000;
 +  localparam int CLEAR_DELAY = 8209;
 +  localparam int FIRST_SHIFT = 8;
@@ -537,7 +534,7 @@ diff -ruN a/tb/frame_store_tb.sv b/tb/frame_store_tb.sv
    // Drained words against the Python model's files
    logic [63:0] pixels_a[65536];
    logic [63:0] pixels_b[65536];
-@@ -2219,6 +2457,11 @@
+@@ -2219,6 +2454,11 @@
        "random": test_random();
        "abort_coding": test_abort_coding();
        "reset_coding": test_reset_coding();
