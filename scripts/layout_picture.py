@@ -25,6 +25,7 @@ STYLE = {
     "keepout": (0xC0392B, 0x7B241C, 9),
     "pins": (0xF39C12, 0xF39C12, 0),
     "spares": (0xD81B60, 0xD81B60, 0),
+    "spares_used": (0x000000, 0x000000, 0),
     "labels": (0x000000, 0x000000, 0),
 }
 BIN_UM = 8.0
@@ -112,15 +113,21 @@ def main():
         px, py = pin["place"]
         draw("pins", (px - pin_um / 2, py - pin_um / 2, px + pin_um / 2, py + pin_um / 2))
 
-    # Spare cells as marks larger than the cells, so the clusters show
+    # Spare cells as marks larger than the cells, so the clusters show. A spare
+    # whose output drives a net is in use by an ECO and is drawn black.
     spare_prefix = settings.get("spare_prefix", "spare_")
     spare_um = 10.0
-    spares = 0
+    spares = used = 0
+    driving = {instance for connections in layout.net_pins.values() for instance, pin in connections if pin in ("X", "Y", "Q")}
     for name, (master, x, y, orient, _) in layout.components.items():
         if name.startswith(spare_prefix):
             width, height = library.size[master]
             cx, cy = x + width / 2, y + height / 2
-            draw("spares", (cx - spare_um / 2, cy - spare_um / 2, cx + spare_um / 2, cy + spare_um / 2))
+            if name in driving:
+                draw("spares_used", (cx - spare_um, cy - spare_um, cx + spare_um, cy + spare_um))
+                used += 1
+            else:
+                draw("spares", (cx - spare_um / 2, cy - spare_um / 2, cx + spare_um / 2, cy + spare_um / 2))
             spares += 1
 
     view = lay.LayoutView()
@@ -144,8 +151,8 @@ def main():
     view.zoom_box(db.DBox(die[0] - margin, die[1] - margin, die[2] + margin, die[3] + margin))
     height = int(args.width * (die[3] - die[1] + 2 * margin) / (die[2] - die[0] + 2 * margin))
     view.save_image(args.output, args.width, height)
-    print("wrote %s (%d x %d), keep-out %s, corridors at least %s um, %d spare cells"
-          % (args.output, args.width, height, tuple(round(value, 1) for value in keepout), settings.get("corridor_width"), spares))
+    print("wrote %s (%d x %d), keep-out %s, corridors at least %s um, %d spare cells, %d in use"
+          % (args.output, args.width, height, tuple(round(value, 1) for value in keepout), settings.get("corridor_width"), spares, used))
     return 0
 
 

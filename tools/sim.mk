@@ -115,7 +115,7 @@ reset-xcheck: $(XCHECK_SYNTH_NETLIST) $(XCHECK_PLACED_NETLIST) $(XCHECK_TB) test
 	grep -m 3 'start' $(XCHECK_DIR)/known_start/sim.log
 
 # Release 1.1 bench on the patched copy, run from the project's root as sign-off runs it
-ECO_BENCH_TESTS ?= $(BENCH_TESTS) overflow_flag
+ECO_BENCH_TESTS ?= $(BENCH_TESTS) flag_drop flag_clear flag_drop_with_clear flag_core_reset flag_apb_reset
 ECO_BENCH_DIR ?= $(ECO_DIR)/bench
 
 .PHONY: eco-bench
