@@ -6,6 +6,7 @@ EQ_DIR ?= $(dir $(EQ_CANDIDATE))eqcheck
 EQ_CANDIDATE ?= $(SYNTH_DIR)/frame_store.v
 EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_BUDGET ?= 1200
+EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 EQ_MACRO_LIBERTY = $(foreach size,256x64 512x64,\
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
@@ -14,6 +15,11 @@ EQ_MACRO_LIBERTY = $(foreach size,256x64 512x64,\
 # at 0 and the scan outputs are taken off both designs.
 EQ_SCAN ?= 0
 
+# A candidate with a register that has no partner by name or structure, such as
+# a spare flop taken into use by an ECO (EQ_RESET = 1), is compared from a reset
+# of both domains held for four ticks.
+EQ_RESET ?= 0
+
 .PHONY: equivalence
 
 equivalence: $(EQ_CANDIDATE)
@@ -21,7 +27,7 @@ equivalence: $(EQ_CANDIDATE)
 	mkdir -p $(EQ_DIR)/in
 	$(GATESYN) ref --top frame_store -G BG_POINTS=$(BG_POINTS) --lib $(EQ_LIBERTY) \
 	$(addprefix --lib ,$(EQ_MACRO_LIBERTY)) $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
-	--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
+	--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	|| { cat $(EQ_DIR)/ref.log; exit 1; }
 ifeq ($(EQ_SCAN),1)
 	perl -0pe 's/^(\s*module\s+frame_store\s*\([^;]*?)(?:\s*\bscan_out\b\s*,|,\s*\bscan_out\b(?=\s*\)))/$$1/m; s/\boutput(\s*\[[^\]]*\])?\s+scan_out\s*;/wire$$1 scan_out;/' \
@@ -34,6 +40,7 @@ endif
 	libraries=$$(printf "'%s', " $(EQ_LIBERTY) $(EQ_MACRO_LIBERTY)); \
 	sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@BUDGET@|$(EQ_BUDGET)|' \
 	-e '$(if $(filter 1,$(EQ_SCAN)),s|@CONSTANTS@|constants: {scan_en: 0}|,/@CONSTANTS@/d)' \
+	-e '$(if $(filter 1,$(EQ_RESET)),s|@RESET@|reset: {rst_n: 0, presetn: 0}\nreset_cycles: 4|,/@RESET@/d)' \
 	tools/eqcheck/frame_store.yaml > $(EQ_DIR)/job.yaml
 	status=0; (cd "$$(readlink -f $(EQ_DIR))" && $(EQCHECK) --config job.yaml) > $(EQ_DIR)/run.log 2>&1 || status=$$?; \
 	grep -h 'Verdict' $(EQ_DIR)/run.log || tail -5 $(EQ_DIR)/run.log; test $$status -eq 0
