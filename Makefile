@@ -92,7 +92,7 @@ signoff: eco gds views
 	$(MAKE) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
 	$(MAKE) eco-layout eco-masks eco-synth eco-gds eco-views
 	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) eco-checks
+	$(MAKE) eco-checks eco-equivalence
 	signoff run $(ECO_CONFIG) --release -j 8 --out $(BUILD)/signoff/release-eco1
 
 # Release 1.1: the patched RTL synthesized as the equivalence reference, the
@@ -108,7 +108,7 @@ ECO_LAYOUT_VARS = PNR_DIR=$(ECO_PNR_DIR) SIGNED_STAGE=$(ECO_STAGE) PLACED_DEF=$(
 	VIEWS_DIR=$(ECO_DIR)/views VIEWS_RUN_DIR=$(ECO_DIR)/views_run VIEWS_CHECK_DIR=$(ECO_DIR)/views_check \
 	VIEWS_SAME_ABSTRACT=$(VIEWS_DIR)/frame_store.lef
 
-.PHONY: eco-synth eco-masks eco-gds eco-views eco-checks bench-signoff-eco
+.PHONY: eco-synth eco-masks eco-gds eco-views eco-checks eco-equivalence bench-signoff-eco
 
 eco-synth: eco-sources
 	$(MAKE) $(ECO_DIR)/synth/frame_store.v SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
@@ -132,6 +132,13 @@ eco-views: views eco-layout
 
 eco-checks: eco-layout eco-synth
 	$(MAKE) $(ECO_LAYOUT_VARS) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
+
+# The ECO netlist against the patched RTL, from a reset, since the flag's spare
+# flop has no partner by name. The patched RTL is named for the reference alone:
+# given as RTL_FILES it would also feed the 1.0 synthesis behind the layout.
+eco-equivalence: eco-layout eco-synth
+	$(MAKE) equivalence EQ_CANDIDATE=$(ECO_PNR_DIR)/$(ECO_STAGE).v EQ_SCAN=1 EQ_RESET=1 EQ_DIR=$(ECO_DIR)/eqcheck \
+	  EQ_RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" EQ_HINTS=$(ECO_DIR)/synth/stages
 
 # The release bars on the signed layout, after make signoff; nothing may be open
 release:
