@@ -401,7 +401,7 @@ Requests that meet
    * - drop and ``CLEAR_COUNTERS`` at the same ``clk`` edge
      - ``OVERFLOW_COUNT`` reads 0 as above, but ``OVERFLOW_SEEN`` reads 1, so that no drop is lost from the flag
    * - drop and core reset
-     - the reset wins, and ``OVERFLOW_SEEN`` reads 0 in the first access that completes after the reset
+     - the reset wins, and ``OVERFLOW_SEEN`` reads 0 in the first access that the core performs after the reset. A read that the core performed just before ``rst_n`` fell can still complete with the flag's earlier value, as for every register (see Core reset alone).
    * - ``OVERFLOW_SEEN`` set and APB reset
      - the flag stays set, because it is a core register
    * - reset and drain transfer in the same cycle
