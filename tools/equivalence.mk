@@ -40,7 +40,7 @@ endif
 	libraries=$$(printf "'%s', " $(EQ_LIBERTY) $(EQ_MACRO_LIBERTY)); \
 	sed -e "s|@LIBERTY@|$${libraries%, }|" -e 's|@BUDGET@|$(EQ_BUDGET)|' \
 	-e '$(if $(filter 1,$(EQ_SCAN)),s|@CONSTANTS@|constants: {scan_en: 0}|,/@CONSTANTS@/d)' \
-	-e '$(if $(filter 1,$(EQ_RESET)),s|@RESET@|reset: {rst_n: 0, presetn: 0}\nreset_cycles: 4|,/@RESET@/d)' \
+	-e '$(if $(filter 1,$(EQ_RESET)),s|^@RESET@||,/^@RESET@/d)' \
 	tools/eqcheck/frame_store.yaml > $(EQ_DIR)/job.yaml
 	status=0; (cd "$$(readlink -f $(EQ_DIR))" && $(EQCHECK) --config job.yaml) > $(EQ_DIR)/run.log 2>&1 || status=$$?; \
 	grep -h 'Verdict' $(EQ_DIR)/run.log || tail -5 $(EQ_DIR)/run.log; test $$status -eq 0
