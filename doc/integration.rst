@@ -149,7 +149,7 @@ Both resets are active low, may be asserted at any time, and are asserted at onc
 Scan
 ----
 
-The block has nine scan chains: chains 0 to 7 on ``clk`` with 707 flops each, and chain 8 on ``pclk`` with 70. Every one of the 5,726 functional flops is on a chain. The 24 spare flops are not, and their scan enable and scan data inputs are tied low. Off the chains are the latches of the 134 clock gates (``sg13g2_lgcp_1``), which pass the clock during shift because each gate's enable is ORed with ``scan_en``, and the SRAM arrays, whose BIST pins are tied off. No chain crosses between the clocks, because the approved list has no lockup latch, and no chain ends on a synchronizer's first stage.
+The block has nine scan chains: chains 0 to 7 on ``clk`` with 707 flops each, and chain 8 on ``pclk`` with 70. In release 1.0 every one of the 5,726 functional flops is on a chain, and the 24 spare flops are not, with their scan enable and scan data inputs tied low. In release 1.1 one spare flop holds ``STATUS.OVERFLOW_SEEN``, so 5,727 flops are functional and one of them, ``spare_coder_4_flop_0``, is not tested by scan (see Release 1.1 below). Joining it to a chain would have cut a chain's wiring and re-timed that chain's hold, which the metal-only change avoided. Off the chains are the latches of the 134 clock gates (``sg13g2_lgcp_1``), which pass the clock during shift because each gate's enable is ORed with ``scan_en``, and the SRAM arrays, whose BIST pins are tied off. No chain crosses between the clocks, because the approved list has no lockup latch, and no chain ends on a synchronizer's first stage.
 
 In test, hold ``test_mode`` at 1, shift with ``scan_en`` at 1, capture with ``scan_en`` at 0, and run both clocks at 25 MHz (40 ns). The resets come from the pins in test mode, because the reset synchronizers are bypassed. ``frame_store_scan.txt`` gives each chain's clock, scan-in and scan-out ports and length, then its flops in shift order from scan-in to scan-out, named as in the netlist without the Verilog escape. Every link of it was traced through the signed netlist when the view was written, and ``make scan-shift`` shifted a pattern through every chain of the placed netlist in run R05b.
 
@@ -161,6 +161,17 @@ The block holds 312 spare cells for metal-only changes, in 24 clusters of 13: 8 
 Every spare input is tied low, at most 8 inputs to a tie cell, and every output is left open, so a spare draws only leakage. The spare flop is already clocked from ``clk`` through the tree, and its reset is held low. A spare NAND2 with its inputs tied gives a constant 1, which a change can take.
 
 For a metal-only change, pick spares near the logic to be changed, take their inputs off the tie nets, and connect them with new wiring on the metal and via layers alone, leaving the cells' own layers and every other cell where they are. A spare flop that is used needs its reset pin moved from the tie to the reset net of its neighbours. The changed netlist is then proved equal to the changed RTL, and the changed layout goes through sign-off, as in any ECO round. Spare flops are on no scan chain, so a flop taken into use stays off the chains unless the change also stitches it in.
+
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only change of release 1.0 and is delivered as the same set of views, written by ``make signoff`` (or ``make eco-views``) to build/eco/views/ from the ECO database. Its abstract equals the 1.0 abstract line for line, which the views check of the 1.1 set confirms, so a die floorplanned with 1.0 takes 1.1 unchanged. The timing views, SPEF files, netlist, GDS and SDC files are new.
+
+At the registers, ``STATUS[2]`` is the sticky ``OVERFLOW_SEEN`` flag and ``ID`` reads version 2 (0x4653_0204), as the Frame store interface gives in its section Changes from release 1.0. The ports, their timing budgets and the drained data are unchanged.
+
+The change uses 8 of the 312 spare cells, all in two clusters of the coder area south of the keep-out: three ``sg13g2_mux2_2`` in front of the answer register's bits 2, 8 and 9, one ``sg13g2_sdfrbpq_2`` for the flag, and two ``sg13g2_inv_2`` and two ``sg13g2_nor2_2`` for its next state. No cell was added, removed or moved. The changed masks are Metal1 to Metal5 and Via1 to Via4, on the 21 nets whose pins changed and on no other net. TopVia1, TopMetal1, TopVia2 and TopMetal2, the supply grid and every base layer are those of 1.0. The 304 spares left are 70 ``sg13g2_inv_2``, 48 ``sg13g2_nand2_2``, 46 ``sg13g2_nor2_2``, 45 ``sg13g2_mux2_2``, 23 ``sg13g2_sdfrbpq_2`` and the 72 tie cells. The clusters used are ``spare_coder_4`` and ``spare_coder_0``, whose other cells stay free.
+
+The flag's flop is a functional flop off the scan chains, so scan does not test it. Its scan enable is on the ``scan_en`` tree and its scan input is tied low, so it holds 0 after every shift and a capture starts from a known value. The chains, their order and ``frame_store_scan.txt`` are those of 1.0.
 
 Metal fill and density
 ----------------------
