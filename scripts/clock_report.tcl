@@ -74,7 +74,9 @@ if {[info commands read_db] ne ""} {
         continue
       }
       set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {[string match ${spare_prefix}* [$inst getName]]} {
+      # A spare flop counts as a register once an ECO has put its output to use
+      set idle [expr {[[$inst findITerm Q] getNet] eq "NULL"}]
+      if {[string match ${spare_prefix}* [$inst getName]] && $idle} {
         set kind spare
       } elseif {[behind_gate $inst]} {
         set kind gated
