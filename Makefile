@@ -113,16 +113,22 @@ ECO_LAYOUT_VARS = PNR_DIR=$(ECO_PNR_DIR) SIGNED_STAGE=$(ECO_STAGE) PLACED_DEF=$(
 eco-synth: eco-sources
 	$(MAKE) $(ECO_DIR)/synth/frame_store.v SYNTH_DIR=$(ECO_DIR)/synth RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))"
 
-# Masks changed between the 1.0 and the 1.1 layout; the check must also fail
-# on a copy with one cell moved.
+# Masks changed between the 1.0 and the 1.1 layout, and no net rewired but
+# those the change reconnected; the check must also fail on a copy with one
+# cell moved, and on a list that leaves one reconnected net out.
 eco-masks: eco-layout
 	$(PYTHON) scripts/eco_masks.py --before $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).def --after $(ECO_PNR_DIR)/$(ECO_STAGE).def \
-	| tee $(ECO_PNR_DIR)/masks.txt
+	  --touched $(ECO_PNR_DIR)/$(ECO_STAGE)_touched.txt | tee $(ECO_PNR_DIR)/masks.txt
 	sed -f tests/cases/eco_moved_cell.sed $(ECO_PNR_DIR)/$(ECO_STAGE).def > $(ECO_PNR_DIR)/masks_bad.def
 	if cmp -s $(ECO_PNR_DIR)/$(ECO_STAGE).def $(ECO_PNR_DIR)/masks_bad.def; then echo "eco_moved_cell.sed changed nothing"; exit 1; fi
 	if $(PYTHON) scripts/eco_masks.py --before $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).def --after $(ECO_PNR_DIR)/masks_bad.def \
 	  > $(ECO_PNR_DIR)/masks_bad.txt; then echo "eco_masks.py passed a moved cell"; exit 1; fi
 	grep '^FAIL' $(ECO_PNR_DIR)/masks_bad.txt
+	sed 1d $(ECO_PNR_DIR)/$(ECO_STAGE)_touched.txt > $(ECO_PNR_DIR)/masks_bad_touched.txt
+	if $(PYTHON) scripts/eco_masks.py --before $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).def --after $(ECO_PNR_DIR)/$(ECO_STAGE).def \
+	  --touched $(ECO_PNR_DIR)/masks_bad_touched.txt > $(ECO_PNR_DIR)/masks_bad_touched.log; then \
+	  echo "eco_masks.py passed a rewired net outside the list"; exit 1; fi
+	grep '^FAIL' $(ECO_PNR_DIR)/masks_bad_touched.log
 
 eco-gds: eco-layout
 	$(MAKE) $(ECO_LAYOUT_VARS) gds

@@ -327,13 +327,17 @@ foreach inst $used_spares {
   lassign [$inst getLocation] x y
   puts [format "Spare %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
 }
+set touched_list [open $results_dir/${stage}_touched.txt w]
 foreach name [lsort [dict keys $touched]] {
   set net [dict get $touched $name]
+  puts $touched_list $name
   puts "Net $name: [loads $net] loads"
   if {[loads $net] > $fanout_limit} {
     error "net $name has [loads $net] loads"
   }
 }
+
+close $touched_list
 
 # Routing of the touched nets
 foreach net [dict values $touched] {

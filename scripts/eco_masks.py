@@ -87,6 +87,7 @@ def main():
     parser.add_argument('--before', required=True)
     parser.add_argument('--after', required=True)
     parser.add_argument('--held', nargs='*', default=['TopVia1', 'TopMetal1', 'TopVia2', 'TopMetal2'])
+    parser.add_argument('--touched', help='nets that the change reconnected, one a line; any other net with changed wiring fails')
     args = parser.parse_args()
 
     before_components, before_shapes, _, before_vias = read_def(args.before)
@@ -139,6 +140,13 @@ def main():
     for entry in per_mask.values():
         every_net |= entry[2]
     print(f'nets with changed wiring: {len(every_net)}')
+    if args.touched:
+        touched = {line.strip().replace('\\', '') for line in open(args.touched) if line.strip()}
+        others = sorted(name for name in every_net if name.replace('\\', '') not in touched)
+        print(f'nets rewired outside the {len(touched)} reconnected: {len(others)}' + (' (' + ', '.join(others[:8]) + ')' if others else ''))
+        if others:
+            print('FAIL the router rewired nets that the change did not reconnect')
+            status = 1
     held = [mask for mask in touched if mask in args.held]
     if held:
         print('FAIL held layers changed: ' + ' '.join(held))
