@@ -255,4 +255,4 @@ $(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_DIR := $(ECO_PNR_DIR)
 $(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
 $(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_ENV += ECO_START=$(abspath $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).odb) \
 	ECO_NETS=$(abspath $(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt)
-$(addprefix $(ECO_PNR_DIR)/,$(ECO_STAGE).def $(ECO_STAGE).v $(ECO_STAGE).spef final.def $(ECO_STAGE)_chains.txt): $(ECO_PNR_DIR)/$(ECO_STAGE).odb
+$(addprefix $(ECO_PNR_DIR)/,$(ECO_STAGE).def $(ECO_STAGE).v $(ECO_STAGE).spef final.def $(ECO_STAGE)_chains.txt $(ECO_STAGE)_touched.txt): $(ECO_PNR_DIR)/$(ECO_STAGE).odb
