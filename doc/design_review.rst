@@ -202,7 +202,7 @@ The plan for the metal-only change (specification, Release 1.1 change) was revie
      - The drop was taken from the register's own net 1.1 mm away. Its new branch ran down the east corridor and the router rewired 121 nets outside the change, two clock nets among them (``clknet_2_2_0_clk`` lost its taper, up to 5 ps at its sinks), although the plan called the tree unchanged.
      - minor
      - The drop is taken from the nearest true copy through the buffers and inverters behind the register, an inverter-pair output about 0.3 mm from the flag. Exactly the 21 changed nets are then rewired, and no clock net.
-     - mask report of the ECO (nets with changed wiring); sign-off frozen check (clock tree, nets rerouted)
+     - mask report of the ECO, which fails when a net outside the reconnected list is rewired; sign-off frozen check (clock tree, nets rerouted)
 
 Checked and found to hold:
 

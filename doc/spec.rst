@@ -296,7 +296,7 @@ Every spare input is tied low, and every output is left open. The spare flop is 
 Scan
 ~~~~
 
-Full scan with nine chains: chains 0 to 7 on ``clk`` (including the gated branches) and chain 8 on ``pclk``. The flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree. The 24 spare flops are the only flops off the chains.
+Full scan with nine chains: chains 0 to 7 on ``clk`` (including the gated branches) and chain 8 on ``pclk``. The flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree. The 24 spare flops are the only flops off the chains, and in release 1.1 one of them holds a functional flag (see Release 1.1 change).
 
 Release 1.1 change
 ------------------
@@ -335,4 +335,4 @@ The flag register keeps its clock pin on the ``clk`` tree, so the tree is unchan
 
 The drop is taken from the nearest true copy of ``overflow_event``, the output of an inverter pair about 0.3 mm from the flag, and not from the register 1.1 mm away. A first trial with the register's own net ran a new branch down the east corridor, and the router then rewired 121 nets that the change did not touch, two clock nets among them. With the copy, exactly the 21 changed nets were rewired.
 
-The layout change is a scripted stage on the 1.0 signed database: the spares are reconnected, the wires of every net whose pins changed are removed, and the router routes those nets again incrementally on Metal1 to Metal5. The supply grid, TopMetal1 and TopMetal2 are not touched. No cell is added, removed or moved. Sign-off runs on both layouts, and the ECO's configuration holds the 1.0 layout's pins, outline, clock tree, base layers and top metals frozen.
+The layout change is a scripted stage on the 1.0 signed database. The spares are reconnected, the wires of every net whose pins changed are removed, and the router routes those nets again incrementally on Metal1 to Metal5. A mask report then compares the two layouts shape by shape and fails if a cell moved or if a net outside the reconnected ones was rewired. The supply grid, TopMetal1 and TopMetal2 are not touched. No cell is added, removed or moved. Sign-off runs on both layouts, and the ECO's configuration holds the 1.0 layout's pins, outline, clock tree, base layers and top metals frozen.

@@ -106,3 +106,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 636,374
      - Release 1.0 from a clean clone
+   * - R07
+     - ec906b5, clean clone
+     - metal-only ECO on R06's layout, make signoff on 1.0 and 1.1 and the release bars on 1.1, SIGNOFF PASS
+     - +1.232
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 636,374
+     - Release 1.1: metal-only ECO with spare cells
