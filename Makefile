@@ -143,7 +143,7 @@ eco-checks: eco-layout eco-synth
 # flop has no partner by name. The patched RTL is named for the reference alone:
 # given as RTL_FILES it would also feed the 1.0 synthesis behind the layout.
 eco-equivalence: eco-layout eco-synth
-	$(MAKE) equivalence EQ_CANDIDATE=$(ECO_PNR_DIR)/$(ECO_STAGE).v EQ_SCAN=1 EQ_RESET=1 EQ_DIR=$(ECO_DIR)/eqcheck \
+	$(MAKE) equivalence EQ_CANDIDATE=$(ECO_PNR_DIR)/$(ECO_STAGE).v EQ_SCAN=1 EQ_RESET=1 EQ_DIR=$(ECO_DIR)/equivalence \
 	  EQ_RTL_FILES="$(sort $(wildcard $(ECO_SRC)/rtl/*.sv))" EQ_HINTS=$(ECO_DIR)/synth/stages
 
 # The release bars on the signed layout, after make signoff; nothing may be open
