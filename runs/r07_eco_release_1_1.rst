@@ -51,6 +51,31 @@ The change therefore needs nine new masks, Metal1 to Metal5 and Via1 to Via4. Me
 
 The picture (``scripts/layout_picture.py`` on ``build/eco/pnr/eco1.def``) marks the 8 spares in use in black, in clusters ``spare_coder_4`` and ``spare_coder_0`` south of the keep-out, and the idle spares in red.
 
+Directed tests
+--------------
+
+The patched bench adds five tests of the flag and checks version 2 in ``registers``. The bench allows twelve runs, so the flag tests join the 1.0 runs that they extend (``+test=overflow,flag_drop,flag_clear,flag_drop_with_clear``, ``+test=core_reset,flag_core_reset``, ``+test=apb_reset,flag_apb_reset``), each 1.0 test first so that it keeps its seed. Each was run once in the simulator against the unpatched 1.0 RTL and failed, first on ``ID`` and then on its own check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - first failure of its own on 1.0
+   * - ``flag_drop``
+     - STATUS after the drop: 0x008 reads 0x00000001, expected 0x00000005
+   * - ``flag_clear``
+     - STATUS before CLEAR_COUNTERS: 0x008 reads 0x00000001, expected 0x00000005
+   * - ``flag_drop_with_clear``
+     - shift 9, STATUS reads 0x00000001, expected 0x00000005
+   * - ``flag_core_reset``
+     - STATUS before the core reset: 0x008 reads 0x00000001, expected 0x00000005
+   * - ``flag_apb_reset``
+     - first access after presetn: 0x008 reads 0x00000003, expected 0x00000007
+   * - ``registers``
+     - ID: 0x000 reads 0x46530104, expected 0x46530204
+
+The drop-and-clear test starts each attempt on a multiple of 2,000 ``clk`` cycles, where ``clk`` and ``pclk`` return to the same phase, so the clear always lands on the same edge. It delays the dropped frame by whole cycles, and the counter read back tells whether the drop came before, at or after the clear. Shift 9 puts them on one edge (shifts 8, 9 and 10 read counter 0 and flag 0, counter 0 and flag 1, counter 1 and flag 1). On 1.1 all 17 simulator runs of ``make eco-bench`` pass, and at sign-off the bench takes 19.7 s of the 40 s allowed, with 99.7% of lines and 97.3% of branches covered and mutants caught 30 of 30 and 19 of 20.
+
 Trials
 ------
 
