@@ -226,33 +226,3 @@ $(PNR_DIR)/7_eco.odb: $(call content,flow/eco.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/6_f
 	grep -E '^(ECO|Antenna|Router DRC)' $(PNR_DIR)/7_eco.log || true
 	cp $(PNR_DIR)/7_eco.def $(PNR_DIR)/final.def
 $(PNR_DIR)/7_eco.odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
-
-# Release 1.1: the metal-only ECO on the 1.0 signed database. The decode nets
-# that it joins are found in the 1.0 netlist first.
-RELEASE_PNR_DIR := $(BUILD)/pnr
-RELEASE_STAGE := 7_eco
-ECO_PNR_DIR ?= $(ECO_DIR)/pnr
-ECO_STAGE := eco1
-ECO_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-
-.PHONY: eco-layout
-eco-layout: $(ECO_PNR_DIR)/$(ECO_STAGE).odb
-
-$(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt: $(call content,scripts/eco_nets.py) $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).v
-	mkdir -p $(ECO_PNR_DIR)
-	$(PYTHON) scripts/eco_nets.py --netlist $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).v --liberty $(ECO_LIBERTY) \
-	  --source 'u_apb_bridge.req_address[{}]' --bits 10 --decode id=0 --decode status=2 > $@.run || { cat $@.run; exit 1; }
-	mv $@.run $@
-
-$(ECO_PNR_DIR)/$(ECO_STAGE).odb: $(call content,flow/eco1.tcl $(PNR_SCRIPTS)) $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).odb \
-  $(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt
-	$(call pnr_stage,eco1,$(ECO_STAGE),placement routed antennas,$(ROUTE_THREADS))
-	grep -E '^(Decode|Drop|Reset|Spare|ECO|Antenna|Router DRC)' $(ECO_PNR_DIR)/$(ECO_STAGE).log || true
-	cp $(ECO_PNR_DIR)/$(ECO_STAGE).def $(ECO_PNR_DIR)/final.def
-	cp $(RELEASE_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/$(ECO_STAGE)_chains.txt
-	cp $(RELEASE_PNR_DIR)/scan_chains.txt $(ECO_PNR_DIR)/scan_chains.txt
-$(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_DIR := $(ECO_PNR_DIR)
-$(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
-$(ECO_PNR_DIR)/$(ECO_STAGE).odb: private PNR_ENV += ECO_START=$(abspath $(RELEASE_PNR_DIR)/$(RELEASE_STAGE).odb) \
-	ECO_NETS=$(abspath $(ECO_PNR_DIR)/$(ECO_STAGE)_nets.txt)
-$(addprefix $(ECO_PNR_DIR)/,$(ECO_STAGE).def $(ECO_STAGE).v $(ECO_STAGE).spef final.def $(ECO_STAGE)_chains.txt $(ECO_STAGE)_touched.txt): $(ECO_PNR_DIR)/$(ECO_STAGE).odb

@@ -1,14 +1,14 @@
 # Bench runs under the Poppy simulator (four-state), one log per run
 BENCH_TESTS ?= workload worst_strip overflow malformed backpressure config core_reset apb_reset registers vectors \
-	abort_coding reset_coding
+	abort_coding reset_coding flag_drop flag_clear flag_drop_with_clear flag_core_reset flag_apb_reset
 POPPY_SEED ?= 1
 
 .PHONY: bench
 bench: $(foreach test,$(BENCH_TESTS),$(BUILD)/bench/$(test).log)
 
-$(BUILD)/bench/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f)
+$(BUILD)/bench/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f $(GRADE_DESIGN))
 	mkdir -p $(BUILD)/bench
-	poppy sim -f tb/bench.f --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	poppy sim -f tb/bench.f --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -21,9 +21,9 @@ POINTS_SEED ?= 3
 .PHONY: bench-points
 bench-points: $(foreach points,$(POINTS_COUNTS),$(foreach test,$(POINTS_TESTS),$(BUILD)/bench_points/$(points)/$(test).log))
 
-$(BUILD)/bench_points/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f)
+$(BUILD)/bench_points/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f $(GRADE_DESIGN))
 	mkdir -p $(dir $@)
-	poppy sim -f tb/bench.f +define+BG_POINTS=$(*D) --top frame_store_tb --seed $(POPPY_SEED) +test=$(*F) +seed=$(POINTS_SEED) +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	poppy sim -f tb/bench.f +define+BG_POINTS=$(*D) --top frame_store_tb --seed $(POPPY_SEED) +test=$(*F) +seed=$(POINTS_SEED) +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
 	grep -m 1 ' background points' $@.run
 	mv $@.run $@
@@ -113,19 +113,3 @@ reset-xcheck: $(XCHECK_SYNTH_NETLIST) $(XCHECK_PLACED_NETLIST) $(XCHECK_TB) test
 	$(call gate_sim,$(XCHECK_DIR)/known_start,$(XCHECK_SYNTH_NETLIST) $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) -initreg 0) && \
 	$(call gate_caught,$(XCHECK_DIR)/known_start,RESET XCHECK)
 	grep -m 3 'start' $(XCHECK_DIR)/known_start/sim.log
-
-# Release 1.1 bench on the patched copy, run from the project's root as sign-off runs it
-ECO_BENCH_TESTS ?= $(BENCH_TESTS) flag_drop flag_clear flag_drop_with_clear flag_core_reset flag_apb_reset
-ECO_BENCH_DIR ?= $(ECO_DIR)/bench
-
-.PHONY: eco-bench
-eco-bench: $(foreach test,$(ECO_BENCH_TESTS),$(ECO_BENCH_DIR)/$(test).log)
-
-$(ECO_SRC)/bench.f: $(ECO_SRC)/patched.txt
-	sed -e 's#^-y rtl#-y $(ECO_SRC)/rtl#' -e 's#^tb/#$(ECO_SRC)/tb/#' $(ECO_SRC)/tb/bench.f > $@
-
-$(ECO_BENCH_DIR)/%.log: $(ECO_SRC)/bench.f
-	mkdir -p $(ECO_BENCH_DIR)
-	poppy sim -f $< --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=8.47 > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
-	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
-	mv $@.run $@

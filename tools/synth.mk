@@ -24,7 +24,8 @@ $(SETUP_DIR)/approved_cells.txt: $(call content,scripts/cell_list.py) $(SYNTH_LI
 synth: $(SYNTH_DIR)/frame_store.v $(SYNTH_DIR)/counts.txt
 
 # The netlist is checked against the approved list before it counts as built.
-$(SYNTH_DIR)/frame_store.v: $(call content,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl) $(SETUP_DIR)/approved_cells.txt
+# The grade's design description gives the core clock period (CLK_PERIOD) that the constraints read.
+$(SYNTH_DIR)/frame_store.v: $(call content,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(GRADE_DESIGN)) $(SETUP_DIR)/approved_cells.txt
 	rm -rf $(SYNTH_DIR)/stages $@
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" BG_POINTS=$(BG_POINTS) \
