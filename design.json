@@ -59,12 +59,12 @@
     "plusargs": [
       "+test=workload",
       "+test=worst_strip",
-      "+test=overflow",
+      "+test=overflow,flag_drop,flag_clear,flag_drop_with_clear",
       "+test=malformed",
       "+test=backpressure",
       "+test=config",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset,flag_core_reset",
+      "+test=apb_reset,flag_apb_reset",
       "+test=registers,vectors",
       "+test=random,random +seed=1",
       "+test=abort_coding",

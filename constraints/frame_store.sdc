@@ -13,12 +13,26 @@ if {$mode ni {func shift capture layout}} {
   error "frame_store.sdc: unknown mode $mode"
 }
 
+# The core clock period of the grade, from the sign-off configuration (a
+# variable of each mode) or, in the flow, from the environment; there is no
+# default, so that no step can time the wrong grade.
+if {[info exists ::CLK_PERIOD]} {
+  set core_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+  set core_period $::env(CLK_PERIOD)
+} else {
+  error "frame_store.sdc: CLK_PERIOD, the core clock period in ns, is not set"
+}
+if {![string is double -strict $core_period] || $core_period <= 0.0} {
+  error "frame_store.sdc: CLK_PERIOD '$core_period' is not a period in ns"
+}
+
 # Clocks
 if {$mode in {shift capture}} {
   set clk_period 40.0
   set pclk_period 40.0
 } else {
-  set clk_period 8.47
+  set clk_period $core_period
   set pclk_period 20.0
 }
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -109,8 +123,8 @@ set_output_delay {*}$apb_clock -max [expr {$pclk_period / 4}] [get_ports {scan_o
 set_output_delay {*}$apb_clock -min 0.0 [get_ports {scan_out[8]}]
 
 # Resets and static test inputs
-# These are asynchronous to both clocks, so each keeps a bound of one core period and no hold check.
-set static_bound 8.47
+# These are asynchronous to both clocks, so each keeps a bound of one functional core period and no hold check.
+set static_bound $core_period
 
 # rst_n is asserted at once at the core reset synchronizer, at the bridge's capture flop
 # and, under test_mode, at every core register.
@@ -139,7 +153,7 @@ if {$mode eq "layout"} {
 # that a synchronized handshake qualifies while the other side holds its data. The bridge is the
 # only logic on pclk, and only the core registers read what it holds. Each crossing is bounded to
 # one core period, so held data settles well before its qualifier.
-set crossing_bound 8.47
+set crossing_bound $core_period
 set core_synchronizers [get_pins -quiet -filter {full_name !~ u_apb_bridge.*} *.stage1*/D]
 set apb_synchronizers [get_pins -quiet u_apb_bridge.*.stage1*/D]
 set core_held_inputs [get_pins -quiet {u_csr.*/D u_csr.*/GATE}]

@@ -33,6 +33,8 @@ RESET_VALUES = {AVG_SHIFT: 2, THRESH0: 0x0400, THRESH1: 0x0400, THRESH2: 0x0400,
 RELEARN = 1 << 0
 CLEAR_COUNTERS = 1 << 1
 
+ID_VALUE = 0x46530200
+
 # A strip's slots are taken as appended this many cycles after its last beat, in the ring
 # estimate only. The coder needs up to 256 cycles, plus the pipeline.
 CODING_DELAY = 264
@@ -251,6 +253,7 @@ class FrameStore:
         self.frame_count = 0
         self.counted = []
         self.cleared = 0
+        self.kept_at_clear = False
         self.seed_pending = True
         self.bg_valid = False
         self.background = [None] * BLOCKS
@@ -268,6 +271,7 @@ class FrameStore:
                     self.frame.relearn_written = True
             if value & CLEAR_COUNTERS:
                 self.cleared = len(self.counted)
+                self.kept_at_clear = False
             return False
         if address in WRITABLE:
             self.registers[address] = value & WRITABLE[address]
@@ -278,11 +282,11 @@ class FrameStore:
         """Return (value, error). The value is None where the model cannot know it."""
         address &= 0xFFC
         if address == ID:
-            return 0x46530100 | self.points, False
+            return ID_VALUE | self.points, False
         if address == CTRL:
             return 0, False
         if address == STATUS:
-            return int(self.bg_valid) | (int(self.frame is not None) << 1), False
+            return int(self.bg_valid) | (int(self.frame is not None) << 1) | (int(self.overflow_seen) << 2), False
         if address in WRITABLE:
             return self.registers[address], False
         if address == FRAME_COUNT:
@@ -312,6 +316,12 @@ class FrameStore:
             counts[name] &= 0xFFFFFFFF
         counts["slots"] = (low & 0xFFFFFFFF, high & 0xFFFFFFFF)
         return counts
+
+    @property
+    def overflow_seen(self):
+        """STATUS.OVERFLOW_SEEN: a frame dropped since the last clear or core reset."""
+        dropped = any(frame.outcome == "overflow" for frame in self.counted[self.cleared:])
+        return dropped or self.kept_at_clear
 
     # Pixel port
 
@@ -394,11 +404,20 @@ class FrameStore:
 
     # Records and ring
 
-    def mark_overflow(self, frame):
-        """Turn a frame's record into a drop, as decided by the caller or by the ring estimate."""
+    def mark_overflow(self, frame, at_clear=False):
+        """Turn a frame's record into a drop, as decided by the caller or by the ring estimate.
+
+        With at_clear, the drop was counted at the same clk edge as the last CLEAR_COUNTERS
+        write, which the caller must already have made. The clear wins in OVERFLOW_COUNT,
+        but STATUS.OVERFLOW_SEEN stays set.
+        """
         if frame.outcome != "record":
             raise ValueError("only a recorded frame can overflow")
         frame.outcome = "overflow"
+        if at_clear:
+            if frame not in self.counted[:self.cleared]:
+                raise ValueError("a drop at the clear must be counted before the clear")
+            self.kept_at_clear = True
 
     def records(self, epoch=None):
         epoch = self.epoch if epoch is None else epoch

@@ -234,8 +234,8 @@ class Frames(unittest.TestCase):
         self.assertEqual(self.store.read(model.COMMIT_COUNT), (1, False))
 
     def test_registers(self):
-        self.assertEqual(self.store.read(model.ID), (0x4653_0104, False))
-        self.assertEqual(model.FrameStore(points=2).read(model.ID), (0x4653_0102, False))
+        self.assertEqual(self.store.read(model.ID), (0x4653_0204, False))
+        self.assertEqual(model.FrameStore(points=2).read(model.ID), (0x4653_0202, False))
         self.assertEqual(self.store.read(model.THRESH2 | 3), (0x0400, False))
         self.assertTrue(self.store.write(model.STATUS, 1))
         self.assertTrue(self.store.write(0x038, 1))
@@ -278,6 +278,38 @@ class Frames(unittest.TestCase):
         self.assertEqual(counters["slots"], (0, 1024))
         self.assertEqual(self.store.read(model.SLOT_COUNT), (None, False))
         self.assertEqual(self.store.drained_words(), [0] * 32)
+        self.assertEqual(self.store.read(model.STATUS), (5, False))
+
+    def test_overflow_seen(self):
+        self.seed()
+        first = flat_image(60)
+        self.store.send_frame(first)
+        self.store.mark_overflow(self.store.frames[1])
+        self.store.send_frame(first)
+        self.assertEqual(self.store.read(model.STATUS), (5, False))
+
+        # RELEARN alone keeps the flag, CLEAR_COUNTERS clears it.
+        self.store.write(model.CTRL, model.RELEARN)
+        self.assertEqual(self.store.read(model.STATUS), (5, False))
+        self.store.write(model.CTRL, model.CLEAR_COUNTERS)
+        self.assertEqual(self.store.read(model.STATUS), (1, False))
+
+        # A drop at the clear's edge: the counter reads 0 and the flag 1.
+        self.store.send_frame(self.base)
+        self.store.write(model.CTRL, model.CLEAR_COUNTERS)
+        self.store.mark_overflow(self.store.frames[-1], at_clear=True)
+        self.assertEqual(self.store.read(model.OVERFLOW_COUNT), (0, False))
+        self.assertEqual(self.store.read(model.STATUS), (5, False))
+        self.store.write(model.CTRL, model.CLEAR_COUNTERS)
+        self.assertEqual(self.store.read(model.STATUS), (1, False))
+
+        # A drop counted after the clear sets the flag again, and a core reset clears it.
+        self.store.send_frame(first)
+        self.store.mark_overflow(self.store.frames[-1])
+        self.assertEqual(self.store.read(model.OVERFLOW_COUNT), (1, False))
+        self.assertEqual(self.store.read(model.STATUS), (5, False))
+        self.store.reset()
+        self.assertEqual(self.store.read(model.STATUS), (0, False))
 
     def test_points_two_and_three(self):
         for points in (2, 3):
@@ -340,7 +372,7 @@ class Vectors(unittest.TestCase):
         for points in (2, 3):
             store, _ = gen_cases.run_scenario(points)
             gen_cases.check_scenario(store)
-            self.assertEqual(store.read(model.ID), (0x4653_0100 | points, False))
+            self.assertEqual(store.read(model.ID), (0x4653_0200 | points, False))
 
     def test_files_match_generator(self):
         for name, text in gen_cases.build().items():

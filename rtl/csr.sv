@@ -49,7 +49,7 @@ module csr #(
   localparam logic [11:0] SLOT_COUNT_ADDRESS = 12'h030;
   localparam logic [11:0] RING_LEVEL_ADDRESS = 12'h034;
 
-  localparam logic [31:0] ID_VALUE = {16'h4653, 8'h01, 8'(BG_POINTS)};
+  localparam logic [31:0] ID_VALUE = {16'h4653, 8'h02, 8'(BG_POINTS)};
 
   localparam int COUNTERS = 5;
   localparam int FRAME = 0;
@@ -74,6 +74,7 @@ module csr #(
   logic [4:0]          config_clk;
   logic [COUNTERS-1:0] count_event;
   logic [31:0]         count [COUNTERS];
+  logic                overflow_seen;
 
   // Request and flag synchronizers
   sync_2ff u_req_sync (
@@ -129,7 +130,7 @@ module csr #(
   always_comb begin
     case (req_address)
       ID_ADDRESS[11:2]: read_value = ID_VALUE;
-      STATUS_ADDRESS[11:2]: read_value = {30'd0, frame_open, bg_valid};
+      STATUS_ADDRESS[11:2]: read_value = {29'd0, overflow_seen, frame_open, bg_valid};
       AVG_SHIFT_ADDRESS[11:2]: read_value = {28'd0, cfg_avg_shift};
       THRESH0_ADDRESS[11:2]: read_value = {16'd0, cfg_thresh0};
       THRESH1_ADDRESS[11:2]: read_value = {16'd0, cfg_thresh1};
@@ -286,6 +287,16 @@ module csr #(
       @(posedge clk) disable iff (!rst_n)
       !$isunknown(low_full) |-> low_full == (low == 16'hFFFF)
     );
+  end
+
+  // Overflow flag
+  // Unlike OVERFLOW_COUNT, a drop at the same edge as a clear leaves the flag set.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_seen <= 1'b0;
+    end else begin
+      overflow_seen <= overflow_event | (overflow_seen & ~clear_counters);
+    end
   end
 
   // A request is only taken between two core reset flags

@@ -1,27 +1,18 @@
-# Frame store: the sign-off settings shared by release 1.0 and its ECOs
+# Frame store: the sign-off settings that both grades share. Each grade's
+# configuration includes its own limits file and this one, which includes no
+# limits, so that one clock period alone binds in each.
 
-include = "signoff/frame_store.limits.toml"
+# The release 2.0 layout, signed against both grades' limits
+[files]
+synth = "build/synth/frame_store.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/frame_store.sdc"]
-vars = { SIGNOFF_MODE = "func" }
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/frame_store.sdc"]
-vars = { SIGNOFF_MODE = "shift" }
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/frame_store.sdc"]
-vars = { SIGNOFF_MODE = "capture" }
 
 # Drivers and loads of every port, from the interface specification
 [[timing.port]]
@@ -60,12 +51,12 @@ modes = ["shift", "capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# Scan ports in functional mode: a quarter of the clk period each way
+# Scan ports in functional mode: a quarter of their clock's period each way
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.12]
-output_ns = [0.0, 2.12]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
 
 # Inputs the logic does not read
 [[allow]]

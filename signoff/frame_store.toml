@@ -1,7 +1,20 @@
-include = "signoff/frame_store.common.toml"
+# Frame store, release 2.0 layout, signed off against the 118 MHz grade (8.47 ns), the specification's limits.
+# The constraints take the core clock period from each mode's CLK_PERIOD; the
+# bench runs at the period of this configuration's design description.
+include = ["signoff/frame_store.limits.toml", "signoff/frame_store.common.toml"]
 design = "design.json"
 
-[files]
-synth = "build/synth/frame_store.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+[[mode]]
+name = "func"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "func", CLK_PERIOD = "8.47" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "shift", CLK_PERIOD = "8.47" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "capture", CLK_PERIOD = "8.47" }

@@ -26,7 +26,7 @@ package frame_store_ref_pkg;
   localparam logic [11:0] ADDR_SLOT_COUNT = 12'h030;
   localparam logic [11:0] ADDR_RING_LEVEL = 12'h034;
 
-  localparam logic [31:0] ID_UPPER = 32'h4653_0100;
+  localparam logic [31:0] ID_UPPER = 32'h4653_0200;
   localparam int AVG_SHIFT_RESET = 2;
   localparam int THRESH_RESET = 'h0400;
 
@@ -404,6 +404,7 @@ package frame_store_ref_pkg;
     int background[BLOCKS][4];
     bit seed_pending;
     bit background_valid;
+    bit overflow_seen;
     int unsigned frame_starts;
     frame_settings_t registers;
 
@@ -427,6 +428,7 @@ package frame_store_ref_pkg;
       end
       seed_pending = 1'b1;
       background_valid = 1'b0;
+      overflow_seen = 1'b0;
       frame_starts = 0;
       registers = default_settings();
       open = 1'b0;
@@ -442,6 +444,15 @@ package frame_store_ref_pkg;
       if (open) begin
         open_relearn_again = 1'b1;
       end
+    endfunction
+
+    // STATUS.OVERFLOW_SEEN follows the drops counted in OVERFLOW_COUNT
+    function void frame_dropped();
+      overflow_seen = 1'b1;
+    endfunction
+
+    function void clear_counters();
+      overflow_seen = 1'b0;
     endfunction
 
     function void start_frame(longint cycle);

@@ -388,6 +388,7 @@ module frame_store_tb;
       if (must_drop) begin
         record.outcome = OUTCOME_OVERFLOW;
         count_overflow++;
+        model.frame_dropped();
         count_slot_low += record.slots_fitting(RING_WORDS - occupancy_max);
         count_slot_high += record.slots_fitting(RING_WORDS - occupancy_min);
         match_frame++;
@@ -424,6 +425,7 @@ module frame_store_tb;
       if (!must_fit) begin
         record.outcome = OUTCOME_OVERFLOW;
         count_overflow++;
+        model.frame_dropped();
         count_slot_low += record.slots_fitting(RING_WORDS - occupancy_max);
         count_slot_high += record.slots_fitting(RING_WORDS - occupancy_min);
         match_frame++;
@@ -752,6 +754,7 @@ module frame_store_tb;
       if (data[1]) begin
         match_frames(1'b0);
         clear_counts();
+        model.clear_counters();
       end
     end
   endfunction
@@ -803,6 +806,7 @@ module frame_store_tb;
 
   task automatic do_check_counters(input string what);
     logic [31:0] value;
+    logic [31:0] status_mask;
     // an open frame may already have appended slots
     if (tracker_open) begin
       fail($sformatf("bench scenario: %s checks counters while a frame is open", what));
@@ -824,11 +828,14 @@ module frame_store_tb;
     end
     check_read(ADDR_RING_LEVEL, 32'h0, 32'hFFFF_FFFF, {what, ", RING_LEVEL"});
     check_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, {what, ", CTRL"});
-    // BG_VALID may stay 1 while a relearn is pending
+    // OVERFLOW_SEEN is unknown after a mismatch, and BG_VALID may stay 1 while a relearn is pending
+    status_mask = match_broken ? 32'hFFFF_FFFB : 32'hFFFF_FFFF;
     if (!model.seed_pending || !model.background_valid) begin
-      check_read(ADDR_STATUS, {30'h0, tracker_open, model.background_valid}, 32'hFFFF_FFFF, {what, ", STATUS"});
+      check_read(ADDR_STATUS, {29'h0, model.overflow_seen, tracker_open, model.background_valid}, status_mask,
+                 {what, ", STATUS"});
     end else begin
-      check_read(ADDR_STATUS, {30'h0, tracker_open, 1'b0}, 32'hFFFF_FFFE, {what, ", STATUS"});
+      check_read(ADDR_STATUS, {29'h0, model.overflow_seen, tracker_open, 1'b0}, status_mask & 32'hFFFF_FFFE,
+                 {what, ", STATUS"});
     end
     note($sformatf("%s: %0d frame starts, %0d committed, %0d overflowed, %0d malformed, slots %0d",
                    what, model.frame_starts, count_commit, count_overflow, count_malformed, value));
@@ -931,7 +938,8 @@ module frame_store_tb;
     logic [31:0] id;
     apb_read(ADDR_ID, id);
     if (id !== (ID_UPPER | 32'(POINTS))) begin
-      fail($sformatf("ID reads 0x%08h, expected %0d background points", id, POINTS));
+      fail($sformatf("ID reads 0x%08h, expected 0x%08h (%0d background points)", id, ID_UPPER | 32'(POINTS),
+                     POINTS));
     end
   endtask
 
@@ -1930,7 +1938,7 @@ module frame_store_tb;
     send_options_t options;
 
     // reset values
-    check_read(ADDR_ID, 32'h4653_0100 | 32'(model.points), 32'hFFFF_FFFF, "ID");
+    check_read(ADDR_ID, 32'h4653_0200 | 32'(model.points), 32'hFFFF_FFFF, "ID");
     check_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset");
     check_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset");
     check_read(ADDR_AVG_SHIFT, 32'h2, 32'hFFFF_FFFF, "AVG_SHIFT reset");
@@ -2024,6 +2032,233 @@ module frame_store_tb;
       fail("a CTRL write of unused bits started a seeding frame");
     end
   endtask
+
+  // Overflow flag
+
+  // Seeding frame, then a frame of 210 width-9 blocks, whose 2,116 words can never fit the ring
+  task automatic drop_large_frame(input string what);
+    int base;
+    apb_write(ADDR_AVG_SHIFT, 0);
+    scene.paint_scene(0);
+    send_whole(scene);
+    checkpoint({what, ", seeding frame"});
+    check_read(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, {what, ", STATUS before any drop"});
+    base = model.frame_starts;
+    paint_width_range(scene, 0, 210, 9, 96);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint({what, ", frame larger than the ring"});
+    expect_outcome(base, OUTCOME_OVERFLOW, {what, ", frame larger than the ring"});
+    check_read(ADDR_OVERFLOW_COUNT, 32'h1, 32'hFFFF_FFFF, {what, ", OVERFLOW_COUNT after the drop"});
+  endtask
+
+  task automatic test_flag_drop();
+    drop_large_frame("flag_drop");
+    check_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "flag_drop, STATUS after the drop");
+
+    // committed frames leave it set
+    paint_random_blocks(scene, 12, 0, BLOCKS - 1);
+    send_whole(scene);
+    paint_random_blocks(scene, 12, 0, BLOCKS - 1);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("flag_drop, two frames after the drop");
+    expect_outcome(model.frame_starts - 1, OUTCOME_COMMITTED, "flag_drop, frame after the drop");
+    check_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "flag_drop, STATUS two frames after the drop");
+  endtask
+
+  task automatic test_flag_clear();
+    drop_large_frame("flag_clear");
+    check_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "flag_clear, STATUS before CLEAR_COUNTERS");
+
+    // every other CTRL bit, RELEARN included, leaves it set
+    apb_write(ADDR_CTRL, 32'hFFFF_FFFD);
+    check_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "flag_clear, STATUS after a CTRL write without CLEAR_COUNTERS");
+    apb_write(ADDR_CTRL, 32'h2);
+    check_read(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "flag_clear, STATUS after CLEAR_COUNTERS");
+    check_read(ADDR_OVERFLOW_COUNT, 32'h0, 32'hFFFF_FFFF, "flag_clear, OVERFLOW_COUNT after CLEAR_COUNTERS");
+
+    // a committed frame leaves it clear
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("flag_clear, frame after CLEAR_COUNTERS");
+    check_read(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "flag_clear, STATUS a frame after CLEAR_COUNTERS");
+  endtask
+
+  // The flag is read in the first access that the core completes after the
+  // release. The reads start in the first pclk cycle after rst_n rises and
+  // fail until the bridge has seen the reset end.
+  task automatic test_flag_core_reset();
+    logic [31:0] read_data;
+    bit error;
+    bit completed;
+    int tries;
+
+    drop_large_frame("flag_core_reset");
+    check_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "flag_core_reset, STATUS before the core reset");
+
+    // reset while a large record drains and the next frame is halfway in
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    for (int b = 0; b < 150; b++) begin
+      scene.paint_noise_block(5 * b + 2, stimulus, 0, 255);
+    end
+    send_whole(scene);
+    paint_random_blocks(scene, 20, 0, BLOCKS - 1);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(1500);
+        if (drn_valid !== 1'b1) begin
+          fail("bench scenario: flag_core_reset, the drain is idle when the core reset comes");
+        end
+        rst_n = 1'b0;
+        repeat (3) @(posedge clk);
+        #1;
+        rst_n = 1'b1;
+        tries = 0;
+        do begin
+          apb_access(1'b0, ADDR_STATUS, 32'h0, read_data, error, completed);
+          tries++;
+        end while ((!completed || error) && tries < 16);
+        if (!completed || error) begin
+          fail("flag_core_reset: no STATUS read completed after the core reset");
+        end else if (read_data !== 32'h0) begin
+          fail($sformatf("flag_core_reset: the first STATUS read after the core reset reads 0x%08h, expected 0",
+                         read_data));
+        end
+        if (tries < 2) begin
+          fail("bench scenario: flag_core_reset, the first STATUS read was not inside the reset window");
+        end
+      end
+    join
+    idle_pixels(1);
+
+    // a seeding and a normal frame keep it clear
+    scene.paint_scene(4);
+    send_whole(scene);
+    paint_random_blocks(scene, 20, 0, BLOCKS - 1);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("flag_core_reset, after the core reset");
+    check_read(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, "flag_core_reset, STATUS two frames after the core reset");
+  endtask
+
+  task automatic test_flag_apb_reset();
+    drop_large_frame("flag_apb_reset");
+    check_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "flag_apb_reset, STATUS before presetn");
+
+    paint_random_blocks(scene, 12, 0, BLOCKS - 1);
+    fork
+      send_whole(scene);
+      begin
+        wait_beat(2000);
+        apb_reset_pulse(3);
+        check_read(ADDR_STATUS, 32'h7, 32'hFFFF_FFFF, "flag_apb_reset, first access after presetn");
+        check_read(ADDR_OVERFLOW_COUNT, 32'h1, 32'hFFFF_FFFF, "flag_apb_reset, OVERFLOW_COUNT after presetn");
+      end
+    join
+    idle_pixels(1);
+    checkpoint("flag_apb_reset, frame during presetn");
+    check_read(ADDR_STATUS, 32'h5, 32'hFFFF_FFFF, "flag_apb_reset, STATUS a frame after presetn");
+  endtask
+
+  // A drop at the same clk edge as a CLEAR_COUNTERS pulse. Each attempt sends
+  // a frame larger than the ring and writes CTRL at fixed times from a start on
+  // the 2,000-cycle common period of clk and pclk, so the clear always lands in
+  // the same cycle. The frame, and with it the drop, is delayed by a shift of
+  // whole cycles. OVERFLOW_COUNT reads 0 when the drop comes at or before the
+  // clear and 1 after it, so the shift that reads 0 next to one that reads 1 is
+  // where both meet, and the flag must read 1 there. The first shift is one
+  // cycle early, which also shows a clear in the cycle after a drop.
+  localparam int PHASE_PERIOD = 2000;
+  localparam int CLEAR_DELAY = 8209;
+  localparam int FIRST_SHIFT = 8;
+  localparam int ATTEMPT_LIMIT = 8;
+
+  task automatic drop_with_clear(input int shift, output logic [31:0] count_value, output logic [31:0] status_value);
+    while (cycle % PHASE_PERIOD != 0) begin
+      @(negedge clk);
+    end
+    fork
+      begin
+        idle_pixels(shift);
+        send_whole(scene);
+      end
+      begin
+        wait_cycles(CLEAR_DELAY);
+        apb_write(ADDR_CTRL, 32'h2);
+      end
+    join
+    wait_cycles(COMMIT_LATENCY);
+    apb_read(ADDR_OVERFLOW_COUNT, count_value);
+    apb_read(ADDR_STATUS, status_value);
+    note($sformatf("flag_drop_with_clear: shift %0d, OVERFLOW_COUNT %0d, STATUS 0x%08h", shift, count_value,
+                   status_value));
+  endtask
+
+  task automatic test_flag_drop_with_clear();
+    logic [31:0] count_at[int];
+    logic [31:0] status_at[int];
+    logic [31:0] count_value;
+    logic [31:0] status_value;
+    int shift;
+    int meet;
+    int base;
+
+    apb_write(ADDR_AVG_SHIFT, 0);
+    scene.paint_scene(0);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("flag_drop_with_clear, seeding frame");
+
+    base = model.frame_starts;
+    shift = FIRST_SHIFT;
+    meet = -1;
+    for (int attempt = 0; attempt < ATTEMPT_LIMIT && meet < 0 && shift >= 0; attempt++) begin
+      // a new level each time, so that every block differs from the background
+      paint_width_range(scene, 0, 210, 9, 40 + 50 * (attempt % 2));
+      drop_with_clear(shift, count_value, status_value);
+      count_at[shift] = count_value;
+      status_at[shift] = status_value;
+      if (count_value == 0 && count_at.exists(shift + 1) && count_at[shift + 1] == 1) begin
+        meet = shift;
+      end else if (count_value == 1 && count_at.exists(shift - 1) && count_at[shift - 1] == 0) begin
+        meet = shift - 1;
+      end else begin
+        shift = (count_value == 0) ? shift + 1 : shift - 1;
+      end
+    end
+    if (meet < 0) begin
+      fail($sformatf("flag_drop_with_clear: no shift near %0d in %0d attempts put the drop at the clear", FIRST_SHIFT,
+                     ATTEMPT_LIMIT));
+    end else begin
+      foreach (count_at[s]) begin
+        check_attempt(s, count_at[s], status_at[s], s > meet, s >= meet);
+      end
+    end
+
+    // back to a known state for the last checks
+    apb_write(ADDR_CTRL, 32'h2);
+    idle_pixels(1);
+    checkpoint("flag_drop_with_clear, after the attempts");
+    for (int i = base; i < model.frame_starts; i++) begin
+      expect_outcome(i, OUTCOME_OVERFLOW, "flag_drop_with_clear, frame larger than the ring");
+    end
+  endtask
+
+  function automatic void check_attempt(input int shift, input logic [31:0] count_value,
+                                        input logic [31:0] status_value, input bit count_expected,
+                                        input bit flag_expected);
+    if (count_value !== 32'(count_expected)) begin
+      fail($sformatf("flag_drop_with_clear: shift %0d, OVERFLOW_COUNT reads %0d, expected %0d", shift, count_value,
+                     count_expected));
+    end
+    if (status_value !== {29'h0, flag_expected, 2'b01}) begin
+      fail($sformatf("flag_drop_with_clear: shift %0d, STATUS reads 0x%08h, expected 0x%08h", shift, status_value,
+                     {29'h0, flag_expected, 2'b01}));
+    end
+  endfunction
 
   // Drained words against the Python model's files
   logic [63:0] pixels_a[65536];
@@ -2219,6 +2454,11 @@ module frame_store_tb;
       "random": test_random();
       "abort_coding": test_abort_coding();
       "reset_coding": test_reset_coding();
+      "flag_drop": test_flag_drop();
+      "flag_clear": test_flag_clear();
+      "flag_drop_with_clear": test_flag_drop_with_clear();
+      "flag_core_reset": test_flag_core_reset();
+      "flag_apb_reset": test_flag_apb_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

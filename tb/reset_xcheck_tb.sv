@@ -132,6 +132,8 @@ module reset_xcheck_tb;
     int bg_points;
     logic [31:0] id;
     logic id_error;
+    logic [31:0] status;
+    logic status_error;
 
     $timeformat(-9, 2, " ns", 12);
     if (!$value$plusargs("bg_points=%d", bg_points)) bg_points = 4;
@@ -159,8 +161,14 @@ module reset_xcheck_tb;
 
     repeat (IDLE_CLK_CYCLES) @(posedge clk);
     apb_read(12'h000, id, id_error);
-    if (id !== (32'h4653_0100 | 32'(bg_points)) || id_error !== 1'b0) begin
+    if (id !== (32'h4653_0200 | 32'(bg_points)) || id_error !== 1'b0) begin
       fail($sformatf("ID reads 0x%h with pslverr %b", id, id_error));
+    end
+
+    // OVERFLOW_SEEN is a control output too: known and clear after the core reset
+    apb_read(12'h008, status, status_error);
+    if ($isunknown(status) || status[2] !== 1'b0 || status_error !== 1'b0) begin
+      fail($sformatf("STATUS reads 0x%h with pslverr %b, OVERFLOW_SEEN not a known 0", status, status_error));
     end
     repeat (100) @(posedge clk);
     #1.0;

@@ -1,0 +1,20 @@
+# Frame store, release 2.0 layout, signed off against the 133 MHz grade (7.5 ns).
+# The constraints take the core clock period from each mode's CLK_PERIOD; the
+# bench runs at the period of this configuration's design description.
+include = ["signoff/frame_store_133.limits.toml", "signoff/frame_store.common.toml"]
+design = "design_133.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "func", CLK_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "shift", CLK_PERIOD = "7.5" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "capture", CLK_PERIOD = "7.5" }
