@@ -226,3 +226,14 @@ $(PNR_DIR)/7_eco.odb: $(call content,flow/eco.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/6_f
 	grep -E '^(ECO|Antenna|Router DRC)' $(PNR_DIR)/7_eco.log || true
 	cp $(PNR_DIR)/7_eco.def $(PNR_DIR)/final.def
 $(PNR_DIR)/7_eco.odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
+
+# Worst setup path (and hold, from the tree on) of each functional group at one
+# stage, at the slow corner; the full paths go to reports/STAGE_groups.rpt.
+GROUPS_STAGE ?= 3_place
+.PHONY: path-groups
+path-groups: scripts/path_groups.tcl $(PNR_DIR)/$(GROUPS_STAGE).odb
+	printf 'check_run {placement}\nsource %s\n' scripts/path_groups.tcl > $(PNR_DIR)/groups_$(GROUPS_STAGE).run.tcl
+	$(PNR_ENV) STAGE=$(GROUPS_STAGE) $(LAYPNR) -no_init -threads $(PNR_THREADS) $(PNR_FLAGS) \
+	  -exit $(PNR_DIR)/groups_$(GROUPS_STAGE).run.tcl > $(PNR_DIR)/groups_$(GROUPS_STAGE).log 2>&1 \
+	|| { tail -20 $(PNR_DIR)/groups_$(GROUPS_STAGE).log; exit 1; }
+	sed -n '/^Groups at/,$$p' $(PNR_DIR)/groups_$(GROUPS_STAGE).log | tee $(PNR_DIR)/groups_$(GROUPS_STAGE).txt
