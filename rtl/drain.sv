@@ -100,9 +100,15 @@ module drain (
       .gated_clk (entry_clk)
     );
 
+    // The entry takes the word above it when that entry is full, and the
+    // fetched word otherwise. While the gate is open this equals shift[k]:
+    // the entries fill from entry 0 up (fifo_fills_from_bottom), so an entry
+    // that lands a word has no full entry above it unless a pop moves that
+    // one down. Selecting by full_above keeps drn_ready off the 192 select
+    // pins; drn_ready reaches only the four gate enables.
     if (k < 3) begin : g_shift
       always_ff @(posedge entry_clk) begin
-        word <= shift[k] ? entry[k + 1] : fetch_data;
+        word <= full_above[k] ? entry[k + 1] : fetch_data;
       end
     end else begin : g_last
       always_ff @(posedge entry_clk) begin
@@ -133,5 +139,9 @@ module drain (
     ($countones(entry_full) + read_in_macro + read_in_wrapper) <= 4);
   read_committed_only: assert property (@(posedge clk) disable iff (!rst_n)
     fetch_issue |-> (tail != commit));
+  fifo_fills_from_bottom: assert property (@(posedge clk) disable iff (!rst_n)
+    entry_full inside {4'b0000, 4'b0001, 4'b0011, 4'b0111, 4'b1111});
+  select_follows_shift: assert property (@(posedge clk) disable iff (!rst_n)
+    ((shift | land) & (full_above ^ shift)) == 4'b0000);
 
 endmodule
