@@ -3,7 +3,7 @@
 
 module reset_xcheck_tb;
 
-  localparam real CLK_PERIOD_NS = 8.47;
+  real clk_period_ns;
   localparam real PCLK_PERIOD_NS = 20.0;
   localparam int RESET_PCLK_CYCLES = 6;
   localparam int IDLE_CLK_CYCLES = 400;
@@ -53,8 +53,11 @@ module reset_xcheck_tb;
 
   // pclk starts 3 ns after clk, so that their edges do not line up
   initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      $fatal(1, "RESET XCHECK FAIL: no +period_ns for clk");
+    end
     wait (clocks_on);
-    forever #(CLK_PERIOD_NS / 2.0) clk = ~clk;
+    forever #(clk_period_ns / 2.0) clk = ~clk;
   end
 
   initial begin
