@@ -34,6 +34,10 @@ $(error the core clock period could not be read from $(GRADE_DESIGN))
 endif
 export CLK_PERIOD
 
+# The die takes each release as a drop-in for 1.0: the views check holds the
+# abstract equal to the committed 1.0 abstract, from its second line on.
+VIEWS_SAME_ABSTRACT := tests/reference/frame_store_1.0_abstract.lef
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk
