@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      - 
-     - core clock, 8.47 ns
+     - core clock, 7.5 ns or longer from release 2.0 (8.47 ns in release 1.x)
    * - ``rst_n``
      - in
      - 1
@@ -165,10 +165,31 @@ Budgets outside the block count from the mean clock arrival at the block's regis
      - 0.0 ns
    * - ``scan_in``, ``scan_out``
      - their chain's clock
-     - a quarter of the period: 10 ns in the scan modes, 2.12 ns (``clk``) or 5 ns (``pclk``) in functional mode
+     - a quarter of the period: 10 ns in the scan modes, and in functional mode 1.875 ns at 7.5 ns or 2.12 ns at 8.47 ns (``clk``), or 5 ns (``pclk``)
      - 0.0 ns
 
 ``rst_n``, ``presetn``, ``test_mode`` and ``scan_en`` are asynchronous or static to both clocks.
+
+Speed grades
+~~~~~~~~~~~~
+
+Release 2.0 is the 133 MHz grade. It runs ``clk`` at any period from 7.5 ns up, and its one layout is signed off at 7.5 ns and at the 8.47 ns of release 1.x. The function, register map (``ID`` 0x4653_0204), pins, pin order, outline, keep-out and supply straps are those of release 1.1, so the die takes it as a drop-in. The port budgets above stay in ns at every period, because the readout's delay beyond the TSV field does not shrink with the clock. Only the scan ports' functional budget, a quarter of the period, follows it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - grade
+     - ``clk`` period
+     - signed off at
+   * - 1.0, 1.1
+     - 118 MHz
+     - 8.47 ns or longer
+     - 8.47 ns
+   * - 2.0
+     - 133 MHz
+     - 7.5 ns or longer
+     - 7.5 ns and 8.47 ns
 
 Pixel port
 ----------

@@ -296,12 +296,12 @@ Every spare input is tied low, and every output is left open. The spare flop is 
 Scan
 ~~~~
 
-Full scan with nine chains: chains 0 to 7 on ``clk`` (including the gated branches) and chain 8 on ``pclk``. The flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree. The 24 spare flops are the only flops off the chains, and in release 1.1 one of them holds a functional flag (see Release 1.1 change).
+Full scan with nine chains: chains 0 to 7 on ``clk`` (including the gated branches) and chain 8 on ``pclk``. The flops are swapped for their scan twins after the floorplan and stitched by location after the first global placement. No chain ends on a synchronizer's first stage. ``scan_en`` has its own buffer tree. The 24 spare flops are the only flops off the chains. In release 1.1 one of them held a functional flag (see Release 1.1 change); in release 2.0 that flag is an RTL register and a scan flop, and every functional flop is on a chain again.
 
 Release 1.1 change
 ------------------
 
-Release 1.1 adds the sticky ``STATUS.OVERFLOW_SEEN`` flag and raises the ``ID`` version to 2, as ``doc/interface.rst`` describes. The base layers of release 1.0 are fixed, so the change is made in the metal layers alone, with the spare cells that 1.0 carries. The 1.0 RTL, scripts and database stay as they are, and the patched RTL, model and bench are built from a patch in ``eco/`` applied to a copy.
+Release 1.1 adds the sticky ``STATUS.OVERFLOW_SEEN`` flag and raises the ``ID`` version to 2, as the Frame store interface describes. The base layers of release 1.0 are fixed, so the change is made in the metal layers alone, with the spare cells that 1.0 carries. The 1.0 RTL, scripts and database stay as they are, and the patched RTL, model and bench are built from a patch applied to a copy. This section describes release 1.1 as it was built, from its release commit. From release 2.0 on the flag is an ordinary register of the RTL in ``csr`` (see Release 2.0), on a scan chain like every other functional flop.
 
 In the RTL the flag is one register of ``csr`` on ``clk`` with the core reset, whose next state is ``overflow_event | (overflow_seen & ~clear_counters)``. Both inputs are registers already (``u_slot_alloc.overflow_event`` and ``u_csr.clear_counters``), so a drop that meets a clear sets the flag while the counter's own clear still wins. The flag joins bit 2 of the ``STATUS`` read value, and the version byte of ``ID`` changes from 0x01 to 0x02, which moves bits 8 and 9 of the read value at the ``ID`` address.
 
@@ -336,3 +336,98 @@ The flag register keeps its clock pin on the ``clk`` tree, so the tree is unchan
 The drop is taken from the nearest true copy of ``overflow_event``, the output of an inverter pair about 0.3 mm from the flag, and not from the register 1.1 mm away. A first trial with the register's own net ran a new branch down the east corridor, and the router then rewired 121 nets that the change did not touch, two clock nets among them. With the copy, exactly the 21 changed nets were rewired.
 
 The layout change is a scripted stage on the 1.0 signed database. The spares are reconnected, the wires of every net whose pins changed are removed, and the router routes those nets again incrementally on Metal1 to Metal5. A mask report then compares the two layouts shape by shape and fails if a cell moved or if a net outside the reconnected ones was rewired. The supply grid, TopMetal1 and TopMetal2 are not touched. No cell is added, removed or moved. Sign-off runs on both layouts, and the ECO's configuration holds the 1.0 layout's pins, outline, clock tree, base layers and top metals frozen.
+
+Release 2.0, the 133 MHz grade
+------------------------------
+
+Release 2.0 is a new base-layer implementation of the release 1.1 function, closed with the core clock at 7.5 ns (133.3 MHz) at the slow corner (1.08 V, 125 C) with 5% derate early and late and 0.25 ns setup uncertainty. Every other limit is the specification's: ``pclk`` 20 ns, both clocks 40 ns in the scan modes, the port budgets in ns as before (the readout's delay beyond the TSV field does not shrink with the period), static IR drop under 3% per rail, signals on Metal1 to Metal5 and the same outline. The die takes it as a drop-in for release 1.x: the outline, pins, pin order, keep-out and supply straps are those of release 1.0, and the views check holds the abstract equal to 1.0's. The one layout is signed off twice: against the grade's limits at 7.5 ns and against the specification's limits at 8.47 ns. The register map is that of 1.1 (``ID`` 0x4653_0204).
+
+The core period is not written into the flow. The constraints take it from ``CLK_PERIOD``, which each sign-off configuration sets for its modes and which the build reads from the grade's design description, and every budget that follows the period (the bounds on crossings and static inputs, the scan ports' quarter period in functional mode) is computed from it.
+
+What limits the grade
+~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read. At the slow corner the 512x64 macro's clock-to-``A_DOUT`` is about 6.5 ns, 6.84 ns with the 5% late derate, and the read register stands beside the pins with nothing in between. The rest of the block had at least 0.45 ns more room than the read path on the 1.1 layout (R08).
+
+The budget of the 512x64 read at 7.5 ns, from the worst read path of the 1.1 layout timed at 7.5 ns (R08, BURST2 ``A_DOUT[3]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - ns
+   * - clock to ``A_DOUT``, slow, derated
+     - 6.84
+   * - ``A_DOUT`` wire and the buffer pair that isolates the macro pin
+     - 0.29
+   * - read register setup (``sdfrbpq_2``, D)
+     - 0.32
+   * - setup uncertainty
+     - 0.25
+   * - needed
+     - 7.70
+   * - period
+     - 7.50
+   * - lead of the macro clock over the register clock needed
+     - at least 0.20
+
+So the macro clock pins must lead the capture registers by design, as in release 1.0: without a lead the read misses by about 0.2 ns. The flow aims the lead at 0.6 ns at slow (0.55 to 0.65 after the tree), which leaves about 0.4 ns, and the clock report holds it between 0.4 and 0.8 ns. The 256x64 macros of the strip buffer read in about 5.2 ns and have about 1 ns more.
+
+The lead costs the write side little. A write register launches at the register clock and the macro captures a lead earlier, so every macro input loses the lead from its setup slack. The macro's setup times are small (``A_WEN`` and ``A_MEN`` about 0.3 to 0.5 ns at slow, ``A_DIN`` and ``A_ADDR`` negative), and the write paths had 2.3 ns of slack at 7.5 ns on the 1.1 layout. Hold at the macro inputs is large (``A_DIN`` about 1.05 ns at slow and 0.41 ns at fast, ``A_ADDR`` 0.85 and 0.34), and the lead pays part of it: data launched a lead after the macro's edge needs that much less delay. A smaller lead is what would put write-side hold at risk, at both corners, so the lead is held from below as well as from above.
+
+Plan by group
+~~~~~~~~~~~~~
+
+Each group's worst setup path at the slow corner, from the trial (R08): the 1.1 routed layout timed at 7.5 ns, and the folded RTL synthesized and placed at 7.5 ns with scan, clock gates, derates and uncertainty in (ideal clocks, wires estimated from placement). Figures in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - 1.1 layout at 7.5 ns
+     - placed at 7.5 ns
+     - budget and fix
+   * - SRAM read into the wrapper registers
+     - +0.258
+     - -0.20
+     - the macro clock lead above; no logic may enter the path
+   * - write side into the macros
+     - +2.343
+     - +3.68
+     - loses the lead; nothing to fix
+   * - background compare-and-update
+     - +0.550
+     - +0.28 (after the drain fix)
+     - one cycle, as 1.0; carry-save compare and shift-free update kept
+   * - allocator, head advance with full check
+     - +1.081
+     - +1.31
+     - one cycle, as 1.0
+   * - ingress from the pins and quad sums
+     - +1.650 / +1.090
+     - +2.52 / +1.15
+     - first register at the west pins, as 1.0
+   * - block coder and slot packer
+     - +0.450
+     - +0.33
+     - as 1.0; the repairs of the flow hold it
+   * - drain and ``drn_ready``
+     - +0.717
+     - -0.618
+     - RTL change below; +2.231 after it
+   * - drain outputs
+     - +2.863
+     - +3.33
+     - FIFO registers at the east pins
+   * - crossings ``pclk`` to ``clk`` and back
+     - +1.708 / +4.117
+     - +1.51 / +6.07
+     - bounded by one core period (7.5 ns), held data settles within it
+
+The logic bounds of the specification are kept without a new pipeline stage: the compare-and-update stays in one cycle, a block's last pixel reaches its decision in 5 cycles (6 allowed), and the head advances with its full check in one cycle.
+
+RTL and clock-structure changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Drain FIFO entry select. The placed folded RTL missed by 0.618 ns from ``drn_ready`` into ``u_drain.g_entry[0].word``. ``drn_ready`` has 3.4 ns outside, and the pop term fanned out to the data select of all three shifting entries (192 mux selects) through a chain of eight buffers. Each entry now selects the word above it when that entry is full (``full_above``) and the fetched word otherwise. While the entry's gate is open this equals the old select (``shift``), because the FIFO fills from entry 0 up: an entry that lands a word has no full entry above it unless a pop moves that entry down. Two assertions in the RTL state both facts (``fifo_fills_from_bottom``, ``select_follows_shift``), and every bench run checks them. ``drn_ready`` now reaches only the four gate enables. The function is unchanged.
+- Clock structure: unchanged. The SRAM clock pins keep their own branch, led by 0.6 ns at slow as in release 1.0, and every other rule of the tree stands.
