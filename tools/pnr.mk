@@ -41,9 +41,11 @@ pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb
 picture: $(LAYOUT_PICTURE)
 
-$(PNR_DIR)/1_floorplan.odb: $(call content,flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_SDC)) $(PNR_NETLIST) $(SETUP_DIR)/approved_cells.txt
+# The floorplan places the pins from a reference abstract (PIN_REFERENCE).
+$(PNR_DIR)/1_floorplan.odb: $(call content,flow/floorplan.tcl $(PNR_SCRIPTS) $(PNR_SDC) $(PIN_REFERENCE)) $(PNR_NETLIST) \
+  $(SETUP_DIR)/approved_cells.txt
 	$(call pnr_stage,floorplan,1_floorplan,)
-	grep -E '^(Die|Keep-out|Utilization|Channel|Scan swap)' $(PNR_DIR)/1_floorplan.log || true
+	grep -E '^(Die|Keep-out|Utilization|Channel|Scan swap|Pins)' $(PNR_DIR)/1_floorplan.log || true
 
 $(PNR_DIR)/2_pdn.odb: $(call content,flow/pdn.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_stage,pdn,2_pdn,power_grid)
@@ -57,18 +59,22 @@ $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DI
 $(LAYOUT_PICTURE): $(call content,scripts/layout_picture.py scripts/check_floorplan.py) $(PLACED_DEF)
 	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(PLACED_DEF) -o $@
 
-# The check must pass on the placed design and miss on a copy with one macro flipped.
+# The check must pass on the placed design and miss on a copy with one macro
+# flipped and on one with a pin moved.
 CHAIN_LIST ?= $(PNR_DIR)/scan_chains.txt
 FLOORPLAN_FLAGS ?=
-check-floorplan: $(PLACED_DEF) $(CHAIN_LIST)
+FLOORPLAN_BAD_CASES := floorplan_bad floorplan_moved_pin
+check-floorplan: $(PLACED_DEF) $(CHAIN_LIST) scripts/check_floorplan.py $(foreach case,$(FLOORPLAN_BAD_CASES),tests/cases/$(case).sed)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_LIST) $(FLOORPLAN_FLAGS) | tee $(PNR_DIR)/check_floorplan.txt
-	sed -f tests/cases/floorplan_bad.sed $(PLACED_DEF) > $(PNR_DIR)/floorplan_bad.def
-	if cmp -s $(PLACED_DEF) $(PNR_DIR)/floorplan_bad.def; then echo "floorplan_bad.sed changed nothing"; exit 1; fi
-	if $(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/floorplan_bad.def --chains $(CHAIN_LIST) $(FLOORPLAN_FLAGS) \
-	  > $(PNR_DIR)/check_floorplan_bad.txt; then \
-	  echo "the floorplan check passed a flipped macro"; exit 1; \
-	fi
-	grep '^MISS' $(PNR_DIR)/check_floorplan_bad.txt
+	for case in $(FLOORPLAN_BAD_CASES); do \
+	  sed -f tests/cases/$$case.sed $(PLACED_DEF) > $(PNR_DIR)/$$case.def; \
+	  if cmp -s $(PLACED_DEF) $(PNR_DIR)/$$case.def; then echo "$$case.sed changed nothing"; exit 1; fi; \
+	  if $(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/$$case.def --chains $(CHAIN_LIST) $(FLOORPLAN_FLAGS) \
+	    > $(PNR_DIR)/check_$$case.txt; then \
+	    echo "the floorplan check passed $$case.sed"; exit 1; \
+	  fi; \
+	  grep '^MISS' $(PNR_DIR)/check_$$case.txt; \
+	done
 
 # Equivalence of the placed netlist, with its chains stitched
 equivalence-placed: $(PLACED_NETLIST)
@@ -168,7 +174,9 @@ VIEWS_SAME_ABSTRACT ?=
 VIEWS_CHECK_ARGS = --views $(VIEWS_DIR) --def $(PNR_DIR)/$(SIGNED_STAGE).def \
 	--timer $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timer_$(corner).log) \
 	$(if $(VIEWS_SAME_ABSTRACT),--same-abstract $(VIEWS_SAME_ABSTRACT))
-check-views: scripts/check_views.py scripts/check_views.tcl tests/cases/views_open_keepout.sed $(VIEW_LOGS) \
+# A moved pin must fail it too when an earlier abstract is to be matched.
+VIEWS_BAD_CASES = views_open_keepout $(if $(VIEWS_SAME_ABSTRACT),views_moved_pin)
+check-views: scripts/check_views.py scripts/check_views.tcl $(foreach case,$(VIEWS_BAD_CASES),tests/cases/$(case).sed) $(VIEW_LOGS) \
   $(VIEWS_DIR)/frame_store.gds $(VIEWS_DIR)/frame_store.v
 	mkdir -p $(VIEWS_CHECK_DIR)
 	for corner in $(VIEW_CORNERS); do \
@@ -176,13 +184,15 @@ check-views: scripts/check_views.py scripts/check_views.tcl tests/cases/views_op
 	    > $(VIEWS_CHECK_DIR)/timer_$$corner.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/timer_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) | tee $(VIEWS_CHECK_DIR)/check_views.txt
-	sed -f tests/cases/views_open_keepout.sed $(VIEWS_DIR)/frame_store.lef > $(VIEWS_CHECK_DIR)/open_keepout.lef
-	if cmp -s $(VIEWS_DIR)/frame_store.lef $(VIEWS_CHECK_DIR)/open_keepout.lef; then echo "views_open_keepout.sed changed nothing"; exit 1; fi
-	if $(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) --lef $(VIEWS_CHECK_DIR)/open_keepout.lef \
-	  > $(VIEWS_CHECK_DIR)/check_views_bad.txt; then \
-	  echo "check_views.py passed an abstract with the keep-out open"; exit 1; \
-	fi
-	grep '^MISS' $(VIEWS_CHECK_DIR)/check_views_bad.txt
+	for case in $(VIEWS_BAD_CASES); do \
+	  sed -f tests/cases/$$case.sed $(VIEWS_DIR)/frame_store.lef > $(VIEWS_CHECK_DIR)/$$case.lef; \
+	  if cmp -s $(VIEWS_DIR)/frame_store.lef $(VIEWS_CHECK_DIR)/$$case.lef; then echo "$$case.sed changed nothing"; exit 1; fi; \
+	  if $(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) --lef $(VIEWS_CHECK_DIR)/$$case.lef \
+	    > $(VIEWS_CHECK_DIR)/check_$$case.txt; then \
+	    echo "check_views.py passed $$case.sed"; exit 1; \
+	  fi; \
+	  grep '^MISS' $(VIEWS_CHECK_DIR)/check_$$case.txt; \
+	done
 
 # GDS: KLayout merges the kit's cell and SRAM layouts into the routed DEF.
 GDS_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
