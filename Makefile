@@ -34,9 +34,12 @@ $(error the core clock period could not be read from $(GRADE_DESIGN))
 endif
 export CLK_PERIOD
 
-# The die takes each release as a drop-in for 1.0: the views check holds the
-# abstract equal to the committed 1.0 abstract, from its second line on.
-VIEWS_SAME_ABSTRACT := tests/reference/frame_store_1.0_abstract.lef
+# The die takes each release as a drop-in for 1.0. The floorplan places every
+# pin as the committed 1.0 abstract has it, and the views check holds the new
+# abstract equal to it, antenna figures aside.
+PIN_REFERENCE := tests/reference/frame_store_1.0_abstract.lef
+VIEWS_SAME_ABSTRACT := $(PIN_REFERENCE)
+FLOORPLAN_FLAGS ?= --pins $(PIN_REFERENCE)
 
 include tools/synth.mk
 include tools/equivalence.mk

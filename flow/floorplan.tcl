@@ -240,38 +240,51 @@ foreach {x0 x1} [list $core_x0 $west_x [expr {$east_x + $macro_width}] $core_x1]
 }
 
 # Pins
-# Pixel pins face the ingress band, drain pins the drain band, the rest sit
-# south between the columns with the clock in the middle.
-proc port_names {pattern} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[string match $pattern [$bterm getName]]} {
-      lappend names [$bterm getName]
+# Every signal pin stands where release 1.0 put it, on the same layer, so
+# that the die takes each release as a drop-in. The places are read from the
+# 1.0 abstract. In 1.0 the pixel pins were set to face the ingress band, the
+# drain pins the drain band and the rest the south edge between the columns,
+# with the clock in the middle.
+set reference_pins [dict create]
+set pin_name ""
+set pin_use ""
+set pin_layer ""
+foreach line [split [read_file $pin_reference] "\n"] {
+  if {[regexp {^  PIN (\S+)$} $line -> name]} {
+    set pin_name $name
+    set pin_use ""
+  } elseif {[regexp {^    USE (\S+) ;} $line -> use]} {
+    set pin_use $use
+  } elseif {[regexp {^      LAYER (\S+) ;} $line -> layer]} {
+    set pin_layer $layer
+  } elseif {[regexp {^        RECT +(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1] && $pin_use in {SIGNAL CLOCK}} {
+    if {[dict exists $reference_pins $pin_name]} {
+      error "pin $pin_name has more than one shape in $pin_reference"
     }
+    dict set reference_pins $pin_name [list $pin_layer $x0 $y0 $x1 $y1]
   }
-  return $names
 }
 
-set pixel_ports [port_names pix_*]
-set drain_ports [port_names drn_*]
-set south_ports {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {[$bterm getSigType] eq "SIGNAL" && $name ni $pixel_ports && $name ni $drain_ports && $name ne "clk"} {
-    lappend south_ports $name
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $reference_pins $name]} {
+    error "port $name has no pin in $pin_reference"
+  }
+  lassign [dict get $reference_pins $name] layer x0 y0 x1 y1
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+    -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+  set box [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getBox]
+  set placed [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  foreach got $placed want [list $x0 $y0 $x1 $y1] {
+    if {abs($got - $want) > 0.001} {
+      error "pin $name placed at $placed, not at $x0 $y0 $x1 $y1"
+    }
   }
 }
-
-set pin_margin [expr {2.0 * $macro_halo}]
-set_io_pin_constraint -pin_names $pixel_ports \
-  -region [format "left:%.2f-%.2f" [expr {$west_top + $pin_margin}] [expr {$west_bottom - $pin_margin}]]
-set_io_pin_constraint -pin_names $drain_ports \
-  -region [format "right:%.2f-%.2f" [expr {$east_top + $pin_margin}] [expr {$east_bottom - $pin_margin}]]
-set_io_pin_constraint -pin_names $south_ports \
-  -region [format "bottom:%.2f-%.2f" [expr {$gap_x0 + $pin_margin}] [expr {$gap_x1 - $pin_margin}]]
-place_pin -pin_name clk -layer [lindex $pin_layers_vertical 1] \
-  -location [list [expr {$die_width / 2.0}] 0] -force_to_die_boundary
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical
+puts "Pins: [dict size $reference_pins] placed as in the release 1.0 abstract"
 
 # Scan flops
 # Swapped before the power grid is built, and before the constraints are read,

@@ -87,9 +87,8 @@ set spare_prefix spare_
 
 # Routing
 set signal_layers Metal2-Metal5
-set pin_layers_horizontal Metal3
-set pin_layers_vertical {Metal2 Metal4}
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+set pin_reference $project_dir/tests/reference/frame_store_1.0_abstract.lef
 
 # Placement and timing
 set place_density 0.60

@@ -107,6 +107,7 @@ class Layout:
             if not name:
                 continue
             layer = re.search(r"\+ LAYER (\S+)", statement)
+            shape = re.search(r"\+ LAYER \S+ \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
             place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
             use = re.search(r"\+ USE (\S+)", statement)
             direction = re.search(r"\+ DIRECTION (\S+)", statement)
@@ -115,7 +116,14 @@ class Layout:
                 "layer": layer.group(1) if layer else None,
                 "place": (self.um(place.group(1)), self.um(place.group(2))) if place else None,
                 "use": use.group(1) if use else "SIGNAL",
+                "rect": None,
             }
+            if shape and place:
+                if place.group(3) != "N":
+                    raise CheckError("pin %s is placed %s; only N is read" % (name.group(1), place.group(3)))
+                x, y = self.pins[name.group(1)]["place"]
+                x0, y0, x1, y1 = (self.um(shape.group(index)) for index in (1, 2, 3, 4))
+                self.pins[name.group(1)]["rect"] = (round(x + x0, 3), round(y + y0, 3), round(x + x1, 3), round(y + y1, 3))
 
     def read_blockages(self, text):
         rect = re.compile(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
@@ -447,6 +455,40 @@ class Checker:
                     % (ingress[0], ingress[1], drain[0], drain[1], ", ".join(sorted(layers)),
                        ("; " + "; ".join(faults[:6])) if faults else ""))
 
+    def check_reference_pins(self, path):
+        reference = {}
+        name = use = layer = None
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"  PIN (\S+)$", line.rstrip())
+                if match:
+                    name, use = match.group(1), None
+                    continue
+                match = re.match(r"    USE (\S+) ;", line)
+                if match:
+                    use = match.group(1)
+                match = re.match(r"      LAYER (\S+) ;", line)
+                if match:
+                    layer = match.group(1)
+                match = re.match(r"        RECT +(\S+) (\S+) (\S+) (\S+) ;", line)
+                if match and use in ("SIGNAL", "CLOCK"):
+                    if name in reference:
+                        raise CheckError("pin %s has more than one shape in %s" % (name, path))
+                    reference[name] = (layer, tuple(round(float(value), 3) for value in match.groups()))
+        if not reference:
+            raise CheckError("no signal pin in %s" % path)
+        ours = {re.sub(r"\\", "", name): (pin["layer"], pin["rect"]) for name, pin in self.layout.pins.items()
+                if pin["use"] not in ("POWER", "GROUND")}
+        faults = ["%s missing" % name for name in sorted(set(reference) - set(ours))]
+        faults += ["%s is new" % name for name in sorted(set(ours) - set(reference))]
+        for name in sorted(set(reference) & set(ours)):
+            if ours[name][1] is None:
+                faults.append("%s has no shape" % name)
+            elif ours[name][0] != reference[name][0] or any(abs(a - b) > 0.001 for a, b in zip(ours[name][1], reference[name][1])):
+                faults.append("%s on %s at %s, not on %s at %s" % (name, ours[name][0], ours[name][1], reference[name][0], reference[name][1]))
+        self.report("reference pins", not faults, "%d signal pins against %s%s" % (len(reference), os.path.basename(path),
+                    ("; " + "; ".join(faults[:6])) if faults else ""))
+
     def check_layers(self):
         low, high = self.settings.get("signal_layers", "").split("-") if "-" in self.settings.get("signal_layers", "") else ("", "")
         setting = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS
@@ -574,6 +616,7 @@ def main():
     parser.add_argument("--chains", default=None, help="chain list, default beside the DEF")
     parser.add_argument("--settings", default=os.path.join(root, "flow/settings.tcl"))
     parser.add_argument("--routed", action="store_true", help="a routed layout: utilization is shown, not judged")
+    parser.add_argument("--pins", default=None, help="abstract whose signal pins the layout must repeat exactly")
     args = parser.parse_args()
     chains_path = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
     try:
@@ -598,6 +641,8 @@ def main():
         checker.check_keepout(keepout, macros)
         checker.check_macros(macros)
         checker.check_pins(macros)
+        if args.pins:
+            checker.check_reference_pins(args.pins)
         checker.check_layers()
         checker.check_scan()
     except (CheckError, KeyError, OSError, ValueError, IndexError) as error:

@@ -414,11 +414,16 @@ def main():
         # A metal-only change must leave the abstract as it was. The writer's
         # first line names its version and is not compared.
         if args.same_abstract:
-            ours = read(args.lef or view("%s.lef")).splitlines()[1:]
-            theirs = read(args.same_abstract).splitlines()[1:]
-            differ = [index + 2 for index, (a, b) in enumerate(zip(ours, theirs)) if a != b]
+            # A pin's antenna figures follow the wiring inside the block, so a
+            # new layout may change them; everything else must stay.
+            def shapes(text):
+                return [(number, line) for number, line in enumerate(text.splitlines(), 1)
+                        if number > 1 and not line.strip().startswith("ANTENNA")]
+            ours = shapes(read(args.lef or view("%s.lef")))
+            theirs = shapes(read(args.same_abstract))
+            differ = [a[0] for a, b in zip(ours, theirs) if a[1] != b[1]]
             good = not differ and len(ours) == len(theirs)
-            checker.report("same abstract", good, "%d lines against %s%s" % (len(ours), args.same_abstract,
+            checker.report("same abstract", good, "%d lines but antenna figures against %s%s" % (len(ours), args.same_abstract,
                            "" if good else ", first difference at line %d" % (differ[0] if differ else min(len(ours), len(theirs)) + 2)))
 
         # Netlist, parasitics and constraints in the timer
