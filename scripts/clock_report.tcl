@@ -2,6 +2,10 @@
 
 set sram_lead_min 0.4
 set sram_lead_max 0.8
+# The read needs 0.20 ns of lead at 7.5 ns, counted from the macro's late
+# clock to the early clock of its own read registers with the derates on.
+# Routing the A_DOUT wires took up to 0.1 ns more than placement foresaw.
+set read_lead_min 0.30
 # The tree is balanced to 0.15 ns by the builder's own estimate. Routing adds
 # up to about 0.2 ns more here, because clock wires reach the channels round
 # the ends of the macros, so the registers of a clock may spread by 0.40 ns.
@@ -10,11 +14,16 @@ set spare_prefix spare_
 set arrivals_file $::env(ARRIVALS)
 
 # Clock arrival at a pin in one scene, midway between early and late
-proc clock_arrival {pin scene clock} {
+proc clock_arrivals {pin scene clock} {
   with_output_to_variable text {report_arrival -scene $scene -digits 6 $pin}
   if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     error "no $clock arrival at [get_full_name $pin] in $scene"
   }
+  return [list $early $late]
+}
+
+proc clock_arrival {pin scene clock} {
+  lassign [clock_arrivals $pin $scene $clock] early late
   return [expr {($early + $late) / 2.0}]
 }
 
@@ -93,6 +102,21 @@ if {[info commands read_db] ne ""} {
     foreach scene {slow fast} {
       puts $table [format "%s clk sram %s %.4f" $scene $role [clock_arrival $pin $scene clk]]
     }
+
+    # Read lead: late macro clock against the earliest of its read registers
+    set wrapper [regsub {[./\\]+u_macro$} [$inst getName] ""]
+    set macro_late [lindex [clock_arrivals $pin slow clk] 1]
+    set lead ""
+    foreach register [get_cells -quiet "${wrapper}.read_data*"] {
+      set early [lindex [clock_arrivals [get_pins [get_full_name $register]/CLK] slow clk] 0]
+      if {$lead eq "" || $early - $macro_late < $lead} {
+        set lead [expr {$early - $macro_late}]
+      }
+    }
+    if {$lead eq ""} {
+      error "no read registers found for $role under $wrapper"
+    }
+    puts $table [format "slow clk readlead %s %.4f" $role $lead]
   }
   close $table
 }
@@ -103,6 +127,7 @@ set registers {}
 set gated_count {}
 set spares {}
 set srams {}
+set read_leads {}
 set line_number 0
 foreach line [split [read $channel] "\n"] {
   incr line_number
@@ -121,6 +146,7 @@ foreach line [split [read $channel] "\n"] {
     }
     spare { dict lappend spares "$scene $clock" $arrival }
     sram { dict set srams $name $scene $arrival }
+    readlead { dict set read_leads $name $arrival }
     default { error "$arrivals_file line $line_number: unknown kind $kind" }
   }
 }
@@ -150,7 +176,7 @@ dict for {key times} $registers {
 }
 
 puts ""
-puts [format "%-8s %12s %10s %12s %10s" SRAM "slow clock" "slow lead" "fast clock" "fast lead"]
+puts [format "%-8s %12s %10s %12s %10s %10s" SRAM "slow clock" "slow lead" "fast clock" "fast lead" "read lead"]
 dict for {name scenes} $srams {
   set row [list $name]
   foreach scene {slow fast} {
@@ -166,7 +192,16 @@ dict for {name scenes} $srams {
         $name $lead $sram_lead_min $sram_lead_max]
     }
   }
-  puts [format "%-8s %12s %10s %12s %10s" {*}$row]
+  if {![dict exists $read_leads $name]} {
+    error "$arrivals_file has no read lead for $name"
+  }
+  set read_lead [dict get $read_leads $name]
+  lappend row [format %.3f $read_lead]
+  if {$read_lead < $read_lead_min} {
+    lappend misses [format "%s leads its read registers by %.3f ns derated, less than %.2f ns at slow" \
+      $name $read_lead $read_lead_min]
+  }
+  puts [format "%-8s %12s %10s %12s %10s %10s" {*}$row]
 }
 
 puts ""
@@ -176,5 +211,6 @@ if {[llength $misses] > 0} {
   }
   exit 1
 }
-puts "PASS every SRAM clock leads the register mean by $sram_lead_min to $sram_lead_max ns at slow,\
- and the registers of each clock spread by $register_spread_max ns at most"
+puts "PASS every SRAM clock leads the register mean by $sram_lead_min to $sram_lead_max ns at slow\
+ and its own read registers by $read_lead_min ns or more derated, and the registers of each clock spread by\
+ $register_spread_max ns at most"

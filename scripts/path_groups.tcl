@@ -62,8 +62,8 @@ set groups [list \
   [list drain "drain registers" [list -to [data_pins "u_drain.*"]]] \
   [list drain_ready "drn_ready into the drain" [list -from [get_ports drn_ready]]] \
   [list drain_out "drain outputs" [list -to [get_ports {drn_valid drn_data[*]}]]] \
-  [list crossing_in "pclk into the core" [list -from [get_clocks pclk] -to [get_clocks clk]]] \
-  [list crossing_out "core into the bridge" [list -from [get_clocks clk] -to [get_clocks pclk]]] \
+  [list crossing_in "pclk registers into the core" [list -from [all_registers -clock pclk -clock_pins] -to [get_clocks clk]]] \
+  [list crossing_out "core registers into the bridge" [list -from [all_registers -clock clk -clock_pins] -to [get_clocks pclk]]] \
   [list apb "APB bridge and registers" [list -to [concat [data_pins "u_apb_bridge.*"] [data_pins "u_csr.*"]]]] \
 ]
 
