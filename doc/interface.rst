@@ -1,7 +1,7 @@
 Frame store interface
 =====================
 
-The frame store takes a 256 x 256 frame of 8-bit pixels as 8 pixels a clock, keeps a running background of every 8x8 block, and appends only the blocks that changed to a ring of 2,048 64-bit words, which the serializer drains one word a clock. This page specifies what is seen at the ports and registers in release 1.1, fully enough to verify the block from it. The Frame store specification derives the sizes and timing behind it.
+The frame store takes a 256 x 256 frame of 8-bit pixels as 8 pixels a clock, keeps a running background of every 8x8 block, and appends only the blocks that changed to a ring of 2,048 64-bit words, which the serializer drains one word a clock. This page specifies what is seen at the ports and registers in release 1.1 and 2.0, which differ only in the core clock period, fully enough to verify the block from it. The Frame store specification derives the sizes and timing behind it.
 
 All pixel, drain and core register activity is on ``clk``. The APB port is on ``pclk``, asynchronous to ``clk``.
 
@@ -173,7 +173,7 @@ Budgets outside the block count from the mean clock arrival at the block's regis
 Speed grades
 ~~~~~~~~~~~~
 
-Release 2.0 is the 133 MHz grade. It runs ``clk`` at any period from 7.5 ns up, and its one layout is signed off at 7.5 ns and at the 8.47 ns of release 1.x. The function, register map (``ID`` 0x4653_0204), pins, pin order, outline, keep-out and supply straps are those of release 1.1, so the die takes it as a drop-in. The port budgets above stay in ns at every period, because the readout's delay beyond the TSV field does not shrink with the clock. Only the scan ports' functional budget, a quarter of the period, follows it.
+Release 2.0 is the 133 MHz grade. Its one layout is signed off with ``clk`` at 7.5 ns and at the 8.47 ns of release 1.x. The function, register map (``ID`` 0x4653_0204), pins, pin order, outline, keep-out and supply straps are those of release 1.1, so the die takes it as a drop-in. The port budgets above stay in ns at every period, because the readout's delay beyond the TSV field does not shrink with the clock. Only the scan ports' functional budget, a quarter of the period, follows it.
 
 .. list-table::
    :header-rows: 1

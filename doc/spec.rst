@@ -1,7 +1,7 @@
 Frame store specification
 =========================
 
-The frame store sits on the logic die of the inspection sensor, behind the readout. It takes a 256 x 256 frame of 8-bit pixels at 8 pixels a clock, keeps a running background of every 8x8 block, and stores only the blocks that changed. Each stored block is predicted inside the block, coded with one residual width, and appended as a slot to a ring of 2,048 words in four SRAM banks, which the serializer drains one 64-bit word a clock. The block is one flat level, ``frame_store``, on IHP SG13G2 at 118 MHz (8.47 ns), with eight single-port SRAM macros and about 30,000 placed instances, built from the approved cell list.
+The frame store sits on the logic die of the inspection sensor, behind the readout. It takes a 256 x 256 frame of 8-bit pixels at 8 pixels a clock, keeps a running background of every 8x8 block, and stores only the blocks that changed. Each stored block is predicted inside the block, coded with one residual width, and appended as a slot to a ring of 2,048 words in four SRAM banks, which the serializer drains one 64-bit word a clock. The block is one flat level, ``frame_store``, on IHP SG13G2 at 133 MHz (7.5 ns) from release 2.0 and at 118 MHz (8.47 ns) in release 1.x, with eight single-port SRAM macros and about 30,000 placed instances, built from the approved cell list.
 
 What is seen at the ports and registers is specified in the Frame store interface. This page gives the plan behind it: the units, the schedule, the memories and why they are that size, the clocks and modes, the timing budgets and the floorplan.
 
@@ -148,7 +148,7 @@ Clocks, resets and modes
      - period
      - registers
    * - ``clk``
-     - 8.47 ns
+     - 7.5 ns (release 2.0), 8.47 ns (release 1.x)
      - everything but the APB bridge
    * - ``pclk``
      - 20 ns
@@ -160,13 +160,13 @@ Clocks, resets and modes
    * - mode
      - setting
    * - ``func``
-     - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` 8.47 ns, ``pclk`` 20 ns
+     - ``test_mode`` = 0, ``scan_en`` = 0, ``clk`` 7.5 ns (8.47 ns in release 1.x), ``pclk`` 20 ns
    * - ``shift``
      - ``test_mode`` = 1, ``scan_en`` = 1, both clocks 40 ns (25 MHz), chains 0 to 7 on ``clk``, chain 8 on ``pclk``
    * - ``capture``
      - ``test_mode`` = 1, ``scan_en`` = 0, both clocks 40 ns
 
-The crossings are few and all of them are handshakes. The APB bridge holds each access in flops and uses a four-phase level handshake: it raises the request only while the synchronized acknowledge is low, and completes when the acknowledge rises. The core samples the held address, data and direction only after its synchronized request is high, and holds its read data and error stable while the acknowledge is high. ``rst_n`` sets one capture flop in the bridge asynchronously, and the rest of the bridge sees that flag only through two ordinary ``pclk`` flops, so no bridge state flop changes asynchronously. The flag is returned to the core through another synchronizer, and after each reset the core takes no request until it has seen the flag rise and fall. This keeps a stale request in the core's synchronizer from being performed after a short reset. Each crossing is bounded in the constraints by a maximum delay of one period of the receiving clock.
+The crossings are few and all of them are handshakes. The APB bridge holds each access in flops and uses a four-phase level handshake: it raises the request only while the synchronized acknowledge is low, and completes when the acknowledge rises. The core samples the held address, data and direction only after its synchronized request is high, and holds its read data and error stable while the acknowledge is high. ``rst_n`` sets one capture flop in the bridge asynchronously, and the rest of the bridge sees that flag only through two ordinary ``pclk`` flops, so no bridge state flop changes asynchronously. The flag is returned to the core through another synchronizer, and after each reset the core takes no request until it has seen the flag rise and fall. This keeps a stale request in the core's synchronizer from being performed after a short reset. Each crossing is bounded in the constraints by a maximum delay of one core clock period in both directions (7.5 ns in release 2.0). The held data is sampled two receiving edges after its qualifier reaches the first synchronizer stage, so one core period is well inside what the handshake needs.
 
 Clock gates use ``sg13g2_lgcp_1`` with the enable ORed with ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed, so scan controls the resets from the pins. No scan chain crosses clocks, because the approved list has no lockup latch.
 
@@ -178,7 +178,7 @@ The approved list is built by ``scripts/cell_list.py`` from the installed slow L
 Timing budgets
 --------------
 
-All figures are at the slow corner (1.08 V, 125 C) with 8.47 ns, 0.25 ns setup uncertainty and 5% derate early and late.
+All figures are at the slow corner (1.08 V, 125 C) with 8.47 ns, 0.25 ns setup uncertainty and 5% derate early and late, as planned for release 1.0. Release 2.0 gives its budgets at 7.5 ns below.
 
 .. list-table::
    :header-rows: 1
@@ -347,7 +347,7 @@ The core period is not written into the flow. The constraints take it from ``CLK
 What limits the grade
 ~~~~~~~~~~~~~~~~~~~~~
 
-The SRAM read. At the slow corner the 512x64 macro's clock-to-``A_DOUT`` is about 6.5 ns, 6.84 ns with the 5% late derate, and the read register stands beside the pins with nothing in between. The rest of the block had at least 0.45 ns more room than the read path on the 1.1 layout (R08).
+The SRAM read. At the slow corner the 512x64 macro's clock-to-``A_DOUT`` is about 6.5 ns, 6.84 ns with the 5% late derate, and the read register stands beside the pins with nothing in between. On the 1.1 layout at 7.5 ns the read had +0.258 ns, and the block coder came next with +0.450 ns, 0.19 ns more (R08, the router's timer).
 
 The budget of the 512x64 read at 7.5 ns, from the worst read path of the 1.1 layout timed at 7.5 ns (R08, BURST2 ``A_DOUT[3]``):
 
@@ -371,14 +371,14 @@ The budget of the 512x64 read at 7.5 ns, from the worst read path of the 1.1 lay
    * - lead of the macro clock over the register clock needed
      - at least 0.20
 
-So the macro clock pins must lead the capture registers by design, as in release 1.0: without a lead the read misses by about 0.2 ns. The flow aims the lead at 0.6 ns at slow (0.55 to 0.65 after the tree), which leaves about 0.4 ns, and the clock report holds it between 0.4 and 0.8 ns. The 256x64 macros of the strip buffer read in about 5.2 ns and have about 1 ns more.
+So the macro clock pins must lead the capture registers by design, as in release 1.0 (0.49 to 0.56 ns at slow there): without a lead the read misses by about 0.2 ns. The lead that counts is the derated one, from the macro's late clock to the early clock of its own read registers. The SRAM branch shares no clock buffer with the registers, so the 5% derates take about 0.14 ns of a nominal lead. The flow aims the nominal lead over the register mean at 0.6 ns at slow (0.55 to 0.65 after the tree), which leaves a derated lead of about 0.47 ns and some 0.27 ns of read slack once routed. The clock report holds the nominal lead between 0.4 and 0.8 ns and the derated lead over each macro's read registers at 0.30 ns or more (0.20 ns needed and 0.1 ns for the ``A_DOUT`` wires that routing lengthens). The 256x64 macros of the strip buffer read in about 5.2 ns and have about 1 ns more.
 
 The lead costs the write side little. A write register launches at the register clock and the macro captures a lead earlier, so every macro input loses the lead from its setup slack. The macro's setup times are small (``A_WEN`` and ``A_MEN`` about 0.3 to 0.5 ns at slow, ``A_DIN`` and ``A_ADDR`` negative), and the write paths had 2.3 ns of slack at 7.5 ns on the 1.1 layout. Hold at the macro inputs is large (``A_DIN`` about 1.05 ns at slow and 0.41 ns at fast, ``A_ADDR`` 0.85 and 0.34), and the lead pays part of it: data launched a lead after the macro's edge needs that much less delay. A smaller lead is what would put write-side hold at risk, at both corners, so the lead is held from below as well as from above.
 
 Plan by group
 ~~~~~~~~~~~~~
 
-Each group's worst setup path at the slow corner, from the trial (R08): the 1.1 routed layout timed at 7.5 ns, and the folded RTL synthesized and placed at 7.5 ns with scan, clock gates, derates and uncertainty in (ideal clocks, wires estimated from placement). Figures in ns.
+Each group's worst setup path at the slow corner, from the trial (R08): the 1.1 routed layout timed at 7.5 ns, and the folded RTL synthesized and placed at 7.5 ns with scan, clock gates, derates and uncertainty in (ideal clocks, wires estimated from placement). Both are the router's timer in the layout mode, except the crossings on the 1.1 layout, which are sign-off's. Figures in ns.
 
 .. list-table::
    :header-rows: 1
@@ -420,8 +420,8 @@ Each group's worst setup path at the slow corner, from the trial (R08): the 1.1 
      - +3.33
      - FIFO registers at the east pins
    * - crossings ``pclk`` to ``clk`` and back
-     - +1.708 / +4.117
-     - +1.51 / +6.07
+     - +1.435 / +6.137
+     - +1.51 / --
      - bounded by one core period (7.5 ns), held data settles within it
 
 The logic bounds of the specification are kept without a new pipeline stage: the compare-and-update stays in one cycle, a block's last pixel reaches its decision in 5 cycles (6 allowed), and the head advances with its full check in one cycle.
@@ -430,4 +430,5 @@ RTL and clock-structure changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Drain FIFO entry select. The placed folded RTL missed by 0.618 ns from ``drn_ready`` into ``u_drain.g_entry[0].word``. ``drn_ready`` has 3.4 ns outside, and the pop term fanned out to the data select of all three shifting entries (192 mux selects) through a chain of eight buffers. Each entry now selects the word above it when that entry is full (``full_above``) and the fetched word otherwise. While the entry's gate is open this equals the old select (``shift``), because the FIFO fills from entry 0 up: an entry that lands a word has no full entry above it unless a pop moves that entry down. Two assertions in the RTL state both facts (``fifo_fills_from_bottom``, ``select_follows_shift``), and every bench run checks them. ``drn_ready`` now reaches only the four gate enables. The function is unchanged.
-- Clock structure: unchanged. The SRAM clock pins keep their own branch, led by 0.6 ns at slow as in release 1.0, and every other rule of the tree stands.
+- Clock structure: unchanged. The SRAM clock pins keep their own branch, with the flow's aim of 0.6 ns at slow as in release 1.0, and every other rule of the tree stands. The clock report gained the derated lead over each macro's own read registers.
+- Pins: the floorplan no longer chooses pin places. It reads every signal pin's layer and shape from the release 1.0 abstract, and the floorplan check fails on any pin that differs from it. Before this, the pin placer had put 192 of 238 pins elsewhere on the 2.0 netlist.
