@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss, and a last round read the release 1.1 ECO plan before its script was written. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss, a round read the release 1.1 ECO plan before its script was written, and a last one read the timing plan of the 133 MHz grade. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 First round
 -----------
@@ -211,3 +211,63 @@ Checked and found to hold:
 - ``ack_rdata`` loads only on ``perform`` and is held while ``ack`` is high, so a change of the flag cannot reach a held answer.
 - The longest new net (the drop, then 1.28 mm long) had a slew of 0.65 ns at slow against the 1.0 ns limit even before it was shortened.
 - The reset net is a leaf of the core reset tree, so an APB reset alone leaves the flag as it is.
+
+Release 2.0, 133 MHz grade
+--------------------------
+
+The timing plan of the grade (specification, Release 2.0) was reviewed after the trial and before the full layout run, by a reviewer who had no part in the plan and was given the requirements, the specification and the plan. The hunt covered the SRAM read and write budgets under the macro clock lead at both corners, hold with the led macro clocks, the compare-and-update path, the port budgets at 7.5 ns, the crossing bounds and the 118 MHz configuration on the same layout. G1 to G4 were found while the plan was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The shared sign-off settings gave the ``scan_*`` ports 2.12 ns in functional mode, a quarter of 8.47 ns. The constraints give a quarter of the period, 1.875 ns at 7.5 ns, so the sdc check of the grade fails on 16 ports.
+     - serious
+     - The shared settings give the budget as 25% of the port's clock period (``input_pct``, ``output_pct``), which holds at both periods.
+     - the early check at 7.5 ns in CI; the sdc check of both configurations
+   * - G2
+     - With the grade's limits and the specification's limits merged into one configuration, the first ``clk`` entry binds, so one of the two grades would be judged at the other's period.
+     - serious
+     - Each configuration includes its own limits file and one shared file that includes no limits. The modes of each pass its own ``CLK_PERIOD``.
+     - the grade's slack report showing 7.5 ns (``period_ns`` 7.5), the 118 MHz report showing 8.47 ns
+   * - G3
+     - A clone of a 1.x release commit beside the project's lock fails its lock check, since the lock now holds the grade's limits and the 1.1 bench. A release re-signed there can never pass.
+     - minor
+     - A release is re-signed from a clone in a folder of its own, with its own copy of the limits it was signed against. The README gives the recipe.
+     - the recorded run of ``lock,design,bench`` on a clone of ec906b5 (R08)
+   * - G4
+     - The bench is locked, so a mutant that survives a timing change of the RTL cannot get a better test in the bench.
+     - minor
+     - A survivor is recorded in the run record while both mutant bars are met. If a bar is missed, the miss goes into ``tb/pending`` and the better test is kept as a patch of the bench that is seen to catch the mutant.
+     - the mutants check in CI at both bars (30 of 30 and 19 of 20 on the 2.0 RTL)
+   * - G5
+     - The floorplan placed the pins with the pin placer, which chooses from the netlist. On the 2.0 netlist 192 of 238 signal pins differed from 1.0 in place or layer (``drn_ready`` at y 610.26 um instead of 627.90 um, ``apb_paddr[0]`` on Metal4 instead of Metal2), so the die could not take 2.0 as a drop-in.
+     - serious
+     - The floorplan reads every signal pin's layer and shape from the committed 1.0 abstract and stops on a pin it cannot place there. The floorplan check compares each pin with that abstract.
+     - the floorplan check in CI, which misses on a copy with ``drn_ready`` moved; the views check on the 2.0 views
+   * - G6
+     - The views check compared the whole abstract, antenna figures included. Those follow the wiring inside the block, so any new layout fails it even with every pin in place (39 pins differed only there on an earlier layout of the same outline).
+     - serious
+     - The abstract is compared without its ``ANTENNA`` lines. The changed antenna figures of the pins go to the die's antenna check, as the integration notes say.
+     - the views check on the 2.0 views, which misses on an abstract with a pin moved
+   * - G7
+     - The clock report measured the SRAM lead at the midpoint of early and late arrival against the mean of all registers. The read needs 0.20 ns from the macro's late clock to the early clock of its own read registers. A macro 0.40 ns ahead of the mean with one read register 0.10 ns early has 0.156 ns of derated lead, and its read misses by about 0.05 ns while the report passes.
+     - minor
+     - The report also measures each macro's derated lead over its own read registers and misses below 0.30 ns. The plan gives the read margin in those terms.
+     - the clock report on the routed 2.0 layout, and its bad case with a macro that leads the mean but not its registers
+   * - G8
+     - Figures of the plan disagreed with their reports: the coder's margin over the read was 0.19 ns, not 0.45 ns; the core-to-bridge figures were ``scan_en`` paths; the ``pclk``-to-core figure was the router's (+1.708 ns) against sign-off's +1.435 ns; release 1.0's lead was 0.49 to 0.56 ns, not 0.6 ns.
+     - minor
+     - The plan says which timer gave each figure and quotes sign-off's crossings. The path groups time crossings from registers only.
+     - the path groups of each 2.0 run record against sign-off's slack
+   * - G9
+     - The interface and the specification's clock tables still gave 8.47 ns alone, and the specification bounded each crossing by the receiving clock's period while the constraints use one core period both ways.
+     - minor
+     - Both grades' periods are given, and the crossing bound is stated as one core period both ways, with why that is safe.
+     - not covered by a run
