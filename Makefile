@@ -85,13 +85,22 @@ conformance: $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).def
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).def
 
 # Every level from a clean checkout to GDS, the sign-off command on both
-# configurations, then the project's own checks, and the release bars on the
-# grade's configuration. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# configurations side by side (the 118 MHz log follows the grade's), then the
+# project's own checks on the signed layout and netlist, and the release bars
+# on the grade's configuration. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
+# then run the two configurations one at a time, since both write that file.
 SIGNOFF_FLAGS ?=
+SIGNED_CHECK_VARS = PLACED_DEF=$(PNR_DIR)/$(SIGNED_STAGE).def FLOORPLAN_FLAGS="--routed --pins $(PIN_REFERENCE)" \
+	SCAN_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v SCAN_BAD_NETLISTS="cut_link inverted_link cross_clock_routed" \
+	SCAN_DIR=$(BUILD)/scan_signed XCHECK_PLACED_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v XCHECK_DIR=$(BUILD)/xcheck_signed
 signoff: eco gds views
-	signoff run $(SIGNOFF_CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	signoff run $(SPEC_CONFIG) -j 8 $(SIGNOFF_FLAGS)
-	$(MAKE) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
+	status=0; \
+	signoff run $(SPEC_CONFIG) -j 7 $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log 2>&1 & spec=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) || status=$$?; \
+	wait $$spec || status=1; \
+	cat $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log; \
+	test $$status -eq 0
+	$(MAKE) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck $(SIGNED_CHECK_VARS)
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
 
 # The release bars on the signed layout, after make signoff; nothing may be open
