@@ -103,7 +103,7 @@ The block's own static drop is 0.037% of the supply at the workload's 16.7 mW (r
 Clocks and resets
 -----------------
 
-``clk`` (8.47 ns) and ``pclk`` (20 ns) are asynchronous to each other. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.49 to 0.56 ns at the slow corner and 0.22 to 0.29 ns at the fast corner (run R05b), to cover the SRAM input hold times. 94.2% of the ``clk`` registers and 84.3% of the ``pclk`` registers sit behind one of the 134 clock gates. The timing views contain the clock tree delays.
+``clk`` (7.5 ns in release 2.0, 8.47 ns in release 1.x) and ``pclk`` (20 ns) are asynchronous to each other. The figures in this section are those of release 1.0; section Release 2.0 gives the 2.0 tree. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.49 to 0.56 ns at the slow corner and 0.22 to 0.29 ns at the fast corner (run R05b), to cover the SRAM input hold times. 94.2% of the ``clk`` registers and 84.3% of the ``pclk`` registers sit behind one of the 134 clock gates. The timing views contain the clock tree delays.
 
 .. list-table::
    :header-rows: 1
@@ -172,6 +172,46 @@ At the registers, ``STATUS[2]`` is the sticky ``OVERFLOW_SEEN`` flag and ``ID`` 
 The change uses 8 of the 312 spare cells, all in two clusters of the coder area south of the keep-out: three ``sg13g2_mux2_2`` in front of the answer register's bits 2, 8 and 9, one ``sg13g2_sdfrbpq_2`` for the flag, and two ``sg13g2_inv_2`` and two ``sg13g2_nor2_2`` for its next state. No cell was added, removed or moved. The changed masks are Metal1 to Metal5 and Via1 to Via4, on the 21 nets whose pins changed and on no other net. TopVia1, TopMetal1, TopVia2 and TopMetal2, the supply grid and every base layer are those of 1.0. The 304 spares left are 70 ``sg13g2_inv_2``, 48 ``sg13g2_nand2_2``, 46 ``sg13g2_nor2_2``, 45 ``sg13g2_mux2_2``, 23 ``sg13g2_sdfrbpq_2`` and the 72 tie cells. The clusters used are ``spare_coder_4`` and ``spare_coder_0``, whose other cells stay free.
 
 The flag's flop is a functional flop off the scan chains, so scan does not test it. Its scan enable is on the ``scan_en`` tree and its scan input is tied low, so it holds 0 after every shift and a capture starts from a known value. The chains, their order and ``frame_store_scan.txt`` are those of 1.0.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 133 MHz grade, a new layout of the 1.1 function, and is delivered as the same set of views by ``make views`` to build/views/. The die takes it in place of 1.x without a change to its floorplan. The outline, the keep-out, the supply straps and every signal pin's layer and shape are those of the 1.0 abstract, which the floorplan reads and the views check compares line by line. The one difference in the abstract is the pins' antenna figures, which follow the new wiring inside the block: 179 of the 240 pins have new ones, so the die's antenna check must be run again with the 2.0 abstract. The timing views and the SDC files are written at the grade's period, 7.5 ns. The same layout is signed off at 8.47 ns too, so a die that keeps ``clk`` at 8.47 ns can take 2.0 as well.
+
+The clock tree is new. Its figures on the signed layout (``make clock-report``, run R09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean (ns)
+     - earliest to latest (ns)
+   * - ``clk``
+     - slow
+     - 5,657
+     - 1.713
+     - 1.614 to 1.873
+   * - ``clk``
+     - fast
+     - 5,657
+     - 0.796
+     - 0.738 to 0.953
+   * - ``pclk``
+     - slow
+     - 70
+     - 0.620
+     - 0.612 to 0.623
+   * - ``pclk``
+     - fast
+     - 70
+     - 0.271
+     - 0.262 to 0.273
+
+The SRAM clock pins lead the register mean by 0.42 to 0.51 ns at slow and 0.18 to 0.26 ns at fast, and each 512x64 macro leads its own read registers by at least 0.348 ns with the derates on. 94.1% of the ``clk`` registers and 84.3% of the ``pclk`` registers sit behind a clock gate.
+
+All 5,727 functional flops are on the nine chains (707 flops on chains 0 to 6, 708 on chain 7 and 70 on chain 8), the overflow flag's among them, and the 24 spare flops are off them as in 1.0. The order in ``frame_store_scan.txt`` is new. The 312 spare cells stand in the same 24 clusters as in 1.0, all of them free.
 
 Metal fill and density
 ----------------------

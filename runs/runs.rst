@@ -116,3 +116,23 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 636,374
      - Release 1.1: metal-only ECO with spare cells
+   * - R08
+     - 2ba2866, ca7a0f5
+     - 1.1 layout timed at 7.5 ns; folded RTL to placement at 7.5 ns
+     - +0.262 (1.1 at 7.5 ns); -0.61 placed, -0.24 after the drain fix
+     - 0 (1.1); -25.3 placed
+     - +0.097 (1.1)
+     - --
+     - --
+     - 636,374 (1.1)
+     - Release 2.0 trial: the 1.1 layout and the folded RTL at 7.5 ns
+   * - R09
+     - ca7a0f5, d516486, 698a661
+     - three layouts at 7.5 ns to GDS; the third signed off on both configurations, SIGNOFF PASS
+     - +0.194 at 7.5 ns, +1.164 at 8.47 ns
+     - 0
+     - +0.122
+     - 0 (the second run overflowed at global route)
+     - 0
+     - 641,911
+     - Release 2.0: the layout at 7.5 ns
