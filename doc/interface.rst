@@ -191,6 +191,8 @@ Release 2.0 is the 133 MHz grade. Its one layout is signed off with ``clk`` at 7
      - 7.5 ns or longer
      - 7.5 ns and 8.47 ns
 
+The grade is limited by the read of the 512x64 SRAMs: their clock-to-output of 6.84 ns at slow with the late derate, the wire to the read register, its setup and the uncertainty add up to 7.70 ns, so the SRAM clocks lead the read registers inside the block by at least 0.3 ns (the Frame store specification, section Release 2.0, derives it). Neither that lead nor the one RTL change of 2.0, a different data select in the drain FIFO, is visible at the ports.
+
 Pixel port
 ----------
 

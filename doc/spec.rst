@@ -432,3 +432,5 @@ RTL and clock-structure changes
 - Drain FIFO entry select. The placed folded RTL missed by 0.618 ns from ``drn_ready`` into ``u_drain.g_entry[0].word``. ``drn_ready`` has 3.4 ns outside, and the pop term fanned out to the data select of all three shifting entries (192 mux selects) through a chain of eight buffers. Each entry now selects the word above it when that entry is full (``full_above``) and the fetched word otherwise. While the entry's gate is open this equals the old select (``shift``), because the FIFO fills from entry 0 up: an entry that lands a word has no full entry above it unless a pop moves that entry down. Two assertions in the RTL state both facts (``fifo_fills_from_bottom``, ``select_follows_shift``), and every bench run checks them. ``drn_ready`` now reaches only the four gate enables. The function is unchanged.
 - Clock structure: unchanged. The SRAM clock pins keep their own branch, with the flow's aim of 0.6 ns at slow as in release 1.0, and every other rule of the tree stands. The clock report gained the derated lead over each macro's own read registers.
 - Pins: the floorplan no longer chooses pin places. It reads every signal pin's layer and shape from the release 1.0 abstract, and the floorplan check fails on any pin that differs from it. Before this, the pin placer had put 192 of 238 pins elsewhere on the 2.0 netlist.
+
+The 2.0 layout met the plan (R09). At 7.5 ns the BURST0 read keeps +0.194 ns at sign-off and stays the worst path, the compare-and-update has +0.43 ns and the coder +0.71 ns by the router's timer, and the macros lead their own read registers by 0.31 to 0.44 ns derated. Hold is +0.122 ns at fast with 2.71% of the cell area in hold buffers.

@@ -134,7 +134,7 @@ The drain miss had a cause of its own. ``drn_ready`` arrives 3.4 ns into the cyc
 Fix
 ---
 
-Each FIFO entry now selects the word above it by ``full_above`` instead of ``shift`` (commit ca7a0f5). The two are equal whenever the entry's gate opens, because the FIFO fills from entry 0 up, and two new assertions check both facts in every bench run. ``drn_ready`` now reaches only the four gate enables. Lock, design and bench passed on the grade's configuration with the change.
+Each FIFO entry now selects the word above it by ``full_above`` instead of ``shift`` (commit ca7a0f5). The two are equal whenever the entry's gate opens, because the FIFO fills from entry 0 up, and two new assertions check both facts in every bench run. ``drn_ready`` now reaches only the four gate enables. Lock, design and bench passed on the grade's configuration with the change, and so did coverage and mutants (``make bench-signoff``): lines 99.7%, branches 97.3%, mutants 30 of 30 and 19 of 20 of the control set, the one survivor being 108 as in release 1.1 (``u_bg_update.writeback_pending`` without reset, argued in R05a). No mutant survives the change.
 
 .. list-table::
    :header-rows: 1
