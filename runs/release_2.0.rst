@@ -1,7 +1,7 @@
 Frame store release 2.0
 =======================
 
-Release 2.0 is the 133 MHz grade of the frame store: a new base-layer layout of the release 1.1 function, closed with ``clk`` at 7.5 ns and taken by the die as a drop-in for 1.x. The function and register map are those of 1.1 (``ID`` 0x4653_0204), and the flag ``STATUS.OVERFLOW_SEEN`` is now an ordinary register on a scan chain. The outline, pins, pin order, keep-out and supply straps are those of release 1.0, so the abstract equals 1.0's apart from the pins' antenna figures. The one layout is signed off twice: against the grade's limits at 7.5 ns (``signoff/frame_store_133.toml``) and against the specification's limits at 8.47 ns (``signoff/frame_store.toml``). The layout runs are recorded in R09, and the release run on a clean clone in R10.
+Release 2.0 is the 133 MHz grade of the frame store: a new base-layer layout of the release 1.1 function, closed with ``clk`` at 7.5 ns and taken by the die as a drop-in for 1.x. The function and register map are those of 1.1 (``ID`` 0x4653_0204), and the flag ``STATUS.OVERFLOW_SEEN`` is now an ordinary register on a scan chain. The outline, pins, pin order, keep-out and supply straps are those of release 1.0, so the abstract equals 1.0's apart from the pins' antenna figures. The one layout is signed off twice: against the grade's limits at 7.5 ns (``signoff/frame_store_133.toml``) and against the specification's limits at 8.47 ns (``signoff/frame_store.toml``). The layout runs are recorded in R09, and the release run on a clean clone of d0ecd4d in R10.
 
 Figures
 -------

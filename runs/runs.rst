@@ -136,3 +136,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 641,911
      - Release 2.0: the layout at 7.5 ns
+   * - R10
+     - d0ecd4d, clean clone
+     - make signoff on both configurations and the release bars, SIGNOFF PASS
+     - +0.194 at 7.5 ns, +1.164 at 8.47 ns
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - 641,911
+     - Release 2.0 from a clean clone
