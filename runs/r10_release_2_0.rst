@@ -27,6 +27,6 @@ Each own check also missed on its bad inputs in the same run: a netlist heavy wi
 
 The figures are those of R09, and the release note Frame store release 2.0 compares them with release 1.1. The locked bench, its vector files and the bench's run list are unchanged.
 
-CI (``.ci/run`` with an empty HOME) passed on a clean clone of ae6708f in 4 min 34 s: lock, design, bench, coverage and mutants on the grade's configuration (30 of 30, 19 of 20), the bench on the 118 MHz configuration, the bench at 2 and 3 background points, the flow through placement at 7.5 ns with the floorplan, pin and scan checks, a scan shift through every chain, the equivalence of the placed netlist (EQUIVALENT) and the early checks.
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of ae6708f in 4 min 34 s, and again on f97c7fe, which adds only records and documents to the release commit, in 4 min 58 s: lock, design, bench, coverage and mutants on the grade's configuration (30 of 30, 19 of 20), the bench on the 118 MHz configuration, the bench at 2 and 3 background points, the flow through placement at 7.5 ns with the floorplan, pin and scan checks, a scan shift through every chain, the equivalence of the placed netlist (EQUIVALENT) and the early checks.
 
 Not checked: the metal density rules, and the die-level antenna ratios of the 179 pins whose antenna figures are new.
