@@ -235,7 +235,9 @@ $(PNR_DIR)/7_eco.odb: $(call content,flow/eco.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/6_f
 	$(call pnr_stage,eco,7_eco,placement routed antennas,$(ROUTE_THREADS))
 	grep -E '^(ECO|Antenna|Router DRC)' $(PNR_DIR)/7_eco.log || true
 	cp $(PNR_DIR)/7_eco.def $(PNR_DIR)/final.def
-$(PNR_DIR)/7_eco.odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890
+# A buffer that the round puts at a channel's mouth joins a net with extracted
+# parasitics, which the timer then estimates anew until the next extraction (STA-3192).
+$(PNR_DIR)/7_eco.odb: private PNR_FLAGS += $(TWO_CORNER_FLAGS) --allow DRT-9890 --allow STA-3192
 
 # Worst setup path (and hold, from the tree on) of each functional group at one
 # stage, at the slow corner; the full paths go to reports/STAGE_groups.rpt.

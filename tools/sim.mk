@@ -28,6 +28,17 @@ $(BUILD)/bench_points/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.
 	grep -m 1 ' background points' $@.run
 	mv $@.run $@
 
+# SRAM accesses and background write-backs counted in a bench run, for the power breakdown.
+# The counters are bound to the SRAM wrappers and the background update beside the locked bench.
+POWER_COUNTERS := tb/sram_access_count.sv tb/bg_skip_count.sv
+
+$(BUILD)/power/access/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f $(GRADE_DESIGN))
+	mkdir -p $(dir $@)
+	poppy sim -f tb/bench.f $(POWER_COUNTERS) --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	grep -qx 'BENCH PASS' $@.run || { tail -20 $@.run; exit 1; }
+	test $$(grep -c '^SRAM_ACCESS ' $@.run) -eq 8 && grep -q '^BG_WRITEBACK ' $@.run || { tail -20 $@.run; exit 1; }
+	mv $@.run $@
+
 # Gate-level runs under the simulator, with the kit's cell and SRAM models and no timing
 GATE_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
 	$(foreach model,core_behavioral_bm_bist 256x64_c2_bm_bist 512x64_c2_bm_bist,\
