@@ -107,6 +107,35 @@ signoff: eco gds views
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
 
+# Power of a signed layout by part, from sign-off's power check on the grade's
+# configuration (POWER_SIGNOFF_DIR, by default that of make signoff) and the
+# SRAM accesses counted in the workload run. The same split is then shown
+# failing on a sign-off total that its parts do not add up to.
+POWER_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)_133
+POWER_DIR ?= $(BUILD)/power
+SRAM_LIBERTY = $(foreach size,256x64 512x64,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --instances $(POWER_DIR)/split/instances.tsv \
+	--connections $(POWER_DIR)/split/connections.tsv --access $(POWER_DIR)/access/workload.log \
+	--activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl --liberty $(SRAM_LIBERTY)
+
+.PHONY: power-breakdown
+power-breakdown: $(POWER_DIR)/access/workload.log $(POWER_DIR)/access/random.log scripts/power_split.tcl \
+	scripts/power_breakdown.py tests/cases/power_total_off.sed
+	rm -rf $(POWER_DIR)/split
+	mkdir -p $(POWER_DIR)/split
+	SIGNOFF_DIR=$(abspath $(POWER_SIGNOFF_DIR)) OUT_DIR=$(abspath $(POWER_DIR)/split) \
+	openroad -no_splash -no_init -threads 1 -exit scripts/power_split.tcl > $(POWER_DIR)/split/split.log 2>&1 \
+	|| { tail -20 $(POWER_DIR)/split/split.log; exit 1; }
+	grep -q '^TOTAL_MW ' $(POWER_DIR)/split/split.log || { tail -20 $(POWER_DIR)/split/split.log; exit 1; }
+	$(POWER_BREAKDOWN) --report $(POWER_SIGNOFF_DIR)/report.json --json $(POWER_DIR)/breakdown.json \
+	| tee $(POWER_DIR)/breakdown.txt
+	grep -h '^BG_WRITEBACK' $(POWER_DIR)/access/workload.log $(POWER_DIR)/access/random.log
+	sed -f tests/cases/power_total_off.sed $(POWER_SIGNOFF_DIR)/report.json > $(POWER_DIR)/report_off.json
+	! cmp -s $(POWER_SIGNOFF_DIR)/report.json $(POWER_DIR)/report_off.json
+	status=0; $(POWER_BREAKDOWN) --report $(POWER_DIR)/report_off.json > $(POWER_DIR)/breakdown_off.txt || status=$$?; \
+	test $$status -eq 1 && grep '^FAIL' $(POWER_DIR)/breakdown_off.txt
+
 # Ring protocol models (outside CI; needs the rumur package)
 model:
 	formal/run_models.sh
