@@ -133,11 +133,27 @@ module quad_accum #(
 
     assign next = (running & {WIDTH{keep}}) + row_part;
 
+    // Column inputs by group of eight
+    // The adder output reaches all 32 columns, but only the selected column of
+    // the half being written takes it. Each group of eight columns sees it only
+    // while it holds that column and is held at zero otherwise, so the other
+    // columns' data pins stay still.
+    logic             half_written;
+    logic [WIDTH-1:0] group_next [4];
+
+    assign half_written = beat_valid & (LOWER ? row[2] : ~row[2]);
+
+    for (genvar g = 0; g < 4; g++) begin : g_group
+      assign group_next[g] = next & {WIDTH{half_written & (column[4:3] == 2'(g))}};
+    end
+
+    column_input_live: assert property (@(posedge clk) disable iff (!rst_n) half_written |-> group_next[column[4:3]] == next);
+
     for (genvar c = 0; c < 32; c++) begin : g_column
       logic [WIDTH-1:0] value;
 
       always_ff @(posedge point_clk[c]) begin
-        value <= next;
+        value <= group_next[c / 8];
       end
 
       assign sum[c] = value;
