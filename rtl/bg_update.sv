@@ -4,6 +4,7 @@
 // then gives the significance bit and the new background, which goes into the
 // write-back register of the block's bank and is written three cycles after the
 // read, or in the bank's next free cycle when the bank is reading just then.
+// A block whose means equal its background is not written back at all.
 module bg_update #(
   parameter int BG_POINTS = 4
 ) (
@@ -20,6 +21,7 @@ module bg_update #(
   input  logic                    frame_seeding,
 
   input  logic [BG_POINTS*16-1:0] region_mean,
+  input  logic [BG_POINTS*16-1:0] skip_mean,
 
   input  logic [1:0]              write_enable,
   input  logic [7:0]              write_address,
@@ -158,6 +160,20 @@ module bg_update #(
 
   assign significant = ~seeding & (|(above | below));
 
+  // A block whose means all equal its background would write back the word the
+  // bank already holds, so that write-back is skipped. The test reads its own
+  // copy of the means, and each bank's test reads that bank's own registered
+  // word rather than the selected one, so it stays apart from the compare and
+  // the compare-and-update path keeps its length. A seeding frame always writes.
+  logic [1:0] unchanged;
+
+  assign unchanged[0] = ~seeding & (skip_mean == read_data0[LANES-1:0]);
+  assign unchanged[1] = ~seeding & (skip_mean == read_data1[LANES-1:0]);
+
+  skip_keeps_word: assert property (@(posedge clk) disable iff (!rst_n)
+    compare_valid && unchanged[compare_column[0]] |-> updated == bank_data);
+  skip_copy_equal: assert property (@(posedge clk) disable iff (!rst_n) compare_valid |-> skip_mean == region_mean);
+
   // Write-back registers, one per bank, each also the bank's one-entry buffer
   logic [1:0]       writeback_new;
   logic [1:0]       writeback_pending;
@@ -179,7 +195,7 @@ module bg_update #(
     logic [8:0]       writeback_address;
     logic [8:0]       address;
 
-    assign writeback_new[b] = compare_valid & (compare_column[0] == 1'(b));
+    assign writeback_new[b] = compare_valid & (compare_column[0] == 1'(b)) & ~unchanged[b];
     assign read_next[b] = block_end & (block_column[0] == 1'(b));
     assign pending_next[b] = writeback_new[b] | (writeback_pending[b] & ~memory_write[b]);
 

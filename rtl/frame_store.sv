@@ -155,6 +155,7 @@ module frame_store #(
   logic [3:0]              frame_avg_shift;
   logic                    frame_seeding;
   logic [BG_POINTS*16-1:0] region_mean;
+  logic [BG_POINTS*16-1:0] skip_mean;
 
   pix_ingress #(
     .BG_POINTS (BG_POINTS)
@@ -205,7 +206,8 @@ module frame_store #(
     .beat_valid   (beat_valid),
     .beat_address (sb_wr_addr),
     .beat_data    (sb_wr_data),
-    .region_mean  (region_mean)
+    .region_mean  (region_mean),
+    .skip_mean    (skip_mean)
   );
 
   strip_buffer u_strip_buffer (
@@ -235,6 +237,7 @@ module frame_store #(
     .frame_avg_shift  (frame_avg_shift),
     .frame_seeding    (frame_seeding),
     .region_mean      (region_mean),
+    .skip_mean        (skip_mean),
     .write_enable     (sb_wr_en),
     .write_address    (sb_wr_addr),
     .sig_map0         (sig_map0),

@@ -16,7 +16,8 @@ module quad_accum #(
   input  logic [7:0]              beat_address,
   input  logic [63:0]             beat_data,
 
-  output logic [BG_POINTS*16-1:0] region_mean
+  output logic [BG_POINTS*16-1:0] region_mean,
+  output logic [BG_POINTS*16-1:0] skip_mean
 );
 
   // Four points split both halves into quadrants, three split only the upper
@@ -165,15 +166,22 @@ module quad_accum #(
       final_sum <= LOWER ? next : running;
     end
 
+    // The background update's skip test reads its own copy, so that its load
+    // stays off the compare-and-update path.
+    logic [WIDTH-1:0]       mean_copy;
+
     always_ff @(posedge mean_clk) begin
       mean_sum <= final_sum;
+      mean_copy <= final_sum;
     end
 
     // 8.8 fixed point: a quadrant holds 16 pixels and a half 32
     if (HALF) begin : g_half_mean
       assign region_mean[16*p +: 16] = {mean_sum, 3'b000};
+      assign skip_mean[16*p +: 16] = {mean_copy, 3'b000};
     end else begin : g_quadrant_mean
       assign region_mean[16*p +: 16] = {mean_sum, 4'b0000};
+      assign skip_mean[16*p +: 16] = {mean_copy, 4'b0000};
     end
   end
 
