@@ -41,6 +41,105 @@ remove_fillers
 # most. Every net on a cell that is new, gone, moved, resized or rewired loses
 # its wires and is routed again.
 set eco_rounds 3
+
+# Nets still over the slew limit on extracted wires
+# A net between a channel and the band beyond its macro leaves the channel by
+# its mouth and comes back along the band, since no vertical layer crosses a
+# macro. The repair judges it on a straight wire and puts its buffers across
+# the macro, so the routed net stays slow round after round. Such a net gets a
+# buffer at the channel's mouth instead, which drives the far side's loads.
+set mouth_buffer sg13g2_buf_4
+set die_middle_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set channels {}
+set macros [find_macros]
+foreach {upper lower} {SB1 SB0 BG1 BG0 BURST1 BURST0 BURST3 BURST2} {
+  set upper_box [[dict get $macros $upper] getBBox]
+  set lower_box [[dict get $macros $lower] getBBox]
+  set x0 [$lower_box xMin]
+  set x1 [$lower_box xMax]
+  set y0 [$lower_box yMax]
+  set y1 [$upper_box yMin]
+  set mouth_x [expr {$x1 < $die_middle_x ? [microns $x1] + 2.0 : [microns $x0] - 12.0}]
+  dict set channels $upper [list $x0 $y0 $x1 $y1 $mouth_x [microns [expr {($y0 + $y1) / 2}]]]
+}
+
+proc channel_of {inst} {
+  lassign [$inst getLocation] x y
+  dict for {name channel} $::channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $name
+    }
+  }
+  return ""
+}
+
+proc buffer_slow_nets {round} {
+  set block [ord::get_db_block]
+  with_output_to_variable text {report_check_types -max_slew -violators}
+  set nets {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)/(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+      set iterm [[$block findInst $inst_name] findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set buffered 0
+  foreach name [dict keys $nets] {
+    set net [$block findNet $name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    # The loads on the other side of a channel's mouth from the driver
+    set driver_channel [channel_of $driver]
+    set far {}
+    set channel $driver_channel
+    foreach iterm $loads {
+      set load_channel [channel_of [$iterm getInst]]
+      if {$load_channel ne $driver_channel} {
+        lappend far $iterm
+        if {$channel eq ""} {
+          set channel $load_channel
+        }
+      }
+    }
+    if {$far eq "" || $channel eq ""} {
+      continue
+    }
+    lassign [dict get $::channels $channel] x0 y0 x1 y1 mouth_x mouth_y
+    set buffer_name "mouth_buffer_${round}_$buffered"
+    set output [make_buffer $buffer_name $::mouth_buffer $net $mouth_x $mouth_y]
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr buffered
+  }
+  puts "Slow nets given a buffer at a channel mouth: $buffered"
+}
+
+proc make_buffer {name master input x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_out]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
 set touched_total {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set before {}
@@ -48,6 +147,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     dict set before [$inst getName] [cell_state $inst]
   }
   global_route -start_incremental
+  buffer_slow_nets $round
   repair_design -slew_margin 25 -cap_margin 20
   detailed_placement
 
