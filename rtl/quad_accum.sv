@@ -47,28 +47,46 @@ module quad_accum #(
     assign sum = 11'(left_sum) + 11'(right_sum);
   end
 
+  // Beats that each half and each group of eight columns take
+  logic [1:0] half_live;
+  logic [3:0] group_live;
+
+  assign half_live = {beat_valid & row[2], beat_valid & ~row[2]};
+
+  for (genvar g = 0; g < 4; g++) begin : g_group_live
+    assign group_live[g] = column[4:3] == 2'(g);
+  end
+
   // Column clock gates, one per block half
   logic [31:0] upper_clk;
   logic [31:0] lower_clk;
 
   for (genvar c = 0; c < 32; c++) begin : g_column
     logic selected;
+    logic upper_enable;
+    logic lower_enable;
 
     assign selected = beat_valid & (column == 5'(c));
+    assign upper_enable = selected & ~row[2];
+    assign lower_enable = selected & row[2];
 
     clock_gate u_upper_gate (
       .clk       (clk),
-      .enable    (selected & ~row[2]),
+      .enable    (upper_enable),
       .scan_en   (scan_en),
       .gated_clk (upper_clk[c])
     );
 
     clock_gate u_lower_gate (
       .clk       (clk),
-      .enable    (selected & row[2]),
+      .enable    (lower_enable),
       .scan_en   (scan_en),
       .gated_clk (lower_clk[c])
     );
+
+    // A column whose gate opens must see the adder, not the held zero
+    upper_input_live: assert property (@(posedge clk) disable iff (!rst_n) upper_enable |-> half_live[0] && group_live[c / 8]);
+    lower_input_live: assert property (@(posedge clk) disable iff (!rst_n) lower_enable |-> half_live[1] && group_live[c / 8]);
   end
 
   // Final sums: taken with the last row, then held one more cycle for the compare
@@ -139,16 +157,11 @@ module quad_accum #(
     // the half being written takes it. Each group of eight columns sees it only
     // while it holds that column and is held at zero otherwise, so the other
     // columns' data pins stay still.
-    logic             half_written;
     logic [WIDTH-1:0] group_next [4];
 
-    assign half_written = beat_valid & (LOWER ? row[2] : ~row[2]);
-
     for (genvar g = 0; g < 4; g++) begin : g_group
-      assign group_next[g] = next & {WIDTH{half_written & (column[4:3] == 2'(g))}};
+      assign group_next[g] = next & {WIDTH{half_live[LOWER] & group_live[g]}};
     end
-
-    column_input_live: assert property (@(posedge clk) disable iff (!rst_n) half_written |-> group_next[column[4:3]] == next);
 
     for (genvar c = 0; c < 32; c++) begin : g_column
       logic [WIDTH-1:0] value;
