@@ -234,11 +234,12 @@ detailed_placement
 # Register trees
 # Leaves of at most 8 registers keep the library's fanout limit. Skew is
 # bounded, or the tree builder spends it on timing. This tree cannot be built
-# tighter than about 0.10 ns, with some 0.05 ns more for routing. Inside the
-# trees drive 8 is the largest buffer: drive 16 takes twice its power on every
-# edge, and without it the trees took 0.24 mW less and 0.1 ns less latency.
+# tighter than about 0.10 ns, with some 0.05 ns more for routing. Trees
+# without drive 16 took 0.24 mW less on one placement, but their skew at
+# sign-off rose from 0.25 to 0.36 ns and the SRAM read lost 0.09 ns, so the
+# buffers stay.
 set clock_max_skew 0.15
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_enable -sink_clustering_size 8 -balance_levels
 set_propagated_clock [all_clocks]
