@@ -28,6 +28,23 @@ $(BUILD)/bench_points/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.
 	grep -m 1 ' background points' $@.run
 	mv $@.run $@
 
+# The RTL's power assertions, each seen to stop the workload run on a copy of the RTL with one
+# fault that the bench's data cannot see, or can see only in some tests.
+ASSERT_CASES ?= group_live skip_never upper_gate
+
+.PHONY: assert-selftest
+assert-selftest: $(foreach case,$(ASSERT_CASES),tests/cases/assert_$(case).sed)
+	for case in $(ASSERT_CASES); do \
+	  dir=$(BUILD)/assert_selftest/$$case; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	  for file in $(RTL); do sed -f tests/cases/assert_$$case.sed $$file > $$dir/$$file; done; \
+	  if diff -rq rtl $$dir/rtl > /dev/null; then echo "assert_$$case.sed changed nothing"; exit 1; fi; \
+	  sed 's|^-y rtl$$|-y '$$dir/rtl'|' tb/bench.f > $$dir/bench.f; \
+	  status=0; poppy sim -f $$dir/bench.f --top frame_store_tb --seed $(POPPY_SEED) +test=workload \
+	    +period_ns=$(CLK_PERIOD) > $$dir/sim.log 2>&1 || status=$$?; \
+	  if test $$status -eq 0 || ! grep -q 'ProcAssertFail' $$dir/sim.log; then echo "$$case: not caught"; exit 1; fi; \
+	  echo "$$case: $$(grep -m 1 ProcAssertFail $$dir/sim.log)"; \
+	done
+
 # SRAM accesses and background write-backs counted in a bench run, for the power breakdown.
 # The counters are bound to the SRAM wrappers and the background update beside the locked bench.
 POWER_COUNTERS := tb/sram_access_count.sv tb/bg_skip_count.sv
