@@ -243,6 +243,10 @@ module bg_update #(
     single_entry: assert property (@(posedge clk) disable iff (!rst_n) !(writeback_new[b] && writeback_pending[b] && !memory_write[b]));
   end
 
+  // A block whose means equal the stored word is not written back
+  skip_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    compare_valid && !seeding && region_mean == bank_data |-> writeback_new == 2'b00);
+
   sram_512x64 u_bank0 (
     .clk        (clk),
     .rst_n      (rst_n),

@@ -161,6 +161,10 @@ module quad_accum #(
 
     for (genvar g = 0; g < 4; g++) begin : g_group
       assign group_next[g] = next & {WIDTH{half_live[LOWER] & group_live[g]}};
+
+      // The inputs of a group that holds no written column stay at zero
+      group_input_held: assert property (@(posedge clk) disable iff (!rst_n)
+        !(beat_valid && row[2] == LOWER && column[4:3] == 2'(g)) |-> group_next[g] == '0);
     end
 
     for (genvar c = 0; c < 32; c++) begin : g_column
