@@ -76,7 +76,7 @@ early: place
 bench-signoff-118:
 	signoff run $(SPEC_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-function-118
 
-ci: lock model-test checks-selftest bench-signoff bench-signoff-118 bench-points place check-floorplan scan-shift \
+ci: lock model-test checks-selftest bench-signoff bench-signoff-118 bench bench-points assert-selftest place check-floorplan scan-shift \
 	equivalence-placed early
 
 # Approved-list conformance of the final netlist and layout
