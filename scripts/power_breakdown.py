@@ -367,15 +367,23 @@ def main():
     sram_w = sum(watts for (group, _), (watts, _) in lines.items() if group == "sram")
     print(f"{'sram: eight macros (timer)':52s} {mw(sram_w):8.3f} {100 * sram_w / total_w:6.1f}% {8:7d}")
     print()
-    print(f"{'SRAM':44s} {'writes':>7s} {'reads':>6s} {'idle':>6s} {'timer':>7s} {'indep.':>7s} {'counted':>8s}")
+    # The timer's figure of a macro is its clock-edge access term, which the
+    # product of independent enable probabilities reproduces, plus the power of
+    # its other pins. Counting replaces the access term alone.
+    print(f"{'SRAM':36s} {'writes':>7s} {'reads':>6s} {'idle':>6s} {'timer':>7s} {'access':>7s} {'pins':>6s} "
+          f"{'counted':>8s} {'with pins':>9s}")
     for sram in srams:
-        print(f"{sram['instance']:44s} {sram['writes']:7d} {sram['reads']:6d} {sram['idle']:6d} "
-              f"{sram['timer_mw']:7.3f} {sram['independent_mw']:7.3f} {sram['counted_mw']:8.3f}")
+        sram["pins_mw"] = sram["timer_mw"] - sram["independent_mw"]
+        print(f"{sram['instance']:36s} {sram['writes']:7d} {sram['reads']:6d} {sram['idle']:6d} "
+              f"{sram['timer_mw']:7.3f} {sram['independent_mw']:7.3f} {sram['pins_mw']:6.3f} "
+              f"{sram['counted_mw']:8.3f} {sram['counted_mw'] + sram['pins_mw']:9.3f}")
     timer_sram = sum(s["timer_mw"] for s in srams)
+    access_sram = sum(s["independent_mw"] for s in srams)
     counted_sram = sum(s["counted_mw"] for s in srams)
-    print(f"{'all eight':44s} {'':7s} {'':6s} {'':6s} {timer_sram:7.3f} {sum(s['independent_mw'] for s in srams):7.3f} {counted_sram:8.3f}")
-    print(f"counted total {signoff_mw - timer_sram + counted_sram:.3f} mW, "
-          f"{(signoff_mw - timer_sram + counted_sram) * period_ns:.1f} pJ a cycle")
+    counted_total = signoff_mw - access_sram + counted_sram
+    print(f"{'all eight':36s} {'':7s} {'':6s} {'':6s} {timer_sram:7.3f} {access_sram:7.3f} {timer_sram - access_sram:6.3f} "
+          f"{counted_sram:8.3f} {counted_sram + timer_sram - access_sram:9.3f}")
+    print(f"counted total {counted_total:.3f} mW, {counted_total * period_ns:.1f} pJ a cycle")
     print()
     print(f"{'unit':24s} {'regs':>6s} {'reg clock':>10s} {'reg data':>9s} {'logic':>8s} {'cells':>7s}")
     for unit in sorted(units, key=lambda u: -sum(units[u][k] for k in ("register clock", "register data", "logic"))):
@@ -385,6 +393,7 @@ def main():
 
     if args.json:
         json.dump({"signoff_mw": signoff_mw, "sum_mw": mw(total_w), "leakage_mw": mw(leakage_w),
+                   "counted_total_mw": counted_total,
                    "parts": {f"{g}: {n}": mw(w) for (g, n), (w, _) in lines.items()},
                    "srams": srams,
                    "units": {u: {k: (mw(v) if k not in ("registers", "logic cells") else v) for k, v in f.items()} for u, f in units.items()}},
