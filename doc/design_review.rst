@@ -271,3 +271,48 @@ The timing plan of the grade (specification, Release 2.0) was reviewed after the
      - minor
      - Both grades' periods are given, and the crossing bound is stated as one core period both ways, with why that is safe.
      - not covered by a run
+
+Power of the 133 MHz grade
+--------------------------
+
+The power plan (specification, Power) was reviewed before its budget was taken, by a reviewer who had no part in the plan and was given the requirements, the specification with the plan and the RTL changes. The hunt covered the skipped write-back against the bank schedule, resets in mid-update, the seeding frame, the first access after each reset, scan and hold on the changed registers, the column-group inputs at every row and point count, the cycle bounds and the budget's arithmetic. Beside reading, the reviewer ran the bench on the changed RTL and on the trial's synthesized netlist in the simulator, with counters of its own and two mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The counted total took the timer's whole SRAM figure out and put back the counted access energy alone, so the macros' pin power (0.736 mW in 2.0, on ``A_DIN``, ``A_ADDR`` and the enables) was lost. The heat figure for 2.0 read 25.7 mW instead of 26.4 mW.
+     - serious
+     - The breakdown takes out only the timer's access term (the product of the enable probabilities, which it computes) and keeps the pin power. Every counted figure of the plan and the integration notes was recomputed.
+     - ``make power-breakdown`` on the 2.0 layout and the trial (R11)
+   * - P2
+     - The candidates' savings (1.66, 0.13 and 0.32 mW) added up to 2.11 mW, while the three changes together saved 1.735 mW. The tree's 0.32 mW was measured on one placement with two tree settings, and the tree with 2.0's settings had itself moved by 0.305 mW from 2.0's placement. Its costs were not listed: sign-off's clock skew rose from 0.246 to 0.358 ns against 0.40 ns, and the worst setup fell from +0.124 to +0.035 ns.
+     - minor
+     - Each saving states what it was measured against. The tree change is dropped, since its saving is the size of the tree's spread between placements and it costs skew and setup margin.
+     - the trials of R11
+   * - P3
+     - The budget's margin called two tree settings on one placement "two placements" and put the spread of hold and repair buffers at 0.1 mW, where the trials show 0.15 to 0.22 mW. The spread seen is about 0.53 mW, not half of 0.85 mW.
+     - minor
+     - The derivation gives the spreads seen between the layouts as they are, and says that no second placement of the 2.1 netlist was measured.
+     - not covered by a run; a second placement of the 2.1 netlist is left to the release
+   * - P4
+     - The bound on write-backs that repeat the stored word counted all 5,120 (1.28 mW counted), seeding and changed ones included. The table's sums were 5.28 and 6.42 mW, not 5.4 and 6.5, and the background macros are under-read 7.4 times, not about 9.
+     - minor
+     - The row gives the 3,549 repeats (0.89 mW counted) and the sums and ratios are corrected.
+     - not covered by a run
+   * - P5
+     - The plan called the mean copy 64 registers; it is 48 at four points (37 at three, 26 at two), since the low bits are constant. It gave the first form of the skip test 0.9 ns where the change list gave 1.85 ns, and said the test adds no load to the compare-and-update, while every read-register output gains one.
+     - minor
+     - The text is corrected.
+     - not covered by a run
+   * - P6
+     - The assertion on the column-group inputs restated its own assignment and could not fail. With the upper gates' enable missing the half select, the upper accumulators took zero in rows 4 to 7 and the upper means read 0, yet ``workload``, ``worst_strip``, ``random`` and ``registers`` passed; only ``config`` and ``vectors`` failed.
+     - minor
+     - Each column's gate enable is asserted to open only in a beat of its half and group (``upper_input_live``, ``lower_input_live``).
+     - the same mutant now fails the ``workload`` run on the assertion

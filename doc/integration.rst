@@ -213,6 +213,46 @@ The SRAM clock pins lead the register mean by 0.42 to 0.51 ns at slow and 0.18 t
 
 All 5,727 functional flops are on the nine chains (707 flops on chains 0 to 6, 708 on chain 7 and 70 on chain 8), the overflow flag's among them, and the 24 spare flops are off them as in 1.0. The order in ``frame_store_scan.txt`` is new. The 312 spare cells stand in the same 24 clusters as in 1.0, all of them free.
 
+Power of release 2.0
+--------------------
+
+For the die's power and thermal plan, release 2.0's power in the locked workload at 7.5 ns, at the typical corner (1.20 V, 25 C) with the workload's activity on the signed layout and its typical parasitics (``make power-breakdown``, run R11). The workload is a seeding frame and four frames with 50 to 80 of the 1,024 blocks changed, at the full pixel rate and with the drain never held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - sign-off's figure (mW)
+     - with SRAM accesses counted (mW)
+   * - strip buffer SRAMs
+     - 5.17
+     - 9.40
+   * - background SRAMs
+     - 0.32
+     - 2.41
+   * - burst store SRAMs
+     - 0.17
+     - 1.66
+   * - clock network (tree, SRAM branch, gates, register clock pins)
+     - 7.24
+     - 7.24
+   * - registers, data side
+     - 3.19
+     - 3.19
+   * - logic and repair buffers
+     - 2.26
+     - 2.26
+   * - hold buffers and spare flops
+     - 0.28
+     - 0.28
+   * - total
+     - 18.63
+     - 26.44
+
+Sign-off's figure is the timer's, which takes the three SRAM enables as independent and so under-reads their accesses. The second column counts every SRAM write and read of the run at the macros' Liberty energies (80.0 and 68.9 pJ for a 512x64, 63.4 and 49.6 pJ for a 256x64), keeps the timer's power on the macros' other pins, and should be used for heat. Leakage is 0.012 mW at this corner, so the power follows the clock: at 8.47 ns it is 16.5 mW by sign-off's figure and about 23.4 mW counted. The slow and fast corners were not analysed for power.
+
+The power follows the scene as well. The strip buffer's writes (8.1 mW counted) and the clock network do not depend on it, while the background and burst store accesses and the coder and packer do. A scene in which every block changes in every frame codes 32 blocks a strip and fills the burst store at its drain rate. Its power was not measured, and would be higher than the workload's.
+
 Metal fill and density
 ----------------------
 

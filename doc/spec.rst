@@ -434,3 +434,304 @@ RTL and clock-structure changes
 - Pins: the floorplan no longer chooses pin places. It reads every signal pin's layer and shape from the release 1.0 abstract, and the floorplan check fails on any pin that differs from it. Before this, the pin placer had put 192 of 238 pins elsewhere on the 2.0 netlist.
 
 The 2.0 layout met the plan (R09). At 7.5 ns the BURST0 read keeps +0.194 ns at sign-off and stays the worst path, the compare-and-update has +0.43 ns and the coder +0.71 ns by the router's timer, and the macros lead their own read registers by 0.31 to 0.44 ns derated. Hold is +0.122 ns at fast with 2.71% of the cell area in hold buffers.
+
+Power
+-----
+
+Power is judged as sign-off judges it: the timer's power of the final netlist with the typical corner's parasitics, at the configuration's period, with the activity of the locked bench's whole ``workload`` run (a seeding frame and four frames with 50 to 80 blocks repainted, 42,687 cycles at 7.5 ns). Release 2.0 draws 18.634 mW there at 7.5 ns, 139.8 pJ a cycle, and 16.507 mW at 8.47 ns. The block sits under the pixel array, so its heat adds to the sensor's dark current, and this section finds where the power goes, what can be saved with the function, both grades' timing and the abstract unchanged, and what budget release 2.1 can hold.
+
+Breakdown of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make power-breakdown`` splits sign-off's figure for the signed 2.0 layout. It reads sign-off's per-instance power, times each register once more with every pin but its clock held still (which separates the clock pins from the data side), sorts the clock network by what each buffer drives, and gives each logic and repair cell to the units whose registers, macros or ports it feeds. The parts add up to sign-off's ``power_mw`` exactly, because every instance is counted once (run R11).
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - mW
+     - share
+   * - SRAM macros, as the timer reads them (strip buffer 5.173, background 0.324, burst 0.168)
+     - 5.665
+     - 30.4%
+   * - clock tree buffers and wires ahead of the SRAM branch and inside gated branches
+     - 3.426
+     - 18.4%
+   * - SRAM clock branch
+     - 0.493
+     - 2.6%
+   * - clock gates and their gated nets
+     - 0.322
+     - 1.7%
+   * - register clock pins
+     - 3.002
+     - 16.1%
+   * - registers, data side
+     - 3.193
+     - 17.1%
+   * - logic cells
+     - 0.976
+     - 5.2%
+   * - repair buffers on data nets
+     - 1.280
+     - 6.9%
+   * - hold buffers
+     - 0.140
+     - 0.8%
+   * - spare cells (the 24 spare flops' clock pins)
+     - 0.137
+     - 0.7%
+   * - total
+     - 18.634
+     - 100%
+
+Leakage is 0.012 mW of it, so the block's power is dynamic and follows the clock. Scaled by the clock ratio, the 7.5 ns figure gives (18.634 - 0.012) x 7.5 / 8.47 + 0.012 = 16.501 mW at 8.47 ns, within 0.04% of the 16.507 mW that sign-off measured, whose run differs only in its cycle count. The clock network is 7.24 mW (38.9%) and the always-running part of the tree, the 197 buffers ahead of the clock gates including the SRAM branch, is 3.21 mW of it.
+
+By unit, with each register's clock pin and data side and the logic that feeds it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - clock pins (mW)
+     - data side (mW)
+     - logic (mW)
+   * - quadrant sums
+     - 1,681
+     - 0.394
+     - 2.109
+     - 0.635
+   * - background update
+     - 550
+     - 0.476
+     - 0.206
+     - 0.779
+   * - ingress
+     - 289
+     - 0.789
+     - 0.385
+     - 0.074
+   * - packer
+     - 1,583
+     - 0.631
+     - 0.249
+     - 0.128
+   * - burst store control
+     - 444
+     - 0.185
+     - 0.089
+     - 0.242
+   * - coder
+     - 381
+     - 0.280
+     - 0.064
+     - 0.105
+   * - strip buffer control
+     - 132
+     - 0.050
+     - 0.025
+     - 0.200
+   * - drain
+     - 275
+     - 0.070
+     - 0.061
+     - 0.087
+   * - bridge and registers
+     - 348
+     - 0.095
+     - 0.002
+     - 0.000
+   * - allocator
+     - 44
+     - 0.034
+     - 0.004
+     - 0.005
+
+The quadrant sums stand out. One shared adder per point writes the selected column's accumulators, but its output reaches the data pins of all 32 columns, so 1,536 accumulator registers see their data pins move on every beat while one column at most is clocked. Their data side alone is 1.94 mW.
+
+SRAM access energy
+~~~~~~~~~~~~~~~~~~
+
+The macros' typical Liberty gives the energy of a clock edge by the state of ``A_MEN``, ``A_WEN`` and ``A_REN``: 80.0 pJ a write and 68.9 pJ a read for the 512x64, 63.4 pJ and 49.6 pJ for the 256x64, and nothing for an idle cycle with all three low. The other pins (``A_DIN``, ``A_ADDR``, the enables themselves) have energies of their own per transition. Counting every access of the workload run (``tb/sram_access_count.sv``, bound to the SRAM wrappers beside the locked bench) gives the access energy as the Liberty has it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - writes
+     - reads
+     - idle cycles
+     - timer, all (mW)
+     - timer, access term (mW)
+     - counted access (mW)
+   * - strip buffer, two 256x64
+     - 20,480 each
+     - 2,160 and 2,216
+     - 20,047 and 19,991
+     - 5.173
+     - 4.566
+     - 8.795
+   * - background, two 512x64
+     - 2,560 each
+     - 2,560 each
+     - 37,567 each
+     - 0.324
+     - 0.292
+     - 2.382
+   * - burst store, four 512x64
+     - 840 (839 in bank 3)
+     - 840 (839)
+     - 41,007 (41,009)
+     - 0.168
+     - 0.072
+     - 1.563
+   * - all eight
+     -
+     -
+     -
+     - 5.665
+     - 4.929
+     - 12.738
+
+The timer weighs each state of the three enables by the product of their separate probabilities, as if they were independent. They are not: ``A_REN`` is ``A_MEN`` without ``A_WEN`` in every wrapper, and the enables of a background bank are high in 12% of cycles but always together. The breakdown computes that product from sign-off's activity, and it is the timer's access term shown above; the remaining 0.736 mW of the timer's figure is pin power. The product under-reads the accesses 1.9 times for the strip buffer, 8.2 times for the background and 22 times for the burst store. With the counted access energy in place of the timer's access term and the pin power kept, the block draws 26.44 mW in the workload at 7.5 ns (198.3 pJ a cycle), which is the figure to plan heat with. Sign-off's figure stays the measure that the grade's limits lock, and every saving below is given in both where they differ.
+
+The strip buffer's writes are the largest single term, 2 x 20,480 writes of 63.4 pJ, 8.1 mW counted. Every pixel must be written before its block's significance is known, so no change with the function unchanged can reach them, nor the reads of coded blocks (8 a coded block) and the burst store's writes and reads (one each per drained word).
+
+What a change can reach
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Before any trial, the parts that a change can reach with the function, both grades' timing and the abstract unchanged were bounded from the breakdown, by sign-off's measure:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - reachable at most (mW)
+   * - accumulator data pins that follow the shared adder, and the adder's wide output nets
+     - 2.57
+   * - clock pins of registers outside any gate (366 with the spares), less those loaded on every beat and the spares
+     - 1.13
+   * - the always-running tree ahead of the gates, by buffer sizing only
+     - about 1.0
+   * - logic of the coder and packer while idle
+     - 0.23
+   * - cells upsized by the flow (drive 4 and more)
+     - 0.15
+   * - gate enables wider than the data needs
+     - 0.06
+   * - the 3,549 background write-backs that repeat the stored word
+     - 0.10 (0.89 counted)
+
+That is about 5.2 mW of 18.6 by sign-off's measure, and about 6.0 mW counted. The rest is SRAM access that the function needs, the clock to every register that takes data, and the data itself.
+
+Candidates
+~~~~~~~~~~
+
+Each candidate with its cause, its saving in the workload by sign-off's measure (counted SRAM energy in parentheses where it differs), its cost and its risk. The savings of the two RTL changes are the differences of their parts between release 2.0 and the routed trial of R11, which has both; the tree's is between two trees on one placement. The dropped ones were not tried on a layout, and their savings are the bounds above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - candidate
+     - cause
+     - saving (mW)
+     - cost and risk
+     - decision
+   * - quadrant accumulator inputs held at zero outside the written column group
+     - 1,536 data pins follow the adder on every beat
+     - 1.66 (data side 2.109 to 0.582, logic 0.635 to 0.499)
+     - 192 AND gates (4 groups of 8 columns, 48 bits) and 421 more cells after synthesis; placed slack unchanged; proved equal
+     - taken
+   * - skip a background write-back whose means equal the stored word
+     - 3,549 of the workload's 5,120 write-backs repeat the word (5,042 of 10,304 in the bench's ``random`` run)
+     - 0.15 (0.89 counted); nil with noise on every pixel
+     - two 64-bit compares and a copy of the mean register (48 registers at four points); its first two forms cost 1.85 and 0.9 ns at placement
+     - taken in its third form
+   * - register trees without drive-16 buffers
+     - the running tree's 197 buffers take 3.21 mW, 61 of them of drive 16
+     - 0.24 tree, 0.32 in all, on one placement
+     - sign-off's clock skew 0.36 ns against 0.40 (0.25 with them); the BURST1 read +0.035 ns (+0.124)
+     - dropped: the saving is the size of the tree's spread between placements
+   * - gate the registers outside any gate
+     - 366 clock pins at 4.4 uW each
+     - under 0.2
+     - the busy ones (pin register, look-ahead sums) load on every beat; the compare stage's tags start the compare-and-update path
+     - dropped
+   * - narrower gate enables
+     - the context gate of the background update loads 85 registers per block with unchanged settings
+     - 0.06
+     - an 85-bit compare in its place
+     - dropped
+   * - a unit gate ahead of the coder's and packer's gates
+     - their 30 gates' clock pins and the tree to them run while the units idle
+     - under 0.3
+     - cascaded gates in a tree whose balance and SRAM lead carry the grade
+     - dropped
+   * - background reads skipped in a seeding frame
+     - the seeding frame reads 1,024 words that it masks
+     - nil (0.22 counted in the workload, nil in service)
+     - one gate; only the workload's seeding frame gains
+     - dropped
+   * - downsizing cells on paths with slack
+     - 9 logic cells above drive 2; repair buffers of drive 4 and more take 0.10 mW
+     - under 0.15
+     - the wires they drive stay
+     - dropped
+
+Changes for release 2.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- Quadrant accumulator inputs. Each point's adder output now reaches the 32 columns through four groups of eight, and a group sees it only while the beat being written is in that group and in the point's half of the block (upper points in rows 0 to 3, lower points in rows 4 to 7). Otherwise the group's inputs are held at zero. A column's clock gate opens only for such a beat, so every value that a column takes is unchanged. Assertions state that a column's gate opens only in a beat of its half and group (``upper_input_live``, ``lower_input_live``) and that a group that holds no written column stays at zero (``group_input_held``). The last guards the power saving itself, since a group left live changes no value that the bench can see. The equivalence tool proved the block equal to release 2.0's RTL at the ports from a reset of both domains, with ``scan_en`` at 0 (R11). With ``scan_en`` free the proof fails, as it must: ``scan_en`` opens every gate, and the held columns then take zero where 2.0's took the adder output. In the netlist those registers take their scan inputs in shift mode, so the difference has no function to break.
+- Skipped background write-back. A block whose four means equal the stored word writes nothing back, since the update would give the same word: with the mean equal to the background, the difference and the borrow are zero at any averaging weight. A seeding frame always writes. The test compares a copy of the mean register (``skip_mean``, loaded with ``region_mean``; 48 registers at four points, 37 at three and 26 at two) with each bank's own registered read word. The mean register's nets get no new load, and each read register's output gets one. The decision is made in the compare cycle and reaches the bank's enable and write registers, which are registered one cycle ahead of the macro as before, so the macro pins still see registers only and the bank schedule is unchanged: a skipped write-back leaves its bank idle in the cycle that it would have used, and a held one is not affected. Three assertions cover it: a skipped update equals the stored word (``skip_keeps_word``), the copy equals the mean (``skip_copy_equal``), and a block whose means equal the stored word is not written back (``skip_taken``). The first form compared ``region_mean`` with the selected bank word and cost 1.85 ns on the significance path at placement, because synthesis merged the equality into the threshold compare. The second, with per-bank compares on the shared mean register, cost 0.9 ns on the compare-and-update. The copy removed both (R11). The equivalence tool did not decide this change, so the locked bench and the assertions are its cover.
+- Layout. Global routing keeps 0.40 of Metal3 back instead of 0.45, for the mouth of channel A, which the changed netlist crossed with 610 nets against 515 tracks. The ECO round gives a slow net between a channel and the band beyond its macro a buffer at the channel's mouth, because the repair places its buffers on the straight line across the macro and the routed net stays over the slew limit.
+
+Routed trial
+~~~~~~~~~~~~
+
+The two RTL changes and the layout changes were built from the RTL to GDS by the flow of main, and sign-off ran every check of the function, logic, layout, decks and timing groups on the result at 7.5 ns (R11). A second layout, from the same placement with the register trees built without drive-16 buffers, measured the tree change alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - power (mW)
+     - counted (mW)
+     - setup (ns)
+     - hold (ns)
+     - clock skew (ns)
+     - hold buffers
+     - placed cells
+   * - release 2.0 (R09)
+     - 18.634
+     - 26.443
+     - +0.194
+     - +0.122
+     - 0.271
+     - 2,439
+     - 32,051
+   * - RTL and layout changes, main's flow (R11)
+     - 17.224
+     - 24.315
+     - +0.123
+     - +0.095
+     - 0.249
+     - 5,092
+     - 35,447
+   * - the same with trees of drive 2 to 8, dropped
+     - 16.899
+     - 23.990
+     - +0.035
+     - +0.078
+     - 0.358
+     - 2,348
+     - 32,829
+
+The changes save 1.410 mW (7.6%) by sign-off's measure and 2.13 mW counted, 129.2 pJ a cycle against 139.8. At 8.47 ns the same layout draws 15.261 mW with setup +1.093 ns, which the clock ratio gives within 0.05% (15.253 mW). The savings of the two RTL changes add up to 1.81 mW; the rest went the other way with the new placement: the tree with 2.0's settings took 0.305 mW more than 2.0's, and hold buffers 0.046 mW more. Hold repair on the new placement took 5,092 buffers, most of them on register-to-register paths between gated branches (``final_sum`` to ``mean_sum`` and to its new copy, the context registers), where the tree put the capture branch late at the fast corner. They take 5.47% of the cell area, within the 8% budget (2.71% in 2.0), and are left to the closing layout of release 2.1.
+
+Budget for release 2.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+The recommended budget is 18.1 mW in the locked workload at 7.5 ns, by sign-off's power check at the typical corner. It is the trial's 17.224 mW with 5% added and rounded up to 0.1 mW, and release 2.0's 18.634 mW would not meet it. The margin covers the closing layout of release 2.1, which will have its own placement, tree and repairs. Between the layouts of this work the tree with unchanged settings moved by 0.305 mW from one placement to the next, two tree settings on one placement differed by 0.24 mW, and hold and repair buffers moved by 0.15 to 0.22 mW, about 0.53 mW (3.1%) in all. The 5% (0.86 mW) is 1.6 times that. No second placement of the changed netlist was measured, so the spread of the closing layout itself is not known.
+
+At 8.47 ns the same budget is 16.1 mW (the trial's 15.261 mW with 5%, rounded up). With the SRAM accesses counted, the trial draws 24.3 mW at 7.5 ns, and the die should plan heat with 25.6 mW for release 2.1 (the counted figure with the same 5%).

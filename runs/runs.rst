@@ -146,3 +146,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 641,911
      - Release 2.0 from a clean clone
+   * - R11
+     - a9c227a to 0ddf4b7
+     - power breakdown of 2.0; two RTL changes and the layout changes to GDS; sign-off's function, logic, layout, decks and timing groups passed; a third layout with other trees, every check passed but the record
+     - +0.123 at 7.5 ns (17.224 mW), +1.093 at 8.47 ns
+     - 0
+     - +0.095
+     - 0 with Metal3 at 0.40 (0.45 overflowed)
+     - 0
+     - 673,768
+     - Power of the 133 MHz grade
