@@ -172,6 +172,11 @@ Hold repair on main's layout took 5,092 buffers against 2,439 in 2.0 (2,348 on t
 .. image:: images/r11_power_trial.png
    :width: 600
 
+CI
+--
+
+``.ci/run`` with an empty ``HOME`` passed on a clean clone of 10ce46c beside the locked files in 5 min 14 s: ``LOCK PASS``, the bench, coverage and mutants on the grade's configuration, the bench at 8.47 ns, every bench test in the four-state simulator, the bench at 2 and 3 background points, the assertion self-test (all three faulty copies stopped on their assertion), the placed design held to the floorplan, pin and scan targets, scan shift through the 9 chains, the placed netlist proved equal to the RTL, and sign-off's early checks.
+
 What was not checked
 --------------------
 
