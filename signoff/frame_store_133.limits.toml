@@ -55,6 +55,11 @@ ir_drop_pct = 3
 top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
+# Power is judged in the whole sustained workload run, functional mode
+[power]
+mode = "func"
+workload = "test=workload"
+
 # Sustained workload: FIGURE pixels_per_cycle
 [[goal]]
 figure = "bench_pixels_per_cycle"
@@ -64,3 +69,8 @@ min = 8.0
 [[goal]]
 figure = "die_area_um2"
 max = 3687400
+
+# Power budget of the grade in the sustained workload at 7.5 ns, typical corner
+[[goal]]
+figure = "power_mw"
+max = 18.1
