@@ -11,6 +11,23 @@ set_timing_derate -late [expr {1.0 + $ocv_derate}]
 set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 
+# Channels kept for the read registers
+# The channels of the strip buffer and burst pairs hold only the wrappers'
+# read registers, which are moved there after global placement. Left open,
+# the placer filled channel A with 84 of the packer's write registers, whose
+# inputs and outputs both lie in the bands, and their 170 nets crowded the
+# channel's mouth past the tracks it has. The channels are blocked while the
+# placer runs and opened again for the read registers and the repairs.
+set block [ord::get_db_block]
+set macros [find_macros]
+set channel_blockages {}
+foreach {upper lower} {SB1 SB0 BURST1 BURST0 BURST3 BURST2} {
+  set upper_box [[dict get $macros $upper] getBBox]
+  set lower_box [[dict get $macros $lower] getBBox]
+  lappend channel_blockages [create_blockage -region [list [microns [$lower_box xMin]] [microns [$lower_box yMax]] \
+    [microns [$lower_box xMax]] [microns [$upper_box yMin]]]]
+}
+
 # Scan order
 # A quick placement gives every flop a place, the chains are stitched along it,
 # and the real placement then starts over with the chains in the netlist.
@@ -20,6 +37,9 @@ puts "Scan placement and stitching: [expr {[clock seconds] - $start}] s"
 
 # Global placement
 global_placement -timing_driven -virtual_cts -density $place_density
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 puts "Global placement done: [expr {[clock seconds] - $start}] s"
 
 # SRAM read registers
@@ -29,8 +49,6 @@ puts "Global placement done: [expr {[clock seconds] - $start}] s"
 # registers across BURST1 toward the drain FIFO. Their A_DOUT nets then ran
 # round the end of the macro (1.3 ns, the worst setup path), and their gated
 # clock branch spread along with them, 0.3 ns later than the other registers.
-set block [ord::get_db_block]
-set macros [find_macros]
 set read_register_offset 8.0
 set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
 dict for {role macro} $macros {
@@ -46,8 +64,9 @@ dict for {role macro} $macros {
     if {[string first "${wrapper}." $name] != 0 || $inst eq $macro} {
       continue
     }
-    if {[regexp {read_data\[([0-9]+)\]} $name -> bit]} {
-      set x [microns [[$macro findITerm "A_DOUT\[$bit\]"] getBBox] xCenter]]
+    # Names keep the netlist's escaped brackets (read_data\[5\])
+    if {[regexp {read_data\\?\[([0-9]+)\\?\]} $name -> bit]} {
+      set x [microns [[[$macro findITerm "A_DOUT\[$bit\]"] getBBox] xCenter]]
     } elseif {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} {
       set x $middle_x
     } else {
@@ -56,7 +75,34 @@ dict for {role macro} $macros {
     $inst setLocation [dbu $x] [dbu $y]
     incr moved
   }
-  puts "SRAM $role: $moved read registers and gates moved beside the pins"
+
+  # Synthesis buffers between a pin and its read register go with the
+  # register, one row further into the channel, since the register row is full
+  set buffer_y [expr {$pins_up ? $y + $row_height : $y - $row_height}]
+  foreach iterm [$macro getITerms] {
+    if {![string match "A_DOUT*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set x [microns [[$iterm getBBox] xCenter]]
+    set nets [list [$iterm getNet]]
+    while {[llength $nets] > 0} {
+      set nets [lassign $nets net]
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || ![regexp {_(buf|inv)_[0-9]+$} [[$inst getMaster] getName]]} {
+          continue
+        }
+        $inst setLocation [dbu $x] [dbu $buffer_y]
+        incr moved
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  puts "SRAM $role: $moved read registers, gates and read buffers moved beside the pins"
 }
 
 # Burst write data
