@@ -201,9 +201,22 @@ dict for {role inst} $macros {
 # is routed round the macro's end. One such branch crossed BURST1 three times
 # and came 0.9 ns after the mean. Every clock pin in a channel therefore hangs
 # on one buffer at the channel's mouth, the end that faces the middle of the
-# die, and the tree behind that buffer stays inside the channel.
+# die, and the tree behind that buffer stays inside the channel. A gated clock
+# whose gate stands outside the channel gets a tap of its own there too.
+# The taps are fixed once legal: left placed, they were drawn to the middle of
+# their channels, the branches to them crossed the lower macro up to three
+# times, and those registers came 0.35 ns late on the global routes.
 set channel_tap_buffer sg13g2_buf_16
+set gated_tap_buffer sg13g2_buf_8
 set die_middle_x [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set clock_net [[$block findBTerm clk] getNet]
+set clock_nets [list $clock_net clk]
+foreach inst [$block getInsts] {
+  if {[string match "*lgcp*" [[$inst getMaster] getName]]} {
+    lappend clock_nets [[$inst findITerm GCLK] getNet] $inst
+  }
+}
+set channel_taps {}
 foreach {upper lower} {SB1 SB0 BG1 BG0 BURST1 BURST0 BURST3 BURST2} {
   set upper_box [[dict get $macros $upper] getBBox]
   set lower_box [[dict get $macros $lower] getBBox]
@@ -211,25 +224,49 @@ foreach {upper lower} {SB1 SB0 BG1 BG0 BURST1 BURST0 BURST3 BURST2} {
   set x1 [$lower_box xMax]
   set y0 [$lower_box yMax]
   set y1 [$upper_box yMin]
-  set pins {}
-  foreach iterm [$clock_net getITerms] {
-    if {![$iterm isInputSignal]} {
+  set mouth_x [expr {$x1 < $die_middle_x ? [microns $x1] + 2.0 : [microns $x0] - 12.0}]
+  set mouth_y [microns [expr {($y0 + $y1) / 2}]]
+  set gated 0
+  foreach {net source} $clock_nets {
+    if {$source ne "clk"} {
+      lassign [$source getLocation] x y
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        continue
+      }
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+        lappend pins $iterm
+      }
+    }
+    if {$source eq "clk"} {
+      set tap channel_clock_$upper
+      set tap_net [make_buffer $tap $channel_tap_buffer $net $mouth_x $mouth_y CLOCK]
+    } elseif {[llength $pins] > 0} {
+      incr gated
+      set tap channel_clock_${upper}_gated$gated
+      set tap_net [make_buffer $tap $gated_tap_buffer $net $mouth_x $mouth_y CLOCK]
+    } else {
       continue
     }
-    lassign [[$iterm getInst] getLocation] x y
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      lappend pins $iterm
+    lappend channel_taps $tap
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $tap_net
     }
   }
-  set mouth_x [expr {$x1 < $die_middle_x ? [microns $x1] + 2.0 : [microns $x0] - 12.0}]
-  set tap_net [make_buffer channel_clock_$upper $channel_tap_buffer $clock_net $mouth_x [microns [expr {($y0 + $y1) / 2}]] CLOCK]
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  puts "Channel $upper/$lower: [llength $pins] clock pins on a tap at its mouth"
+  puts "Channel $upper/$lower: clock taps at its mouth for the free clock and $gated gated clocks"
 }
 detailed_placement
+foreach name $channel_taps {
+  [$block findInst $name] setPlacementStatus FIRM
+  set_dont_touch [get_cells $name]
+}
 
 # Register trees
 # Leaves of at most 8 registers keep the library's fanout limit. Skew is
