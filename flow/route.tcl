@@ -21,13 +21,12 @@ proc timing_summary {label} {
 # Routing layers and capacity
 # Pin access crowds Metal2 and Metal3 near the cells, so the global router
 # leaves more of them to the detailed router there than on the layers above.
-# Metal3 keeps 0.40 back, not 0.5: with the pins fixed where release 1.0 has
-# them, some 600 nets enter the west mouth of channel A, where the router
-# counted 500 horizontal tracks at 0.5 and stopped with overflow. At 0.45 it
-# stopped again on the netlist with the power changes (610 nets, 515 tracks).
+# Channel A's west mouth is the tightest edge of the die: every net between
+# the channel and the bands enters there, some 410 of them against about 500
+# Metal3 tracks at this reserve.
 set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.40
+set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # Global route
