@@ -109,10 +109,13 @@ release:
 
 # Power of a signed layout by part, from sign-off's power check on the grade's
 # configuration (POWER_SIGNOFF_DIR, by default that of make signoff) and the
-# SRAM accesses counted in the workload run. The same split is then shown
-# failing on a sign-off total that its parts do not add up to.
+# SRAM accesses counted in the workload run. The total with the accesses counted
+# is held to the heat-planning figure of release 2.1. The same split is then
+# shown failing on a sign-off total that its parts do not add up to, and on a
+# limit just below the counted total.
 POWER_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)_133
 POWER_DIR ?= $(BUILD)/power
+POWER_COUNTED_LIMIT_MW ?= 25.6
 SRAM_LIBERTY = $(foreach size,256x64 512x64,\
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --instances $(POWER_DIR)/split/instances.tsv \
@@ -129,12 +132,17 @@ power-breakdown: $(POWER_DIR)/access/workload.log $(POWER_DIR)/access/random.log
 	|| { tail -20 $(POWER_DIR)/split/split.log; exit 1; }
 	grep -q '^TOTAL_MW ' $(POWER_DIR)/split/split.log || { tail -20 $(POWER_DIR)/split/split.log; exit 1; }
 	$(POWER_BREAKDOWN) --report $(POWER_SIGNOFF_DIR)/report.json --json $(POWER_DIR)/breakdown.json \
-	| tee $(POWER_DIR)/breakdown.txt
+	--counted-limit-mw $(POWER_COUNTED_LIMIT_MW) | tee $(POWER_DIR)/breakdown.txt
 	grep -h '^BG_WRITEBACK' $(POWER_DIR)/access/workload.log $(POWER_DIR)/access/random.log
 	sed -f tests/cases/power_total_off.sed $(POWER_SIGNOFF_DIR)/report.json > $(POWER_DIR)/report_off.json
 	! cmp -s $(POWER_SIGNOFF_DIR)/report.json $(POWER_DIR)/report_off.json
 	status=0; $(POWER_BREAKDOWN) --report $(POWER_DIR)/report_off.json > $(POWER_DIR)/breakdown_off.txt || status=$$?; \
 	test $$status -eq 1 && grep '^FAIL' $(POWER_DIR)/breakdown_off.txt
+	limit=$$(python3 -c 'import json, sys; print("%.3f" % (json.load(open(sys.argv[1]))["counted_total_mw"] - 0.01))' \
+	$(POWER_DIR)/breakdown.json); \
+	status=0; $(POWER_BREAKDOWN) --report $(POWER_SIGNOFF_DIR)/report.json --counted-limit-mw $$limit \
+	> $(POWER_DIR)/breakdown_low_limit.txt || status=$$?; \
+	test $$status -eq 1 && grep '^FAIL counted total' $(POWER_DIR)/breakdown_low_limit.txt
 
 # Ring protocol models (outside CI; needs the rumur package)
 model:

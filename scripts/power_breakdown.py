@@ -154,6 +154,8 @@ def main():
     parser.add_argument("--activity", required=True, help="sign-off's activity of the same run")
     parser.add_argument("--liberty", nargs="+", required=True, help="typical Liberty of each SRAM")
     parser.add_argument("--json", help="write the figures here too")
+    parser.add_argument("--counted-limit-mw", type=float,
+                        help="fail when the total with SRAM accesses counted is above this")
     args = parser.parse_args()
 
     report = json.load(open(args.report))
@@ -398,6 +400,12 @@ def main():
                    "srams": srams,
                    "units": {u: {k: (mw(v) if k not in ("registers", "logic cells") else v) for k, v in f.items()} for u, f in units.items()}},
                   open(args.json, "w"), indent=1)
+
+    if args.counted_limit_mw is not None:
+        print()
+        if counted_total > args.counted_limit_mw:
+            fail(f"counted total {counted_total:.3f} mW is above the limit of {args.counted_limit_mw:.3f} mW")
+        print(f"PASS counted total {counted_total:.3f} mW within the limit of {args.counted_limit_mw:.3f} mW")
 
 
 if __name__ == "__main__":
