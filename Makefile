@@ -86,9 +86,10 @@ conformance: $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).def
 
 # Every level from a clean checkout to GDS, the sign-off command on both
 # configurations side by side (the 118 MHz log follows the grade's), then the
-# project's own checks on the signed layout and netlist, and the release bars
-# on the grade's configuration. SIGNOFF_FLAGS=--record renews runs/signoff.csv;
-# then run the two configurations one at a time, since both write that file.
+# project's own checks on the signed layout and netlist, the power breakdown
+# with its counted limit, and the release bars on the grade's configuration.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv; then run the two
+# configurations one at a time, since both write that file.
 SIGNOFF_FLAGS ?=
 SIGNED_CHECK_VARS = PLACED_DEF=$(PNR_DIR)/$(SIGNED_STAGE).def FLOORPLAN_FLAGS="--routed --pins $(PIN_REFERENCE)" \
 	SCAN_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v SCAN_BAD_NETLISTS="cut_link inverted_link cross_clock_routed" \
@@ -101,6 +102,7 @@ signoff: eco gds views
 	cat $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log; \
 	test $$status -eq 0
 	$(MAKE) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck $(SIGNED_CHECK_VARS)
+	$(MAKE) power-breakdown POWER_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_133
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
 
 # The release bars on the signed layout, after make signoff; nothing may be open
