@@ -47,14 +47,28 @@ assert-selftest: $(foreach case,$(ASSERT_CASES),tests/cases/assert_$(case).sed)
 
 # SRAM accesses and background write-backs counted in a bench run, for the power breakdown.
 # The counters are bound to the SRAM wrappers and the background update beside the locked bench.
+# A scene with plusargs of its own in POWER_SCENE_<name> runs with those, any other as the
+# bench test of that name.
 POWER_COUNTERS := tb/sram_access_count.sv tb/bg_skip_count.sv
 
 $(BUILD)/power/access/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f $(GRADE_DESIGN))
 	mkdir -p $(dir $@)
-	poppy sim -f tb/bench.f $(POWER_COUNTERS) --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	poppy sim -f tb/bench.f $(POWER_COUNTERS) --top frame_store_tb --seed $(POPPY_SEED) $(or $(POWER_SCENE_$*),+test=$*) \
+	  +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	grep -qx 'BENCH PASS' $@.run || { tail -20 $@.run; exit 1; }
 	test $$(grep -c '^SRAM_ACCESS ' $@.run) -eq 8 && grep -q '^BG_WRITEBACK ' $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
+
+# Activity of a bench scene on a signed netlist, for the power estimates: folder, netlist and the
+# scene's bench plusargs. The SAIF holds the block's nets and not the pins of its cells. A run
+# that fails or does not pass the bench stops the recipe.
+ACTIVITY_SIM_TIMEOUT := 1800
+scene_activity = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL -nospecify $(GATE_MODELS) $(2) \
+	tb/frame_store_ref_pkg.sv tb/frame_store_tb.sv > $(1)/files.f && status=0 && \
+	{ timeout $(ACTIVITY_SIM_TIMEOUT) poppy sim -f $(1)/files.f --top frame_store_tb --seed $(POPPY_SEED) \
+	  --threads $(GATE_SIM_THREADS) $(3) +period_ns=$(CLK_PERIOD) --activity $(1)/activity.saif \
+	  --activity-scope frame_store_tb.dut > $(1)/sim.log 2>&1 || status=$$?; } && \
+	{ { test $$status -eq 0 && grep -qx 'BENCH PASS' $(1)/sim.log; } || { tail -20 $(1)/sim.log; exit 1; }; }
 
 # Gate-level runs under the simulator, with the kit's cell and SRAM models and no timing
 GATE_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
