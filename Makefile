@@ -146,6 +146,107 @@ power-breakdown: $(POWER_DIR)/access/workload.log $(POWER_DIR)/access/random.log
 	> $(POWER_DIR)/breakdown_low_limit.txt || status=$$?; \
 	test $$status -eq 1 && grep '^FAIL counted total' $(POWER_DIR)/breakdown_low_limit.txt
 
+# Power estimates of a signed layout (POWER_SIGNOFF_DIR) at the typical, fast and slow corners, in
+# the locked workload, the bench's random run and the busy scene, by sign-off's measure and with the
+# SRAM accesses counted (outside CI). The workload is read with sign-off's own activity. The other
+# scenes take theirs from a run of the bench on the layout's netlist, and the same run of the
+# workload must give sign-off's figure at the typical corner. The busy scene's seeding frame is also
+# run alone, and the difference between the two runs gives the power that the busy frames sustain.
+# Each check is then shown failing on a bad input.
+POWER_ESTIMATES_DIR ?= $(BUILD)/power_estimates
+SCENE_DIR := $(BUILD)/scenes
+POWER_SCENE_busy := +test=vectors +vectors_dir=$(SCENE_DIR)/busy
+POWER_SCENE_seeding := +test=vectors +vectors_dir=$(SCENE_DIR)/seeding
+BUSY_SCENE := $(SCENE_DIR)/busy/vectors_meta.txt $(SCENE_DIR)/seeding/vectors_meta.txt
+ESTIMATE_SCENES := workload random busy seeding
+ESTIMATE_NETLIST = $(POWER_SIGNOFF_DIR)/layout/final.v
+# Cell library corner and the SRAM views used with it, whose coldest corner is -55 C
+ESTIMATE_CORNERS := typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C slow_1p08V_125C:slow_1p08V_125C
+SRAM_LIBERTY_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+POWER_ESTIMATES = python3 scripts/power_estimates.py --report $(POWER_SIGNOFF_DIR)/report.json \
+	--liberty-dir $(SRAM_LIBERTY_DIR)
+ESTIMATE_ALL_CORNERS = $(foreach corner,$(ESTIMATE_CORNERS),--corner $(subst :, ,$(corner)))
+ESTIMATE_TYPICAL = --corner $(subst :, ,$(firstword $(ESTIMATE_CORNERS)))
+
+# One corner of one scene: folder, corner, SRAM corner, activity
+power_corner = mkdir -p $(1)/liberty && SIGNOFF_DIR=$(abspath $(POWER_SIGNOFF_DIR)) POWER_CORNER=$(2) SRAM_CORNER=$(3) \
+	ACTIVITY=$(4) SAIF_SCOPE=frame_store_tb/dut OUT_DIR=$(1)/liberty \
+	openroad -no_splash -no_init -threads 1 -exit scripts/power_corner.tcl > $(1)/power_$(2).log 2>&1 \
+	|| { tail -20 $(1)/power_$(2).log; exit 1; }
+
+# The busy scene and its seeding frame alone, written by their generator
+$(SCENE_DIR)/busy/vectors_meta.txt: $(call content,model/gen_busy_scene.py model/frame_store_model.py)
+	python3 model/gen_busy_scene.py --output $(@D)
+$(SCENE_DIR)/seeding/vectors_meta.txt: $(call content,model/gen_busy_scene.py model/frame_store_model.py)
+	python3 model/gen_busy_scene.py --busy-frames 0 --output $(@D)
+
+$(POWER_DIR)/access/busy.log: $(SCENE_DIR)/busy/vectors_meta.txt
+$(POWER_DIR)/access/seeding.log: $(SCENE_DIR)/seeding/vectors_meta.txt
+
+.PHONY: power-estimates
+power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene).log) scripts/power_corner.tcl \
+	scripts/power_estimates.py scripts/check_scene_run.py model/gen_busy_scene.py $(BUSY_SCENE) \
+	tests/cases/busy_scene_dropped.sed tests/cases/saif_net_missing.sed
+	rm -rf $(POWER_ESTIMATES_DIR)
+	$(call scene_activity,$(POWER_ESTIMATES_DIR)/workload_netlist,$(ESTIMATE_NETLIST),+test=workload)
+	$(call scene_activity,$(POWER_ESTIMATES_DIR)/random,$(ESTIMATE_NETLIST),+test=random)
+	$(call scene_activity,$(POWER_ESTIMATES_DIR)/busy,$(ESTIMATE_NETLIST),$(POWER_SCENE_busy))
+	$(call scene_activity,$(POWER_ESTIMATES_DIR)/seeding,$(ESTIMATE_NETLIST),$(POWER_SCENE_seeding))
+	python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/busy/vectors_meta.txt \
+	$(POWER_DIR)/access/busy.log $(POWER_ESTIMATES_DIR)/busy/sim.log
+	python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/seeding/vectors_meta.txt \
+	$(POWER_DIR)/access/seeding.log $(POWER_ESTIMATES_DIR)/seeding/sim.log
+# Three corners side by side, one thread each
+	for scene in $(ESTIMATE_SCENES); do \
+	  activity=$(abspath $(POWER_ESTIMATES_DIR))/$$scene/activity.saif; \
+	  if test $$scene = workload; then activity=$(abspath $(POWER_SIGNOFF_DIR))/activity/activity.tcl; fi; \
+	  pids=; \
+	  for pair in $(ESTIMATE_CORNERS); do \
+	    ( $(call power_corner,$(POWER_ESTIMATES_DIR)/$$scene,$${pair%%:*},$${pair##*:},$$activity) ) & pids="$$pids $$!"; \
+	  done; \
+	  for pid in $$pids; do wait $$pid; done; \
+	done
+	$(call power_corner,$(POWER_ESTIMATES_DIR)/workload_netlist,typ_1p20V_25C,typ_1p20V_25C,$(abspath $(POWER_ESTIMATES_DIR))/workload_netlist/activity.saif)
+	$(POWER_ESTIMATES) --runs $(POWER_ESTIMATES_DIR) $(ESTIMATE_ALL_CORNERS) \
+	--scene workload $(POWER_DIR)/access/workload.log $(POWER_SIGNOFF_DIR)/activity/activity.tcl \
+	--scene random $(POWER_DIR)/access/random.log $(POWER_ESTIMATES_DIR)/random/activity.saif \
+	--scene busy $(POWER_DIR)/access/busy.log $(POWER_ESTIMATES_DIR)/busy/activity.saif \
+	--scene seeding $(POWER_DIR)/access/seeding.log $(POWER_ESTIMATES_DIR)/seeding/activity.saif \
+	--difference busy_frames busy seeding \
+	--reference workload_netlist $(POWER_DIR)/access/workload.log $(POWER_ESTIMATES_DIR)/workload_netlist/activity.saif \
+	--json $(POWER_ESTIMATES_DIR)/estimates.json | tee $(POWER_ESTIMATES_DIR)/estimates.txt
+# A scene whose records cannot fit the ring
+	mkdir -p $(POWER_ESTIMATES_DIR)/bad
+	status=0; python3 model/gen_busy_scene.py --quiet-strips 0 --output $(POWER_ESTIMATES_DIR)/bad/scene \
+	> $(POWER_ESTIMATES_DIR)/bad/scene.txt 2>&1 || status=$$?; \
+	test $$status -eq 1 && grep -m 1 '^FAIL' $(POWER_ESTIMATES_DIR)/bad/scene.txt
+# A run of the busy scene with a frame dropped
+	sed -f tests/cases/busy_scene_dropped.sed $(POWER_ESTIMATES_DIR)/busy/sim.log > $(POWER_ESTIMATES_DIR)/bad/dropped.log
+	! cmp -s $(POWER_ESTIMATES_DIR)/busy/sim.log $(POWER_ESTIMATES_DIR)/bad/dropped.log
+	status=0; python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/busy/vectors_meta.txt \
+	$(POWER_ESTIMATES_DIR)/bad/dropped.log > $(POWER_ESTIMATES_DIR)/bad/dropped.txt || status=$$?; \
+	test $$status -eq 1 && grep '^FAIL' $(POWER_ESTIMATES_DIR)/bad/dropped.txt
+# The busy scene's activity with the workload's counts
+	status=0; $(POWER_ESTIMATES) --runs $(POWER_ESTIMATES_DIR) $(ESTIMATE_TYPICAL) \
+	--scene busy $(POWER_DIR)/access/workload.log $(POWER_ESTIMATES_DIR)/busy/activity.saif \
+	> $(POWER_ESTIMATES_DIR)/bad/pairing.txt || status=$$?; \
+	test $$status -eq 1 && grep '^FAIL' $(POWER_ESTIMATES_DIR)/bad/pairing.txt
+# The busy scene taken for the workload that sign-off measured
+	status=0; $(POWER_ESTIMATES) --runs $(POWER_ESTIMATES_DIR) $(ESTIMATE_TYPICAL) \
+	--reference busy $(POWER_DIR)/access/busy.log $(POWER_ESTIMATES_DIR)/busy/activity.saif \
+	> $(POWER_ESTIMATES_DIR)/bad/reference.txt || status=$$?; \
+	test $$status -eq 1 && grep '^FAIL' $(POWER_ESTIMATES_DIR)/bad/reference.txt
+# The workload's activity with one net left out
+	mkdir -p $(POWER_ESTIMATES_DIR)/bad/net_missing
+	sed -f tests/cases/saif_net_missing.sed $(POWER_ESTIMATES_DIR)/workload_netlist/activity.saif \
+	> $(POWER_ESTIMATES_DIR)/bad/net_missing/activity.saif
+	! cmp -s $(POWER_ESTIMATES_DIR)/workload_netlist/activity.saif $(POWER_ESTIMATES_DIR)/bad/net_missing/activity.saif
+	$(call power_corner,$(POWER_ESTIMATES_DIR)/bad/net_missing,typ_1p20V_25C,typ_1p20V_25C,$(abspath $(POWER_ESTIMATES_DIR))/bad/net_missing/activity.saif)
+	status=0; $(POWER_ESTIMATES) --runs $(POWER_ESTIMATES_DIR)/bad $(ESTIMATE_TYPICAL) \
+	--reference net_missing $(POWER_DIR)/access/workload.log $(POWER_ESTIMATES_DIR)/bad/net_missing/activity.saif \
+	> $(POWER_ESTIMATES_DIR)/bad/net_missing.txt || status=$$?; \
+	test $$status -eq 1 && grep '^FAIL' $(POWER_ESTIMATES_DIR)/bad/net_missing.txt
+
 # Ring protocol models (outside CI; needs the rumur package)
 model:
 	formal/run_models.sh
