@@ -2,32 +2,32 @@ name,figure,value
 frame_store,bench_cycles,42689
 frame_store,bench_drain_words_per_cycle,0.992
 frame_store,bench_pixels_per_cycle,8
-frame_store,cell_area_um2,641911
+frame_store,cell_area_um2,635129
 frame_store,core_area_um2,3.60178e+06
 frame_store,die_area_um2,3.6873e+06
 frame_store,excepted_endpoints,5592
 frame_store,exceptions,12
-frame_store,hold_slack_ns,0.122015
+frame_store,hold_slack_ns,0.102437
 frame_store,max_delays_ns,8.47
 frame_store,period_ns,8.47
-frame_store,power_mw,16.5069
-frame_store,setup_slack_ns,1.16396
-frame_store,synth_cells,19933
-frame_store,timed_endpoints,40305
-frame_store,wire_length_um,2.86662e+06
+frame_store,power_mw,14.8636
+frame_store,setup_slack_ns,1.52792
+frame_store,synth_cells,20487
+frame_store,timed_endpoints,40593
+frame_store,wire_length_um,2.69979e+06
 frame_store_133,bench_cycles,42687
 frame_store_133,bench_drain_words_per_cycle,0.992
 frame_store_133,bench_pixels_per_cycle,8
-frame_store_133,cell_area_um2,641911
+frame_store_133,cell_area_um2,635129
 frame_store_133,core_area_um2,3.60178e+06
 frame_store_133,die_area_um2,3.6873e+06
 frame_store_133,excepted_endpoints,5592
 frame_store_133,exceptions,12
-frame_store_133,hold_slack_ns,0.122015
+frame_store_133,hold_slack_ns,0.102437
 frame_store_133,max_delays_ns,7.5
 frame_store_133,period_ns,7.5
-frame_store_133,power_mw,18.6337
-frame_store_133,setup_slack_ns,0.193956
-frame_store_133,synth_cells,19933
-frame_store_133,timed_endpoints,40305
-frame_store_133,wire_length_um,2.86662e+06
+frame_store_133,power_mw,16.7774
+frame_store_133,setup_slack_ns,0.557923
+frame_store_133,synth_cells,20487
+frame_store_133,timed_endpoints,40593
+frame_store_133,wire_length_um,2.69979e+06
