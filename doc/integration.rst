@@ -249,9 +249,122 @@ For the die's power and thermal plan, release 2.0's power in the locked workload
      - 18.63
      - 26.44
 
-Sign-off's figure is the timer's, which takes the three SRAM enables as independent and so under-reads their accesses. The second column counts every SRAM write and read of the run at the macros' Liberty energies (80.0 and 68.9 pJ for a 512x64, 63.4 and 49.6 pJ for a 256x64), keeps the timer's power on the macros' other pins, and should be used for heat. Leakage is 0.012 mW at this corner, so the power follows the clock: at 8.47 ns it is 16.5 mW by sign-off's figure and about 23.4 mW counted. The slow and fast corners were not analysed for power.
+Sign-off's figure is the timer's, which takes the three SRAM enables as independent and so under-reads their accesses. The second column counts every SRAM write and read of the run at the macros' Liberty energies (80.0 and 68.9 pJ for a 512x64, 63.4 and 49.6 pJ for a 256x64), keeps the timer's power on the macros' other pins, and should be used for heat. Leakage is 0.012 mW at this corner, so the power follows the clock: at 8.47 ns it is 16.5 mW by sign-off's figure and about 23.4 mW counted. Section Power of release 2.1 gives estimates at the slow and fast corners.
 
-The power follows the scene as well. The strip buffer's writes (8.1 mW counted) and the clock network do not depend on it, while the background and burst store accesses and the coder and packer do. A scene in which every block changes in every frame codes 32 blocks a strip and fills the burst store at its drain rate. Its power was not measured, and would be higher than the workload's.
+The power follows the scene as well. The strip buffer's writes (8.1 mW counted) and the clock network do not depend on it, while the background and burst store accesses and the coder and packer do. A scene in which every block changes in every frame codes 32 blocks a strip and fills the burst store at its drain rate. Section Power of release 2.1 estimates its power on the 2.1 layout.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 133 MHz grade with two power changes in the RTL and a new layout, and the die takes it in place of 2.0 as it took 2.0 in place of 1.x. The function, the register map and ``ID`` (0x4653_0204) are those of 2.0, and so are the outline, the keep-out, the supply straps and every pin, which the views check holds to the 1.0 abstract. The pins' antenna figures are new again: 188 of the 240 pins differ from 1.0's, so the die's antenna check must be run with the 2.1 abstract. The timing views and SDC files are written at 7.5 ns, and the layout is signed off at 8.47 ns too. The changes inside the block are in the Frame store specification, section Power.
+
+The clock tree is new and shorter than 2.0's, since its channel taps now stay at the channel mouths. Its figures on the signed layout (``make clock-report``, run R12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - registers
+     - mean (ns)
+     - earliest to latest (ns)
+   * - ``clk``
+     - slow
+     - 5,705
+     - 1.712
+     - 1.617 to 1.795
+   * - ``clk``
+     - fast
+     - 5,705
+     - 0.774
+     - 0.721 to 0.815
+   * - ``pclk``
+     - slow
+     - 70
+     - 0.630
+     - 0.628 to 0.633
+   * - ``pclk``
+     - fast
+     - 70
+     - 0.275
+     - 0.272 to 0.278
+
+The SRAM clock pins lead the register mean by 0.50 to 0.62 ns at slow and 0.24 to 0.27 ns at fast, and each macro leads its own read registers by at least 0.356 ns with the derates on. 94.2% of the ``clk`` registers sit behind a clock gate.
+
+All 5,775 functional flops are on the nine chains (713 flops on chains 0 to 6, 714 on chain 7 and 70 on chain 8), with the 48 registers of the new mean copy among them. The order in ``frame_store_scan.txt`` is new. The 312 spare cells stand in the same 24 clusters, all of them free.
+
+Power of release 2.1
+--------------------
+
+Release 2.1's power in the locked workload, on the signed layout at the typical corner, by sign-off's figure and with the SRAM accesses counted (``make power-breakdown``, run R12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - period
+     - sign-off's figure (mW)
+     - with SRAM accesses counted (mW)
+   * - 7.5 ns
+     - 16.78
+     - 23.87
+   * - 8.47 ns
+     - 14.86
+     - 21.14
+
+The 18.1 mW at 7.5 ns is the grade's locked budget, and 16.1 mW at 8.47 ns is the Frame store specification's recommendation (Power), which is not locked. The die should plan heat with the counted figure, which ``make signoff`` holds to 25.6 mW at 7.5 ns. Sign-off's figure reads the SRAM accesses low, as section Power of release 2.0 explains: 4.76 mW for the accesses where the Liberty energies give 11.85 mW.
+
+Power at the corners and in a busy scene
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are estimates, from ``make power-estimates`` on the signed 2.1 layout at 7.5 ns. The layout is timed in OpenROAD with the cell library and SRAM views of each corner and the parasitics that sign-off extracted for that corner. The fast corner's SRAM views are at -55 C, the coldest the kit has, beside cells at -40 C. The workload takes sign-off's own activity. The other scenes take theirs from a run of the locked bench on the signed netlist, and that run of the workload gives 16.766 mW at the typical corner against sign-off's 16.777 mW. The counted figures put the accesses counted in the simulator, at the corner's Liberty energies, in place of the timer's access term.
+
+The busy scene is the busiest that the ring sustains without drops. Its generator (``model/gen_busy_scene.py``) writes a seeding frame and seven frames in which every block below the top strip changes and codes at width 1, so each record is 2,000 words (992 slots and the map). Records of 2,016 words still committed in the bench, and records of 2,032 words were dropped every other frame. The busy figures are those of the seven busy frames alone, taken as the difference between the whole run and a run of its seeding frame. Its pixels change in about half of their bits every beat, twice as often as the workload's, so its logic power is an upper figure for a real scene.
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - corner
+     - sign-off's measure (mW)
+     - counted (mW)
+     - leakage (mW)
+   * - workload
+     - typical, 1.20 V, 25 C
+     - 16.78
+     - 23.87
+     - 0.011
+   * - workload
+     - fast, 1.32 V, -40 C
+     - 21.04
+     - 29.97
+     - 0.025
+   * - workload
+     - slow, 1.08 V, 125 C
+     - 14.07
+     - 19.95
+     - 0.058
+   * - bench ``random`` run
+     - typical
+     - 18.73
+     - 25.42
+     - 0.012
+   * - busy frames
+     - typical
+     - 35.95
+     - 45.48
+     - 0.011
+   * - busy frames
+     - fast
+     - 45.52
+     - 57.91
+     - 0.025
+   * - busy frames
+     - slow
+     - 29.95
+     - 37.98
+     - 0.058
+
+Leakage is highest at the slow corner, at 125 C, and even there it is below 0.5% of the power. The fast corner draws the most, about 25% above the typical corner, because of its 1.32 V supply. The heat-planning figure of 25.6 mW covers the workload at the typical corner only. A scene as busy as the ring allows draws about 45 mW counted at the typical corner and 58 mW at the fast corner, and the die's thermal plan should take the scene it expects from these. The bench's ``random`` run drops frames and holds the drain on purpose, so it is not a sustained scene.
 
 Metal fill and density
 ----------------------

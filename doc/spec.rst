@@ -245,6 +245,8 @@ The SRAMs are 784.5 um wide with every signal pin on the Metal2 bottom edge, and
 
 Each wrapper's read register stands in the channel beside its macro's ``A_DOUT`` pins, with its read flag and clock gate at the middle of the pin edge. The SRAM read path takes most of the cycle (6.8 ns at slow for the 512x64), so the wire from ``A_DOUT`` to the register must stay short, and the wire from the register on to the logic in the band has a whole cycle. The burst store's even and odd write registers each feed one macro of the south pair and one of the north pair, so they stand in the drain band between the two channels.
 
+The channels of the strip buffer and burst pairs hold the read registers and nothing else of the logic: the placer runs with them blocked, the read registers and the buffers in front of them are then moved beside their pins, and the blockages are removed for legalization and repair. Left open, the placer filled channel A with logic whose inputs and outputs both lie in the bands, and every such net crossed the channel's mouth twice. The background channel stays open, since the compare and update sit there beside the background store's read registers.
+
 Each column stands 15 um off its side edge. No vertical signal layer crosses a macro (Metal5 runs east-west and Metal1 to Metal4 are blocked), so a net from the outer end of a channel to the band beyond the next macro would otherwise detour some 2 mm around it. The escape is narrower than a strip that takes cells, so it carries wires only, and the die is widened at the same area, which makes the outline 1.64:1.
 
 The west column holds the strip buffers and the background store around the ingress band, level with the pixel pins, with the background compare in the background channel. The east column holds the burst store around the drain band, level with the drain pins. The keep-out for the TSV field is an explicit rectangle of about 15% of the outline, centred east-west between the columns with its centre north of the die centre. It is narrower than the gap by a routing corridor on each side, sized from the nets that pass (about 130 um each), which gives roughly 570 x 960 um. The coder, packer and allocator sit south of it, so the data flows west to east along the south half, and the north channels reach the south band through the corridors.
@@ -257,7 +259,7 @@ Signals route on Metal1 to Metal5. The core grid uses Metal1 rails, TopMetal1 st
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. No vertical layer crosses a macro, so a branch that joined a channel to the band beyond its macro would run round the macro's end, which the tree builder does not foresee. Every clock pin in a channel therefore hangs on one tap buffer at the channel's mouth, the end that faces the middle of the die, and the tree behind the tap stays inside the channel. The registers of each clock must arrive within 0.40 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
+The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. No vertical layer crosses a macro, so a branch that joined a channel to the band beyond its macro would run round the macro's end, which the tree builder does not foresee. Every clock pin in a channel therefore hangs on one tap buffer at the channel's mouth, the end that faces the middle of the die, and the tree behind the tap stays inside the channel. A gated clock whose gate stands in a band and which has registers in a channel gets a tap of its own at the mouth. The taps are fixed once placed, because the tree builder otherwise draws them toward the middle of their channels, where the branch to them crosses the lower macro. The registers of each clock must arrive within 0.40 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
 
 Every group of registers that shares an enable in the RTL sits behind a ``clock_gate`` wrapper, which also takes the gated registers' share of the tree off the free clock. Registers that load every cycle (the pixel input register, the region sums) and counters or flags of five bits or fewer stay on the free clock, because a gate costs about as much as it would save there. The clock report gives the share of registers behind a gate for each clock.
 
@@ -684,7 +686,7 @@ Changes for release 2.1
 
 - Quadrant accumulator inputs. Each point's adder output now reaches the 32 columns through four groups of eight, and a group sees it only while the beat being written is in that group and in the point's half of the block (upper points in rows 0 to 3, lower points in rows 4 to 7). Otherwise the group's inputs are held at zero. A column's clock gate opens only for such a beat, so every value that a column takes is unchanged. Assertions state that a column's gate opens only in a beat of its half and group (``upper_input_live``, ``lower_input_live``) and that a group that holds no written column stays at zero (``group_input_held``). The last guards the power saving itself, since a group left live changes no value that the bench can see. The equivalence tool proved the block equal to release 2.0's RTL at the ports from a reset of both domains, with ``scan_en`` at 0 (R11). With ``scan_en`` free the proof fails, as it must: ``scan_en`` opens every gate, and the held columns then take zero where 2.0's took the adder output. In the netlist those registers take their scan inputs in shift mode, so the difference has no function to break.
 - Skipped background write-back. A block whose four means equal the stored word writes nothing back, since the update would give the same word: with the mean equal to the background, the difference and the borrow are zero at any averaging weight. A seeding frame always writes. The test compares a copy of the mean register (``skip_mean``, loaded with ``region_mean``; 48 registers at four points, 37 at three and 26 at two) with each bank's own registered read word. The mean register's nets get no new load, and each read register's output gets one. The decision is made in the compare cycle and reaches the bank's enable and write registers, which are registered one cycle ahead of the macro as before, so the macro pins still see registers only and the bank schedule is unchanged: a skipped write-back leaves its bank idle in the cycle that it would have used, and a held one is not affected. Three assertions cover it: a skipped update equals the stored word (``skip_keeps_word``), the copy equals the mean (``skip_copy_equal``), and a block whose means equal the stored word is not written back (``skip_taken``). The first form compared ``region_mean`` with the selected bank word and cost 1.85 ns on the significance path at placement, because synthesis merged the equality into the threshold compare. The second, with per-bank compares on the shared mean register, cost 0.9 ns on the compare-and-update. The copy removed both (R11). The equivalence tool did not decide this change, so the locked bench and the assertions are its cover.
-- Layout. Global routing keeps 0.40 of Metal3 back instead of 0.45, for the mouth of channel A, which the changed netlist crossed with 610 nets against 515 tracks. The ECO round gives a slow net between a channel and the band beyond its macro a buffer at the channel's mouth, because the repair places its buffers on the straight line across the macro and the routed net stays over the slew limit.
+- Layout. The strip buffer and burst channels are blocked while the placer runs, so that only the read registers and the repairs stand in them, and the read registers stand beside their own ``A_DOUT`` pins again (see Floorplan). The channel clock taps are fixed at the mouths, and gated branches that reach into a channel get taps of their own (see Clock tree). Global routing keeps its planned 0.5 of Metal3 back. The ECO round gives a slow net between a channel and the band beyond its macro a buffer at the channel's mouth, because the repair places its buffers on the straight line across the macro and the routed net stays over the slew limit. R11's trial had lowered the Metal3 reserve to 0.40 for the mouth of channel A, and the closing layout of R12 found the cause in the packer registers that the placer had put in the channel.
 
 Routed trial
 ~~~~~~~~~~~~
@@ -726,8 +728,16 @@ The two RTL changes and the layout changes were built from the RTL to GDS by the
      - 0.358
      - 2,348
      - 32,829
+   * - release 2.1 (R12)
+     - 16.777
+     - 23.868
+     - +0.558
+     - +0.102
+     - 0.178 by the clock report (the ``clk`` registers' spread at slow)
+     - 1,408
+     - 30,502
 
-The changes save 1.410 mW (7.6%) by sign-off's measure and 2.13 mW counted, 129.2 pJ a cycle against 139.8. At 8.47 ns the same layout draws 15.261 mW with setup +1.093 ns, which the clock ratio gives within 0.05% (15.253 mW). The savings of the two RTL changes add up to 1.81 mW; the rest went the other way with the new placement: the tree with 2.0's settings took 0.305 mW more than 2.0's, and hold buffers 0.046 mW more. Hold repair on the new placement took 5,092 buffers, most of them on register-to-register paths between gated branches (``final_sum`` to ``mean_sum`` and to its new copy, the context registers), where the tree put the capture branch late at the fast corner. They take 5.47% of the cell area, within the 8% budget (2.71% in 2.0), and are left to the closing layout of release 2.1.
+The changes save 1.410 mW (7.6%) by sign-off's measure and 2.13 mW counted, 129.2 pJ a cycle against 139.8. At 8.47 ns the same layout draws 15.261 mW with setup +1.093 ns, which the clock ratio gives within 0.05% (15.253 mW). The savings of the two RTL changes add up to 1.81 mW; the rest went the other way with the new placement: the tree with 2.0's settings took 0.305 mW more than 2.0's, and hold buffers 0.046 mW more. Hold repair on the new placement took 5,092 buffers, most of them on register-to-register paths into the background channel (``final_sum`` to ``mean_sum`` and to its new copy, the context registers). The closing layout of release 2.1 found the cause in the channel clock taps, which the tree builder had moved from the channel mouths to the middle of the channels, so that the branches to them crossed a macro (R12). With the taps fixed, release 2.1 takes 1,408 hold buffers (1.57% of the cell area) and draws 16.777 mW at 7.5 ns.
 
 Budget for release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~

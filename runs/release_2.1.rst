@@ -1,0 +1,92 @@
+Frame store release 2.1
+=======================
+
+Release 2.1 is the 133 MHz grade with its power cut by two RTL changes and a new layout, signed off within the grade's locked budget of 18.1 mW in the workload at 7.5 ns. The function, the register map and ``ID`` (0x4653_0204) are those of release 2.0, and the locked bench is unchanged. The outline, pins, pin order, keep-out and supply straps are those of release 1.0, so the die takes 2.1 as a drop-in for 2.0. The one layout is signed off against the grade's limits at 7.5 ns (``signoff/frame_store_133.toml``) and against the specification's limits at 8.47 ns (``signoff/frame_store.toml``). The power work is recorded in R11, the closing layout and its sign-off in R12.
+
+What changed since 2.0
+----------------------
+
+- The quadrant accumulators' inputs are held at zero outside the written column group, so 1,536 accumulator registers no longer see their data pins follow the shared adder on every beat. The equivalence tool proved the block equal to 2.0's RTL from a reset of both domains with ``scan_en`` at 0.
+- A background write-back whose means equal the stored word is skipped. The bank schedule is unchanged. The equivalence tool left this change undecided, and the locked bench and three assertions cover it.
+- Layout: the SRAM read registers stand beside their own ``A_DOUT`` pins again, the strip buffer and burst channels hold no other logic, the channel clock taps stay at the channel mouths, and global routing keeps its planned Metal3 reserve (R12).
+
+What the die gains is a cooler block and more timing margin at the same period: 1.86 mW less by sign-off's figure and 2.58 mW less counted in the workload at 7.5 ns, and 0.36 ns more setup slack on the path that limits the grade.
+
+Figures
+-------
+
+Slacks are sign-off's, at the slow corner for setup and the worst corner for hold. Power is in the locked workload at the typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 2.0 (R09, R10)
+     - release 2.1 (R12)
+   * - setup slack at 7.5 ns
+     - +0.194 ns
+     - +0.558 ns
+   * - setup slack at 8.47 ns
+     - +1.164 ns
+     - +1.528 ns
+   * - hold slack, every mode and corner
+     - +0.122 ns
+     - +0.102 ns
+   * - power at 7.5 ns, sign-off's figure (budget 18.1 mW)
+     - 18.634 mW
+     - 16.777 mW
+   * - power at 7.5 ns, SRAM accesses counted (heat plan 25.6 mW)
+     - 26.443 mW
+     - 23.868 mW
+   * - power at 8.47 ns, sign-off's figure (the specification's 16.1 mW, not locked)
+     - 16.507 mW
+     - 14.864 mW
+   * - power at 8.47 ns, counted
+     - about 23.4 mW
+     - 21.142 mW
+   * - static IR drop, worst rail
+     - 0.043% at 7.5 ns
+     - 0.040% at 7.5 ns, 0.035% at 8.47 ns
+   * - placed instances without fill
+     - 32,051
+     - 30,502
+   * - cell area
+     - 641,911 um2
+     - 635,129 um2
+   * - hold buffers
+     - 2.71% of the cell area (2,439)
+     - 1.57% (1,408)
+   * - ``clk`` insertion delay and register spread, slow
+     - 1.713 ns, 0.258 ns
+     - 1.712 ns, 0.178 ns
+   * - SRAM clock lead over the register mean, slow
+     - 0.42 to 0.51 ns
+     - 0.50 to 0.62 ns
+   * - functional flops on the scan chains
+     - 5,727 of 5,727
+     - 5,775 of 5,775
+   * - pixels a cycle in the workload
+     - 8.0
+     - 8.0
+   * - mutants caught, all and control
+     - 30 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+
+Hand-off set
+------------
+
+``make views`` writes the 2.1 set to build/views/, with the same files as release 2.0: GDS, abstract, netlist, Liberty at slow and fast, SPEF at slow and fast, an SDC for each mode and the scan order (see Frame store release 1.0, Hand-off set). Each corner's timing view is written in a session of its own that knows only that corner. The views check reads the set back and holds the abstract equal to 1.0's apart from the pins' antenna figures. The Frame store integration notes, sections Release 2.1 and Power of release 2.1, give what changed for the die.
+
+Known limitations
+-----------------
+
+Those of release 2.0 stand, except that global routing now converges with the planned Metal3 reserve. 2.1 adds these:
+
+- Sign-off's power figure reads the SRAM accesses low. Its timer takes ``A_MEN``, ``A_WEN`` and ``A_REN`` as independent and reads the accesses at 4.76 mW, where the Liberty energies times the counted accesses give 11.85 mW. The locked budget binds on sign-off's figure, and the die must plan heat with the counted one (23.868 mW in the workload, held to 25.6 mW by ``make signoff``).
+- The workload is light. A scene as busy as the ring sustains draws about 45 mW counted at the typical corner and 58 mW at the fast corner (estimates, Frame store integration notes).
+- The skipped background write-back is not proved equal to release 2.0 by the equivalence tool, which stopped undecided. The locked bench and the assertions ``skip_keeps_word``, ``skip_copy_equal`` and ``skip_taken`` are its cover.
+- Mutant 3 (``u_quad_accum.group_live[0]`` stuck at 1) survives sign-off's mutant runs, which read the RTL without assertions. It changes power only, and the assertion ``group_input_held`` catches it in the simulator.
+- The pins' antenna figures changed on 188 of 240 pins against 1.0's. The die's antenna check must be run with the 2.1 abstract.
+- No second placement of the closing netlist was measured, so the layout-to-layout spread of its power is known only from R11's estimate of 0.53 mW.
+
+Not checked: the metal density rules, and the die-level antenna ratios of the changed pins.
