@@ -258,7 +258,7 @@ Release 2.1
 
 Release 2.1 is the 133 MHz grade with two power changes in the RTL and a new layout, and the die takes it in place of 2.0 as it took 2.0 in place of 1.x. The function, the register map and ``ID`` (0x4653_0204) are those of 2.0, and so are the outline, the keep-out, the supply straps and every pin, which the views check holds to the 1.0 abstract. The pins' antenna figures are new again: 188 of the 240 pins differ from 1.0's, so the die's antenna check must be run with the 2.1 abstract. The timing views and SDC files are written at 7.5 ns, and the layout is signed off at 8.47 ns too. The changes inside the block are in the Frame store specification, section Power.
 
-The clock tree is new and shorter than 2.0's, since its channel taps now stay at the channel mouths. Its figures on the signed layout (``make clock-report``, run R12):
+The clock tree is new. Its channel taps now stay at the channel mouths, and its registers spread less than 2.0's. Its figures on the signed layout (``make clock-report``, run R12):
 
 .. list-table::
    :header-rows: 1

@@ -259,7 +259,7 @@ Signals route on Metal1 to Metal5. The core grid uses Metal1 rails, TopMetal1 st
 Clock tree
 ~~~~~~~~~~
 
-The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. No vertical layer crosses a macro, so a branch that joined a channel to the band beyond its macro would run round the macro's end, which the tree builder does not foresee. Every clock pin in a channel therefore hangs on one tap buffer at the channel's mouth, the end that faces the middle of the die, and the tree behind the tap stays inside the channel. A gated clock whose gate stands in a band and which has registers in a channel gets a tap of its own at the mouth. The taps are fixed once placed, because the tree builder otherwise draws them toward the middle of their channels, where the branch to them crosses the lower macro. The registers of each clock must arrive within 0.40 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
+The clock enters at the south edge near the middle and is built as a trunk to the two macro columns and the middle band, with the SRAM clock pins on a separate branch clocked 0.4 to 0.8 ns ahead of the registers at the slow corner. The library's fanout limit of 8 binds the tree too. No vertical layer crosses a macro, so a branch that joined a channel to the band beyond its macro would run round the macro's end, which the tree builder does not foresee. Every clock pin in a channel therefore hangs on one tap buffer at the channel's mouth, the end that faces the middle of the die, and the tree behind the tap stays inside the channel. A gated clock whose gate stands in a band and which has registers in a channel gets a tap of its own at the mouth. The taps are fixed once placed, because the tree builder otherwise draws them toward the middle of their channels, where the branch to them crosses the lower macro. A gate that stands in a channel keeps its whole branch, which in release 2.1 reaches a few registers just outside the background channel's mouth, with no macro between. The registers of each clock must arrive within 0.40 ns of each other at slow, and the project's clock report checks this together with the SRAM lead.
 
 Every group of registers that shares an enable in the RTL sits behind a ``clock_gate`` wrapper, which also takes the gated registers' share of the tree off the free clock. Registers that load every cycle (the pixel input register, the region sums) and counters or flags of five bits or fewer stay on the free clock, because a gate costs about as much as it would save there. The clock report gives the share of registers behind a gate for each clock.
 
@@ -735,7 +735,7 @@ The two RTL changes and the layout changes were built from the RTL to GDS by the
      - +0.102
      - 0.178 by the clock report (the ``clk`` registers' spread at slow)
      - 1,408
-     - 30,502
+     - 30,504
 
 The changes save 1.410 mW (7.6%) by sign-off's measure and 2.13 mW counted, 129.2 pJ a cycle against 139.8. At 8.47 ns the same layout draws 15.261 mW with setup +1.093 ns, which the clock ratio gives within 0.05% (15.253 mW). The savings of the two RTL changes add up to 1.81 mW; the rest went the other way with the new placement: the tree with 2.0's settings took 0.305 mW more than 2.0's, and hold buffers 0.046 mW more. Hold repair on the new placement took 5,092 buffers, most of them on register-to-register paths into the background channel (``final_sum`` to ``mean_sum`` and to its new copy, the context registers). The closing layout of release 2.1 found the cause in the channel clock taps, which the tree builder had moved from the channel mouths to the middle of the channels, so that the branches to them crossed a macro (R12). With the taps fixed, release 2.1 takes 1,408 hold buffers (1.57% of the cell area) and draws 16.777 mW at 7.5 ns.
 

@@ -49,7 +49,7 @@ Slacks are sign-off's, at the slow corner for setup and the worst corner for hol
      - 0.040% at 7.5 ns, 0.035% at 8.47 ns
    * - placed instances without fill
      - 32,051
-     - 30,502
+     - 30,504
    * - cell area
      - 641,911 um2
      - 635,129 um2

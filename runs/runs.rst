@@ -156,3 +156,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 673,768
      - Power of the 133 MHz grade
+   * - R12
+     - de44301 to 246b2f7
+     - the closing layout of release 2.1 to GDS, views and both configurations with ``--record``, SIGNOFF PASS; release run on a clean clone
+     - +0.558 at 7.5 ns (16.777 mW), +1.528 at 8.47 ns
+     - 0
+     - +0.102
+     - 0 with Metal3 at 0.50 (R11's placement with fixed taps overflowed at 0.40)
+     - 0
+     - 635,129
+     - Release 2.1: the closing layout of the 133 MHz grade
