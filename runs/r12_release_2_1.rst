@@ -249,6 +249,8 @@ A clean clone of the release commit 246b2f7, beside the project's lock and with 
 
 The own checks gave the lines of the working build above, and each missed on its bad inputs again.
 
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of baa7ba3, which adds only records and documents to the release commit, in 6 min 37 s: the lock, design, bench, coverage and mutants on the grade's configuration (29 of 30 and 19 of 20), the bench on the 118 MHz configuration, every bench test in the four-state simulator and at 2 and 3 background points, the assertion self-test, the flow through placement with the floorplan, pin and scan checks, a scan shift through every chain, the placed netlist proved EQUIVALENT, and the early checks.
+
 Not run or not checked
 ----------------------
 
