@@ -1,24 +1,29 @@
-// The burst store holds the 2,048-word ring in four 512x64 banks, interleaved by
-// word so that bank = address bits 1:0 and row = bits 10:2. Every bank input is
+// The burst store holds the ring in four banks, 2,048 words in 512x64 banks or
+// 4,096 words in 1024x64 banks, interleaved by word so that bank = address bits
+// 1:0 and row = the bits above. Every bank input is
 // registered one cycle ahead, from the allocator's writes and the drain's read of
 // the next word, and a packer write always takes its bank while the read waits.
 // The read enable is registered for both outcomes of this cycle's FIFO pop and
 // picked after the registers by fifo_freed, which gives the drain its one-cycle-late
 // return of freed entries.
-module burst_store (
+module burst_store #(
+  parameter int RING_WORDS = 2048,
+  localparam int ADDRESS_BITS = $clog2(RING_WORDS),
+  localparam int ROW_BITS = ADDRESS_BITS - 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
   input  logic [1:0]  store_count,
-  input  logic [10:0] store_address,
+  input  logic [ADDRESS_BITS-1:0] store_address,
   input  logic [63:0] store_data0,
   input  logic [63:0] store_data1,
 
   input  logic        fetch_request,
   input  logic        fetch_room,
   input  logic        fifo_freed,
-  input  logic [10:0] fetch_address,
+  input  logic [ADDRESS_BITS-1:0] fetch_address,
   output logic        fetch_issue,
   output logic [63:0] fetch_data
 );
@@ -66,17 +71,17 @@ module burst_store (
 
   // Rows
   // Only bank 0 can take the second word of a pair in the next row.
-  logic [8:0] store_row;
-  logic [8:0] wrapped_row;
-  logic [8:0] bank_row [4];
+  logic [ROW_BITS-1:0] store_row;
+  logic [ROW_BITS-1:0] wrapped_row;
+  logic [ROW_BITS-1:0] bank_row [4];
 
-  assign store_row = store_address[10:2];
-  assign wrapped_row = store_row + 9'd1;
+  assign store_row = store_address[ADDRESS_BITS-1:2];
+  assign wrapped_row = store_row + 1'b1;
 
   for (genvar b = 0; b < 4; b++) begin : g_row
-    logic       row_clk;
-    logic [8:0] write_row;
-    logic [8:0] row;
+    logic                row_clk;
+    logic [ROW_BITS-1:0] write_row;
+    logic [ROW_BITS-1:0] row;
 
     if (b == 0) begin : g_wrap
       assign write_row = (first_bank == 2'd3) ? wrapped_row : store_row;
@@ -92,7 +97,7 @@ module burst_store (
     );
 
     always_ff @(posedge row_clk) begin
-      row <= write_next[b] ? write_row : fetch_address[10:2];
+      row <= write_next[b] ? write_row : fetch_address[ADDRESS_BITS-1:2];
     end
 
     assign bank_row[b] = row;
@@ -129,9 +134,25 @@ module burst_store (
   end
 
   // Banks
+  // The bank wrapper follows FRAME_STORE_RING_4K, as the ring size does, so
+  // that the banks' instance names are the same in both builds.
   logic [63:0] bank_data [4];
 
+`ifdef FRAME_STORE_RING_4K
+  localparam int BANK_ROWS = 1024;
+`else
+  localparam int BANK_ROWS = 512;
+`endif
+
+  initial begin
+    banks_hold_ring: assert (4 * BANK_ROWS == RING_WORDS);
+  end
+
+`ifdef FRAME_STORE_RING_4K
+  sram_1024x64 u_bank0 (
+`else
   sram_512x64 u_bank0 (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -142,7 +163,11 @@ module burst_store (
     .read_data  (bank_data[0])
   );
 
+`ifdef FRAME_STORE_RING_4K
+  sram_1024x64 u_bank1 (
+`else
   sram_512x64 u_bank1 (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -153,7 +178,11 @@ module burst_store (
     .read_data  (bank_data[1])
   );
 
+`ifdef FRAME_STORE_RING_4K
+  sram_1024x64 u_bank2 (
+`else
   sram_512x64 u_bank2 (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),
@@ -164,7 +193,11 @@ module burst_store (
     .read_data  (bank_data[2])
   );
 
+`ifdef FRAME_STORE_RING_4K
+  sram_1024x64 u_bank3 (
+`else
   sram_512x64 u_bank3 (
+`endif
     .clk        (clk),
     .rst_n      (rst_n),
     .scan_en    (scan_en),

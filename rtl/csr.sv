@@ -5,7 +5,8 @@
 // been seen to rise and fall, because the request synchronizer starts from 0
 // and may then pick up a request that the bridge is about to fail.
 module csr #(
-  parameter int BG_POINTS = 4
+  parameter int BG_POINTS = 4,
+  parameter int RING_WORDS = 2048
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,7 +26,7 @@ module csr #(
   input  logic        commit_event,
   input  logic        overflow_event,
   input  logic        slot_event,
-  input  logic [11:0] ring_level,
+  input  logic [$clog2(RING_WORDS):0] ring_level,
   output logic [15:0] cfg_thresh0,
   output logic [15:0] cfg_thresh1,
   output logic [15:0] cfg_thresh2,
@@ -49,7 +50,9 @@ module csr #(
   localparam logic [11:0] SLOT_COUNT_ADDRESS = 12'h030;
   localparam logic [11:0] RING_LEVEL_ADDRESS = 12'h034;
 
-  localparam logic [31:0] ID_VALUE = {16'h4653, 8'h02, 8'(BG_POINTS)};
+  // ID: bits 15:12 give the ring (0 for 2,048 words, 1 for 4,096), 11:8 the version
+  localparam logic [3:0] RING_CODE = 4'(RING_WORDS / 4096);
+  localparam logic [31:0] ID_VALUE = {16'h4653, RING_CODE, 4'h2, 8'(BG_POINTS)};
 
   localparam int COUNTERS = 5;
   localparam int FRAME = 0;
@@ -141,7 +144,7 @@ module csr #(
       OVERFLOW_COUNT_ADDRESS[11:2]: read_value = count[OVERFLOW];
       MALFORMED_COUNT_ADDRESS[11:2]: read_value = count[MALFORMED];
       SLOT_COUNT_ADDRESS[11:2]: read_value = count[SLOT];
-      RING_LEVEL_ADDRESS[11:2]: read_value = {20'd0, ring_level};
+      RING_LEVEL_ADDRESS[11:2]: read_value = 32'(ring_level);
       default: read_value = '0;
     endcase
   end

@@ -3,18 +3,22 @@
 // entry drives the east pins. drn_ready pops the FIFO at once, while the read
 // decision learns of the freed entry only through the registered fifo_freed, so
 // the FIFO count plus the reads in flight never exceeds four.
-module drain (
+module drain #(
+  parameter int RING_WORDS = 2048,
+  // Pointers carry the wrap bit above the word address
+  localparam int RING_BITS = $clog2(RING_WORDS) + 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
 
-  input  logic [11:0] commit,
-  output logic [11:0] tail,
+  input  logic [RING_BITS-1:0] commit,
+  output logic [RING_BITS-1:0] tail,
 
   output logic        fetch_request,
   output logic        fetch_room,
   output logic        fifo_freed,
-  output logic [10:0] fetch_address,
+  output logic [RING_BITS-2:0] fetch_address,
   input  logic        fetch_issue,
   input  logic [63:0] fetch_data,
 
@@ -25,10 +29,10 @@ module drain (
 
   // Tail
   logic        tail_clk;
-  logic [11:0] tail_next;
+  logic [RING_BITS-1:0] tail_next;
 
-  assign tail_next = fetch_issue ? tail + 12'd1 : tail;
-  assign fetch_address = tail_next[10:0];
+  assign tail_next = fetch_issue ? tail + 1'b1 : tail;
+  assign fetch_address = tail_next[RING_BITS-2:0];
   assign fetch_request = tail_next != commit;
 
   clock_gate u_tail_gate (
@@ -42,7 +46,7 @@ module drain (
     if (!rst_n) begin
       tail <= '0;
     end else begin
-      tail <= tail + 12'd1;
+      tail <= tail + 1'b1;
     end
   end
 

@@ -1,6 +1,14 @@
 // Frame store top level: units, reset synchronizers and the APB crossing
+// The ring holds 2,048 words in four 512x64 banks, or 4,096 words in four
+// 1024x64 banks in a build that defines FRAME_STORE_RING_4K, which each
+// configuration's design description sets.
 module frame_store #(
-  parameter int BG_POINTS = 4
+  parameter int BG_POINTS = 4,
+`ifdef FRAME_STORE_RING_4K
+  parameter int RING_WORDS = 4096
+`else
+  parameter int RING_WORDS = 2048
+`endif
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +34,10 @@ module frame_store #(
   input  logic [8:0]  scan_in,
   output logic [8:0]  scan_out
 );
+
+  // Ring pointers carry one bit above the word address, so that a full ring
+  // and an empty one differ.
+  localparam int RING_BITS = $clog2(RING_WORDS) + 1;
 
   // Resets
   logic core_rst_n;
@@ -70,7 +82,7 @@ module frame_store #(
   logic        commit_event;
   logic        overflow_event;
   logic        slot_event;
-  logic [11:0] ring_level;
+  logic [RING_BITS-1:0] ring_level;
 
   // Address bits 1:0 and data bits 31:16 reach no register.
   apb_bridge u_apb_bridge (
@@ -97,7 +109,8 @@ module frame_store #(
   );
 
   csr #(
-    .BG_POINTS (BG_POINTS)
+    .BG_POINTS  (BG_POINTS),
+    .RING_WORDS (RING_WORDS)
   ) u_csr (
     .clk               (clk),
     .rst_n             (core_rst_n),
@@ -350,20 +363,22 @@ module frame_store #(
   );
 
   // Ring allocation, burst store and drain
-  logic [11:0] ring_tail;
-  logic [11:0] ring_commit;
+  logic [RING_BITS-1:0] ring_tail;
+  logic [RING_BITS-1:0] ring_commit;
   logic [1:0]  store_count;
-  logic [10:0] store_address;
+  logic [RING_BITS-2:0] store_address;
   logic [63:0] store_data0;
   logic [63:0] store_data1;
   logic        fetch_request;
   logic        fetch_room;
   logic        fifo_freed;
-  logic [10:0] fetch_address;
+  logic [RING_BITS-2:0] fetch_address;
   logic        fetch_issue;
   logic [63:0] fetch_data;
 
-  slot_alloc u_slot_alloc (
+  slot_alloc #(
+    .RING_WORDS (RING_WORDS)
+  ) u_slot_alloc (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -391,7 +406,9 @@ module frame_store #(
     .ring_level     (ring_level)
   );
 
-  burst_store u_burst_store (
+  burst_store #(
+    .RING_WORDS (RING_WORDS)
+  ) u_burst_store (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
@@ -407,7 +424,9 @@ module frame_store #(
     .fetch_data    (fetch_data)
   );
 
-  drain u_drain (
+  drain #(
+    .RING_WORDS (RING_WORDS)
+  ) u_drain (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),

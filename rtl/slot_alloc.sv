@@ -4,7 +4,11 @@
 // head. A reservation or slot that does not fit drops the frame, which returns
 // the head to the commit pointer and discards the frame's later items until its
 // end (counted as an overflow) or its abort (counted by the ingress).
-module slot_alloc (
+module slot_alloc #(
+  parameter int RING_WORDS = 2048,
+  // Pointers carry the wrap bit above the word address
+  localparam int RING_BITS = $clog2(RING_WORDS) + 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -21,25 +25,25 @@ module slot_alloc (
   input  logic        pk_end,
   input  logic        pk_abort,
 
-  input  logic [11:0] tail,
+  input  logic [RING_BITS-1:0] tail,
   input  logic        fetch_issue,
-  output logic [11:0] commit,
+  output logic [RING_BITS-1:0] commit,
 
   output logic [1:0]  store_count,
-  output logic [10:0] store_address,
+  output logic [RING_BITS-2:0] store_address,
   output logic [63:0] store_data0,
   output logic [63:0] store_data1,
 
   output logic        commit_event,
   output logic        overflow_event,
   output logic        slot_event,
-  output logic [11:0] ring_level
+  output logic [RING_BITS-1:0] ring_level
 );
 
   // Allocator state
   logic        frame_open;
   logic        frame_dropped;
-  logic [11:0] head;
+  logic [RING_BITS-1:0] head;
 
   assign ring_level = head - tail;
 
@@ -49,7 +53,7 @@ module slot_alloc (
   // fits in 16 free words, which leaves a 5-bit compare at the end of the cycle.
   logic [4:0]  request_words;
   logic [4:0]  needed_words;
-  logic [11:0] free_words;
+  logic [RING_BITS-1:0] free_words;
   logic        fits;
   logic        request;
   logic        grow;
@@ -58,8 +62,8 @@ module slot_alloc (
 
   assign request_words = pk_start ? 5'd16 : {1'b0, pk_slot_len};
   assign needed_words = request_words - {4'd0, fetch_issue};
-  assign free_words = 12'd2048 - ring_level;
-  assign fits = (free_words[11:4] != 8'd0) | (free_words[4:0] >= needed_words);
+  assign free_words = RING_BITS'(RING_WORDS) - ring_level;
+  assign fits = (free_words[RING_BITS-1:4] != '0) | (free_words[4:0] >= needed_words);
 
   assign request = pk_start | (pk_slot & frame_open);
   assign grow = request & fits;
@@ -99,7 +103,7 @@ module slot_alloc (
     end else if (rewind) begin
       head <= commit;
     end else begin
-      head <= head + {7'd0, request_words};
+      head <= head + RING_BITS'(request_words);
     end
   end
 
@@ -127,7 +131,7 @@ module slot_alloc (
   // that did not fit, are discarded.
   logic [1:0]  slot_words;
   logic        words_clk;
-  logic [10:0] write_pointer;
+  logic [RING_BITS-2:0] write_pointer;
   logic [3:0]  write_left;
 
   assign slot_words = (write_left != 4'd0) ? pk_wr_count : 2'd0;
@@ -151,18 +155,18 @@ module slot_alloc (
 
   always_ff @(posedge words_clk) begin
     if (slot_taken) begin
-      write_pointer <= head[10:0];
+      write_pointer <= head[RING_BITS-2:0];
     end else begin
-      write_pointer <= write_pointer + {9'd0, slot_words};
+      write_pointer <= write_pointer + (RING_BITS-1)'(slot_words);
     end
   end
 
   // Writes to the banks
   logic        map_write;
-  logic [10:0] map_address;
+  logic [RING_BITS-2:0] map_address;
 
   assign map_write = pk_map & frame_open;
-  assign map_address = commit[10:0] + {7'd0, pk_map_index};
+  assign map_address = commit[RING_BITS-2:0] + (RING_BITS-1)'(pk_map_index);
   assign store_count = map_write ? 2'd1 : slot_words;
   assign store_address = pk_map ? map_address : write_pointer;
   assign store_data0 = pk_map ? pk_map_data : pk_wr_data0;
@@ -183,7 +187,7 @@ module slot_alloc (
 
   // Ring invariants
   ring_order: assert property (@(posedge clk) disable iff (!rst_n)
-    (12'(commit - tail) <= ring_level) && (ring_level <= 12'd2048));
+    (RING_BITS'(commit - tail) <= ring_level) && (ring_level <= RING_BITS'(RING_WORDS)));
   closed_at_commit: assert property (@(posedge clk) disable iff (!rst_n)
     !frame_open |-> (head == commit));
 
