@@ -8,8 +8,8 @@ EQ_HINTS ?= $(SYNTH_DIR)/stages
 EQ_BUDGET ?= 1200
 EQ_RTL_FILES ?= $(RTL_FILES)
 EQ_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-EQ_MACRO_LIBERTY = $(foreach size,256x64 512x64,\
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_slow_1p08V_125C.lib)
+EQ_MACRO_LIBERTY = $(foreach macro,$(DESIGN_MACROS),\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 # A candidate with stitched chains (EQ_SCAN = 1) is compared in functional mode. scan_en is held
 # at 0 and the scan outputs are taken off both designs.
@@ -25,7 +25,7 @@ EQ_RESET ?= 0
 equivalence: $(EQ_CANDIDATE)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top frame_store -G BG_POINTS=$(BG_POINTS) --lib $(EQ_LIBERTY) \
+	$(GATESYN) ref --top frame_store -G BG_POINTS=$(BG_POINTS) $(addprefix -D,$(RTL_DEFINES)) --lib $(EQ_LIBERTY) \
 	$(addprefix --lib ,$(EQ_MACRO_LIBERTY)) $(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) \
 	--findings $(EQ_DIR)/in/findings.txt -o $(EQ_DIR)/in/ref.v $(EQ_RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 \
 	|| { cat $(EQ_DIR)/ref.log; exit 1; }

@@ -4,10 +4,10 @@
 LAYPNR ?= laypnr
 PYTHON ?= python3
 PICTURE_PYTHON ?= $(or $(PYTHON_EXE),/opt/eda/bin/python)
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_DIR)/frame_store.v
 PNR_SDC ?= constraints/frame_store.sdc
-PNR_SCRIPTS := flow/settings.tcl flow/setup.tcl flow/scan.tcl
+PNR_SCRIPTS := flow/settings.tcl $(LAYOUT_SETTINGS) flow/setup.tcl flow/scan.tcl
 # --no-guess stops a stage at a constraint that matches nothing or is dropped.
 PNR_FLAGS ?= --no-guess
 PLACED_DEF := $(PNR_DIR)/3_place.def
@@ -19,7 +19,8 @@ LAYOUT_PICTURE ?= $(PNR_DIR)/layout.png
 PNR_THREADS := 4
 ROUTE_THREADS := 8
 PNR_ENV = NETLIST=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) RESULTS_DIR=$(abspath $(PNR_DIR)) \
-	ROUTE_THREADS=$(ROUTE_THREADS)
+	ROUTE_THREADS=$(ROUTE_THREADS) LAYOUT_SETTINGS=$(abspath $(LAYOUT_SETTINGS)) MACRO_MASTERS="$(DESIGN_MACROS)" \
+	DONT_USE_FILE=$(abspath $(SETUP_DIR)/dont_use.txt) PIN_REFERENCE=$(abspath $(PIN_REFERENCE))
 
 # Runs one stage under the end checks that suit it (check_run), keeps its log and
 # wall time, and on a failure shows the log's tail and removes the stage's
@@ -127,9 +128,9 @@ $(PNR_DIR)/$(SIGNED_STAGE).def $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_
 # exceptions that end inside the block, the bounded clock crossings, and so
 # errs on the tight side (LPN-0006). The end checks of a view session leave
 # timing out. Logs and run scripts go beside the views, in VIEWS_RUN_DIR, so
-# that build/views holds the hand-off set alone.
-VIEWS_DIR ?= build/views
-VIEWS_RUN_DIR ?= build/views_run
+# that the views folder holds the hand-off set alone.
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_RUN_DIR ?= $(BUILD)/views_run
 VIEW_NAMES := abstract scan slow fast func shift capture
 VIEW_MODES := func shift capture
 VIEW_CORNERS := slow fast
@@ -169,7 +170,7 @@ $(VIEWS_DIR)/frame_store_%.spef: $(call content,flow/parasitics.tcl flow/setting
 # The delivered set read back in clean sessions, first in the router as a
 # timer for each corner, then against the signed DEF and the RTL. The check
 # must also miss on an abstract whose keep-out is open on TopMetal2.
-VIEWS_CHECK_DIR ?= build/views_check
+VIEWS_CHECK_DIR ?= $(BUILD)/views_check
 VIEWS_SAME_ABSTRACT ?=
 VIEWS_CHECK_ARGS = --views $(VIEWS_DIR) --def $(PNR_DIR)/$(SIGNED_STAGE).def \
 	--timer $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timer_$(corner).log) \

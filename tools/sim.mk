@@ -1,4 +1,6 @@
-# Bench runs under the Poppy simulator (four-state), one log per run
+# Bench runs under the Poppy simulator (four-state), one log per run. Each run takes the
+# defines of the layout's design description, the RTL's and the bench's.
+SIM_DEFINES = $(addprefix +define+,$(RTL_DEFINES) $(BENCH_DEFINES))
 BENCH_TESTS ?= workload worst_strip overflow malformed backpressure config core_reset apb_reset registers vectors \
 	abort_coding reset_coding flag_drop flag_clear flag_drop_with_clear flag_core_reset flag_apb_reset
 POPPY_SEED ?= 1
@@ -8,7 +10,7 @@ bench: $(foreach test,$(BENCH_TESTS),$(BUILD)/bench/$(test).log)
 
 $(BUILD)/bench/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f $(GRADE_DESIGN))
 	mkdir -p $(BUILD)/bench
-	poppy sim -f tb/bench.f --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	poppy sim -f tb/bench.f $(SIM_DEFINES) --top frame_store_tb --seed $(POPPY_SEED) +test=$* +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
@@ -23,7 +25,7 @@ bench-points: $(foreach points,$(POINTS_COUNTS),$(foreach test,$(POINTS_TESTS),$
 
 $(BUILD)/bench_points/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f $(GRADE_DESIGN))
 	mkdir -p $(dir $@)
-	poppy sim -f tb/bench.f +define+BG_POINTS=$(*D) --top frame_store_tb --seed $(POPPY_SEED) +test=$(*F) +seed=$(POINTS_SEED) +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
+	poppy sim -f tb/bench.f $(SIM_DEFINES) +define+BG_POINTS=$(*D) --top frame_store_tb --seed $(POPPY_SEED) +test=$(*F) +seed=$(POINTS_SEED) +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	tail -n 1 $@.run | grep -qx 'BENCH PASS' || { tail -20 $@.run; exit 1; }
 	grep -m 1 ' background points' $@.run
 	mv $@.run $@
@@ -39,7 +41,7 @@ assert-selftest: $(foreach case,$(ASSERT_CASES),tests/cases/assert_$(case).sed)
 	  for file in $(RTL); do sed -f tests/cases/assert_$$case.sed $$file > $$dir/$$file; done; \
 	  if diff -rq rtl $$dir/rtl > /dev/null; then echo "assert_$$case.sed changed nothing"; exit 1; fi; \
 	  sed 's|^-y rtl$$|-y '$$dir/rtl'|' tb/bench.f > $$dir/bench.f; \
-	  status=0; poppy sim -f $$dir/bench.f --top frame_store_tb --seed $(POPPY_SEED) +test=workload \
+	  status=0; poppy sim -f $$dir/bench.f $(SIM_DEFINES) --top frame_store_tb --seed $(POPPY_SEED) +test=workload \
 	    +period_ns=$(CLK_PERIOD) > $$dir/sim.log 2>&1 || status=$$?; \
 	  if test $$status -eq 0 || ! grep -q 'ProcAssertFail' $$dir/sim.log; then echo "$$case: not caught"; exit 1; fi; \
 	  echo "$$case: $$(grep -m 1 ProcAssertFail $$dir/sim.log)"; \
@@ -53,7 +55,7 @@ POWER_COUNTERS := tb/sram_access_count.sv tb/bg_skip_count.sv
 
 $(BUILD)/power/access/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f $(GRADE_DESIGN))
 	mkdir -p $(dir $@)
-	poppy sim -f tb/bench.f $(POWER_COUNTERS) --top frame_store_tb --seed $(POPPY_SEED) $(or $(POWER_SCENE_$*),+test=$*) \
+	poppy sim -f tb/bench.f $(SIM_DEFINES) $(POWER_COUNTERS) --top frame_store_tb --seed $(POPPY_SEED) $(or $(POWER_SCENE_$*),+test=$*) \
 	  +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	grep -qx 'BENCH PASS' $@.run || { tail -20 $@.run; exit 1; }
 	test $$(grep -c '^SRAM_ACCESS ' $@.run) -eq 8 && grep -q '^BG_WRITEBACK ' $@.run || { tail -20 $@.run; exit 1; }
@@ -63,7 +65,7 @@ $(BUILD)/power/access/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.
 # scene's bench plusargs. The SAIF holds the block's nets and not the pins of its cells. A run
 # that fails or does not pass the bench stops the recipe.
 ACTIVITY_SIM_TIMEOUT := 1800
-scene_activity = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL -nospecify $(GATE_MODELS) $(2) \
+scene_activity = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) -nospecify $(GATE_MODELS) $(2) \
 	tb/frame_store_ref_pkg.sv tb/frame_store_tb.sv > $(1)/files.f && status=0 && \
 	{ timeout $(ACTIVITY_SIM_TIMEOUT) poppy sim -f $(1)/files.f --top frame_store_tb --seed $(POPPY_SEED) \
 	  --threads $(GATE_SIM_THREADS) $(3) +period_ns=$(CLK_PERIOD) --activity $(1)/activity.saif \
@@ -72,12 +74,12 @@ scene_activity = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL -nospecify $(
 
 # Gate-level runs under the simulator, with the kit's cell and SRAM models and no timing
 GATE_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/,sg13g2_udp.v sg13g2_stdcell.v) \
-	$(foreach model,core_behavioral_bm_bist 256x64_c2_bm_bist 512x64_c2_bm_bist,\
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(model).v)
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(foreach macro,$(DESIGN_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v)
 GATE_SIM_THREADS := 4
 GATE_SIM_TIMEOUT := 600
-SCAN_DIR ?= build/scan
-XCHECK_DIR ?= build/xcheck
+SCAN_DIR ?= $(BUILD)/scan
+XCHECK_DIR ?= $(BUILD)/xcheck
 SCAN_NETLIST ?= $(PLACED_NETLIST)
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 XCHECK_SYNTH_NETLIST ?= $(SYNTH_DIR)/frame_store.v

@@ -5,8 +5,8 @@ GATESYN ?= gatesyn
 BG_POINTS ?= 4
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 SYNTH_SDC ?= constraints/frame_store.sdc
-SYNTH_DIR ?= build/synth
-SETUP_DIR ?= build/setup
+SYNTH_DIR ?= $(BUILD)/synth
+SETUP_DIR ?= $(BUILD)/setup
 SYNTH_UNITS ?= pix_ingress quad_accum strip_buffer bg_update block_coder slot_packer \
 	slot_alloc burst_store drain apb_bridge csr
 SYNTH_LIBERTY = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -29,6 +29,7 @@ $(SYNTH_DIR)/frame_store.v: $(call content,$(RTL_FILES) $(SYNTH_SDC) tools/synth
 	rm -rf $(SYNTH_DIR)/stages $@
 	mkdir -p $(SYNTH_DIR)
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" BG_POINTS=$(BG_POINTS) \
+	RTL_DEFINES="$(RTL_DEFINES)" MACROS="$(DESIGN_MACROS)" \
 	APPROVED_CELLS=$(SETUP_DIR)/approved_cells.txt \
 	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl flat > $(SYNTH_DIR)/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -41,6 +42,7 @@ $(SYNTH_DIR)/frame_store.v: $(call content,$(RTL_FILES) $(SYNTH_SDC) tools/synth
 $(SYNTH_DIR)/counts.txt: $(SYNTH_DIR)/frame_store.v
 	mkdir -p $(SYNTH_DIR)/units
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) RTL_FILES="$(RTL_FILES)" BG_POINTS=$(BG_POINTS) \
+	RTL_DEFINES="$(RTL_DEFINES)" MACROS="$(DESIGN_MACROS)" \
 	APPROVED_CELLS=$(SETUP_DIR)/approved_cells.txt SYNTH_UNITS="$(SYNTH_UNITS)" \
 	$(GATESYN) tools/synth.tcl units > $(SYNTH_DIR)/units/synth.log 2>&1 \
 	|| { tail -20 $(SYNTH_DIR)/units/synth.log; exit 1; }

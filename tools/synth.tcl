@@ -6,7 +6,7 @@ if {$style ni {flat units}} {
 }
 set out $::env(SYNTH_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set macros $::env(MACROS)
 
 # Libraries, macros last
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
@@ -44,7 +44,11 @@ set_keep_registers
 
 # Sources
 set sources $::env(RTL_FILES)
-read_rtl -top frame_store -parameter BG_POINTS=$::env(BG_POINTS) {*}$sources
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define [expr {[string first = $define] < 0 ? "$define=1" : $define}]
+}
+read_rtl -top frame_store -parameter BG_POINTS=$::env(BG_POINTS) {*}$defines {*}$sources
 
 # Units kept apart for the count by unit
 if {$style eq "units"} {
