@@ -4,11 +4,42 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 TOP := frame_store
-BUILD := build
 THREADS ?= 4
 RTL := $(sort $(wildcard rtl/*.sv))
 
 export PDK_ROOT ?= /opt/pdk
+
+# Layouts
+# Main builds two layouts, each in a build folder of its own: the 2,048-word
+# ring of release 2.1 (RING=2k, the default), signed off against the 133 MHz
+# grade's limits and the specification's 118 MHz limits, and the 4,096-word
+# derivative (RING=4k), signed off at 118 MHz. The core clock period that
+# synthesis and layout aim at, the ring's defines and the macros are read from
+# the layout's design description; nothing in the flow names a period or a ring
+# size of its own. The floorplan places every pin by the committed 1.0 abstract:
+# the 2,048-word layout where 1.0 has it, as a drop-in, and the derivative on the
+# same edges and layers and in the same order, at the places its own outline gives.
+RING ?= 2k
+PIN_REFERENCE := tests/reference/frame_store_1.0_abstract.lef
+ifeq ($(RING),2k)
+BUILD := build
+GRADE_DESIGN := design_133.json
+SIGNOFF_CONFIG := signoff/$(TOP)_133.toml
+SPEC_CONFIG := signoff/$(TOP).toml
+VIEWS_SAME_ABSTRACT := $(PIN_REFERENCE)
+FLOORPLAN_PINS := --pins $(PIN_REFERENCE)
+else ifeq ($(RING),4k)
+BUILD := build/4k
+GRADE_DESIGN := design_4k.json
+SIGNOFF_CONFIG := signoff/$(TOP)_4k.toml
+SPEC_CONFIG :=
+VIEWS_SAME_ABSTRACT :=
+FLOORPLAN_PINS := --pin-order $(PIN_REFERENCE)
+else
+$(error RING must be 2k or 4k)
+endif
+LAYOUT_SETTINGS := flow/layout_$(RING).tcl
+FLOORPLAN_FLAGS ?= --settings flow/settings.tcl --settings $(LAYOUT_SETTINGS) $(FLOORPLAN_PINS)
 
 # Stages redo when the content of a committed input changes, not its date:
 # they depend on a checksum stamp of each input, which is rewritten only when
@@ -21,25 +52,19 @@ $(STAMP_DIR)/%.md5: % FORCE
 .PHONY: FORCE
 FORCE:
 
-# Main builds release 2.0, the 133 MHz grade. Its layout is signed off against
-# the grade's limits and against the specification's 118 MHz limits. The core
-# clock period that synthesis and layout aim at is read from the grade's design
-# description; nothing in the flow names a period of its own.
-SIGNOFF_CONFIG := signoff/$(TOP)_133.toml
-SPEC_CONFIG := signoff/$(TOP).toml
-GRADE_DESIGN := design_133.json
+design_field = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); \
+	[value := value.get(key) or [] for key in sys.argv[2:]]; print(" ".join(map(str, value)) if isinstance(value, list) else value)' $(GRADE_DESIGN) $(1))
 CLK_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(GRADE_DESIGN))
 ifeq ($(CLK_PERIOD),)
 $(error the core clock period could not be read from $(GRADE_DESIGN))
 endif
 export CLK_PERIOD
-
-# The die takes each release as a drop-in for 1.0. The floorplan places every
-# pin as the committed 1.0 abstract has it, and the views check holds the new
-# abstract equal to it, antenna figures aside.
-PIN_REFERENCE := tests/reference/frame_store_1.0_abstract.lef
-VIEWS_SAME_ABSTRACT := $(PIN_REFERENCE)
-FLOORPLAN_FLAGS ?= --pins $(PIN_REFERENCE)
+RTL_DEFINES := $(call design_field,defines)
+BENCH_DEFINES := $(call design_field,bench defines)
+DESIGN_MACROS := $(call design_field,macros)
+ifeq ($(DESIGN_MACROS),)
+$(error the macros could not be read from $(GRADE_DESIGN))
+endif
 
 include tools/synth.mk
 include tools/equivalence.mk

@@ -44,6 +44,7 @@
       "sync": false
     }
   ],
+  "defines": [],
   "bench": {
     "top": "frame_store_tb",
     "files": [
@@ -71,7 +72,8 @@
       "+test=reset_coding"
     ],
     "defines": [
-      "FUNCTIONAL"
+      "FUNCTIONAL",
+      "BENCH_RING_WORDS=2048"
     ],
     "timescale": "1ns/1ps"
   },

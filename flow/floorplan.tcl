@@ -125,6 +125,7 @@ proc macro_size {inst} {
 set placements {}
 lassign [macro_size [dict get $macros BG1]] macro_width bg_height
 lassign [macro_size [dict get $macros SB1]] macro_width sb_height
+lassign [macro_size [dict get $macros BURST1]] macro_width burst_height
 set west_x [expr {$core_x0 + [snap $side_escape $site_width up]}]
 set east_x [expr {$core_x0 + [snap [expr {$core_width - $macro_width - $side_escape}] $site_width]}]
 
@@ -136,12 +137,12 @@ dict set placements SB0 [list $west_x $core_y0 MX]
 set y [expr {$core_y0 + [snap [expr {$sb_height + [dict get $channels sb]}] $row_height up]}]
 dict set placements SB1 [list $west_x $y R0]
 
-set y [expr {$core_y0 + [snap [expr {$core_height - $bg_height}] $row_height]}]
+set y [expr {$core_y0 + [snap [expr {$core_height - $burst_height}] $row_height]}]
 dict set placements BURST3 [list $east_x $y R0]
-set y [expr {$core_y0 + [snap [expr {$y - [dict get $channels burst_b] - $bg_height - $core_y0}] $row_height]}]
+set y [expr {$core_y0 + [snap [expr {$y - [dict get $channels burst_b] - $burst_height - $core_y0}] $row_height]}]
 dict set placements BURST2 [list $east_x $y MX]
 dict set placements BURST0 [list $east_x $core_y0 MX]
-set y [expr {$core_y0 + [snap [expr {$bg_height + [dict get $channels burst_a]}] $row_height up]}]
+set y [expr {$core_y0 + [snap [expr {$burst_height + [dict get $channels burst_a]}] $row_height up]}]
 dict set placements BURST1 [list $east_x $y R0]
 
 dict for {role placement} $placements {
@@ -155,7 +156,7 @@ check_macros
 
 set west_top [expr {[lindex [dict get $placements SB1] 1] + $sb_height}]
 set west_bottom [lindex [dict get $placements BG0] 1]
-set east_top [expr {[lindex [dict get $placements BURST1] 1] + $bg_height}]
+set east_top [expr {[lindex [dict get $placements BURST1] 1] + $burst_height}]
 set east_bottom [lindex [dict get $placements BURST2] 1]
 puts [format "Ingress band %.2f to %.2f um, drain band %.2f to %.2f um" $west_top $west_bottom $east_top $east_bottom]
 
@@ -240,17 +241,24 @@ foreach {x0 x1} [list $core_x0 $west_x [expr {$east_x + $macro_width}] $core_x1]
 }
 
 # Pins
-# Every signal pin stands where release 1.0 put it, on the same layer, so
-# that the die takes each release as a drop-in. The places are read from the
-# 1.0 abstract. In 1.0 the pixel pins were set to face the ingress band, the
-# drain pins the drain band and the rest the south edge between the columns,
-# with the clock in the middle.
+# On the 2,048-word ring every signal pin stands where release 1.0 put it, on
+# the same layer, so that the die takes each release as a drop-in. The places
+# are read from the 1.0 abstract. In 1.0 the pixel pins were set to face the
+# ingress band, the drain pins the drain band and the rest the south edge
+# between the columns, with the clock in the middle. The derivative keeps each
+# pin's edge, layer and order and moves the groups with the new outline: the
+# pixel and south groups keep their spacing and are centred on the ingress band
+# and between the columns, and the drain pins close up to every other track
+# so that all 66 stand level with the narrower drain band.
 set reference_pins [dict create]
 set pin_name ""
 set pin_use ""
 set pin_layer ""
+set reference_size {}
 foreach line [split [read_file $pin_reference] "\n"] {
-  if {[regexp {^  PIN (\S+)$} $line -> name]} {
+  if {[regexp {^  SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+    set reference_size [list $width $height]
+  } elseif {[regexp {^  PIN (\S+)$} $line -> name]} {
     set pin_name $name
     set pin_use ""
   } elseif {[regexp {^    USE (\S+) ;} $line -> use]} {
@@ -262,6 +270,65 @@ foreach line [split [read_file $pin_reference] "\n"] {
       error "pin $pin_name has more than one shape in $pin_reference"
     }
     dict set reference_pins $pin_name [list $pin_layer $x0 $y0 $x1 $y1]
+  }
+}
+
+if {$pin_placement eq "edges"} {
+  lassign $reference_size reference_width reference_height
+  set edge_pins {west {} east {} south {}}
+  dict for {name pin} $reference_pins {
+    lassign $pin layer x0 y0 x1 y1
+    if {$x0 <= 0.001} {
+      dict lappend edge_pins west $name
+    } elseif {$x1 >= $reference_width - 0.001} {
+      dict lappend edge_pins east $name
+    } elseif {$y0 <= 0.001} {
+      dict lappend edge_pins south $name
+    } else {
+      error "pin $name of $pin_reference is on no west, east or south edge"
+    }
+  }
+  proc pin_centre {pin axis} {
+    lassign $pin layer x0 y0 x1 y1
+    return [expr {$axis eq "x" ? ($x0 + $x1) / 2.0 : ($y0 + $y1) / 2.0}]
+  }
+  proc group_middle {pins names axis} {
+    set centres [lmap name $names {pin_centre [dict get $pins $name] $axis}]
+    return [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2.0}]
+  }
+
+  set track_y 0.42
+  set track_x 0.48
+  set shift [snap [expr {($west_top + $west_bottom) / 2.0 - [group_middle $reference_pins [dict get $edge_pins west] y]}] \
+    [expr {2 * $track_y}]]
+  foreach name [dict get $edge_pins west] {
+    lassign [dict get $reference_pins $name] layer x0 y0 x1 y1
+    dict set reference_pins $name [list $layer $x0 [expr {$y0 + $shift}] $x1 [expr {$y1 + $shift}]]
+  }
+
+  set shift [snap [expr {($gap_x0 + $gap_x1) / 2.0 - [group_middle $reference_pins [dict get $edge_pins south] x]}] $track_x]
+  foreach name [dict get $edge_pins south] {
+    lassign [dict get $reference_pins $name] layer x0 y0 x1 y1
+    dict set reference_pins $name [list $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1]
+  }
+
+  set drain_pitch [expr {2 * $track_y}]
+  set drain_names [lsort -command [list apply {{pins a b} {
+    expr {[pin_centre [dict get $pins $a] y] < [pin_centre [dict get $pins $b] y] ? -1 : 1}
+  }} $reference_pins] [dict get $edge_pins east]]
+  set drain_span [expr {([llength $drain_names] - 1) * $drain_pitch}]
+  if {$drain_span > $east_bottom - $east_top} {
+    error [format "%d drain pins need %.2f um, the drain band is %.2f um" [llength $drain_names] $drain_span \
+      [expr {$east_bottom - $east_top}]]
+  }
+  set first [snap [expr {($east_top + $east_bottom - $drain_span) / 2.0}] $track_y]
+  set east_shift [expr {$die_width - $reference_width}]
+  foreach name $drain_names {
+    lassign [dict get $reference_pins $name] layer x0 y0 x1 y1
+    set half [expr {($y1 - $y0) / 2.0}]
+    dict set reference_pins $name [list $layer [expr {$x0 + $east_shift}] [expr {$first - $half}] \
+      [expr {$x1 + $east_shift}] [expr {$first + $half}]]
+    set first [expr {$first + $drain_pitch}]
   }
 }
 
@@ -284,7 +351,12 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "Pins: [dict size $reference_pins] placed as in the release 1.0 abstract"
+if {$pin_placement eq "edges"} {
+  puts [format "Pins: %d placed on the release 1.0 abstract's edges and in its order, drain pins at %.2f um" \
+    [dict size $reference_pins] $drain_pitch]
+} else {
+  puts "Pins: [dict size $reference_pins] placed as in the release 1.0 abstract"
+}
 
 # Scan flops
 # Swapped before the power grid is built, and before the constraints are read,

@@ -116,7 +116,6 @@ dict for {role macro} $macros {
 set drain_x0 [microns [[[dict get $macros BURST1] getBBox] xMin]]
 set drain_y0 [microns [[[dict get $macros BURST1] getBBox] yMax]]
 set drain_y1 [microns [[[dict get $macros BURST2] getBBox] yMin]]
-set write_columns 8
 set write_pitch 10.0
 set write_registers {}
 foreach inst [$block getInsts] {
@@ -124,6 +123,9 @@ foreach inst [$block getInsts] {
     lappend write_registers $inst
   }
 }
+# Eight columns, or more where the block would fill over half of the band's rows
+set band_rows [expr {int(($drain_y1 - $drain_y0) / $row_height)}]
+set write_columns [expr {max(8, int(ceil(double([llength $write_registers]) / max(1, $band_rows / 2))))}]
 set write_rows [expr {([llength $write_registers] + $write_columns - 1) / $write_columns}]
 set first_y [expr {($drain_y0 + $drain_y1) / 2.0 - $write_rows * $row_height / 2.0}]
 set index 0

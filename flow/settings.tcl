@@ -28,7 +28,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
-set macro_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}
+set macro_masters [setting_from_env MACRO_MASTERS {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist}]
 set macro_lefs [lmap master $macro_masters {string cat $sram_dir/lef/$master.lef}]
 set slow_libs [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 foreach master $macro_masters {
@@ -38,7 +38,7 @@ set fast_libs [list $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13
 foreach master $macro_masters {
   lappend fast_libs $sram_dir/lib/${master}_fast_1p32V_m55C.lib
 }
-set dont_use_file $project_dir/build/setup/dont_use.txt
+set dont_use_file [setting_from_env DONT_USE_FILE $project_dir/build/setup/dont_use.txt]
 set rc_script $platform_dir/setRC.tcl
 set site CoreSite
 
@@ -64,9 +64,6 @@ set corridor_width 130.0
 # macro detour some 2 mm around it (1.5 ns of slew on one such net). The escape
 # is narrower than the strips that get cells, so it carries wires only.
 set side_escape 15.0
-# Outline fixed at RTL freeze from the approved-list netlist of commit f73730c
-# (526,230 um2 of cells after scan replacement, 1,086,975 um2 of SRAM)
-set frozen_outline {2457.12 1500.66}
 set macro_halo 5.0
 
 # Blocked strips narrower than this are left without cells
@@ -88,9 +85,13 @@ set spare_prefix spare_
 # Routing
 set signal_layers Metal2-Metal5
 set keepout_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
-set pin_reference $project_dir/tests/reference/frame_store_1.0_abstract.lef
+set pin_reference [setting_from_env PIN_REFERENCE $project_dir/tests/reference/frame_store_1.0_abstract.lef]
 
 # Placement and timing
 set place_density 0.60
 set ocv_derate 0.05
 set setup_uncertainty 0.25
+
+# Settings of one layout: the 2,048-word ring or the 4,096-word derivative
+set layout_settings [setting_from_env LAYOUT_SETTINGS $flow_dir/layout_2k.tcl]
+source $layout_settings

@@ -117,16 +117,17 @@ proc dbu {microns} {
 }
 
 # Macros by role: master and the instance name of the wrapper around each
-# macro. Flat netlists use ".", "/" or escaped names as separators.
+# macro. Flat netlists use ".", "/" or escaped names as separators. The burst
+# banks are 512x64 on the 2,048-word ring and 1024x64 on the 4,096-word one.
 set macro_roles {
   SB0    RM_IHPSG13_1P_256x64_c2_bm_bist {u_strip_buffer[./\\]+u_buffer0[./\\]+u_macro}
   SB1    RM_IHPSG13_1P_256x64_c2_bm_bist {u_strip_buffer[./\\]+u_buffer1[./\\]+u_macro}
   BG0    RM_IHPSG13_1P_512x64_c2_bm_bist {u_bg_update[./\\]+u_bank0[./\\]+u_macro}
   BG1    RM_IHPSG13_1P_512x64_c2_bm_bist {u_bg_update[./\\]+u_bank1[./\\]+u_macro}
-  BURST0 RM_IHPSG13_1P_512x64_c2_bm_bist {u_burst_store[./\\]+u_bank0[./\\]+u_macro}
-  BURST1 RM_IHPSG13_1P_512x64_c2_bm_bist {u_burst_store[./\\]+u_bank1[./\\]+u_macro}
-  BURST2 RM_IHPSG13_1P_512x64_c2_bm_bist {u_burst_store[./\\]+u_bank2[./\\]+u_macro}
-  BURST3 RM_IHPSG13_1P_512x64_c2_bm_bist {u_burst_store[./\\]+u_bank3[./\\]+u_macro}
+  BURST0 RM_IHPSG13_1P_(512|1024)x64_c2_bm_bist {u_burst_store[./\\]+u_bank0[./\\]+u_macro}
+  BURST1 RM_IHPSG13_1P_(512|1024)x64_c2_bm_bist {u_burst_store[./\\]+u_bank1[./\\]+u_macro}
+  BURST2 RM_IHPSG13_1P_(512|1024)x64_c2_bm_bist {u_burst_store[./\\]+u_bank2[./\\]+u_macro}
+  BURST3 RM_IHPSG13_1P_(512|1024)x64_c2_bm_bist {u_burst_store[./\\]+u_bank3[./\\]+u_macro}
 }
 
 proc find_macros {} {
@@ -140,7 +141,7 @@ proc find_macros {} {
   foreach {role master pattern} $::macro_roles {
     set matches {}
     foreach inst $blocks {
-      if {[[$inst getMaster] getName] eq $master && [regexp "^${pattern}\$" [$inst getName]]} {
+      if {[regexp "^${master}\$" [[$inst getMaster] getName]] && [regexp "^${pattern}\$" [$inst getName]]} {
         lappend matches $inst
       }
     }

@@ -1,18 +1,8 @@
-# Frame store: the sign-off settings that both grades share. Each grade's
+# Frame store: the sign-off settings that every configuration shares, both
+# grades of the 2,048-word ring and the 4,096-word derivative. Each
 # configuration includes its own limits file and this one, which includes no
-# limits, so that one clock period alone binds in each.
-
-# The release 2.0 layout, signed against both grades' limits
-[files]
-synth = "build/synth/frame_store.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+# limits, so that one clock period alone binds in each, and names its own
+# layout and macros.
 
 # Drivers and loads of every port, from the interface specification
 [[timing.port]]

@@ -1,8 +1,20 @@
-# Frame store, release 2.0 layout, signed off against the 133 MHz grade (7.5 ns).
+# Frame store, 2,048-word layout, signed off against the 133 MHz grade (7.5 ns).
 # The constraints take the core clock period from each mode's CLK_PERIOD; the
 # bench runs at the period of this configuration's design description.
 include = ["signoff/frame_store_133.limits.toml", "signoff/frame_store.common.toml"]
 design = "design_133.json"
+
+# The 2,048-word layout, signed against both grades' limits
+[files]
+synth = "build/synth/frame_store.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,67 @@
+# Frame store, 4K ring derivative: the specification's limits for sign-off.
+# Every limit is that of the 118 MHz specification. The outline joins these
+# limits at the derivative's RTL freeze.
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+
+[timing]
+
+# Core clock in functional mode
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 8.47
+uncertainty_ns = [0.05, 0.25]
+
+# APB clock in functional mode, asynchronous to clk
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.25]
+
+# Scan shift and capture run both clocks at 25 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
+
+# Pixel ingress, west edge
+[[timing.port]]
+name = "pix_*"
+modes = ["func"]
+input_ns = [0.0, 4.2]
+
+# Drain, east edge: outputs and drn_ready
+[[timing.port]]
+name = "drn_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+
+# APB, south edge, against pclk
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal2"
+
+# Power is judged in the whole sustained workload run, functional mode
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Sustained workload: FIGURE pixels_per_cycle
+[[goal]]
+figure = "bench_pixels_per_cycle"
+min = 8.0

@@ -1,0 +1,36 @@
+# Frame store, 4,096-word ring derivative, signed off against its own limits at
+# the specification's 118 MHz (8.47 ns). The constraints take the core clock
+# period from each mode's CLK_PERIOD; the bench runs at the period of this
+# configuration's design description.
+include = ["signoff/frame_store_4k.limits.toml", "signoff/frame_store.common.toml"]
+design = "design_4k.json"
+
+# The derivative's layout, in a build folder of its own
+[files]
+synth = "build/4k/synth/frame_store.v"
+def = "build/4k/pnr/final.def"
+gds = "build/4k/pnr/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "func", CLK_PERIOD = "8.47" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "shift", CLK_PERIOD = "8.47" }
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/frame_store.sdc"]
+vars = { SIGNOFF_MODE = "capture", CLK_PERIOD = "8.47" }
