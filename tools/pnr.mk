@@ -217,10 +217,13 @@ hold-area: scripts/hold_area.py $(PNR_DIR)/$(SIGNED_STAGE).v
 	fi
 	grep '^MISS' $(PNR_DIR)/hold_area_bad.txt
 
-# Register arrival spread, insertion delay and SRAM lead of the routed tree;
-# the check must also miss on an SRAM clocked late.
+# Register arrival spread, insertion delay and SRAM lead of the routed tree,
+# and the clock branches that cross a macro; the checks must also miss on an
+# SRAM clocked late and on a channel tap moved beyond two macros.
 CLOCK_STAGE ?= $(SIGNED_STAGE)
-clock-report: scripts/clock_report.tcl $(PNR_DIR)/$(CLOCK_STAGE).odb
+CROSSING_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(DESIGN_MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+clock-report: scripts/clock_report.tcl scripts/clock_crossing.py tests/cases/clock_tap_moved.sed $(PNR_DIR)/$(CLOCK_STAGE).odb
 	$(PNR_ENV) STAGE=$(CLOCK_STAGE) ARRIVALS=$(abspath $(PNR_DIR))/clock_arrivals.txt $(LAYPNR) -no_init \
 	  -threads $(PNR_THREADS) $(PNR_FLAGS) $(TWO_CORNER_FLAGS) -exit scripts/clock_report.tcl > $(PNR_DIR)/clock_report.log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/clock_report.log; exit 1; }
@@ -229,6 +232,13 @@ clock-report: scripts/clock_report.tcl $(PNR_DIR)/$(CLOCK_STAGE).odb
 	  echo "clock_report.tcl passed an SRAM clocked late"; exit 1; \
 	fi
 	grep '^MISS' $(PNR_DIR)/clock_report_bad.txt
+	$(PYTHON) scripts/clock_crossing.py --def $(PNR_DIR)/$(CLOCK_STAGE).def $(CROSSING_LEFS) | tee $(PNR_DIR)/clock_crossing.txt
+	sed -f tests/cases/clock_tap_moved.sed $(PNR_DIR)/$(CLOCK_STAGE).def > $(PNR_DIR)/clock_tap_moved.def
+	! cmp -s $(PNR_DIR)/$(CLOCK_STAGE).def $(PNR_DIR)/clock_tap_moved.def
+	if $(PYTHON) scripts/clock_crossing.py --def $(PNR_DIR)/clock_tap_moved.def $(CROSSING_LEFS) > $(PNR_DIR)/clock_crossing_bad.txt; then \
+	  echo "clock_crossing.py passed a tap moved beyond two macros"; exit 1; \
+	fi
+	grep -m 3 '^MISS' $(PNR_DIR)/clock_crossing_bad.txt
 
 # ECO round on the final database; with no edits it only refills and checks.
 eco: $(PNR_DIR)/7_eco.odb

@@ -142,18 +142,18 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS) scripts/scan_shift.py tb/scan_shift_t
 # Reset from an unknown state on the synthesized and the placed netlist
 reset-xcheck: $(XCHECK_SYNTH_NETLIST) $(XCHECK_PLACED_NETLIST) $(XCHECK_TB) tests/cases/xcheck_no_reset.sed
 	rm -rf $(addprefix $(XCHECK_DIR)/,synth placed no_reset known_start)
-	$(call gate_sim,$(XCHECK_DIR)/synth,$(XCHECK_SYNTH_NETLIST) $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) +period_ns=$(CLK_PERIOD)) && \
+	$(call gate_sim,$(XCHECK_DIR)/synth,$(XCHECK_SYNTH_NETLIST) $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) +ring_words=$(RING_WORDS) +period_ns=$(CLK_PERIOD)) && \
 	$(call gate_pass,$(XCHECK_DIR)/synth,RESET XCHECK)
-	$(call gate_sim,$(XCHECK_DIR)/placed,$(XCHECK_PLACED_NETLIST) $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) +period_ns=$(CLK_PERIOD)) && \
+	$(call gate_sim,$(XCHECK_DIR)/placed,$(XCHECK_PLACED_NETLIST) $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) +ring_words=$(RING_WORDS) +period_ns=$(CLK_PERIOD)) && \
 	$(call gate_pass,$(XCHECK_DIR)/placed,RESET XCHECK)
 	grep -E 'read 0x|samples|PASS' $(XCHECK_DIR)/synth/sim.log $(XCHECK_DIR)/placed/sim.log
 	mkdir -p $(XCHECK_DIR)/no_reset
 	sed -f tests/cases/xcheck_no_reset.sed $(XCHECK_SYNTH_NETLIST) > $(XCHECK_DIR)/no_reset/frame_store.v
 	! cmp -s $(XCHECK_SYNTH_NETLIST) $(XCHECK_DIR)/no_reset/frame_store.v
-	$(call gate_sim,$(XCHECK_DIR)/no_reset,$(XCHECK_DIR)/no_reset/frame_store.v $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) +period_ns=$(CLK_PERIOD)) && \
+	$(call gate_sim,$(XCHECK_DIR)/no_reset,$(XCHECK_DIR)/no_reset/frame_store.v $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) +ring_words=$(RING_WORDS) +period_ns=$(CLK_PERIOD)) && \
 	$(call gate_caught,$(XCHECK_DIR)/no_reset,RESET XCHECK)
 	grep -m 3 ' ns  ' $(XCHECK_DIR)/no_reset/sim.log
 # Flops that start at 0 instead of X must be refused, or a clean result would prove nothing.
-	$(call gate_sim,$(XCHECK_DIR)/known_start,$(XCHECK_SYNTH_NETLIST) $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) +period_ns=$(CLK_PERIOD) -initreg 0) && \
+	$(call gate_sim,$(XCHECK_DIR)/known_start,$(XCHECK_SYNTH_NETLIST) $(XCHECK_TB),reset_xcheck_tb,+bg_points=$(BG_POINTS) +ring_words=$(RING_WORDS) +period_ns=$(CLK_PERIOD) -initreg 0) && \
 	$(call gate_caught,$(XCHECK_DIR)/known_start,RESET XCHECK)
 	grep -m 3 'start' $(XCHECK_DIR)/known_start/sim.log
