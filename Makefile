@@ -26,6 +26,7 @@ BUILD := build
 GRADE_DESIGN := design_133.json
 SIGNOFF_CONFIG := signoff/$(TOP)_133.toml
 SPEC_CONFIG := signoff/$(TOP).toml
+POWER_COUNTED_LIMIT_MW := 25.6
 VIEWS_SAME_ABSTRACT := $(PIN_REFERENCE)
 FLOORPLAN_PINS := --pins $(PIN_REFERENCE)
 else ifeq ($(RING),4k)
@@ -33,6 +34,7 @@ BUILD := build/4k
 GRADE_DESIGN := design_4k.json
 SIGNOFF_CONFIG := signoff/$(TOP)_4k.toml
 SPEC_CONFIG :=
+POWER_COUNTED_LIMIT_MW := 30.0
 VIEWS_SAME_ABSTRACT :=
 FLOORPLAN_PINS := --pin-order $(PIN_REFERENCE)
 else
@@ -61,6 +63,7 @@ endif
 export CLK_PERIOD
 RTL_DEFINES := $(call design_field,defines)
 BENCH_DEFINES := $(call design_field,bench defines)
+RING_WORDS := $(patsubst BENCH_RING_WORDS=%,%,$(filter BENCH_RING_WORDS=%,$(BENCH_DEFINES)))
 DESIGN_MACROS := $(call design_field,macros)
 ifeq ($(DESIGN_MACROS),)
 $(error the macros could not be read from $(GRADE_DESIGN))
@@ -101,24 +104,57 @@ early: place
 bench-signoff-118:
 	signoff run $(SPEC_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-function-118
 
-ci: lock model-test checks-selftest bench-signoff bench-signoff-118 bench bench-points assert-selftest place check-floorplan scan-shift \
-	equivalence-placed early
+# CI: the lock, the model, the own checks' self-tests and the proof of the
+# 2,048-word build against release 2.1, then each layout's bench, coverage,
+# mutants and simulator runs, its placement with the floorplan, pin and scan
+# checks, the proof of the placed netlist and the early sign-off.
+CI_LAYOUT := bench-signoff bench bench-points assert-selftest place check-floorplan scan-shift equivalence-placed early
+ci: lock model-test checks-selftest bench-signoff-118 equivalence-2.1 $(CI_LAYOUT)
+	$(MAKE) RING=4k THREADS=$(THREADS) $(CI_LAYOUT)
+
+# The 2,048-word build against release 2.1: its synthesized netlist, proved equal to
+# main's RTL by make equivalence, is proved equal to the RTL of the release commit too.
+RELEASE_2_1 := 246b2f7
+RELEASE_2_1_RTL := $(BUILD)/release_2.1
+.PHONY: equivalence-2.1
+equivalence-2.1: $(SYNTH_DIR)/frame_store.v
+	test "$(RING)" = 2k
+	rm -rf $(RELEASE_2_1_RTL)
+	mkdir -p $(RELEASE_2_1_RTL)
+	git archive $(RELEASE_2_1) rtl | tar -x -C $(RELEASE_2_1_RTL)
+	$(MAKE) equivalence EQ_DIR=$(RELEASE_2_1_RTL)/eqcheck \
+	EQ_RTL_FILES="$$(ls $(RELEASE_2_1_RTL)/rtl/*.sv | tr '\n' ' ')"
+# The same proof must fail against release 2.1's RTL with another ID
+	mkdir -p $(RELEASE_2_1_RTL)/bad
+	cp -r $(RELEASE_2_1_RTL)/rtl $(RELEASE_2_1_RTL)/bad/
+	sed -f tests/cases/release_id_changed.sed $(RELEASE_2_1_RTL)/rtl/csr.sv > $(RELEASE_2_1_RTL)/bad/rtl/csr.sv
+	! cmp -s $(RELEASE_2_1_RTL)/rtl/csr.sv $(RELEASE_2_1_RTL)/bad/rtl/csr.sv
+	status=0; $(MAKE) equivalence EQ_DIR=$(RELEASE_2_1_RTL)/bad/eqcheck \
+	EQ_RTL_FILES="$$(ls $(RELEASE_2_1_RTL)/bad/rtl/*.sv | tr '\n' ' ')" > $(RELEASE_2_1_RTL)/bad.log 2>&1 || status=$$?; \
+	test $$status -ne 0 && grep -h 'Verdict' $(RELEASE_2_1_RTL)/bad/eqcheck/run.log
 
 # Approved-list conformance of the final netlist and layout
 conformance: $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).def
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).v
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).def
 
-# Every level from a clean checkout to GDS, the sign-off command on both
-# configurations side by side (the 118 MHz log follows the grade's), then the
-# project's own checks on the signed layout and netlist, the power breakdown
-# with its counted limit, and the release bars on the grade's configuration.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv; then run the two
-# configurations one at a time, since both write that file.
+# Every level from a clean checkout to GDS, for both layouts in their own build
+# folders. The 2,048-word layout is signed off on both of its configurations
+# side by side (the 118 MHz log follows the grade's), then come the project's
+# own checks on the signed layout and netlist, the power breakdown with its
+# counted limit, and the release bars on the grade's configuration. The 4K
+# layout follows with its one configuration, the same own checks and its
+# power breakdown. SIGNOFF_FLAGS=--record renews runs/signoff.csv; then run the
+# configurations one at a time, since each writes that file.
 SIGNOFF_FLAGS ?=
-SIGNED_CHECK_VARS = PLACED_DEF=$(PNR_DIR)/$(SIGNED_STAGE).def FLOORPLAN_FLAGS="--routed --pins $(PIN_REFERENCE)" \
+SIGNED_CHECK_VARS = PLACED_DEF=$(PNR_DIR)/$(SIGNED_STAGE).def FLOORPLAN_FLAGS="--routed $(FLOORPLAN_FLAGS)" \
 	SCAN_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v SCAN_BAD_NETLISTS="cut_link inverted_link cross_clock_routed" \
 	SCAN_DIR=$(BUILD)/scan_signed XCHECK_PLACED_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v XCHECK_DIR=$(BUILD)/xcheck_signed
+SIGNED_CHECKS ?= conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
+.PHONY: signed-checks
+signed-checks:
+	$(MAKE) $(SIGNED_CHECKS) $(SIGNED_CHECK_VARS)
+
 signoff: eco gds views
 	status=0; \
 	signoff run $(SPEC_CONFIG) -j 7 $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log 2>&1 & spec=$$!; \
@@ -126,9 +162,18 @@ signoff: eco gds views
 	wait $$spec || status=1; \
 	cat $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log; \
 	test $$status -eq 0
-	$(MAKE) conformance hold-area clock-report check-floorplan scan-shift reset-xcheck $(SIGNED_CHECK_VARS)
-	$(MAKE) power-breakdown POWER_SIGNOFF_DIR=$(BUILD)/signoff/$(TOP)_133
+	$(MAKE) signed-checks
+	$(MAKE) power-breakdown
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
+	$(MAKE) RING=4k signoff-4k
+
+# The derivative's layout, from a clean checkout to GDS, and its sign-off
+.PHONY: signoff-4k
+signoff-4k: eco gds views
+	test "$(RING)" = 4k
+	signoff run $(SIGNOFF_CONFIG) -j 14 $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF_DIR)
+	$(MAKE) RING=4k signed-checks
+	$(MAKE) RING=4k power-breakdown
 
 # The release bars on the signed layout, after make signoff; nothing may be open
 release:
@@ -137,14 +182,12 @@ release:
 # Power of a signed layout by part, from sign-off's power check on the grade's
 # configuration (POWER_SIGNOFF_DIR, by default that of make signoff) and the
 # SRAM accesses counted in the workload run. The total with the accesses counted
-# is held to the heat-planning figure of release 2.1. The same split is then
+# is held to the layout's heat-planning figure (POWER_COUNTED_LIMIT_MW). The same split is then
 # shown failing on a sign-off total that its parts do not add up to, and on a
 # limit just below the counted total.
-POWER_SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)_133
+POWER_SIGNOFF_DIR ?= $(BUILD)/signoff/$(notdir $(basename $(SIGNOFF_CONFIG)))
 POWER_DIR ?= $(BUILD)/power
-POWER_COUNTED_LIMIT_MW ?= 25.6
-SRAM_LIBERTY = $(foreach size,256x64 512x64,\
-	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_$(size)_c2_bm_bist_typ_1p20V_25C.lib)
+SRAM_LIBERTY = $(foreach macro,$(DESIGN_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --instances $(POWER_DIR)/split/instances.tsv \
 	--connections $(POWER_DIR)/split/connections.tsv --access $(POWER_DIR)/access/workload.log \
 	--activity $(POWER_SIGNOFF_DIR)/activity/activity.tcl --liberty $(SRAM_LIBERTY)

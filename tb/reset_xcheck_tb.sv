@@ -133,6 +133,7 @@ module reset_xcheck_tb;
 
   initial begin
     int bg_points;
+    int ring_words;
     logic [31:0] id;
     logic id_error;
     logic [31:0] status;
@@ -140,6 +141,7 @@ module reset_xcheck_tb;
 
     $timeformat(-9, 2, " ns", 12);
     if (!$value$plusargs("bg_points=%d", bg_points)) bg_points = 4;
+    if (!$value$plusargs("ring_words=%d", ring_words)) ring_words = 2048;
 
     // The start must be unknown, or the check proves nothing.
     #1.0;
@@ -164,7 +166,7 @@ module reset_xcheck_tb;
 
     repeat (IDLE_CLK_CYCLES) @(posedge clk);
     apb_read(12'h000, id, id_error);
-    if (id !== (32'h4653_0200 | 32'(bg_points)) || id_error !== 1'b0) begin
+    if (id !== ({16'h4653, 4'(ring_words / 4096), 4'h2, 8'(bg_points)}) || id_error !== 1'b0) begin
       fail($sformatf("ID reads 0x%h with pslverr %b", id, id_error));
     end
 
