@@ -57,14 +57,14 @@ $(PNR_DIR)/3_place.odb: $(call content,flow/place.tcl flow/spares.tcl $(PNR_SCRI
 
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/3_place.odb
 
-$(LAYOUT_PICTURE): $(call content,scripts/layout_picture.py scripts/check_floorplan.py) $(PLACED_DEF)
-	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(PLACED_DEF) -o $@
+$(LAYOUT_PICTURE): $(call content,scripts/layout_picture.py scripts/check_floorplan.py $(LAYOUT_SETTINGS)) $(PLACED_DEF)
+	$(PICTURE_PYTHON) scripts/layout_picture.py --def $(PLACED_DEF) --settings flow/settings.tcl --settings $(LAYOUT_SETTINGS) -o $@
 
 # The check must pass on the placed design and miss on a copy with one macro
 # flipped and on one with a pin moved.
 CHAIN_LIST ?= $(PNR_DIR)/scan_chains.txt
 FLOORPLAN_FLAGS ?=
-FLOORPLAN_BAD_CASES := floorplan_bad floorplan_moved_pin
+FLOORPLAN_BAD_CASES ?= floorplan_bad floorplan_moved_pin
 check-floorplan: $(PLACED_DEF) $(CHAIN_LIST) scripts/check_floorplan.py $(foreach case,$(FLOORPLAN_BAD_CASES),tests/cases/$(case).sed)
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_LIST) $(FLOORPLAN_FLAGS) | tee $(PNR_DIR)/check_floorplan.txt
 	for case in $(FLOORPLAN_BAD_CASES); do \
@@ -181,7 +181,7 @@ check-views: scripts/check_views.py scripts/check_views.tcl $(foreach case,$(VIE
   $(VIEWS_DIR)/frame_store.gds $(VIEWS_DIR)/frame_store.v
 	mkdir -p $(VIEWS_CHECK_DIR)
 	for corner in $(VIEW_CORNERS); do \
-	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) CORNER=$$corner $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit scripts/check_views.tcl \
+	  VIEWS_DIR=$(abspath $(VIEWS_DIR)) CORNER=$$corner MACRO_MASTERS="$(DESIGN_MACROS)" $(LAYPNR) -no_init -threads $(PNR_THREADS) -exit scripts/check_views.tcl \
 	    > $(VIEWS_CHECK_DIR)/timer_$$corner.log 2>&1 || { tail -20 $(VIEWS_CHECK_DIR)/timer_$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/check_views.py $(VIEWS_CHECK_ARGS) | tee $(VIEWS_CHECK_DIR)/check_views.txt
