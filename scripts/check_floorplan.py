@@ -19,6 +19,15 @@ CLOCK_PIN_SPREAD = 0.05           # share of the die width around the middle
 KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 PIN_LAYERS = ["Metal2", "Metal3", "Metal4", "Metal5"]
+# Track axis and pitch of each pin layer, from 0
+PIN_TRACKS = {"Metal2": ("x", 0.48), "Metal3": ("y", 0.42), "Metal4": ("x", 0.48)}
+DRAIN_PIN_PITCH_UM = 0.84
+# Repair and legalization fill some windows past the placement density. On
+# both placed layouts the densest window of the 4K band's size (784.48 um by
+# 17 rows) holds 0.63, and the tolerance adds 0.02 to that for the next run.
+DRAIN_DENSITY_TOLERANCE = 0.05
+DRAIN_CELLS = {"drain unit": r"u_drain[./\\]", "write registers": r"u_burst_store[./\\]+(even|odd)_data"}
+SRAM_MASTERS = ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist"]
 CHAIN_COUNT = 9
 CHAIN_CLOCKS = ["clk"] * 8 + ["pclk"]
 CHAIN_NO_END = re.compile(r"sync.*stage1|core_reset_capture")
@@ -44,6 +53,10 @@ class CheckError(Exception):
 def overlaps(a, b):
     """True where two boxes share area; edges that touch within a nanometre do not count."""
     return a[0] < b[2] - 1e-3 and b[0] < a[2] - 1e-3 and a[1] < b[3] - 1e-3 and b[1] < a[3] - 1e-3
+
+
+def box_area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
 
 
 def statements(text):
@@ -79,6 +92,13 @@ class Layout:
         self.special_wires = []
         self.net_pins = {}
         self.signal_wires = []
+        self.rows = []
+        for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) (\S+) DO (\d+) BY (\d+)(?: STEP (\d+) (\d+))? ;", text, re.M):
+            site, x, y, orient, columns, lines, step_x, step_y = row.groups()
+            self.rows.append((site, self.um(x), self.um(y), orient, int(columns), int(lines),
+                              self.um(step_x or 0), self.um(step_y or 0)))
+        if len(self.rows) != len(re.findall(r"^ROW ", text, re.M)):
+            raise CheckError("%s has ROW statements that could not be read" % path)
         self.read_components(section(text, "COMPONENTS"))
         self.read_pins(section(text, "PINS"))
         self.read_blockages(section(text, "BLOCKAGES"))
@@ -204,6 +224,7 @@ class Library:
         self.kind = {}
         self.pin_direction = {}
         self.pin_boxes = {}
+        self.site = {}
         for path in lef_paths:
             self.read_lef(path)
         self.flops = set()
@@ -224,6 +245,10 @@ class Library:
     def read_lef(self, path):
         with open(path) as handle:
             text = handle.read()
+        for site in re.finditer(r"^SITE\s+(\S+)\n(.*?)^END\s+\1\b", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+) BY ([\d.]+)", site.group(2))
+            if size:
+                self.site[site.group(1)] = (float(size.group(1)), float(size.group(2)))
         for macro in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1\b", text, re.S | re.M):
             name, body = macro.groups()
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
@@ -240,14 +265,59 @@ class Library:
                         self.pin_boxes.setdefault(name, []).append(tuple(float(value) for value in box.groups()))
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Flow settings; a later file overrides an earlier one."""
     settings = {}
+    for path in paths:
+        with open(path) as handle:
+            for line in handle:
+                match = re.match(r"^set (\w+) (\S.*?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
+    return settings
+
+
+def read_abstract_pins(path):
+    """Outline size and the signal pins' layers and boxes of an abstract."""
+    reference = {}
+    size = None
+    name = use = layer = None
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^set (\w+) (\S.*?)\s*$", line)
+            match = re.match(r"  SIZE (\S+) BY (\S+) ;", line)
             if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
-    return settings
+                size = (float(match.group(1)), float(match.group(2)))
+            match = re.match(r"  PIN (\S+)$", line.rstrip())
+            if match:
+                name, use = match.group(1), None
+                continue
+            match = re.match(r"    USE (\S+) ;", line)
+            if match:
+                use = match.group(1)
+            match = re.match(r"      LAYER (\S+) ;", line)
+            if match:
+                layer = match.group(1)
+            match = re.match(r"        RECT +(\S+) (\S+) (\S+) (\S+) ;", line)
+            if match and use in ("SIGNAL", "CLOCK"):
+                if name in reference:
+                    raise CheckError("pin %s has more than one shape in %s" % (name, path))
+                reference[name] = (layer, tuple(round(float(value), 3) for value in match.groups()))
+    if not reference:
+        raise CheckError("no signal pin in %s" % path)
+    return size, reference
+
+
+def edge_of(rect, width, height):
+    """Edge of an outline that a pin box touches, from the outline's lower left corner."""
+    if rect[0] <= 0.001:
+        return "west"
+    if rect[2] >= width - 0.001:
+        return "east"
+    if rect[1] <= 0.001:
+        return "south"
+    if rect[3] >= height - 0.001:
+        return "north"
+    return None
 
 
 def read_chains(path):
@@ -456,27 +526,7 @@ class Checker:
                        ("; " + "; ".join(faults[:6])) if faults else ""))
 
     def check_reference_pins(self, path):
-        reference = {}
-        name = use = layer = None
-        with open(path) as handle:
-            for line in handle:
-                match = re.match(r"  PIN (\S+)$", line.rstrip())
-                if match:
-                    name, use = match.group(1), None
-                    continue
-                match = re.match(r"    USE (\S+) ;", line)
-                if match:
-                    use = match.group(1)
-                match = re.match(r"      LAYER (\S+) ;", line)
-                if match:
-                    layer = match.group(1)
-                match = re.match(r"        RECT +(\S+) (\S+) (\S+) (\S+) ;", line)
-                if match and use in ("SIGNAL", "CLOCK"):
-                    if name in reference:
-                        raise CheckError("pin %s has more than one shape in %s" % (name, path))
-                    reference[name] = (layer, tuple(round(float(value), 3) for value in match.groups()))
-        if not reference:
-            raise CheckError("no signal pin in %s" % path)
+        _, reference = read_abstract_pins(path)
         ours = {re.sub(r"\\", "", name): (pin["layer"], pin["rect"]) for name, pin in self.layout.pins.items()
                 if pin["use"] not in ("POWER", "GROUND")}
         faults = ["%s missing" % name for name in sorted(set(reference) - set(ours))]
@@ -488,6 +538,165 @@ class Checker:
                 faults.append("%s on %s at %s, not on %s at %s" % (name, ours[name][0], ours[name][1], reference[name][0], reference[name][1]))
         self.report("reference pins", not faults, "%d signal pins against %s%s" % (len(reference), os.path.basename(path),
                     ("; " + "; ".join(faults[:6])) if faults else ""))
+
+    def check_pin_order(self, path, macros):
+        size, reference = read_abstract_pins(path)
+        if size is None:
+            raise CheckError("no outline size in %s" % path)
+        die = self.layout.die
+        ours = {}
+        for name, pin in self.layout.pins.items():
+            if pin["use"] in ("POWER", "GROUND"):
+                continue
+            if pin["rect"] is None:
+                raise CheckError("pin %s has no shape" % name)
+            ours[re.sub(r"\\", "", name)] = (pin["layer"], pin["rect"])
+
+        # Edges, layers and sizes
+        def extent(rect):
+            return round(rect[2] - rect[0], 3), round(rect[3] - rect[1], 3)
+
+        def relative(rect):
+            return (rect[0] - die[0], rect[1] - die[1], rect[2] - die[0], rect[3] - die[1])
+
+        their_edge = {name: edge_of(rect, size[0], size[1]) for name, (_, rect) in reference.items()}
+        our_edge = {name: edge_of(relative(rect), die[2] - die[0], die[3] - die[1]) for name, (_, rect) in ours.items()}
+        faults = ["%s missing" % name for name in sorted(set(reference) - set(ours))]
+        faults += ["%s is new" % name for name in sorted(set(ours) - set(reference))]
+        faults += ["%s on no edge of the abstract" % name for name in sorted(reference) if their_edge[name] is None]
+        common = sorted(set(reference) & set(ours))
+        for name in common:
+            if our_edge[name] != their_edge[name]:
+                faults.append("%s on the %s edge, not the %s" % (name, our_edge[name], their_edge[name]))
+            if ours[name][0] != reference[name][0]:
+                faults.append("%s on %s, not %s" % (name, ours[name][0], reference[name][0]))
+            if extent(ours[name][1]) != extent(reference[name][1]):
+                faults.append("%s is %.2f x %.2f um, not %.2f x %.2f um" % ((name,) + extent(ours[name][1]) + extent(reference[name][1])))
+        counts = {}
+        for name in reference:
+            counts[their_edge[name]] = counts.get(their_edge[name], 0) + 1
+        self.report("abstract pins", not faults, "%d signal pins against %s, %s; same edges, layers and sizes%s"
+                    % (len(reference), os.path.basename(path),
+                       ", ".join("%d %s" % (counts[edge], edge) for edge in sorted(counts, key=str)),
+                       ("; " + "; ".join(faults[:6])) if faults else ""))
+
+        # Order along each edge
+        # Pins that share a place along the edge (Metal2 under Metal4) must share it here too.
+        def sequence(pins, edges, edge):
+            places = {}
+            for name in common:
+                if edges[name] == edge and their_edge[name] == edge:
+                    rect = pins[name][1]
+                    along = (rect[1] + rect[3]) / 2.0 if edge in ("west", "east") else (rect[0] + rect[2]) / 2.0
+                    places.setdefault(round(along, 3), []).append(name)
+            return [sorted(places[place]) for place in sorted(places)]
+
+        faults = []
+        places = []
+        for edge in sorted(set(their_edge.values()) - {None}):
+            theirs = sequence(reference, their_edge, edge)
+            mine = sequence(ours, our_edge, edge)
+            places.append("%d places %s" % (len(theirs), edge))
+            for position, (want, got) in enumerate(zip(theirs, mine)):
+                if want != got:
+                    faults.append("%s edge, place %d: %s where the abstract has %s" % (edge, position + 1, " ".join(got), " ".join(want)))
+                    break
+            else:
+                if len(theirs) != len(mine):
+                    faults.append("%s edge: %d places, the abstract %d" % (edge, len(mine), len(theirs)))
+        self.report("pin order", not faults, "the abstract's order along each edge, %s%s"
+                    % (", ".join(places), ("; " + "; ".join(faults[:6])) if faults else ""))
+
+        # Tracks
+        faults = []
+        for name, (layer, rect) in sorted(ours.items()):
+            if layer not in PIN_TRACKS:
+                faults.append("%s on %s, which has no track rule here" % (name, layer))
+                continue
+            axis, pitch = PIN_TRACKS[layer]
+            centre = (rect[0] + rect[2]) / 2.0 if axis == "x" else (rect[1] + rect[3]) / 2.0
+            if abs(centre - round(centre / pitch) * pitch) > 0.0005:
+                faults.append("%s centred at %s %.3f um, off the %s tracks" % (name, axis, centre, layer))
+        self.report("pin tracks", not faults, "%d pin centres on the tracks (%s)%s"
+                    % (len(ours), ", ".join("%s %s every %.2f um" % (layer, axis, pitch) for layer, (axis, pitch) in sorted(PIN_TRACKS.items())),
+                       ("; " + "; ".join(faults[:6])) if faults else ""))
+
+        # Drain pins
+        band = (self.box(macros["BURST1"])[3], self.box(macros["BURST2"])[1])
+        drain = sorted(((rect[1] + rect[3]) / 2.0, name, rect) for name, (_, rect) in ours.items() if name.startswith("drn_"))
+        if not drain:
+            raise CheckError("the layout has no drn_* pin")
+        faults = ["%s and %s %.2f um apart" % (low[1], high[1], high[0] - low[0]) for low, high in zip(drain, drain[1:])
+                  if abs(high[0] - low[0] - DRAIN_PIN_PITCH_UM) > 0.0005]
+        faults += ["%s outside the band" % name for _, name, rect in drain if rect[1] < band[0] - 0.0005 or rect[3] > band[1] + 0.0005]
+        self.report("drain pins", not faults, "%d drn_* pins at y %.2f to %.2f um, %.2f um apart, in the drain band %.2f-%.2f um%s"
+                    % (len(drain), drain[0][0], drain[-1][0], DRAIN_PIN_PITCH_UM, band[0], band[1],
+                       ("; " + "; ".join(faults[:6])) if faults else ""))
+
+    def check_drain_band(self, macros):
+        column = [self.box(macros[role]) for role in EAST_ROLES]
+        band = (min(box[0] for box in column), self.box(macros["BURST1"])[3],
+                max(box[2] for box in column), self.box(macros["BURST2"])[1])
+        if not self.layout.rows:
+            raise CheckError("the layout has no rows")
+
+        # Rows
+        row_area = 0.0
+        row_places = set()
+        for site, x, y, orient, columns, lines, step_x, step_y in self.layout.rows:
+            if site not in self.library.site:
+                raise CheckError("row site %s is in no LEF" % site)
+            if orient not in ("N", "S", "FN", "FS"):
+                raise CheckError("a row at y %.2f um is turned %s" % (y, orient))
+            site_width, site_height = self.library.site[site]
+            for line in range(lines):
+                bottom = y + line * step_y
+                if bottom < band[1] - 0.001 or bottom + site_height > band[3] + 0.001:
+                    continue
+                width = min(x + (columns - 1) * step_x + site_width, band[2]) - max(x, band[0])
+                if width > 0:
+                    row_area += width * site_height
+                    row_places.add(round(bottom, 3))
+
+        # Cells
+        cell_area = 0.0
+        for name, (master, *_) in self.layout.components.items():
+            if self.library.kind[master] != "CORE":
+                continue
+            box = self.box(name)
+            width = min(box[2], band[2]) - max(box[0], band[0])
+            height = min(box[3], band[3]) - max(box[1], band[1])
+            if width > 0 and height > 0:
+                cell_area += width * height
+        density = cell_area / row_area if row_area else float("inf")
+        limit = float(self.settings["place_density"]) + DRAIN_DENSITY_TOLERANCE
+        self.report("drain band", band[3] > band[1] and density <= limit,
+                    "%.2f um between BURST1 and BURST2 at x %.2f-%.2f um: %d rows of %.0f um2, cells %.0f um2, density %.2f "
+                    "(at most %.2f + %.2f)" % (band[3] - band[1], band[0], band[2], len(row_places), row_area, cell_area, density,
+                                               float(self.settings["place_density"]), DRAIN_DENSITY_TOLERANCE))
+
+        # Where the drain logic stands
+        for label, pattern in DRAIN_CELLS.items():
+            areas = {"in the band": [0, 0.0], "west of it": [0, 0.0], "elsewhere": [0, 0.0]}
+            for name, (master, *_) in self.layout.components.items():
+                if self.library.kind[master] != "CORE" or not re.match(pattern, name):
+                    continue
+                box = self.box(name)
+                x, y = (box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0
+                if band[0] <= x <= band[2] and band[1] <= y <= band[3]:
+                    place = "in the band"
+                elif x < band[0]:
+                    place = "west of it"
+                else:
+                    place = "elsewhere"
+                areas[place][0] += 1
+                areas[place][1] += box_area(box)
+            count = sum(value[0] for value in areas.values())
+            total = sum(value[1] for value in areas.values())
+            if not count:
+                raise CheckError("no cell of the %s (%s)" % (label, pattern))
+            print("note %-24s %d cells, %.0f um2: %s" % (label, count, total, ", ".join(
+                "%d (%.0f um2, %.0f%%) %s" % (value[0], value[1], 100.0 * value[1] / total, place) for place, value in areas.items())))
 
     def check_layers(self):
         low, high = self.settings.get("signal_layers", "").split("-") if "-" in self.settings.get("signal_layers", "") else ("", "")
@@ -614,19 +823,21 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default=os.path.join(root, "build/pnr/3_place.def"))
     parser.add_argument("--chains", default=None, help="chain list, default beside the DEF")
-    parser.add_argument("--settings", default=os.path.join(root, "flow/settings.tcl"))
+    parser.add_argument("--settings", action="append", default=None,
+                        help="flow settings, given once per file; a later file overrides an earlier one")
     parser.add_argument("--routed", action="store_true", help="a routed layout: utilization is shown, not judged")
     parser.add_argument("--pins", default=None, help="abstract whose signal pins the layout must repeat exactly")
+    parser.add_argument("--pin-order", default=None,
+                        help="abstract whose signal pins the layout must repeat by edge, layer, size and order, on the tracks")
     args = parser.parse_args()
+    settings_paths = args.settings or [os.path.join(root, "flow/settings.tcl")]
     chains_path = args.chains or os.path.join(os.path.dirname(args.def_path), "scan_chains.txt")
     try:
         platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
         sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
-        lefs = [os.path.join(platform, "lef/sg13g2_stdcell.lef"),
-                os.path.join(sram, "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
-                os.path.join(sram, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")]
+        lefs = [os.path.join(platform, "lef/sg13g2_stdcell.lef")] + [os.path.join(sram, master + ".lef") for master in SRAM_MASTERS]
         liberty = os.path.join(platform, "lib/sg13g2_stdcell_slow_1p08V_125C.lib")
-        settings = read_settings(args.settings)
+        settings = read_settings(settings_paths)
         library = Library(lefs, liberty)
         layout = Layout(args.def_path)
         chains = read_chains(chains_path)
@@ -643,6 +854,9 @@ def main():
         checker.check_pins(macros)
         if args.pins:
             checker.check_reference_pins(args.pins)
+        if args.pin_order:
+            checker.check_pin_order(args.pin_order, macros)
+        checker.check_drain_band(macros)
         checker.check_layers()
         checker.check_scan()
     except (CheckError, KeyError, OSError, ValueError, IndexError) as error:

@@ -1,8 +1,14 @@
 # Hand-off views in the timer: netlist with one corner's parasitics, and the constraints of every mode
 
+# SRAM masters from the netlist view, unless the environment names them
+set views_dir $::env(VIEWS_DIR)
+if {![info exists ::env(MACRO_MASTERS)] || $::env(MACRO_MASTERS) eq ""} {
+  set source [open [file join $views_dir frame_store.v]]
+  set ::env(MACRO_MASTERS) [lsort -dictionary -unique [regexp -all -inline {RM_IHPSG13_\w+} [read $source]]]
+  close $source
+}
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow settings.tcl]
 
-set views_dir $::env(VIEWS_DIR)
 set corner $::env(CORNER)
 if {$corner ni {slow fast}} {
   error "unknown corner '$corner'"

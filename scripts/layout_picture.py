@@ -9,7 +9,7 @@ import klayout.db as db
 import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import MACRO_ROLES, Layout, Library, read_settings  # noqa: E402
+from check_floorplan import MACRO_ROLES, SRAM_MASTERS, Layout, Library, read_settings  # noqa: E402
 
 import re  # noqa: E402
 
@@ -35,19 +35,18 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", default=os.path.join(root, "build/pnr/3_place.def"))
-    parser.add_argument("--settings", default=os.path.join(root, "flow/settings.tcl"))
+    parser.add_argument("--settings", action="append", default=None,
+                        help="flow settings, given once per file; a later file overrides an earlier one")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("-o", "--output", default=os.path.join(root, "build/pnr/layout.png"))
     args = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2")
     sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2/libs.ref/sg13g2_sram/lef")
-    library = Library([os.path.join(platform, "lef/sg13g2_stdcell.lef"),
-                       os.path.join(sram, "RM_IHPSG13_1P_256x64_c2_bm_bist.lef"),
-                       os.path.join(sram, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef")],
+    library = Library([os.path.join(platform, "lef/sg13g2_stdcell.lef")] + [os.path.join(sram, master + ".lef") for master in SRAM_MASTERS],
                       os.path.join(platform, "lib/sg13g2_stdcell_slow_1p08V_125C.lib"))
     layout = Layout(args.def_path)
-    settings = read_settings(args.settings)
+    settings = read_settings(args.settings or [os.path.join(root, "flow/settings.tcl")])
 
     picture = db.Layout()
     picture.dbu = 0.01

@@ -24,6 +24,7 @@ UNITS = [
 ]
 PORT_UNITS = [("pix_", "ingress"), ("drn_", "drain"), ("apb_", "bridge and registers"), ("scan_", "scan ports")]
 CLOCK_PORTS = ("clk", "pclk")
+SRAM_COUNT = 8
 
 
 def fail(message):
@@ -104,9 +105,15 @@ def read_access(path):
                 "writes": int(match.group(2)), "reads": int(match.group(3)),
                 "idle_write_high": int(match.group(4)), "idle": int(match.group(5)),
                 "time_ns": float(match.group(6))}
-    if len(counts) != 8:
-        fail(f"{path}: {len(counts)} SRAMs counted, expected 8")
+    if len(counts) != SRAM_COUNT:
+        fail(f"{path}: {len(counts)} SRAMs counted, expected {SRAM_COUNT}")
     return counts
+
+
+def sram_size(name):
+    """Words and bits of an SRAM master or its Liberty file, such as 1024x64."""
+    match = re.search(r"RM_IHPSG13_1P_(\d+x\d+)_", name)
+    return match.group(1) if match else None
 
 
 def read_clock_energies(path):
@@ -172,7 +179,9 @@ def main():
     access = read_access(args.access)
     energies = {}
     for path in args.liberty:
-        size = re.search(r"(\d+x64)", path).group(1)
+        size = sram_size(path)
+        if size is None:
+            fail(f"{path}: no SRAM size in the name")
         energies[size] = read_clock_energies(path)
 
     total_w = sum(row["total_w"] for row in rows.values())
@@ -322,6 +331,8 @@ def main():
     # SRAMs counted against the timer
     workload_s = workload_ns * 1e-9
     srams = []
+    if len(sram_rows) != SRAM_COUNT:
+        fail(f"{args.instances}: {len(sram_rows)} SRAMs, expected {SRAM_COUNT}")
     duties = read_duties(args.activity, list(sram_rows))
     cycles = round(workload_ns / period_ns)
     for instance in sorted(sram_rows):
@@ -330,7 +341,10 @@ def main():
         count = access[instance]
         if abs(count["time_ns"] - workload_ns) > period_ns:
             fail(f"{instance}: counted over {count['time_ns']} ns, sign-off's workload is {workload_ns} ns")
-        table = energies["256x64" if "256x64" in sram_rows[instance]["cell"] else "512x64"]
+        size = sram_size(sram_rows[instance]["cell"])
+        if size not in energies:
+            fail(f"{instance}: no Liberty given for {sram_rows[instance]['cell']}")
+        table = energies[size]
         counted_j = 1e-12 * (count["writes"] * clock_energy(table, 1, 1, 0) + count["reads"] * clock_energy(table, 1, 0, 1)
                              + count["idle_write_high"] * clock_energy(table, 0, 1, 0))
         men, wen, ren = (duties[(instance, pin)] for pin in ("A_MEN", "A_WEN", "A_REN"))
@@ -367,7 +381,7 @@ def main():
             continue
         print(f"{group + ': ' + name:52s} {mw(watts):8.3f} {100 * watts / total_w:6.1f}% {count:7d}")
     sram_w = sum(watts for (group, _), (watts, _) in lines.items() if group == "sram")
-    print(f"{'sram: eight macros (timer)':52s} {mw(sram_w):8.3f} {100 * sram_w / total_w:6.1f}% {8:7d}")
+    print(f"{'sram: eight macros (timer)':52s} {mw(sram_w):8.3f} {100 * sram_w / total_w:6.1f}% {len(sram_rows):7d}")
     print()
     # The timer's figure of a macro is its clock-edge access term, which the
     # product of independent enable probabilities reproduces, plus the power of

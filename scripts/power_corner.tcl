@@ -10,11 +10,28 @@ set out_dir $::env(OUT_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 read_liberty $lib_dir/sg13g2_stdcell_$corner.lib
 
+# SRAM masters of the layout, from the macro libraries of sign-off's power check
+set masters {}
+foreach lib [glob -nocomplain $signoff_dir/power/macro*.lib] {
+  set source [open $lib]
+  set text [read $source]
+  close $source
+  if {![regexp {\ncell\s*\(\s*"?(RM_IHPSG13_\w+)"?\s*\)} $text -> master]} {
+    puts "Error: no SRAM cell in $lib"
+    exit 1
+  }
+  lappend masters $master
+}
+if {![llength $masters]} {
+  puts "Error: no macro library in $signoff_dir/power"
+  exit 1
+}
+
 # The SRAM read arc is made combinational in a copy. With the clock-edge arc the
 # timer drops the activity given to A_DOUT and to the nets that it drives, and
 # the figure no longer matches sign-off's at the typical corner.
-foreach size {256x64 512x64} {
-  set name RM_IHPSG13_1P_${size}_c2_bm_bist_$sram_corner.lib
+foreach master [lsort -dictionary -unique $masters] {
+  set name ${master}_$sram_corner.lib
   set source [open $lib_dir/$name]
   set text [read $source]
   close $source

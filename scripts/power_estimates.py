@@ -9,7 +9,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from power_breakdown import clock_energy, fail, read_access, read_clock_energies, read_duties
+from power_breakdown import SRAM_COUNT, clock_energy, fail, read_access, read_clock_energies, read_duties
 
 ENABLES = ("A_MEN", "A_WEN", "A_REN")
 
@@ -37,8 +37,8 @@ def read_run(path):
     for key in ("all", "sram", "pins"):
         if key not in run:
             fail(f"{path}: no {key} line, the run did not finish")
-    if len(run["srams"]) != 8:
-        fail(f"{path}: {len(run['srams'])} SRAMs, expected 8")
+    if len(run["srams"]) != SRAM_COUNT:
+        fail(f"{path}: {len(run['srams'])} SRAMs, expected {SRAM_COUNT}")
     if run["unset"] or run.get("missing"):
         fail(f"{path}: {run['unset']} pins and {run.get('missing', 0)} nets without activity")
     return run
@@ -97,8 +97,10 @@ def scene_figures(name, corner, sram_corner, run, access_path, activity_path, re
             fail(f"{name}: {instance} enabled in {counted_men:.5f} of the counted cycles and in {men:.5f} "
                  "of the activity; the counts are not of the same run")
 
-        size = "256x64" if "256x64" in sram["cell"] else "512x64"
-        table = read_clock_energies(os.path.join(liberty_dir, f"RM_IHPSG13_1P_{size}_c2_bm_bist_{sram_corner}.lib"))
+        liberty = os.path.join(liberty_dir, f"{sram['cell']}_{sram_corner}.lib")
+        if not os.path.exists(liberty):
+            fail(f"{name}: no Liberty {liberty} for {instance}")
+        table = read_clock_energies(liberty)
         counted_pj = (count["writes"] * clock_energy(table, 1, 1, 0) + count["reads"] * clock_energy(table, 1, 0, 1)
                       + count["idle_write_high"] * clock_energy(table, 0, 1, 0))
         independent_pj = 0.0

@@ -8,8 +8,8 @@ import sys
 
 import klayout.db as db
 
-# The SRAM layouts hold a few empty bit-cell placeholders of their own. Both
-# SRAM files carry them, so the second copy gets a numbered name.
+# The SRAM layouts hold a few empty bit-cell placeholders of their own. Every
+# SRAM file carries them, so each copy after the first gets a numbered name.
 ALLOWED_EMPTY = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|"
                            r"LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)(\$\d+)?$")
 

@@ -36,3 +36,4 @@ endmodule
 
 bind sram_256x64 sram_access_count u_access_count (.clk(clk), .enable(enable), .write(write));
 bind sram_512x64 sram_access_count u_access_count (.clk(clk), .enable(enable), .write(write));
+bind sram_1024x64 sram_access_count u_access_count (.clk(clk), .enable(enable), .write(write));
