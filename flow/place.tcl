@@ -123,19 +123,24 @@ foreach inst [$block getInsts] {
     lappend write_registers $inst
   }
 }
-# Eight columns, or more where the block would fill over half of the band's rows
+# Where eight columns would fill over half of the drain band's rows, the block
+# stands west of the column instead, in the corridor below the keep-out: in a
+# band of 17 rows it took 13 columns, and the 128 A_DIN nets then left through
+# the band's mouth 13 tracks over its capacity on the global routes.
 set band_rows [expr {int(($drain_y1 - $drain_y0) / $row_height)}]
-set write_columns [expr {max(8, int(ceil(double([llength $write_registers]) / max(1, $band_rows / 2))))}]
+set write_columns 8
 set write_rows [expr {([llength $write_registers] + $write_columns - 1) / $write_columns}]
+set write_side [expr {$write_rows <= $band_rows / 2 ? 1 : -1}]
 set first_y [expr {($drain_y0 + $drain_y1) / 2.0 - $write_rows * $row_height / 2.0}]
 set index 0
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $write_registers] {
-  set x [expr {$drain_x0 + $write_pitch * (1 + $index % $write_columns)}]
+  set x [expr {$drain_x0 + $write_side * $write_pitch * (1 + $index % $write_columns)}]
   set y [expr {$first_y + $row_height * ($index / $write_columns)}]
   $inst setLocation [dbu $x] [dbu $y]
   incr index
 }
-puts "Burst write data: [llength $write_registers] registers and gates at the west end of the drain band"
+puts [format "Burst write data: %d registers and gates %s the drain band's west end" [llength $write_registers] \
+  [expr {$write_side > 0 ? "at" : "west of"}]]
 
 # Spare cells
 source [file join $flow_dir spares.tcl]
