@@ -73,7 +73,8 @@
     ],
     "defines": [
       "FUNCTIONAL",
-      "BENCH_RING_WORDS=2048"
+      "BENCH_RING_WORDS=2048",
+      "BENCH_ID=1179845124"
     ],
     "timescale": "1ns/1ps"
   },

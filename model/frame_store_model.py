@@ -1,5 +1,7 @@
 """Transaction-level reference model of the frame store."""
 
+import json
+
 FRAME_PIXELS = 256
 BEATS_PER_LINE = 32
 BEATS_PER_STRIP = 256
@@ -7,7 +9,7 @@ BEATS_PER_FRAME = 8192
 BLOCKS_PER_STRIP = 32
 BLOCKS = 1024
 MAP_WORDS = 16
-RING_WORDS = 2048
+RING_SIZES = (2048, 4096)
 WORD_MASK = (1 << 64) - 1
 
 # Register addresses
@@ -33,7 +35,33 @@ RESET_VALUES = {AVG_SHIFT: 2, THRESH0: 0x0400, THRESH1: 0x0400, THRESH2: 0x0400,
 RELEARN = 1 << 0
 CLEAR_COUNTERS = 1 << 1
 
-ID_VALUE = 0x46530200
+# ID: name, then ring code (0 for 2,048 words, 1 for 4,096), version and background points
+ID_NAME = 0x4653
+ID_VERSION = 2
+
+
+def id_value(points, ring_words):
+    return ID_NAME << 16 | (ring_words // 4096) << 12 | ID_VERSION << 8 | points
+
+
+def bench_defines(design):
+    """The bench defines of a design description, as {name: value}."""
+    with open(design) as handle:
+        entries = json.load(handle)["bench"].get("defines") or []
+    return dict(entry.split("=", 1) if "=" in entry else (entry, None) for entry in entries)
+
+
+def design_ring(design):
+    """Ring size and expected ID that a design description gives its bench."""
+    defines = bench_defines(design)
+    for name in ("BENCH_RING_WORDS", "BENCH_ID"):
+        if defines.get(name) is None:
+            raise ValueError(f"{design}: the bench define {name} is missing")
+    ring_words = int(defines["BENCH_RING_WORDS"])
+    if ring_words not in RING_SIZES:
+        raise ValueError(f"{design}: BENCH_RING_WORDS is {ring_words}, not one of {RING_SIZES}")
+    return ring_words, int(defines["BENCH_ID"], 0)
+
 
 # A strip's slots are taken as appended this many cycles after its last beat, in the ring
 # estimate only. The coder needs up to 256 cycles, plus the pipeline.
@@ -175,11 +203,11 @@ def compare_update(means, background, thresholds, shift, seeding=False):
 
 # Ring
 
-def overflow_class(size, level=0):
+def overflow_class(size, ring_words, level=0):
     """'certain', 'impossible' or 'either', for a record of size words reserved at a ring level."""
-    if size > RING_WORDS:
+    if size > ring_words:
         return "certain"
-    if level + size <= RING_WORDS:
+    if level + size <= ring_words:
         return "impossible"
     return "either"
 
@@ -219,16 +247,24 @@ class Frame:
 
 
 class FrameStore:
-    def __init__(self, points=4):
+    def __init__(self, points=4, ring_words=2048):
         if points not in (2, 3, 4):
             raise ValueError("BG_POINTS must be 2, 3 or 4")
+        if ring_words not in RING_SIZES:
+            raise ValueError(f"the ring holds one of {RING_SIZES} words")
         self.points = points
+        self.ring_words = ring_words
         self.frames = []
         self.cycle = -1
         self.epoch = -1
         self.reset_cycles = []
         self.frame = None
         self.reset()
+
+    @classmethod
+    def for_design(cls, design, points=4):
+        """The model of the build that a design description gives its bench."""
+        return cls(points=points, ring_words=design_ring(design)[0])
 
     def _advance(self, cycle):
         if cycle is None:
@@ -282,7 +318,7 @@ class FrameStore:
         """Return (value, error). The value is None where the model cannot know it."""
         address &= 0xFFC
         if address == ID:
-            return ID_VALUE | self.points, False
+            return id_value(self.points, self.ring_words), False
         if address == CTRL:
             return 0, False
         if address == STATUS:
@@ -429,9 +465,11 @@ class FrameStore:
             words.extend(frame.words)
         return words
 
-    def estimate_ring(self, apply=False):
-        """Ring occupancy with a drain that is always ready, one word a cycle after commit.
+    def estimate_ring(self, apply=False, away=0):
+        """Ring occupancy with a drain that reads one word a cycle after commit.
 
+        With away, the drain starts each record no earlier than that many cycles after its
+        commit, as when the serializer leaves after every commit.
         Returns one dict per recorded or overflowed frame: frame, level at reservation,
         peak level, commit cycle and whether it overflows. This is an estimate only.
         """
@@ -462,7 +500,7 @@ class FrameStore:
             for time, words in appends:
                 current = undrained(queue, time) + appended + words
                 peak = max(peak, current)
-                if current > RING_WORDS:
+                if current > self.ring_words:
                     overflow = True
                     break
                 appended += words
@@ -470,7 +508,7 @@ class FrameStore:
             commit = appends[-1][0]
             last_commit = commit
             if not overflow:
-                start = max(commit, drain_free)
+                start = max(commit + away, drain_free)
                 drain_free = start + frame.size
                 queue.append((start, frame.size))
             results.append({"frame": frame, "reserved_level": reserved, "peak": peak,

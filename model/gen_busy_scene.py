@@ -86,9 +86,9 @@ def check_scene(store, busy_frames, quiet_strips):
         if set(frame.widths.values()) != {1}:
             problems.append(f"frame {frame.sequence}: widths {sorted(set(frame.widths.values()))}, expected 1 alone")
     for result in store.estimate_ring():
-        if result["overflow"] or result["peak"] > model.RING_WORDS - RING_MARGIN:
+        if result["overflow"] or result["peak"] > store.ring_words - RING_MARGIN:
             problems.append(f"frame {result['frame'].sequence}: {result['frame'].size} words reach "
-                            f"{result['peak']} words of the ring, more than {model.RING_WORDS - RING_MARGIN}")
+                            f"{result['peak']} words of the ring, more than {store.ring_words - RING_MARGIN}")
     return problems
 
 

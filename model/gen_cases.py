@@ -143,10 +143,11 @@ def check_scenario(store):
     require({1, 9} <= set(second.widths.values()), "widths 1 and 9 in the second record")
     require(1023 in second.significant, "the last block behind the next frame start")
 
-    # Every record fits even if nothing is drained, so no drain timing can overflow.
+    # Every record fits the 2,048-word ring even if nothing is drained, so no drain timing can
+    # overflow on either ring size.
     level = 0
     for frame in store.frames:
-        require(model.overflow_class(frame.size, level) == "impossible", "records without overflow")
+        require(model.overflow_class(frame.size, store.ring_words, level) == "impossible", "records without overflow")
         level += frame.size
 
 

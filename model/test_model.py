@@ -2,8 +2,10 @@
 """Self-test of the frame store reference model."""
 
 import argparse
+import json
 import os
 import sys
+import tempfile
 import unittest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -75,10 +77,14 @@ class Coding(unittest.TestCase):
         self.assertEqual(words[2:15], [0] * 13)
 
     def test_overflow_class(self):
-        self.assertEqual(model.overflow_class(2049), "certain")
-        self.assertEqual(model.overflow_class(2048), "impossible")
-        self.assertEqual(model.overflow_class(100, 1948), "impossible")
-        self.assertEqual(model.overflow_class(100, 1949), "either")
+        for ring in model.RING_SIZES:
+            self.assertEqual(model.overflow_class(ring + 1, ring), "certain")
+            self.assertEqual(model.overflow_class(ring, ring), "impossible")
+            self.assertEqual(model.overflow_class(100, ring, ring - 100), "impossible")
+            self.assertEqual(model.overflow_class(100, ring, ring - 99), "either")
+        # a record between the ring sizes
+        self.assertEqual(model.overflow_class(3996, 2048), "certain")
+        self.assertEqual(model.overflow_class(3996, 4096), "impossible")
 
 
 class Background(unittest.TestCase):
@@ -236,6 +242,10 @@ class Frames(unittest.TestCase):
     def test_registers(self):
         self.assertEqual(self.store.read(model.ID), (0x4653_0204, False))
         self.assertEqual(model.FrameStore(points=2).read(model.ID), (0x4653_0202, False))
+        self.assertEqual(model.FrameStore(ring_words=4096).read(model.ID), (0x4653_1204, False))
+        self.assertEqual(model.FrameStore(points=3, ring_words=4096).read(model.ID), (0x4653_1203, False))
+        with self.assertRaises(ValueError):
+            model.FrameStore(ring_words=3000)
         self.assertEqual(self.store.read(model.THRESH2 | 3), (0x0400, False))
         self.assertTrue(self.store.write(model.STATUS, 1))
         self.assertTrue(self.store.write(0x038, 1))
@@ -268,7 +278,7 @@ class Frames(unittest.TestCase):
         self.store.send_frame(self.base)
         frame = self.store.frames[1]
         self.assertEqual(len(frame.significant), model.BLOCKS)
-        self.assertEqual(model.overflow_class(frame.size), "certain")
+        self.assertEqual(model.overflow_class(frame.size, self.store.ring_words), "certain")
 
         results = self.store.estimate_ring(apply=True)
         self.assertEqual([result["overflow"] for result in results], [False, True, False])
@@ -319,6 +329,54 @@ class Frames(unittest.TestCase):
             store.send_frame(image_with(self.base, {9: half}))
             self.assertEqual(store.frames[1].significant, [9])
             self.assertEqual(store.background[9][-1], 0x6400 - 0x0140)
+
+
+class Ring(unittest.TestCase):
+    """The ring size and ID of every design description, and records that only the 4K ring holds."""
+
+    def test_design_descriptions(self):
+        for name, ring in (("design.json", 2048), ("design_133.json", 2048), ("design_4k.json", 4096)):
+            design = os.path.join(gen_cases.REPOSITORY, name)
+            ring_words, expected_id = model.design_ring(design)
+            self.assertEqual((ring_words, expected_id), (ring, model.id_value(4, ring)), name)
+            self.assertEqual(model.FrameStore.for_design(design).read(model.ID), (expected_id, False), name)
+            with open(design) as handle:
+                rtl_defines = json.load(handle).get("defines") or []
+            self.assertEqual("FRAME_STORE_RING_4K" in rtl_defines, ring == 4096, name)
+
+    def test_missing_define(self):
+        with tempfile.TemporaryDirectory() as folder:
+            design = os.path.join(folder, "design.json")
+            with open(design, "w") as handle:
+                json.dump({"bench": {"defines": ["FUNCTIONAL", "BENCH_RING_WORDS=4096"]}}, handle)
+            with self.assertRaises(ValueError):
+                model.design_ring(design)
+
+    @staticmethod
+    def even_frames(columns, level):
+        """Width-8 blocks in the first columns of every strip, so that slots arrive evenly."""
+        image = flat_image(100)
+        block = gen_cases.noisy_block(level, 8)
+        for strip in range(32):
+            for column in range(columns):
+                gen_cases.put_block(image, 32 * strip + column, block)
+        return image
+
+    def run_pair(self, ring, columns, away):
+        store = model.FrameStore(ring_words=ring)
+        store.write(model.AVG_SHIFT, 0)
+        store.send_frame(flat_image(100))
+        store.send_frame(self.even_frames(columns, 190))
+        store.send_frame(self.even_frames(columns, 40))
+        return [result["overflow"] for result in store.estimate_ring(away=away)], store.frames[1].size
+
+    def test_serializer_away(self):
+        # The bench's pairs: 2,896 words fit with the serializer away 2,048 cycles after
+        # the commit, 3,472 do not, and both fit with it present. Neither fits 2,048 words.
+        self.assertEqual(self.run_pair(4096, 10, 2048), ([False, False, False], 2896))
+        self.assertEqual(self.run_pair(4096, 12, 2048), ([False, False, True], 3472))
+        self.assertEqual(self.run_pair(4096, 12, 0), ([False, False, False], 3472))
+        self.assertEqual(self.run_pair(2048, 10, 0), ([False, True, True], 2896))
 
 
 def read_hex(name):

@@ -8,7 +8,21 @@ package frame_store_ref_pkg;
   localparam int LINE_BEATS = 32;
   localparam int BLOCKS = 1024;
   localparam int MAP_WORDS = 16;
-  localparam int RING_WORDS = 2048;
+
+  // Ring size and ID of the build, from the bench defines of its design
+  // description. A missing define leaves 0, which the bench refuses at time 0.
+`ifdef BENCH_RING_WORDS
+  localparam int RING_WORDS = `BENCH_RING_WORDS;
+`else
+  localparam int RING_WORDS = 0;
+`endif
+`ifdef BENCH_ID
+  localparam logic [31:0] BUILD_ID = `BENCH_ID;
+  localparam bit BUILD_ID_GIVEN = 1'b1;
+`else
+  localparam logic [31:0] BUILD_ID = 32'h0;
+  localparam bit BUILD_ID_GIVEN = 1'b0;
+`endif
 
   // Register map
   localparam logic [11:0] ADDR_ID = 12'h000;
@@ -26,7 +40,9 @@ package frame_store_ref_pkg;
   localparam logic [11:0] ADDR_SLOT_COUNT = 12'h030;
   localparam logic [11:0] ADDR_RING_LEVEL = 12'h034;
 
-  localparam logic [31:0] ID_UPPER = 32'h4653_0200;
+  // ID fields: bits 15:12 ring code, 11:8 version, 7:0 background points
+  localparam logic [15:0] ID_NAME = 16'h4653;
+  localparam logic [3:0] ID_VERSION = 4'h2;
   localparam int AVG_SHIFT_RESET = 2;
   localparam int THRESH_RESET = 'h0400;
 

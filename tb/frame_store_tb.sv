@@ -17,6 +17,12 @@ module frame_store_tb;
   localparam int READY_LOW = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_PATTERN = 3;
+  localparam int READY_AWAY = 4;
+
+  // The serializer's absence after a commit, and the words that the drain's
+  // FIFO takes from the ring while drn_ready is held low
+  localparam int AWAY_CYCLES = 2048;
+  localparam int DRAIN_FIFO_WORDS = 4;
 
   // Background points of the design under test
 `ifdef BG_POINTS
@@ -147,6 +153,9 @@ module frame_store_tb;
   int ready_run;
   bit ready_state;
   int ready_low_index;
+  bit away_done;
+  int away_left;
+  longint away_start;
 
   // APB master
   bit apb_abandon_on_reset;
@@ -279,6 +288,20 @@ module frame_store_tb;
       end
       READY_RANDOM: begin
         drn_ready = (ready_random.below(100) < ready_percent);
+      end
+      READY_AWAY: begin
+        // away from the first word offered, then back for good
+        if (!away_done && drn_valid === 1'b1) begin
+          away_done = 1'b1;
+          away_left = AWAY_CYCLES;
+          away_start = cycle;
+        end
+        if (away_left > 0) begin
+          away_left = away_left - 1;
+          drn_ready = 1'b0;
+        end else begin
+          drn_ready = 1'b1;
+        end
       end
       READY_PATTERN: begin
         // low for 1, 2, 3 and 5 cycles in turn, between short high runs
@@ -773,8 +796,9 @@ module frame_store_tb;
     apb_request_wait(1'b0, address, 32'h0, 1'b1, 1'b1, expected, mask, what);
   endtask
 
+  // The build's ID, with the background points of this compile
   function automatic logic [31:0] expected_id();
-    return ID_UPPER | 32'(model.points);
+    return {BUILD_ID[31:8], 8'(POINTS)};
   endfunction
 
   task automatic do_check_settings(input string what);
@@ -937,9 +961,9 @@ module frame_store_tb;
   task automatic read_points();
     logic [31:0] id;
     apb_read(ADDR_ID, id);
-    if (id !== (ID_UPPER | 32'(POINTS))) begin
-      fail($sformatf("ID reads 0x%08h, expected 0x%08h (%0d background points)", id, ID_UPPER | 32'(POINTS),
-                     POINTS));
+    if (id !== expected_id()) begin
+      fail($sformatf("ID reads 0x%08h, expected 0x%08h (%0d-word ring, %0d background points)", id, expected_id(),
+                     RING_WORDS, POINTS));
     end
   endtask
 
@@ -973,6 +997,29 @@ module frame_store_tb;
                        image.block_width(b)));
       end
     end
+  endfunction
+
+  // Blocks from first_block whose slots take exactly this many words: width-9
+  // blocks at level, then the remainder at small_level as one width-2 block
+  // when it is odd and width-1 blocks
+  function automatic void paint_slot_words(frame_image image, int first_block, int words, int level, int small_level);
+    int wide;
+    int remainder;
+    int odd;
+    int block;
+    wide = words / 10;
+    remainder = words % 10;
+    if (remainder == 1) begin
+      wide--;
+      remainder = 11;
+    end
+    odd = remainder % 2;
+    block = first_block;
+    paint_width_range(image, block, wide, 9, level);
+    block += wide;
+    paint_width_range(image, block, odd, 2, small_level);
+    block += odd;
+    paint_width_range(image, block, (remainder - 3 * odd) / 2, 1, small_level);
   endfunction
 
   // Tests
@@ -1061,6 +1108,8 @@ module frame_store_tb;
   // A strip of 32 width-9 blocks at the end of a frame, then a one-block
   // frame, on a ring that the held drain has nearly filled. The background
   // follows each frame exactly (AVG_SHIFT 0), so only repainted blocks code.
+  // The first frame of each pair is sized from the ring: 1,680 and 1,708
+  // words on 2,048 words.
   task automatic test_worst_strip();
     int base;
 
@@ -1069,11 +1118,10 @@ module frame_store_tb;
     send_whole(scene);
     checkpoint("seeding frame");
 
-    // fitting: 1,680 + 336 + 26 = 2,042 words
+    // fitting: the ring less 6 words, 1,680 + 336 + 26 on 2,048 words
     ready_mode = READY_LOW;
     base = model.frame_starts;
-    paint_width_range(scene, 32, 166, 9, 30);
-    paint_width_range(scene, 198, 2, 1, 60);
+    paint_slot_words(scene, 32, RING_WORDS - 384, 30, 60);
     send_whole(scene);
     paint_width_range(scene, 992, 32, 9, 30);
     send_whole(scene);
@@ -1081,19 +1129,18 @@ module frame_store_tb;
     send_whole(scene);
     idle_pixels(1);
     wait_cycles(COMMIT_LATENCY);
-    check_ring_level(2042, "full ring, held drain");
+    check_ring_level(RING_WORDS - 6, "full ring, held drain");
     checkpoint("fitting");
-    expect_size(base, 1680, "fitting");
+    expect_size(base, RING_WORDS - 368, "fitting");
     expect_size(base + 1, 336, "fitting");
     expect_size(base + 2, 26, "fitting");
     expect_outcome(base + 1, OUTCOME_COMMITTED, "fitting, strip frame");
     expect_outcome(base + 2, OUTCOME_COMMITTED, "fitting, one-block frame");
 
-    // overflowing: 1,708 + 336 leaves 4 free words for a 26-word record
+    // overflowing: 1,708 + 336 on 2,048 words leaves 4 free words for a 26-word record
     ready_mode = READY_LOW;
     base = model.frame_starts;
-    paint_width_range(scene, 32, 169, 9, 96);
-    paint_width_range(scene, 201, 1, 1, 10);
+    paint_slot_words(scene, 32, RING_WORDS - 356, 96, 10);
     send_whole(scene);
     paint_width_range(scene, 992, 32, 9, 96);
     send_whole(scene);
@@ -1101,17 +1148,73 @@ module frame_store_tb;
     send_whole(scene);
     idle_pixels(1);
     wait_cycles(COMMIT_LATENCY);
-    check_ring_level(2044, "full ring after a dropped frame");
+    check_ring_level(RING_WORDS - 4, "full ring after a dropped frame");
     ready_mode = READY_HIGH;
     paint_width_range(scene, 7, 1, 4, 30);
     send_whole(scene);
     idle_pixels(1);
     checkpoint("overflowing");
-    expect_size(base, 1708, "overflowing");
+    expect_size(base, RING_WORDS - 340, "overflowing");
     expect_size(base + 1, 336, "overflowing");
     expect_outcome(base + 1, OUTCOME_COMMITTED, "overflowing, strip frame");
     expect_outcome(base + 2, OUTCOME_OVERFLOW, "overflowing, one-block frame");
     expect_outcome(base + 3, OUTCOME_COMMITTED, "overflowing, next frame");
+
+    ring_boundary();
+  endtask
+
+  // The last words of the ring. With the drain held, its FIFO takes 4 words of
+  // the first record, so a record 12 words short of the ring leaves exactly 16
+  // free. In turn: an unchanged frame's 16-word map reservation fits exactly
+  // and RING_LEVEL reads the ring size, the same reservation fails with one
+  // word less, and a one-block frame's 10-word slot fits exactly.
+  task automatic ring_boundary();
+    int base;
+    int free_words;
+    int second_words;
+    int second_outcome;
+    int level;
+    string what;
+
+    for (int round = 0; round < 3; round++) begin
+      free_words = (round == 0) ? MAP_WORDS : (round == 1) ? MAP_WORDS - 1 : MAP_WORDS + 10;
+      second_words = (round == 2) ? MAP_WORDS + 10 : MAP_WORDS;
+      second_outcome = (second_words <= free_words) ? OUTCOME_COMMITTED : OUTCOME_OVERFLOW;
+      level = RING_WORDS - free_words + ((second_outcome == OUTCOME_COMMITTED) ? second_words : 0);
+      what = $sformatf("ring boundary, %0d words free for %0d", free_words, second_words);
+
+      ready_mode = READY_LOW;
+      base = model.frame_starts;
+      if (round % 2 == 0) begin
+        paint_slot_words(scene, 32, RING_WORDS - free_words + DRAIN_FIFO_WORDS - MAP_WORDS, 30, 60);
+      end else begin
+        paint_slot_words(scene, 32, RING_WORDS - free_words + DRAIN_FIFO_WORDS - MAP_WORDS, 96, 10);
+      end
+      send_whole(scene);
+      idle_pixels(1);
+      wait_cycles(COMMIT_LATENCY);
+      check_read(ADDR_RING_LEVEL, RING_WORDS - free_words, 32'hFFFF_FFFF,
+                 {what, ", RING_LEVEL before the second frame"});
+
+      // A block in strip 0 gives a map that the 16 zero words of an
+      // unchanged frame cannot match.
+      if (round == 2) begin
+        paint_width_range(scene, 24, 1, 9, 30);
+      end
+      send_whole(scene);
+      idle_pixels(1);
+      wait_cycles(COMMIT_LATENCY);
+      expect_size(base, RING_WORDS - free_words + DRAIN_FIFO_WORDS, what);
+      expect_size(base + 1, second_words, what);
+      if (drained_word.size() != match_word) begin
+        fail($sformatf("bench scenario: %s, %0d words drained while drn_ready was low", what,
+                       drained_word.size() - match_word));
+      end
+      check_read(ADDR_RING_LEVEL, level, 32'hFFFF_FFFF, {what, ", RING_LEVEL after the second frame"});
+      checkpoint(what);
+      expect_outcome(base, OUTCOME_COMMITTED, {what, ", first record"});
+      expect_outcome(base + 1, second_outcome, {what, ", second frame"});
+    end
   endtask
 
   // Words still held by the drain's output stage count as read, so the
@@ -1130,8 +1233,12 @@ module frame_store_tb;
     end
   endtask
 
+  // Frames sized from the ring: 2,216 words for the frame larger than the
+  // ring on 2,048 words, and 1,016 words waiting while 1,216 run out of room.
   task automatic test_overflow();
     int base;
+    int large_blocks;
+    int waiting_blocks;
 
     apb_write(ADDR_AVG_SHIFT, 0);
     scene.paint_scene(0);
@@ -1143,14 +1250,24 @@ module frame_store_tb;
       scene.paint_width_block(b * 3, 9, 20 + b % 20, stimulus);
     end
     send_whole(scene);
-    for (int b = 0; b < 220; b++) begin
-      scene.paint_width_block(400 + 2 * b + (b % 2), 9, 20 + b % 20, stimulus);
+    // 220 blocks in alternate places from block 400, as on 2,048 words, then the places between them
+    large_blocks = (RING_WORDS - MAP_WORDS) / 10 + 17;
+    for (int b = 0; b < large_blocks; b++) begin
+      if (b < 220) begin
+        scene.paint_width_block(400 + 2 * b + (b % 2), 9, 20 + b % 20, stimulus);
+      end else begin
+        scene.paint_width_block(401 + 2 * (b - 220) - (b % 2), 9, 20 + b % 20, stimulus);
+      end
     end
     send_whole(scene);
     paint_random_blocks(scene, 10, 0, BLOCKS - 1);
     send_whole(scene);
     idle_pixels(1);
     checkpoint("larger than the ring");
+    if (frames.size() > base + 1 && frames[base + 1].size() <= RING_WORDS) begin
+      fail($sformatf("bench scenario: the large frame has %0d words, planned more than the ring",
+                     frames[base + 1].size()));
+    end
     expect_outcome(base, OUTCOME_COMMITTED, "frame before the large one");
     expect_outcome(base + 1, OUTCOME_OVERFLOW, "large frame");
     expect_outcome(base + 2, OUTCOME_COMMITTED, "frame after the large one");
@@ -1158,27 +1275,41 @@ module frame_store_tb;
     // a committed record waits while the next frame runs out of room
     ready_mode = READY_LOW;
     base = model.frame_starts;
+    waiting_blocks = (RING_WORDS / 2 - MAP_WORDS) / 10;
     // level 96 is far from every earlier painting, so every repainted block codes
-    paint_width_range(scene, 0, 100, 9, 96);
+    paint_width_range(scene, 0, waiting_blocks, 9, 96);
     send_whole(scene);
-    paint_width_range(scene, 100, 120, 9, 96);
+    paint_width_range(scene, waiting_blocks, waiting_blocks + 20, 9, 96);
     send_whole(scene);
     paint_width_range(scene, 600, 3, 5, 96);
     send_whole(scene);
     idle_pixels(1);
     wait_cycles(COMMIT_LATENCY);
-    check_ring_level(1016 + 34, "committed words behind a dropped frame");
+    check_ring_level(MAP_WORDS + 10 * waiting_blocks + 34, "committed words behind a dropped frame");
     ready_mode = READY_HIGH;
     paint_random_blocks(scene, 12, 0, BLOCKS - 1);
     send_whole(scene);
     idle_pixels(1);
     checkpoint("dropped behind a waiting record");
-    expect_size(base, 1016, "waiting record");
-    expect_size(base + 1, 1216, "dropped frame");
+    expect_size(base, MAP_WORDS + 10 * waiting_blocks, "waiting record");
+    expect_size(base + 1, MAP_WORDS + 10 * (waiting_blocks + 20), "dropped frame");
     expect_outcome(base, OUTCOME_COMMITTED, "waiting record");
     expect_outcome(base + 1, OUTCOME_OVERFLOW, "frame that runs out of room");
     expect_outcome(base + 2, OUTCOME_COMMITTED, "small frame after the drop");
     expect_outcome(base + 3, OUTCOME_COMMITTED, "frame after the drain resumed");
+
+    // A record between the two ring sizes, with the drain running: it
+    // commits on 4,096 words and is dropped on 2,048.
+    base = model.frame_starts;
+    paint_width_range(scene, 0, 398, 9, 70);
+    send_whole(scene);
+    paint_width_range(scene, 1000, 2, 6, 200);
+    send_whole(scene);
+    idle_pixels(1);
+    checkpoint("record between the ring sizes");
+    expect_size(base, 3996, "record between the ring sizes");
+    expect_outcome(base, (3996 <= RING_WORDS) ? OUTCOME_COMMITTED : OUTCOME_OVERFLOW, "record of 3,996 words");
+    expect_outcome(base + 1, OUTCOME_COMMITTED, "frame after the record of 3,996 words");
   endtask
 
   task automatic test_malformed();
@@ -1399,6 +1530,74 @@ module frame_store_tb;
     wait_cycles(3000);
     checkpoint("backpressure");
     note($sformatf("%0d words drained in order", drained_word.size()));
+
+    serializer_away();
+  endtask
+
+  // Two records between the ring sizes back to back, each spread evenly over
+  // its frame (width-8 blocks in the first columns of every strip), with the
+  // serializer away for AWAY_CYCLES from the first word of the first record.
+  // While it is away, the first record, the second frame's map and the slots
+  // of the second frame's strips coded so far must all fit: those of strips 0
+  // to 5 at the least, 0 to 8 at the most. Ten columns (2,896 words) fit and
+  // twelve (3,472 words) do not, either side of the ceiling of about 3,240
+  // words that this absence gives. With the serializer present the second
+  // record would fit in both.
+  task automatic serializer_away();
+    int columns;
+    int strip_words;
+    int record_words;
+    int least;
+    int most;
+    int base;
+    int first_outcome;
+    int second_outcome;
+    string what;
+
+    for (int round = 0; round < 2; round++) begin
+      columns = (round == 0) ? 10 : 12;
+      strip_words = 9 * columns;
+      record_words = MAP_WORDS + 32 * strip_words;
+      least = record_words + MAP_WORDS + 6 * strip_words;
+      most = record_words + MAP_WORDS + 9 * strip_words;
+      what = $sformatf("serializer away, records of %0d words", record_words);
+      first_outcome = (record_words <= RING_WORDS) ? OUTCOME_COMMITTED : OUTCOME_OVERFLOW;
+      if (first_outcome == OUTCOME_OVERFLOW || least > RING_WORDS) begin
+        second_outcome = OUTCOME_OVERFLOW;
+      end else begin
+        second_outcome = OUTCOME_COMMITTED;
+        if (most > RING_WORDS) begin
+          fail($sformatf("bench scenario: %s, the outcome depends on the coding time", what));
+        end
+      end
+
+      base = model.frame_starts;
+      away_done = 1'b0;
+      away_left = 0;
+      ready_mode = READY_AWAY;
+      for (int strip = 0; strip < 32; strip++) begin
+        paint_width_range(scene, 32 * strip, columns, 8, 140);
+      end
+      send_whole(scene);
+      for (int strip = 0; strip < 32; strip++) begin
+        paint_width_range(scene, 32 * strip, columns, 8, 40);
+      end
+      send_whole(scene);
+      paint_width_range(scene, 20 + round, 1, 3, 200);
+      send_whole(scene);
+      idle_pixels(1);
+      checkpoint(what);
+      expect_size(base, record_words, what);
+      expect_size(base + 1, record_words, what);
+      expect_outcome(base, first_outcome, {what, ", first record"});
+      expect_outcome(base + 1, second_outcome, {what, ", second record"});
+      expect_outcome(base + 2, OUTCOME_COMMITTED, {what, ", next frame"});
+      if (base < frames.size() && frames[base].outcome == OUTCOME_COMMITTED &&
+          drained_cycle[frames[base].first_word] < away_start + AWAY_CYCLES) begin
+        fail($sformatf("bench scenario: %s, the first word transferred %0d cycles after it was offered", what,
+                       drained_cycle[frames[base].first_word] - away_start));
+      end
+    end
   endtask
 
   task automatic test_config();
@@ -1938,7 +2137,7 @@ module frame_store_tb;
     send_options_t options;
 
     // reset values
-    check_read(ADDR_ID, 32'h4653_0200 | 32'(model.points), 32'hFFFF_FFFF, "ID");
+    check_read(ADDR_ID, expected_id(), 32'hFFFF_FFFF, "ID");
     check_read(ADDR_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset");
     check_read(ADDR_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS reset");
     check_read(ADDR_AVG_SHIFT, 32'h2, 32'hFFFF_FFFF, "AVG_SHIFT reset");
@@ -2035,7 +2234,12 @@ module frame_store_tb;
 
   // Overflow flag
 
-  // Seeding frame, then a frame of 210 width-9 blocks, whose 2,116 words can never fit the ring
+  // Width-9 blocks whose record can never fit the ring: 210 blocks and 2,116 words on 2,048 words
+  function automatic int oversize_blocks();
+    return (RING_WORDS - MAP_WORDS) / 10 + 7;
+  endfunction
+
+  // Seeding frame, then a frame that can never fit the ring
   task automatic drop_large_frame(input string what);
     int base;
     apb_write(ADDR_AVG_SHIFT, 0);
@@ -2044,7 +2248,7 @@ module frame_store_tb;
     checkpoint({what, ", seeding frame"});
     check_read(ADDR_STATUS, 32'h1, 32'hFFFF_FFFF, {what, ", STATUS before any drop"});
     base = model.frame_starts;
-    paint_width_range(scene, 0, 210, 9, 96);
+    paint_width_range(scene, 0, oversize_blocks(), 9, 96);
     send_whole(scene);
     idle_pixels(1);
     checkpoint({what, ", frame larger than the ring"});
@@ -2217,7 +2421,7 @@ module frame_store_tb;
     meet = -1;
     for (int attempt = 0; attempt < ATTEMPT_LIMIT && meet < 0 && shift >= 0; attempt++) begin
       // a new level each time, so that every block differs from the background
-      paint_width_range(scene, 0, 210, 9, 40 + 50 * (attempt % 2));
+      paint_width_range(scene, 0, oversize_blocks(), 9, 40 + 50 * (attempt % 2));
       drop_with_clear(shift, count_value, status_value);
       count_at[shift] = count_value;
       status_at[shift] = status_value;
@@ -2435,10 +2639,34 @@ module frame_store_tb;
     $finish;
   end
 
+  // The ring size and ID come from the bench defines of the design
+  // description. A build without them, or with two that disagree, stops here.
+  function automatic void check_build_defines();
+    string problem;
+    problem = "";
+    if (RING_WORDS != 2048 && RING_WORDS != 4096) begin
+      problem = $sformatf("BENCH_RING_WORDS is %0d, not 2048 or 4096, or is not defined", RING_WORDS);
+    end else if (!BUILD_ID_GIVEN) begin
+      problem = "BENCH_ID is not defined";
+    end else if (BUILD_ID[31:16] != ID_NAME || BUILD_ID[11:8] != ID_VERSION ||
+                 BUILD_ID[15:12] != 4'(RING_WORDS / 4096)) begin
+      problem = $sformatf("BENCH_ID 0x%08h does not fit a %0d-word ring", BUILD_ID, RING_WORDS);
+    end
+`ifndef BG_POINTS
+    else if (BUILD_ID[7:0] != 8'(POINTS)) begin
+      problem = $sformatf("BENCH_ID 0x%08h does not give the design's %0d background points", BUILD_ID, POINTS);
+    end
+`endif
+    if (problem != "") begin
+      $display("BENCH FAIL: %s; set both in the bench defines of the design description", problem);
+      $fatal(1, "frame_store_tb: bench defines missing or wrong");
+    end
+  endfunction
+
   task automatic run_test();
     start_test();
-    note($sformatf("test %s, seed %0d, clk %0.3f ns, %0d background points", test_name, seed, clk_period_ns,
-                   model.points));
+    note($sformatf("test %s, seed %0d, clk %0.3f ns, %0d background points, %0d-word ring, ID 0x%08h", test_name,
+                   seed, clk_period_ns, model.points, RING_WORDS, expected_id()));
 
     case (test_name)
       "workload": test_workload();
@@ -2481,6 +2709,9 @@ module frame_store_tb;
     ready_run = 0;
     ready_state = 1'b1;
     ready_low_index = 0;
+    away_done = 1'b0;
+    away_left = 0;
+    away_start = 0;
     apb_abandon_on_reset = 1'b0;
     apb_in_access = 1'b0;
     apb_complete_ns = 0.0;
@@ -2503,6 +2734,8 @@ module frame_store_tb;
     test_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    check_build_defines();
 
     if (!$value$plusargs("test=%s", test_list)) begin
       test_list = "workload";
