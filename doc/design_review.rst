@@ -316,3 +316,38 @@ The power plan (specification, Power) was reviewed before its budget was taken, 
      - minor
      - Each column's gate enable is asserted to open only in a beat of its half and group (``upper_input_live``, ``lower_input_live``).
      - the same mutant now fails the ``workload`` run on the assertion
+
+4K ring derivative
+------------------
+
+The plan for the derivative with a 4,096-word ring (specification, The 4K derivative) was reviewed before its RTL, by a reviewer who had no part in the plan and was given the requirements, the plan, the released design, its locked limits and the macros' views. The hunt worked cases by reading only and covered the bench and its lock, the 1024x64 read, the floorplan's outline and bands, and the record ceiling.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The worst-strip test fills 1,708 + 336 = 2,044 words and expects a 26-word frame dropped with ``RING_LEVEL`` at 2,044. On a 4,096-word ring that frame fits and commits, so the locked bench fails on the derivative, and editing it fails the lock check on every configuration. The bench also expected an ``ID`` of 0x4653_02xx.
+     - serious
+     - The bench left the lock for the derivative and goes back before the next job on speed, power or area. Each design description gives the ring size and the expected ``ID`` as bench defines, and every case sized to the 2,048-word ring derives its sizes from the ring size. The 4K build's ``ID`` (0x4653_1204) and 13-bit ``RING_LEVEL`` are register-map changes of that build alone.
+     - bench, coverage and mutants on ``frame_store_133`` and ``frame_store_4k``, the bench on ``frame_store`` (R13); the 2,048-word netlist proved equal to release 2.1's RTL (``make equivalence-2.1``)
+   * - D2
+     - The plan put the 1024x64 read at about 7.6 ns. With the specification's read budget (7.63 to 7.74 ns of derated clock-to-output, 0.29 ns of wire and buffers, 0.32 ns of setup, 0.25 ns of uncertainty) it needs 8.49 to 8.60 ns, 0.02 to 0.13 ns over 8.47 ns before the SRAM clock lead. A belief in 0.9 ns of margin invites a lower lead or logic before the read register.
+     - serious
+     - The plan gives the corrected budget, keeps the lead bounds and the read registers at their pins, and names the read as the critical path. The 1024x64's input setup and hold tables equal the 512x64's, so nothing else changes.
+     - the SRAM read group at placement (R13) and on the routed layout (R14); the clock report's derated lead of each bank over its own read registers
+   * - D3
+     - The floorplan script's outline formula gives about 2,775 x 1,697 um, and the east column of four 1024x64 and two channels is 1,588 um tall, which leaves a drain band of about 76 um (17 rows). The drain and the burst write logic (about 38,000 um2) would fill some 75% of it.
+     - minor
+     - The drain logic extends west below the keep-out into the south band, and the drain pins keep their order at track pitch level with the band.
+     - the floorplan check's drain band item (rows and density), the placement density and the global-route congestion at the band's mouth (R13, R14)
+   * - D4
+     - A record of 4,000 words in every frame, with the serializer away for 2,048 cycles after each commit, needs 4,000 + 16 + about 1,030 words, more than 4,096, so the next frame drops. The ceiling of about 4,000 words holds only with the serializer present.
+     - minor
+     - The specification states the ceiling against the serializer's absence: about 3,240 words with the serializer away for 2,048 cycles.
+     - bench ``test=backpressure``: with the serializer away for 2,048 cycles from its first word, back-to-back records of 2,896 words both commit and records of 3,472 words drop the second

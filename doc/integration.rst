@@ -366,6 +366,45 @@ The busy scene is the busiest that the ring sustains without drops. Its generato
 
 Leakage is highest at the slow corner, at 125 C, and even there it is below 0.5% of the power. The fast corner draws the most, about 25% above the typical corner, because of its 1.32 V supply. The heat-planning figure of 25.6 mW covers the workload at the typical corner only. A scene as busy as the ring allows draws about 45 mW counted at the typical corner and 58 mW at the fast corner, and the die's thermal plan should take the scene it expects from these. The bench's ``random`` run drops frames and holds the drain on purpose, so it is not a sustained scene.
 
+The 4K derivative
+-----------------
+
+The derivative with a 4,096-word ring is a block of its own for the die of the next product, not a drop-in for release 2.1. Its ports, pin names, pin order along each edge and pin layers are release 2.1's, and so are its port timing, clocks, modes, scan chains and views. Its outline, keep-out, pin places and supply straps are new, and so is its abstract, which ``make views RING=4k`` writes to ``build/4k/views/``. It is signed off at 118 MHz only, and the timing views and SDC files are written at 8.47 ns. The registers differ in ``ID`` and ``RING_LEVEL`` (Frame store interface, The 4K derivative). The figures below are those of run R14.
+
+The block is 2779.68 x 1701.00 um with its origin at the lower left corner. The TSV keep-out is the rectangle from (945.60, 899.64) to (1834.56, 1701.00) um, 888.96 x 801.36 um, which runs up to the north edge, and the abstract obstructs it as for release 2.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - pin centres (um)
+   * - ``pix_data``, ``pix_valid``, ``pix_line_start``, ``pix_frame_start``
+     - west
+     - y = 659.8 to 890.0
+   * - ``drn_valid``, ``drn_ready``, ``drn_data``
+     - east
+     - y = 821.1 to 875.7, every 0.84 um
+   * - APB, ``pclk``, ``rst_n``, ``presetn``, ``test_mode``
+     - south
+     - x = 981.1 to 1035.8, with ``apb_pwdata[31:25]`` (unread) at x = 1791.4 to 1794.2
+   * - ``scan_en``
+     - south
+     - x = 1681.9
+   * - ``scan_out``
+     - south
+     - x = 1360.3 to 1427.5
+   * - ``clk``
+     - south
+     - x = 1389.6
+   * - ``scan_in``
+     - south
+     - x = 1794.2 to 1798.1
+
+The pixel and south pins keep release 2.1's spacing, moved with the outline, and the drain pins close up to 0.84 um so that all 66 stand level with the drain band, which is 79 um tall. The supply straps are release 2.1's TopMetal2 straps on the new outline, 5 um wide and 48 um apart for each net (``VSS`` from y = 24.84 um, ``VDD`` from y = 48.84 um), 52 ``VDD`` and 51 ``VSS`` shapes, split level with the keep-out into a west part ending at x = 943.60 um and an east part starting at x = 1836.56 um.
+
+The die should plan heat for the derivative with 23.0 mW, its counted power in the locked workload at 8.47 ns and the typical corner (21.82 mW) with 5% added; sign-off's figure is 15.06 mW. A scene that fills more of the larger ring draws more, and no corner or busy-scene estimate was made for the derivative. Its ``clk`` registers arrive at 1.618 ns on average at slow and spread by 0.206 ns, and its SRAM clocks lead them by 0.48 to 0.52 ns.
+
 Metal fill and density
 ----------------------
 

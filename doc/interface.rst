@@ -312,7 +312,7 @@ Registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Counter
      - ``ID``
      - RO
      - 0x4653_0204
-     - ``[31:16]`` 0x4653, ``[15:8]`` version 2, ``[7:0]`` BG_POINTS
+     - ``[31:16]`` 0x4653, ``[15:12]`` ring (0 for 2,048 words, 1 for 4,096), ``[11:8]`` version 2, ``[7:0]`` BG_POINTS
    * - 0x004
      - ``CTRL``
      - WO
@@ -377,9 +377,9 @@ Registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Counter
      - ``RING_LEVEL``
      - RO
      - 0
-     - ``[11:0]`` words appended and not yet read by the drain
+     - ``[11:0]`` words appended and not yet read by the drain, up to 2,048 (``[12:0]``, up to 4,096, in the 4K build)
 
-The ID reset value is that of a build with 4 points. Thresholds of points beyond ``BG_POINTS`` are kept but not used. A write to a read-only register, and any access to an address not listed, completes with ``apb_pslverr`` = 1 and has no effect, and a failed read returns 0.
+The ID reset value is that of a build with 4 points and the 2,048-word ring; the 4K build reads 0x4653_1204. Thresholds of points beyond ``BG_POINTS`` are kept but not used. A write to a read-only register, and any access to an address not listed, completes with ``apb_pslverr`` = 1 and has no effect, and a failed read returns 0.
 
 A frame takes ``AVG_SHIFT`` and the thresholds as they are when its first beat is taken, and keeps them for all of its blocks, even those that finish after the next frame has begun. A write that lands while a frame is open takes effect at the next frame start. Because the APB clock is asynchronous, a write that completes within 8 ``clk`` cycles of a frame start may take effect at that frame or at the next; either outcome is correct.
 
@@ -450,3 +450,21 @@ Release 1.1 is a metal-only change of the release 1.0 layout, and only the regis
    * - ``CTRL``
      - ``CLEAR_COUNTERS`` clears the counters
      - ``CLEAR_COUNTERS`` also clears ``OVERFLOW_SEEN``
+
+The 4K derivative
+-----------------
+
+The derivative of the frame store with a 4,096-word ring has the ports, pin names, edges and pin order, timing and function of release 2.1, at 118 MHz only (``clk`` 8.47 ns). Two registers differ, and the drain holds records of up to about 4,000 words where release 2.1 drops records over about 2,000 (the Frame store specification, section The 4K derivative, gives the ceiling against the serializer's absence).
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - release 2.1
+     - 4K derivative
+   * - ``ID``
+     - 0x4653_0204 with 4 points
+     - 0x4653_1204 with 4 points, ring code 1 in ``[15:12]``
+   * - ``RING_LEVEL``
+     - ``[11:0]``, up to 2,048
+     - ``[12:0]``, up to 4,096

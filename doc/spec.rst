@@ -745,3 +745,79 @@ Budget for release 2.1
 The recommended budget is 18.1 mW in the locked workload at 7.5 ns, by sign-off's power check at the typical corner. It is the trial's 17.224 mW with 5% added and rounded up to 0.1 mW, and release 2.0's 18.634 mW would not meet it. The margin covers the closing layout of release 2.1, which will have its own placement, tree and repairs. Between the layouts of this work the tree with unchanged settings moved by 0.305 mW from one placement to the next, two tree settings on one placement differed by 0.24 mW, and hold and repair buffers moved by 0.15 to 0.22 mW, about 0.53 mW (3.1%) in all. The 5% (0.86 mW) is 1.6 times that. No second placement of the changed netlist was measured, so the spread of the closing layout itself is not known.
 
 At 8.47 ns the same budget is 16.1 mW (the trial's 15.261 mW with 5%, rounded up). With the SRAM accesses counted, the trial draws 24.3 mW at 7.5 ns, and the die should plan heat with 25.6 mW for release 2.1 (the counted figure with the same 5%).
+
+The 4K derivative
+-----------------
+
+The second product of the inspection line pairs the frame store with a serializer that it shares with another stream, so the drain is away for part of each frame and heavier scenes must wait in the ring. The derivative doubles the ring to 4,096 words in four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` banks and keeps everything else of release 2.1: the pixel rate, the strip schedule, the coder, the slot format, the map reservation of 16 words, the drop rule and the resets. It is built and signed off at 118 MHz only (``clk`` 8.47 ns, configuration ``signoff/frame_store_4k.toml``), in a build folder of its own (``make ... RING=4k``).
+
+The ring size is the RTL parameter ``RING_WORDS``. A build for the 4,096-word ring defines ``FRAME_STORE_RING_4K``, which the derivative's design description sets; the parameter then defaults to 4,096 and the burst store takes the ``sram_1024x64`` wrapper under the same instance names. Ring pointers carry 13 bits with the wrap bit, the bank address 10 bits, and ``RING_LEVEL`` reads ``[12:0]``. The ``ID`` gives the ring in bits 15:12 (0x4653_1204 with four points). Without the define the synthesized netlist is byte for byte that of release 2.1, and the equivalence tool proves it equal to the RTL of release 2.1's commit 246b2f7 (``make equivalence-2.1``). The ring protocol models are independent of the ring size and were not run again.
+
+Ring ceiling
+~~~~~~~~~~~~
+
+A frame's record commits if, at every append, the words not yet drained fit in the ring. While the serializer is away after frame f commits, frame f's record, frame f+1's 16 map words and the slots that f+1 has appended so far must all fit in 4,096 words. With the serializer taking each record as soon as it commits, only f+1's map and its first strips come on top, and records of up to about 4,000 words commit, where release 2.1 drops records over about 2,000 words. The ceiling falls with the time that the serializer is away: after the coder's lag of about a strip, slots arrive at about half a word a cycle in a heavy scene, so 2,048 cycles away let some 840 words of frame f+1 in, and the ceiling is about 3,240 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - serializer after a commit
+     - record ceiling
+     - bench case
+   * - present
+     - about 4,000 words
+     - ``test=overflow,...``: a record of 3,996 words commits (and is dropped on the 2,048-word ring)
+   * - away for 2,048 cycles
+     - about 3,240 words
+     - ``test=backpressure``: back-to-back records of 2,896 words both commit, records of 3,472 words drop the second
+
+SRAM read
+~~~~~~~~~
+
+The 1024x64 is slower than the 512x64 only in its read. Its clock-to-output at slow is 7.27 to 7.58 ns against 6.42 to 6.73 ns, and every input setup and hold table of the two macros is the same, so the write side and its hold cost are those of release 2.1. With the read budget of this specification (clock-to-output with the 5% derate, about 0.29 ns of wire and buffers to the read register, 0.32 ns of register setup and 0.25 ns of uncertainty) the read needs 8.49 to 8.60 ns before any clock lead, 0.02 to 0.13 ns more than the period. The SRAM clock lead, 0.4 to 0.8 ns over the register mean at slow and at least 0.30 ns derated over each macro's own read registers, turns that into some 0.2 to 0.5 ns of slack. The read therefore stays the critical path: its registers stand at their pins with nothing before them, and the lead bounds are kept. 7.5 ns is out of reach without another read stage.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps release 2.1's topology: a west column with the strip buffer pair and the background pair around the ingress band, an east column with the two burst pairs around the drain band, each pair facing one channel (upper macro R0, lower MX), the TSV keep-out between the columns toward the north, and corridors beside it sized from the nets that pass. The outline comes from the floorplan script's formula at the 53% starting utilization over the frozen restricted-list netlist, with the 15 um side escapes, and is fixed at the derivative's RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - standard cells after scan replacement
+     - 534,960 um2
+   * - SRAM (two 256x64, two 512x64, four 1024x64)
+     - 1,542,350 um2
+   * - outline from the formula, before rounding to sites and rows
+     - 2,779.46 x 1,699.86 um
+   * - die, fixed at RTL freeze
+     - 2,779.68 x 1,701.00 um (4,728,236 um2), 1.634:1
+   * - core
+     - 2,759.52 x 1,678.32 um
+   * - TSV keep-out
+     - 888.96 x 801.36 um at (945.60, 899.64), 15.1% of the die
+   * - corridors
+     - 135.68 um west and 135.36 um east
+   * - utilization
+     - 52.9% over the core less the keep-out, 44.9% over the whole core
+   * - channels (live pins)
+     - background 120.96 um (280), strip 117.18 um (278), burst A and B 120.96 um (282 each)
+   * - ingress band
+     - 368.26 to 1,183.14 um
+   * - drain band
+     - 808.96 to 888.30 um, 79.34 um and 17 rows
+
+The east column is four 336.46 um macros and two channels, 1,674.6 um of a 1,678.3 um core, so the drain band between the burst pairs is 79 um. The drain FIFO, the burst store's write registers and their clock gates need about 26,000 um2, half of the band's 50,000 um2 of rows, and the band's west end lies below the keep-out, so the drain logic extends west into the south band. The even and odd write registers stand west of the column, in the corridor below the keep-out, since in the band they took 13 columns and their 128 ``A_DIN`` nets left through its mouth over the tracks it has. On the frozen placement the band holds cells at a density of 0.41 against the placement density of 0.60, and half of the drain's registers stand west of it (run R13).
+
+The pins keep release 2.1's names, edges, layers and order, and the derivative has an abstract of its own. The pixel pins keep their spacing and are centred on the ingress band, the south pins keep theirs and are centred between the columns with the clock in the middle, and the 66 drain pins close up to 0.84 um (every other Metal3 track), 55 um in all, level with the drain band. The power grid is release 2.1's, scaled to the outline.
+
+Clock, power and sign-off of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock structure is release 2.1's: channel taps fixed at the mouths, the SRAM clocks on their own branch within the lead bounds above, and trees with a fanout of at most 8. The project's clock report also looks for clock branches that run from one side of a macro to the other, since no vertical layer crosses a macro; the derivative's tree has none. The grid is release 2.1's on the new outline, with static IR drop under 3% per rail.
+
+Power is not a locked target of the derivative. On its first full layout (R14) it draws 15.06 mW in the locked workload at 8.47 ns and the typical corner by sign-off's figure, and 21.82 mW with the SRAM accesses counted (184.8 pJ a cycle), against release 2.1's 14.86 and 21.14 mW at the same period. The die should plan heat for the derivative with 23.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for release 2.1, and ``make signoff`` holds the counted figure to it. The workload fills the ring no further than on release 2.1, so a scene that uses the larger ring draws more, and that was not estimated.
+
+The derivative's RTL was frozen with the outline above at commit 4fc0f73's RTL. The outline stands as a goal on ``die_area_um2`` (at most 4,728,300 um2) in the derivative's configuration, because its limits file is locked. Later RTL changes need a reason from a report, a review or a failing test.
