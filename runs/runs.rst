@@ -166,3 +166,23 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 635,129
      - Release 2.1: the closing layout of the 133 MHz grade
+   * - R13
+     - 4fc0f73 to cc142aa
+     - 4K derivative: RTL, bench on both ring sizes, first synthesis, floorplan and trial placement; the 2,048-word build proved equal to release 2.1's RTL
+     - -0.201 at placement, ideal clocks (SRAM read)
+     - -0.57
+     - --
+     - 0 (877 before the write registers moved west)
+     - --
+     - 451,018 (synthesis)
+     - The 4K derivative: RTL, bench and a trial placement
+   * - R14
+     - R14_COMMITS
+     - 4K derivative to GDS and views, whole sign-off (SIGNOFF PASS after ``--record``), RTL freeze and outline; release 2.1's layout rebuilt beside it
+     - +0.603 at 8.47 ns (15.062 mW)
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 642,390
+     - The 4K derivative: first full pass, RTL freeze, and release 2.1 rebuilt beside it
