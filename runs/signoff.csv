@@ -31,3 +31,19 @@ frame_store_133,setup_slack_ns,0.557923
 frame_store_133,synth_cells,20487
 frame_store_133,timed_endpoints,40593
 frame_store_133,wire_length_um,2.69979e+06
+frame_store_4k,bench_cycles,42689
+frame_store_4k,bench_drain_words_per_cycle,0.992
+frame_store_4k,bench_pixels_per_cycle,8
+frame_store_4k,cell_area_um2,642390
+frame_store_4k,core_area_um2,4.63136e+06
+frame_store_4k,die_area_um2,4.72824e+06
+frame_store_4k,excepted_endpoints,5604
+frame_store_4k,exceptions,12
+frame_store_4k,hold_slack_ns,0.106397
+frame_store_4k,max_delays_ns,8.47
+frame_store_4k,period_ns,8.47
+frame_store_4k,power_mw,15.0622
+frame_store_4k,setup_slack_ns,0.603007
+frame_store_4k,synth_cells,20643
+frame_store_4k,timed_endpoints,40662
+frame_store_4k,wire_length_um,2.69819e+06
