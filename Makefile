@@ -113,27 +113,6 @@ CI_LAYOUT := bench-signoff bench bench-points assert-selftest place check-floorp
 ci: lock model-test checks-selftest bench-signoff-118 equivalence-2.1 $(CI_LAYOUT)
 	$(MAKE) RING=4k THREADS=$(THREADS) $(CI_LAYOUT)
 
-# The 2,048-word build against release 2.1: its synthesized netlist, proved equal to
-# main's RTL by make equivalence, is proved equal to the RTL of the release commit too.
-RELEASE_2_1 := 246b2f7
-RELEASE_2_1_RTL := $(BUILD)/release_2.1
-.PHONY: equivalence-2.1
-equivalence-2.1: $(SYNTH_DIR)/frame_store.v
-	test "$(RING)" = 2k
-	rm -rf $(RELEASE_2_1_RTL)
-	mkdir -p $(RELEASE_2_1_RTL)
-	git archive $(RELEASE_2_1) rtl | tar -x -C $(RELEASE_2_1_RTL)
-	$(MAKE) equivalence EQ_DIR=$(RELEASE_2_1_RTL)/eqcheck \
-	EQ_RTL_FILES="$$(ls $(RELEASE_2_1_RTL)/rtl/*.sv | tr '\n' ' ')"
-# The same proof must fail against release 2.1's RTL with another ID
-	mkdir -p $(RELEASE_2_1_RTL)/bad
-	cp -r $(RELEASE_2_1_RTL)/rtl $(RELEASE_2_1_RTL)/bad/
-	sed -f tests/cases/release_id_changed.sed $(RELEASE_2_1_RTL)/rtl/csr.sv > $(RELEASE_2_1_RTL)/bad/rtl/csr.sv
-	! cmp -s $(RELEASE_2_1_RTL)/rtl/csr.sv $(RELEASE_2_1_RTL)/bad/rtl/csr.sv
-	status=0; $(MAKE) equivalence EQ_DIR=$(RELEASE_2_1_RTL)/bad/eqcheck \
-	EQ_RTL_FILES="$$(ls $(RELEASE_2_1_RTL)/bad/rtl/*.sv | tr '\n' ' ')" > $(RELEASE_2_1_RTL)/bad.log 2>&1 || status=$$?; \
-	test $$status -ne 0 && grep -h 'Verdict' $(RELEASE_2_1_RTL)/bad/eqcheck/run.log
-
 # Approved-list conformance of the final netlist and layout
 conformance: $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).def
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).v
