@@ -177,7 +177,7 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 451,018 (synthesis)
      - The 4K derivative: RTL, bench and a trial placement
    * - R14
-     - R14_COMMITS
+     - 1fba9ef to 909956e
      - 4K derivative to GDS and views, whole sign-off (SIGNOFF PASS after ``--record``), RTL freeze and outline; release 2.1's layout rebuilt beside it
      - +0.603 at 8.47 ns (15.062 mW)
      - 0
