@@ -253,7 +253,7 @@ Release 2.1 rebuilt beside it
     SIGNOFF PASS frame_store_4k: 30 passed; not applicable: frozen, rebuilt, levels, faults
     PASS counted total 21.821 mW within the limit of 23.000 mW
 
-The 2,048-word layout from main is release 2.1's signed DEF byte for byte, and so are its GDS, netlist, abstract and timing views, since its netlist is 2.1's and the flow's changes leave that layout's path as it was. Its record was not renewed: its figures passed the record check against R12's row (18 of 18 items), and so did the derivative's against the row of 909956e. Every own check passed on both layouts: on the 2,048-word layout 0 unapproved instances of 30,512 and of 129,958, 1,408 hold buffers (1.57%), the clock report with 0 clock branches across a macro among 7,109, 24 of 24 floorplan items, the scan shift of nine chains and the reset X-check; on the derivative the same checks as in the table above, with a 4K DEF equal to the one recorded. The CI run on a clean clone of 20956b2 (``.ci/run``, empty HOME) passed in 13 min 31 s, LOCK PASS.
+The 2,048-word layout from main is release 2.1's signed DEF byte for byte, and so are its GDS, netlist, abstract and timing views, since its netlist is 2.1's and the flow's changes leave that layout's path as it was. Its record was not renewed: its figures passed the record check against R12's row (18 of 18 items), and so did the derivative's against the row of 909956e. Every own check passed on both layouts: on the 2,048-word layout 0 unapproved instances of 30,512 and of 129,958, 1,408 hold buffers (1.57%), the clock report with 0 clock branches across a macro among 7,109, 24 of 24 floorplan items, the scan shift of nine chains and the reset X-check; on the derivative the same checks as in the table above, with a 4K DEF equal to the one recorded. CI (``.ci/run``, empty HOME) passed on clean clones of 20956b2 in 13 min 31 s and of 452d68a in 14 min 40 s, LOCK PASS.
 
 What failed or went unchecked
 -----------------------------
