@@ -820,4 +820,4 @@ The clock structure is release 2.1's: channel taps fixed at the mouths, the SRAM
 
 Power is not a locked target of the derivative. On its first full layout (R14) it draws 15.06 mW in the locked workload at 8.47 ns and the typical corner by sign-off's figure, and 21.82 mW with the SRAM accesses counted (184.8 pJ a cycle), against release 2.1's 14.86 and 21.14 mW at the same period. The die should plan heat for the derivative with 23.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for release 2.1, and ``make signoff`` holds the counted figure to it. The workload fills the ring no further than on release 2.1, so a scene that uses the larger ring draws more, and that was not estimated.
 
-The derivative's RTL was frozen with the outline above at commit 4fc0f73's RTL. The outline stands as a goal on ``die_area_um2`` (at most 4,728,300 um2) in the derivative's configuration, because its limits file is locked. Later RTL changes need a reason from a report, a review or a failing test.
+The derivative's RTL was frozen with the outline above at commit 4fc0f73's RTL. The outline stands in the derivative's limits as a goal on ``die_area_um2`` of at most 4,728,300 um2. Later RTL changes need a reason from a report, a review or a failing test.

@@ -1,6 +1,6 @@
 # Frame store, 4K ring derivative: the specification's limits for sign-off.
-# Every limit is that of the 118 MHz specification. The outline joins these
-# limits at the derivative's RTL freeze.
+# Every limit is that of the 118 MHz specification, and the outline is the one
+# fixed at the derivative's RTL freeze.
 
 kind = "block"
 kit = "ihp-sg13g2"
@@ -65,3 +65,9 @@ workload = "test=workload"
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze from the 53% starting utilization over the
+# restricted-list netlist: 2,779.68 x 1,701.00 um
+[[goal]]
+figure = "die_area_um2"
+max = 4728300

@@ -20,13 +20,6 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
 
-# Outline fixed at the derivative's RTL freeze, 2779.68 x 1701.00 um, from the
-# starting utilization of 53% over the restricted-list netlist. The goal stands
-# in this configuration because the limits file is locked; it belongs there.
-[[goal]]
-figure = "die_area_um2"
-max = 4728300
-
 [[mode]]
 name = "func"
 sdc = ["constraints/frame_store.sdc"]
