@@ -175,8 +175,9 @@ VIEWS_SAME_ABSTRACT ?=
 VIEWS_CHECK_ARGS = --views $(VIEWS_DIR) --def $(PNR_DIR)/$(SIGNED_STAGE).def \
 	--timer $(foreach corner,$(VIEW_CORNERS),$(VIEWS_CHECK_DIR)/timer_$(corner).log) \
 	$(if $(VIEWS_SAME_ABSTRACT),--same-abstract $(VIEWS_SAME_ABSTRACT))
-# A moved pin must fail it too when an earlier abstract is to be matched.
-VIEWS_BAD_CASES = views_open_keepout $(if $(VIEWS_SAME_ABSTRACT),views_moved_pin)
+# A moved pin must fail it too, against the signed layout and any earlier
+# abstract that is to be matched. The layout's settings name its own case.
+VIEWS_BAD_CASES ?= views_open_keepout views_moved_pin
 check-views: scripts/check_views.py scripts/check_views.tcl $(foreach case,$(VIEWS_BAD_CASES),tests/cases/$(case).sed) $(VIEW_LOGS) \
   $(VIEWS_DIR)/frame_store.gds $(VIEWS_DIR)/frame_store.v
 	mkdir -p $(VIEWS_CHECK_DIR)
