@@ -38,6 +38,7 @@ POWER_COUNTED_LIMIT_MW := 23.0
 VIEWS_SAME_ABSTRACT :=
 FLOORPLAN_PINS := --pin-order $(PIN_REFERENCE)
 FLOORPLAN_BAD_CASES := floorplan_bad floorplan_moved_pin_4k floorplan_pin_order_4k
+VIEWS_BAD_CASES := views_open_keepout views_moved_pin_4k
 else
 $(error RING must be 2k or 4k)
 endif
