@@ -148,11 +148,12 @@ signoff: eco gds views
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
 	$(MAKE) RING=4k signoff-4k
 
-# The derivative's layout, from a clean checkout to GDS, and its sign-off
+# The derivative's layout, from a clean checkout to GDS, and its sign-off. Its
+# one run carries the release bars as well, except when it renews the record.
 .PHONY: signoff-4k
 signoff-4k: eco gds views
 	test "$(RING)" = 4k
-	signoff run $(SIGNOFF_CONFIG) -j 14 $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) -j 14 $(SIGNOFF_FLAGS) $(if $(findstring --record,$(SIGNOFF_FLAGS)),,--release) --out $(POWER_SIGNOFF_DIR)
 	$(MAKE) RING=4k signed-checks
 	$(MAKE) RING=4k power-breakdown
 
