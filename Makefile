@@ -200,15 +200,18 @@ power-breakdown: $(POWER_DIR)/access/workload.log $(POWER_DIR)/access/random.log
 # the locked workload, the bench's random run and the busy scene, by sign-off's measure and with the
 # SRAM accesses counted (outside CI). The workload is read with sign-off's own activity. The other
 # scenes take theirs from a run of the bench on the layout's netlist, and the same run of the
-# workload must give sign-off's figure at the typical corner. The busy scene's seeding frame is also
-# run alone, and the difference between the two runs gives the power that the busy frames sustain.
-# Each check is then shown failing on a bad input.
+# workload must give sign-off's figure at the typical corner. The busy scene is written for the
+# layout's ring size, and its seeding frame is also run alone. The difference between the two runs
+# gives the power that the busy frames sustain, drawn out over the last record's drain. The busy
+# scene one busy frame shorter gives, against the whole scene, the power of one busy frame in
+# steady state. Each check is then shown failing on a bad input.
 POWER_ESTIMATES_DIR ?= $(BUILD)/power_estimates
 SCENE_DIR := $(BUILD)/scenes
 POWER_SCENE_busy := +test=vectors +vectors_dir=$(SCENE_DIR)/busy
 POWER_SCENE_seeding := +test=vectors +vectors_dir=$(SCENE_DIR)/seeding
-BUSY_SCENE := $(SCENE_DIR)/busy/vectors_meta.txt $(SCENE_DIR)/seeding/vectors_meta.txt
-ESTIMATE_SCENES := workload random busy seeding
+POWER_SCENE_shorter := +test=vectors +vectors_dir=$(SCENE_DIR)/shorter
+BUSY_SCENE := $(foreach scene,busy seeding shorter,$(SCENE_DIR)/$(scene)/vectors_meta.txt)
+ESTIMATE_SCENES := workload random busy seeding shorter
 ESTIMATE_NETLIST = $(POWER_SIGNOFF_DIR)/layout/final.v
 # Cell library corner and the SRAM views used with it, whose coldest corner is -55 C
 ESTIMATE_CORNERS := typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C slow_1p08V_125C:slow_1p08V_125C
@@ -224,28 +227,34 @@ power_corner = mkdir -p $(1)/liberty && SIGNOFF_DIR=$(abspath $(POWER_SIGNOFF_DI
 	openroad -no_splash -no_init -threads 1 -exit scripts/power_corner.tcl > $(1)/power_$(2).log 2>&1 \
 	|| { tail -20 $(1)/power_$(2).log; exit 1; }
 
-# The busy scene and its seeding frame alone, written by their generator
-$(SCENE_DIR)/busy/vectors_meta.txt: $(call content,model/gen_busy_scene.py model/frame_store_model.py)
-	python3 model/gen_busy_scene.py --output $(@D)
-$(SCENE_DIR)/seeding/vectors_meta.txt: $(call content,model/gen_busy_scene.py model/frame_store_model.py)
-	python3 model/gen_busy_scene.py --busy-frames 0 --output $(@D)
+# The busy scene, its seeding frame alone and the scene one busy frame shorter, by their generator
+SCENE_INPUTS := $(call content,model/gen_busy_scene.py model/frame_store_model.py $(GRADE_DESIGN))
+$(SCENE_DIR)/busy/vectors_meta.txt: $(SCENE_INPUTS)
+	python3 model/gen_busy_scene.py --ring-words $(RING_WORDS) --output $(@D)
+$(SCENE_DIR)/seeding/vectors_meta.txt: $(SCENE_INPUTS)
+	python3 model/gen_busy_scene.py --ring-words $(RING_WORDS) --busy-frames 0 --output $(@D)
+$(SCENE_DIR)/shorter/vectors_meta.txt: $(SCENE_DIR)/busy/vectors_meta.txt
+	frames=$$(awk '$$1 == "busy_frames" {print $$2}' $<); \
+	python3 model/gen_busy_scene.py --ring-words $(RING_WORDS) --busy-frames $$((frames - 1)) --output $(@D)
 
 $(POWER_DIR)/access/busy.log: $(SCENE_DIR)/busy/vectors_meta.txt
 $(POWER_DIR)/access/seeding.log: $(SCENE_DIR)/seeding/vectors_meta.txt
+$(POWER_DIR)/access/shorter.log: $(SCENE_DIR)/shorter/vectors_meta.txt
 
 .PHONY: power-estimates
 power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene).log) scripts/power_corner.tcl \
 	scripts/power_estimates.py scripts/check_scene_run.py model/gen_busy_scene.py $(BUSY_SCENE) \
-	tests/cases/busy_scene_dropped.sed tests/cases/saif_net_missing.sed
+	tests/cases/saif_net_missing.sed
 	rm -rf $(POWER_ESTIMATES_DIR)
 	$(call scene_activity,$(POWER_ESTIMATES_DIR)/workload_netlist,$(ESTIMATE_NETLIST),+test=workload)
 	$(call scene_activity,$(POWER_ESTIMATES_DIR)/random,$(ESTIMATE_NETLIST),+test=random)
 	$(call scene_activity,$(POWER_ESTIMATES_DIR)/busy,$(ESTIMATE_NETLIST),$(POWER_SCENE_busy))
 	$(call scene_activity,$(POWER_ESTIMATES_DIR)/seeding,$(ESTIMATE_NETLIST),$(POWER_SCENE_seeding))
-	python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/busy/vectors_meta.txt \
-	$(POWER_DIR)/access/busy.log $(POWER_ESTIMATES_DIR)/busy/sim.log
-	python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/seeding/vectors_meta.txt \
-	$(POWER_DIR)/access/seeding.log $(POWER_ESTIMATES_DIR)/seeding/sim.log
+	$(call scene_activity,$(POWER_ESTIMATES_DIR)/shorter,$(ESTIMATE_NETLIST),$(POWER_SCENE_shorter))
+	for scene in busy seeding shorter; do \
+	  python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/$$scene/vectors_meta.txt \
+	  $(POWER_DIR)/access/$$scene.log $(POWER_ESTIMATES_DIR)/$$scene/sim.log; \
+	done
 # Three corners side by side, one thread each
 	for scene in $(ESTIMATE_SCENES); do \
 	  activity=$(abspath $(POWER_ESTIMATES_DIR))/$$scene/activity.saif; \
@@ -262,16 +271,20 @@ power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene)
 	--scene random $(POWER_DIR)/access/random.log $(POWER_ESTIMATES_DIR)/random/activity.saif \
 	--scene busy $(POWER_DIR)/access/busy.log $(POWER_ESTIMATES_DIR)/busy/activity.saif \
 	--scene seeding $(POWER_DIR)/access/seeding.log $(POWER_ESTIMATES_DIR)/seeding/activity.saif \
-	--difference busy_frames busy seeding \
+	--scene shorter $(POWER_DIR)/access/shorter.log $(POWER_ESTIMATES_DIR)/shorter/activity.saif \
+	--difference busy_frames busy seeding --difference steady_frame busy shorter \
 	--reference workload_netlist $(POWER_DIR)/access/workload.log $(POWER_ESTIMATES_DIR)/workload_netlist/activity.saif \
 	--json $(POWER_ESTIMATES_DIR)/estimates.json | tee $(POWER_ESTIMATES_DIR)/estimates.txt
 # A scene whose records cannot fit the ring
 	mkdir -p $(POWER_ESTIMATES_DIR)/bad
-	status=0; python3 model/gen_busy_scene.py --quiet-strips 0 --output $(POWER_ESTIMATES_DIR)/bad/scene \
+	status=0; python3 model/gen_busy_scene.py --ring-words $(RING_WORDS) --quiet-strips 0 --output $(POWER_ESTIMATES_DIR)/bad/scene \
 	> $(POWER_ESTIMATES_DIR)/bad/scene.txt 2>&1 || status=$$?; \
 	test $$status -eq 1 && grep -m 1 '^FAIL' $(POWER_ESTIMATES_DIR)/bad/scene.txt
-# A run of the busy scene with a frame dropped
-	sed -f tests/cases/busy_scene_dropped.sed $(POWER_ESTIMATES_DIR)/busy/sim.log > $(POWER_ESTIMATES_DIR)/bad/dropped.log
+# A run of the busy scene with a frame dropped. The scene's frame count differs between the ring
+# sizes, so the committed count to change is taken from the scene.
+	commits=$$(awk '$$1 == "commit_count" {print $$2}' $(SCENE_DIR)/busy/vectors_meta.txt); \
+	sed "s/, $$commits committed, 0 overflowed,/, $$((commits - 1)) committed, 1 overflowed,/" \
+	$(POWER_ESTIMATES_DIR)/busy/sim.log > $(POWER_ESTIMATES_DIR)/bad/dropped.log
 	! cmp -s $(POWER_ESTIMATES_DIR)/busy/sim.log $(POWER_ESTIMATES_DIR)/bad/dropped.log
 	status=0; python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/busy/vectors_meta.txt \
 	$(POWER_ESTIMATES_DIR)/bad/dropped.log > $(POWER_ESTIMATES_DIR)/bad/dropped.txt || status=$$?; \
