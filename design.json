@@ -49,6 +49,7 @@
     "top": "frame_store_tb",
     "files": [
       "tb/frame_store_ref_pkg.sv",
+      "tb/sram_schedule_check.sv",
       "tb/frame_store_tb.sv"
     ],
     "inc": [],

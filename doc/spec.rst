@@ -98,6 +98,8 @@ Schedule
 
 During the last line of a strip one block completes every cycle. Even block columns use background bank 0 and odd columns bank 1, so in every cycle one bank reads and the other writes back. The compare and update from a bank's registered read data to its write-back register therefore has exactly one cycle. A gap in ``pix_valid`` during the last line moves the read phase, so a write-back that meets a read of its bank waits one cycle in a one-entry buffer of that bank.
 
+Each cycle of a macro is a read, a write or idle, never a read and a write together, although the macro would pass a written word through to its output. In the last line of a strip a background bank therefore reads a block and writes back another in different cycles, and over a run each bank reads once for every block of its column parity and writes back once for each of those blocks whose means differ from the stored word, or for every block of a seeding frame. The simulator's runs of the testbench check both at the pins of every macro: the first in every test, the counts in the workload. The sign-off bench may not reach inside the design, so the same checker runs there as a bench of its own for coverage and mutants.
+
 The strip buffer gives one read a cycle and the coder needs 8 reads a significant block, so a strip of 32 significant blocks fills the 256 cycles exactly. The strip that ends in cycle W is read in cycles W+1 to W+256, because with no gap the strip after next starts writing the same macro in cycle W+257. The coder therefore starts each strip without a bubble, and a block is read as soon as its significance is registered. Block 31's decision comes at most 6 cycles after the strip ends and is needed 248 cycles later at the earliest.
 
 Bandwidth
@@ -818,6 +820,6 @@ Clock, power and sign-off of the derivative
 
 The clock structure is release 2.1's: channel taps fixed at the mouths, the SRAM clocks on their own branch within the lead bounds above, and trees with a fanout of at most 8. The project's clock report also looks for clock branches that run from one side of a macro to the other, since no vertical layer crosses a macro; the derivative's tree has none. The grid is release 2.1's on the new outline, with static IR drop under 3% per rail.
 
-Power is not a locked target of the derivative. On its first full layout (R14) it draws 15.06 mW in the locked workload at 8.47 ns and the typical corner by sign-off's figure, and 21.82 mW with the SRAM accesses counted (184.8 pJ a cycle), against release 2.1's 14.86 and 21.14 mW at the same period. The die should plan heat for the derivative with 23.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for release 2.1, and ``make signoff`` holds the counted figure to it. The workload fills the ring no further than on release 2.1, so a scene that uses the larger ring draws more, and that was not estimated.
+Power is not a locked target of the derivative. On its first full layout (R14) it draws 15.06 mW in the locked workload at 8.47 ns and the typical corner by sign-off's figure, and 21.82 mW with the SRAM accesses counted (184.8 pJ a cycle), against release 2.1's 14.86 and 21.14 mW at the same period. The die should plan heat for the derivative with 23.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for release 2.1, and ``make signoff`` holds the counted figure to it. The workload fills the ring no further than on release 2.1. A scene that keeps the larger ring full draws about 50 mW counted at the typical corner and 64 mW at the fast corner (estimates, Frame store integration notes, Power of the derivative).
 
 The derivative's RTL was frozen with the outline above at commit 4fc0f73's RTL. The outline stands in the derivative's limits as a goal on ``die_area_um2`` of at most 4,728,300 um2. Later RTL changes need a reason from a report, a review or a failing test.

@@ -16,6 +16,16 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The bank schedule at the SRAM pins. Its checker is bound to the macro models,
+# which the main bench may not reach, so it stands as a bench of its own. Its
+# catches count in an ordinary run and not at a release.
+[[extra_bench]]
+top = "frame_store_tb"
+files = ["tb/frame_store_ref_pkg.sv", "tb/sram_schedule_check.sv", "tb/sram_schedule_bind.sv", "tb/frame_store_tb.sv"]
+defines = ["FUNCTIONAL", "BENCH_SRAM_PINS", "BENCH_RING_WORDS=2048", "BENCH_ID=1179845124"]
+plusargs = ["+test=workload"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/frame_store.sdc"]

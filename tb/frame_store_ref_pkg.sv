@@ -431,8 +431,15 @@ package frame_store_ref_pkg;
     frame_settings_t open_settings;
     longint open_first_cycle;
 
+    // Background bank accesses that the schedule gives for the blocks processed,
+    // by column parity, counted over the model's life and not cleared by a reset
+    longint background_reads[2];
+    longint background_writes[2];
+
     function new(int points_in_build);
       points = points_in_build;
+      background_reads = '{0, 0};
+      background_writes = '{0, 0};
       core_reset();
     endfunction
 
@@ -504,9 +511,14 @@ package frame_store_ref_pkg;
         significant[b] = 1'b0;
         last_beat = (8 * (b / 32) + 7) * LINE_BEATS + (b % 32);
         if (last_beat < beats_taken) begin
+          bit unchanged;
           received.get_block(b, value);
           region_means(value, points, mean);
+          unchanged = !open_seeding;
           for (int p = 0; p < points; p++) begin
+            if (mean[p] != background[b][p]) begin
+              unchanged = 1'b0;
+            end
             if (open_seeding) begin
               background[b][p] = mean[p];
             end else begin
@@ -516,6 +528,12 @@ package frame_store_ref_pkg;
               end
               background[b][p] = background[b][p] + (difference >>> open_settings.avg_shift);
             end
+          end
+
+          // One read a block, and a write-back unless the means equal the stored word
+          background_reads[b % 2]++;
+          if (!unchanged) begin
+            background_writes[b % 2]++;
           end
         end
       end

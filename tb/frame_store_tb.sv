@@ -938,6 +938,7 @@ module frame_store_tb;
     rst_n = 1'b0;
     presetn = 1'b0;
     repeat (4) @(posedge clk);
+    sram_schedule_pkg::arm();
     repeat (2) @(posedge pclk);
     #1;
     presetn = 1'b1;
@@ -1036,6 +1037,7 @@ module frame_store_tb;
     idle_pixels(1);
     checkpoint("workload");
     workload_figures();
+    check_background_accesses();
   endtask
 
   task automatic workload_figures();
@@ -1104,6 +1106,31 @@ module frame_store_tb;
       fail($sformatf("drain_words_per_cycle %0.3f is below 0.9 with drn_ready held high", words_per_cycle));
     end
   endtask
+
+  // Reads and write-backs seen at the background banks' pins since the first
+  // reset, against one read a processed block and a write-back unless its means
+  // equal the stored word
+  function automatic void check_background_accesses();
+    if (!sram_schedule_pkg::PINS_BOUND) begin
+      note("background bank accesses not counted: this build has no checker at the SRAM pins");
+      return;
+    end
+    for (int b = 0; b < 2; b++) begin
+      longint reads;
+      longint writes;
+      reads = sram_schedule_pkg::background_reads[b];
+      writes = sram_schedule_pkg::background_writes[b];
+      if (sram_schedule_pkg::background_macros[b] != 1) begin
+        fail($sformatf("bank schedule: %0d SRAM macros are named as background bank %0d, so its accesses are not counted",
+                       sram_schedule_pkg::background_macros[b], b));
+      end else if (reads != model.background_reads[b] || writes != model.background_writes[b]) begin
+        fail($sformatf("bank schedule: background bank %0d made %0d reads and %0d write-backs, expected %0d and %0d", b,
+                       reads, writes, model.background_reads[b], model.background_writes[b]));
+      end else begin
+        note($sformatf("background bank %0d: %0d reads and %0d write-backs, as expected", b, reads, writes));
+      end
+    end
+  endfunction
 
   // A strip of 32 width-9 blocks at the end of a frame, then a one-block
   // frame, on a ring that the held drain has nearly filled. The background
@@ -2663,6 +2690,22 @@ module frame_store_tb;
     end
   endfunction
 
+  // The pin checks report each fault as it happens. A macro that the checker
+  // is not bound to would go unchecked, so all must be seen.
+  function automatic void check_sram_pins();
+    if (!sram_schedule_pkg::PINS_BOUND) begin
+      note("SRAM pins not checked: this build has no checker at the SRAM pins");
+      return;
+    end
+    if (sram_schedule_pkg::macros_watched != sram_schedule_pkg::MACROS) begin
+      fail($sformatf("bank schedule: %0d SRAM macros checked at their pins, expected %0d",
+                     sram_schedule_pkg::macros_watched, sram_schedule_pkg::MACROS));
+    end
+    if (sram_schedule_pkg::violations > 0) begin
+      fail($sformatf("bank schedule: %0d faults at the SRAM pins", sram_schedule_pkg::violations));
+    end
+  endfunction
+
   task automatic run_test();
     start_test();
     note($sformatf("test %s, seed %0d, clk %0.3f ns, %0d background points, %0d-word ring, ID 0x%08h", test_name,
@@ -2773,6 +2816,7 @@ module frame_store_tb;
       run_test();
     end
 
+    check_sram_pins();
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
