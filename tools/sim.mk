@@ -47,6 +47,21 @@ assert-selftest: $(foreach case,$(ASSERT_CASES),tests/cases/assert_$(case).sed)
 	  echo "$$case: $$(grep -m 1 ProcAssertFail $$dir/sim.log)"; \
 	done
 
+# The bank schedule check at the SRAM pins, seen to stop the workload run on a copy of the RTL
+# whose 512x64 wrapper also reads in every write cycle, which changes nothing at the ports.
+.PHONY: schedule-selftest
+schedule-selftest: tests/cases/schedule_read_during_write.sed
+	dir=$(BUILD)/schedule_selftest; rm -rf $$dir; mkdir -p $$dir/rtl; \
+	for file in $(RTL); do sed -f tests/cases/schedule_read_during_write.sed $$file > $$dir/$$file; done; \
+	if diff -rq rtl $$dir/rtl > /dev/null; then echo "schedule_read_during_write.sed changed nothing"; exit 1; fi; \
+	sed 's|^-y rtl$$|-y '$$dir/rtl'|' tb/bench.f > $$dir/bench.f; \
+	status=0; poppy sim -f $$dir/bench.f $(SIM_DEFINES) --top frame_store_tb --seed $(POPPY_SEED) +test=workload \
+	  +period_ns=$(CLK_PERIOD) > $$dir/sim.log 2>&1 || status=$$?; \
+	if test $$status -eq 0 || grep -qx 'BENCH PASS' $$dir/sim.log || ! grep -q 'A_REN and A_WEN both 1' $$dir/sim.log; then \
+	  echo "schedule_read_during_write: not caught"; tail -20 $$dir/sim.log; exit 1; \
+	fi; \
+	echo "schedule_read_during_write: $$(grep -m 1 'A_REN and A_WEN both 1' $$dir/sim.log)"
+
 # SRAM accesses and background write-backs counted in a bench run, for the power breakdown.
 # The counters are bound to the SRAM wrappers and the background update beside the locked bench.
 # A scene with plusargs of its own in POWER_SCENE_<name> runs with those, any other as the
@@ -66,7 +81,7 @@ $(BUILD)/power/access/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.
 # that fails or does not pass the bench stops the recipe.
 ACTIVITY_SIM_TIMEOUT := 1800
 scene_activity = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) -nospecify $(GATE_MODELS) $(2) \
-	tb/frame_store_ref_pkg.sv tb/frame_store_tb.sv > $(1)/files.f && status=0 && \
+	tb/frame_store_ref_pkg.sv tb/sram_schedule_check.sv tb/frame_store_tb.sv > $(1)/files.f && status=0 && \
 	{ timeout $(ACTIVITY_SIM_TIMEOUT) poppy sim -f $(1)/files.f --top frame_store_tb --seed $(POPPY_SEED) \
 	  --threads $(GATE_SIM_THREADS) $(3) +period_ns=$(CLK_PERIOD) --activity $(1)/activity.saif \
 	  --activity-scope frame_store_tb.dut > $(1)/sim.log 2>&1 || status=$$?; } && \
