@@ -110,7 +110,7 @@ bench-signoff-118:
 # 2,048-word build against release 2.1, then each layout's bench, coverage,
 # mutants and simulator runs, its placement with the floorplan, pin and scan
 # checks, the proof of the placed netlist and the early sign-off.
-CI_LAYOUT := bench-signoff bench bench-points assert-selftest place check-floorplan scan-shift equivalence-placed early
+CI_LAYOUT := bench-signoff bench bench-points assert-selftest schedule-selftest place check-floorplan scan-shift equivalence-placed early
 ci: lock model-test checks-selftest bench-signoff-118 equivalence-2.1 $(CI_LAYOUT)
 	$(MAKE) RING=4k THREADS=$(THREADS) $(CI_LAYOUT)
 
