@@ -33,7 +33,7 @@ No run called for an RTL change, so the derivative's RTL was frozen as R13 built
    * - utilization of the routed layout
      - 55.6% and 47.2% (after the tree and repairs, without fill)
 
-The outline is a goal on ``die_area_um2`` (at most 4,728,300 um2) in ``signoff/frame_store_4k.toml``. It stands in the configuration and not in the derivative's limits file, which is locked.
+The outline is a goal on ``die_area_um2`` (at most 4,728,300 um2). It stood in ``signoff/frame_store_4k.toml`` for this run and has since moved into the derivative's locked limits file (R15).
 
 Stage by stage
 --------------

@@ -186,3 +186,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 642,390
      - The 4K derivative: first full pass, RTL freeze, and release 2.1 rebuilt beside it
+   * - R15
+     - 61cde65 to e74fbbf
+     - release 3.0: outline in the derivative's limits, SRAM pin check in the bench, power estimates and views of the derivative; release run on a clean clone, SIGNOFF PASS on all three configurations
+     - +0.603 at 8.47 ns (15.062 mW), 4K; +0.558 at 7.5 ns, 2K
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 642,390
+     - Release 3.0: the 4K derivative released from a clean clone
