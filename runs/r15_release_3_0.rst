@@ -118,6 +118,8 @@ SRAM read and burst leads
     BURST2          1.113      0.506        0.517      0.225      0.390
     BURST3          1.113      0.506        0.517      0.225      0.386
 
+CI (``.ci/run``, empty HOME) passed on a clean clone of e18f8f5 in 19 min 26 s, close to its 20-minute aim.
+
 What failed or went unchecked
 -----------------------------
 
