@@ -11,9 +11,9 @@ export PDK_ROOT ?= /opt/pdk
 
 # Layouts
 # Main builds two layouts, each in a build folder of its own: the 2,048-word
-# ring of release 2.1 (RING=2k, the default), signed off against the 133 MHz
-# grade's limits and the specification's 118 MHz limits, and the 4,096-word
-# derivative (RING=4k), signed off at 118 MHz. The core clock period that
+# ring of release 2.1 (RING=2k, the default) and the 4,096-word derivative
+# (RING=4k), each closed at the 133 MHz grade and signed off against the
+# grade's limits and the specification's 118 MHz limits. The core clock period that
 # synthesis and layout aim at, the ring's defines and the macros are read from
 # the layout's design description; nothing in the flow names a period or a ring
 # size of its own. The floorplan places every pin by the committed 1.0 abstract:
@@ -31,9 +31,9 @@ VIEWS_SAME_ABSTRACT := $(PIN_REFERENCE)
 FLOORPLAN_PINS := --pins $(PIN_REFERENCE)
 else ifeq ($(RING),4k)
 BUILD := build/4k
-GRADE_DESIGN := design_4k.json
-SIGNOFF_CONFIG := signoff/$(TOP)_4k.toml
-SPEC_CONFIG :=
+GRADE_DESIGN := design_4k_133.json
+SIGNOFF_CONFIG := signoff/$(TOP)_4k_133.toml
+SPEC_CONFIG := signoff/$(TOP)_4k.toml
 POWER_COUNTED_LIMIT_MW := 23.0
 VIEWS_SAME_ABSTRACT :=
 FLOORPLAN_PINS := --pin-order $(PIN_REFERENCE)
@@ -110,8 +110,8 @@ bench-signoff-118:
 # 2,048-word build against release 2.1, then each layout's bench, coverage,
 # mutants and simulator runs, its placement with the floorplan, pin and scan
 # checks, the proof of the placed netlist and the early sign-off.
-CI_LAYOUT := bench-signoff bench bench-points assert-selftest schedule-selftest place check-floorplan scan-shift equivalence-placed early
-ci: lock model-test checks-selftest bench-signoff-118 equivalence-2.1 $(CI_LAYOUT)
+CI_LAYOUT := bench-signoff bench-signoff-118 bench bench-points assert-selftest schedule-selftest place check-floorplan scan-shift equivalence-placed early
+ci: lock model-test checks-selftest equivalence-2.1 $(CI_LAYOUT)
 	$(MAKE) RING=4k THREADS=$(THREADS) $(CI_LAYOUT)
 
 # Approved-list conformance of the final netlist and layout
@@ -120,23 +120,23 @@ conformance: $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).def
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).def
 
 # Every level from a clean checkout to GDS, for both layouts in their own build
-# folders. The 2,048-word layout is signed off on both of its configurations
-# side by side (the 118 MHz log follows the grade's), then come the project's
-# own checks on the signed layout and netlist, the power breakdown with its
-# counted limit, and the release bars on the grade's configuration. The 4K
-# layout follows with its one configuration, the same own checks and its
-# power breakdown. SIGNOFF_FLAGS=--record renews runs/signoff.csv; then run the
-# configurations one at a time, since each writes that file.
+# folders. Each layout is signed off on both of its configurations side by
+# side (the 118 MHz log follows the grade's), then come the project's own
+# checks on the signed layout and netlist, the power breakdown with its counted
+# limit, and the release bars on the grade's configuration. The 4K layout
+# follows the 2,048-word one (make signoff-4k RING=4k). SIGNOFF_FLAGS=--record
+# renews runs/signoff.csv; then run the configurations one at a time, since
+# each writes that file.
 SIGNOFF_FLAGS ?=
 SIGNED_CHECK_VARS = PLACED_DEF=$(PNR_DIR)/$(SIGNED_STAGE).def FLOORPLAN_FLAGS="--routed $(FLOORPLAN_FLAGS)" \
 	SCAN_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v SCAN_BAD_NETLISTS="cut_link inverted_link cross_clock_routed" \
 	SCAN_DIR=$(BUILD)/scan_signed XCHECK_PLACED_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v XCHECK_DIR=$(BUILD)/xcheck_signed
 SIGNED_CHECKS ?= conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
-.PHONY: signed-checks
+.PHONY: signed-checks signoff-layout
 signed-checks:
 	$(MAKE) $(SIGNED_CHECKS) $(SIGNED_CHECK_VARS)
 
-signoff: eco gds views
+signoff-layout: eco gds views
 	status=0; \
 	signoff run $(SPEC_CONFIG) -j 7 $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log 2>&1 & spec=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) || status=$$?; \
@@ -146,16 +146,14 @@ signoff: eco gds views
 	$(MAKE) signed-checks
 	$(MAKE) power-breakdown
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
-	$(MAKE) RING=4k signoff-4k
 
-# The derivative's layout, from a clean checkout to GDS, and its sign-off. Its
-# one run carries the release bars as well, except when it renews the record.
+signoff:
+	$(MAKE) RING=2k signoff-layout
+	$(MAKE) RING=4k signoff-layout
+
 .PHONY: signoff-4k
-signoff-4k: eco gds views
-	test "$(RING)" = 4k
-	signoff run $(SIGNOFF_CONFIG) -j 14 $(SIGNOFF_FLAGS) $(if $(findstring --record,$(SIGNOFF_FLAGS)),,--release) --out $(POWER_SIGNOFF_DIR)
-	$(MAKE) RING=4k signed-checks
-	$(MAKE) RING=4k power-breakdown
+signoff-4k:
+	$(MAKE) RING=4k signoff-layout
 
 # The release bars on the signed layout, after make signoff; nothing may be open
 release:

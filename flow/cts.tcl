@@ -292,16 +292,26 @@ proc clock_arrival {pin scene} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Mean over the registers, without the macros and the late read registers
 proc mean_register_arrival {scene} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters} {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ni $::macro_masters
+        && ![dict exists $::late_clock_pins [get_full_name $pin]]} {
       set total [expr {$total + [clock_arrival $pin $scene]}]
       incr count
     }
   }
   return [expr {$total / $count}]
+}
+
+set late_registers [late_read_registers $macros]
+set late_clock_pins {}
+dict for {role registers} $late_registers {
+  foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
+    dict set late_clock_pins [get_full_name $pin] $role
+  }
 }
 
 # Straight run of repeaters from one point to another, one every spacing
@@ -388,9 +398,86 @@ foreach upper {SB1 BG1 BURST1 BURST3} {
   puts [format "SRAM branch %s: %d delay buffers, lead %.3f ns" $upper $stages $lead]
 }
 
-# The branch is placed and sized by hand, so repairs leave it alone.
+# Late read branch
+# The read registers of a late macro sit behind their wrapper's capture gate.
+# Buffers go in front of that gate's clock pin, one at a time, until the
+# macro's late clock leads the earliest of its read registers' early clocks by
+# the aim at slow. The tree behind the gate stays as the builder left it.
+proc read_lead {macro registers} {
+  with_output_to_variable text {report_arrival -scene slow -digits 6 [get_pins [$macro getName]/A_CLK]}
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early macro_late
+  set lead ""
+  foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
+    with_output_to_variable text {report_arrival -scene slow -digits 6 $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "no clk arrival at [get_full_name $pin]"
+    }
+    if {$lead eq "" || $early - $macro_late < $lead} {
+      set lead [expr {$early - $macro_late}]
+    }
+  }
+  return $lead
+}
+
+proc capture_gate {register} {
+  set net [[[[ord::get_db_block] findInst [get_full_name $register]] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    if {[string match "*lgcp*" [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![regexp {_(buf|inv)_[0-9]+$} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  error "no clock gate drives [get_full_name $register]"
+}
+
+set late_delay_buffer sg13g2_buf_2
+dict for {role registers} $late_registers {
+  set macro [dict get $macros $role]
+  set gate [capture_gate [lindex $registers 0]]
+  foreach register $registers {
+    if {[capture_gate $register] ne $gate} {
+      error "late read branch $role: [get_full_name $register] is not behind [$gate getName]"
+    }
+  }
+  set lead [read_lead $macro $registers]
+  set stages 0
+  while {$lead < $late_read_lead_aim} {
+    if {$stages == $late_read_max_stages} {
+      error [format "late read branch %s: %.3f ns of lead after %d stages, short of %.2f ns" $role $lead $stages $late_read_lead_aim]
+    }
+    incr stages
+    set input [$gate findITerm CLK]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$gate getLocation] x y
+    $input connect [make_buffer late_read_clock_${role}_$stages $late_delay_buffer $net [microns $x] [microns $y] CLOCK]
+    detailed_placement
+    estimate_parasitics -placement
+    set lead [read_lead $macro $registers]
+  }
+  set total 0.0
+  foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
+    set total [expr {$total + [clock_arrival $pin slow]}]
+  }
+  puts [format "Late read branch %s: %d delay buffers, read lead %.3f ns derated, registers at %.3f ns, %.3f ns behind the mean" \
+    $role $stages $lead [expr {$total / 64}] [expr {$total / 64 - [mean_register_arrival slow]}]]
+}
+
+# The branches are placed and sized by hand, so repairs leave them alone.
 foreach inst [$block getInsts] {
-  if {[string match sram_clock_* [$inst getName]]} {
+  if {[string match sram_clock_* [$inst getName]] || [string match late_read_clock_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }

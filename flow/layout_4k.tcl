@@ -8,3 +8,23 @@ set frozen_outline {2779.68 1701.00}
 # Pins on the 1.0 abstract's edges and layers and in its order, at places that
 # follow the new outline
 set pin_placement edges
+
+# Burst read registers clocked late
+# The 1024x64 read needs 8.26 ns from the macro's clock edge at slow, so at
+# 7.5 ns the read registers of the four burst macros hang on a branch of their
+# own, delayed behind the register mean, until their macro's clock leads them by
+# the aim. The aim keeps 0.15 ns over the clock report's bound of 1.05 ns,
+# since routing took about 0.1 ns of the lead in the trial.
+set late_read_macros {BURST0 BURST1 BURST2 BURST3}
+set late_read_lead_aim 1.20
+set late_read_max_stages 16
+
+# Placement's clock plan
+# Before the trees exist, the macros are taken to lead the registers by the
+# branch's aim and the late read registers to trail them by the delay the plan
+# expects, so that the timing-driven placement and its setup repair do not
+# chase a burst read that the clock closes. The repair keeps a margin at the
+# grade's period.
+set planned_sram_lead 0.6
+set planned_late_read_delay 0.7
+set place_setup_margin 0.1

@@ -11,6 +11,20 @@ set_timing_derate -late [expr {1.0 + $ocv_derate}]
 set_timing_derate -early [expr {1.0 - $ocv_derate}]
 set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
 
+# Clock plan
+# Until the trees are built the clocks are ideal, and the burst read of a
+# layout with a late read branch would look 1.1 ns short. The plan's
+# latencies stand in for the trees, so that the placer and the repair spend
+# nothing on that read. The next stage reads the constraints anew without them.
+if {[llength $late_read_macros] > 0} {
+  dict for {role inst} [find_macros] {
+    set_clock_latency [expr {-$planned_sram_lead}] [get_pins [$inst getName]/A_CLK]
+  }
+  dict for {role registers} [late_read_registers [find_macros]] {
+    set_clock_latency $planned_late_read_delay [get_pins -of_objects $registers -filter "name == CLK"]
+  }
+}
+
 # Channels kept for the read registers
 # The channels of the strip buffer and burst pairs hold only the wrappers'
 # read registers, which are moved there after global placement. Left open,
@@ -157,6 +171,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# Setup repair at the grade's period, where the layout asks for it
+if {$place_setup_margin ne ""} {
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $place_setup_margin
+  detailed_placement
+  puts "Setup repair done: [expr {[clock seconds] - $start}] s"
+}
 check_placement
 connect_supplies
 puts "Detailed placement done: [expr {[clock seconds] - $start}] s"

@@ -171,14 +171,67 @@ proc stitch_scan_chains {chain_file} {
     dict lappend domains $root [list $key $inst]
   }
 
-  # Chains 0 to 7 share the clk flops in equal runs of the curve, chain 8 takes the pclk flops
+  # Runs kept whole
+  # The read registers behind one late read branch form a single run, placed
+  # where the first of them falls on the curve, so that only the run's first
+  # flop takes its scan input from a register on the early clock.
+  set run_role {}
+  if {[llength $::late_read_macros] > 0} {
+    set macros [find_macros]
+    foreach role $::late_read_macros {
+      set wrapper [regsub {[./\\]+u_macro$} [[dict get $macros $role] getName] ""]
+      foreach inst [$block getInsts] {
+        if {[string first "${wrapper}.read_data" [$inst getName]] == 0} {
+          dict set run_role [$inst getName] $role
+        }
+      }
+    }
+  }
+  set units {}
+  set unit_of {}
+  foreach item [lsort -integer -index 0 [dict get $domains clk]] {
+    set inst [lindex $item 1]
+    if {![dict exists $run_role [$inst getName]]} {
+      lappend units [list $inst]
+      continue
+    }
+    set role [dict get $run_role [$inst getName]]
+    if {![dict exists $unit_of $role]} {
+      dict set unit_of $role [llength $units]
+      lappend units {}
+    }
+    set index [dict get $unit_of $role]
+    lset units $index [concat [lindex $units $index] [list $inst]]
+  }
+
+  # Chains 0 to 7 share the clk flops in equal runs of the curve, chain 8 takes
+  # the pclk flops. A whole run that would cross the end of a chain waits for the
+  # start of the next one, and the flops behind it move up.
   set chains {}
-  set core_flops [lsort -integer -index 0 [dict get $domains clk]]
-  set total [llength $core_flops]
+  set total [llength [dict get $domains clk]]
+  set waiting {}
   for {set chain 0} {$chain < $::core_chain_count} {incr chain} {
-    set first [expr {$chain * $total / $::core_chain_count}]
-    set last [expr {($chain + 1) * $total / $::core_chain_count - 1}]
-    lappend chains [list clk [lmap item [lrange $core_flops $first $last] {lindex $item 1}]]
+    set size [expr {($chain + 1) * $total / $::core_chain_count - $chain * $total / $::core_chain_count}]
+    set flops {}
+    set queue [concat $waiting $units]
+    set waiting {}
+    set units {}
+    foreach unit $queue {
+      if {[llength $flops] + [llength $unit] <= $size} {
+        lappend flops {*}$unit
+      } elseif {[llength $flops] < $size && [llength $unit] > 1} {
+        lappend waiting $unit
+      } else {
+        lappend units $unit
+      }
+    }
+    if {[llength $flops] != $size} {
+      error "scan chain $chain takes [llength $flops] flops, not $size"
+    }
+    lappend chains [list clk $flops]
+  }
+  if {[llength $waiting] + [llength $units] > 0} {
+    error "[expr {[llength $waiting] + [llength $units]}] flops or runs are left off the clk chains"
   }
   lappend chains [list pclk [lmap item [lsort -integer -index 0 [dict get $domains pclk]] {lindex $item 1}]]
 

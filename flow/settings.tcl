@@ -92,6 +92,10 @@ set place_density 0.60
 set ocv_derate 0.05
 set setup_uncertainty 0.25
 
+# Late read branch and the placement's clock plan, which a layout may set
+set late_read_macros {}
+set place_setup_margin {}
+
 # Settings of one layout: the 2,048-word ring or the 4,096-word derivative
 set layout_settings [setting_from_env LAYOUT_SETTINGS $flow_dir/layout_2k.tcl]
 source $layout_settings

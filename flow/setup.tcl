@@ -156,6 +156,21 @@ proc find_macros {} {
   return $found
 }
 
+# Read registers of the macros on the late read branch, by role, as timing
+# cells. Each role must have exactly 64.
+proc late_read_registers {macros} {
+  set found {}
+  foreach role $::late_read_macros {
+    set wrapper [regsub {[./\\]+u_macro$} [[dict get $macros $role] getName] ""]
+    set registers [get_cells -quiet "${wrapper}.read_data*"]
+    if {[llength $registers] != 64} {
+      error "late read branch $role: [llength $registers] read registers under $wrapper, not 64"
+    }
+    dict set found $role $registers
+  }
+  return $found
+}
+
 # Slow and fast corners
 # The slow libraries are read first, so that pins and functions come from them.
 proc read_fast_libraries {} {

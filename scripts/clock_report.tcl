@@ -6,6 +6,10 @@ set sram_lead_max 0.8
 # clock to the early clock of its own read registers with the derates on.
 # Routing the A_DOUT wires took up to 0.1 ns more than placement foresaw.
 set read_lead_min 0.30
+# A macro whose read registers hang on a late read branch must lead them by
+# 1.05 ns derated, what the 1024x64 read needs at 7.5 ns with 0.1 ns kept for
+# routing. Those registers stand outside the register mean and spread.
+set late_read_lead_min 1.05
 # The tree is balanced to 0.15 ns by the builder's own estimate. Routing adds
 # up to about 0.2 ns more here, because clock wires reach the channels round
 # the ends of the macros, so the registers of a clock may spread by 0.40 ns.
@@ -74,6 +78,13 @@ if {[info commands read_db] ne ""} {
   }
 
   set block [ord::get_db_block]
+  set macros [find_macros]
+  set late_pins {}
+  dict for {role registers} [late_read_registers $macros] {
+    foreach pin [get_pins -of_objects $registers -filter "name == CLK"] {
+      dict set late_pins [get_full_name $pin] $role
+    }
+  }
   set table [open $arrivals_file w]
   puts $table "# Clock arrivals of $stage ($parasitics parasitics), written by scripts/clock_report.tcl"
   puts $table "# scene clock kind name arrival_ns"
@@ -87,6 +98,8 @@ if {[info commands read_db] ne ""} {
       set idle [expr {[[$inst findITerm Q] getNet] eq "NULL"}]
       if {[string match ${spare_prefix}* [$inst getName]] && $idle} {
         set kind spare
+      } elseif {[dict exists $late_pins [get_full_name $pin]]} {
+        set kind late
       } elseif {[behind_gate $inst]} {
         set kind gated
       } else {
@@ -97,7 +110,7 @@ if {[info commands read_db] ne ""} {
       }
     }
   }
-  dict for {role inst} [find_macros] {
+  dict for {role inst} $macros {
     set pin [get_pins [$inst getName]/A_CLK]
     foreach scene {slow fast} {
       puts $table [format "%s clk sram %s %.4f" $scene $role [clock_arrival $pin $scene clk]]
@@ -116,7 +129,8 @@ if {[info commands read_db] ne ""} {
     if {$lead eq ""} {
       error "no read registers found for $role under $wrapper"
     }
-    puts $table [format "slow clk readlead %s %.4f" $role $lead]
+    set kind [expr {$role in $late_read_macros ? "lateread" : "readlead"}]
+    puts $table [format "slow clk %s %s %.4f" $kind $role $lead]
   }
   close $table
 }
@@ -128,6 +142,8 @@ set gated_count {}
 set spares {}
 set srams {}
 set read_leads {}
+set late_leads {}
+set late_registers {}
 set line_number 0
 foreach line [split [read $channel] "\n"] {
   incr line_number
@@ -145,6 +161,8 @@ foreach line [split [read $channel] "\n"] {
       dict incr gated_count "$scene $clock" [expr {$kind eq "gated"}]
     }
     spare { dict lappend spares "$scene $clock" $arrival }
+    late { dict lappend late_registers "$scene $clock" $arrival }
+    lateread { dict set late_leads $name $arrival }
     sram { dict set srams $name $scene $arrival }
     readlead { dict set read_leads $name $arrival }
     default { error "$arrivals_file line $line_number: unknown kind $kind" }
@@ -192,16 +210,40 @@ dict for {name scenes} $srams {
         $name $lead $sram_lead_min $sram_lead_max]
     }
   }
-  if {![dict exists $read_leads $name]} {
+  if {[dict exists $late_leads $name]} {
+    set read_lead [dict get $late_leads $name]
+    set bound $late_read_lead_min
+    set late_mark " (late)"
+  } elseif {[dict exists $read_leads $name]} {
+    set read_lead [dict get $read_leads $name]
+    set bound $read_lead_min
+    set late_mark ""
+  } else {
     error "$arrivals_file has no read lead for $name"
   }
-  set read_lead [dict get $read_leads $name]
-  lappend row [format %.3f $read_lead]
-  if {$read_lead < $read_lead_min} {
+  lappend row [format %.3f%s $read_lead $late_mark]
+  if {$read_lead < $bound} {
     lappend misses [format "%s leads its read registers by %.3f ns derated, less than %.2f ns at slow" \
-      $name $read_lead $read_lead_min]
+      $name $read_lead $bound]
   }
   puts [format "%-8s %12s %10s %12s %10s %10s" {*}$row]
+}
+
+# Late read registers, against the mean of the others
+if {[dict size $late_registers] > 0} {
+  puts ""
+  puts [format "%-6s %-5s %9s %9s %9s %9s %9s %12s" scene clock late mean earliest latest spread "behind mean"]
+  dict for {key times} $late_registers {
+    lassign $key scene clock
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts [format "%-6s %-5s %9d %9.3f %9.3f %9.3f %9.3f %12.3f" $scene $clock [llength $times] $mean $earliest $latest \
+      [expr {$latest - $earliest}] [expr {$mean - [dict get $means $key]}]]
+  }
+  if {[dict size $late_leads] == 0} {
+    lappend misses "late read registers stand in the table, but no macro has a late read lead"
+  }
 }
 
 puts ""
@@ -212,5 +254,5 @@ if {[llength $misses] > 0} {
   exit 1
 }
 puts "PASS every SRAM clock leads the register mean by $sram_lead_min to $sram_lead_max ns at slow\
- and its own read registers by $read_lead_min ns or more derated, and the registers of each clock spread by\
- $register_spread_max ns at most"
+ and its own read registers by $read_lead_min ns or more derated ([llength [dict keys $late_leads]] on late read\
+ branches by $late_read_lead_min ns or more), and the registers of each clock spread by $register_spread_max ns at most"

@@ -49,10 +49,20 @@ foreach cell [get_cells -quiet -filter "ref_name =~ RM_IHPSG13_*"] {
   }
 }
 
+# The burst read registers, which a layout may clock late, as launch points,
+# and the pins other than D that they and their capture gates are timed at
+set burst_read_registers [get_cells -quiet u_burst_store.u_bank*.read_data*]
+set burst_read_clocks [get_pins -quiet -of_objects $burst_read_registers -filter "name == CLK"]
+set burst_entries [concat \
+  [get_pins -quiet -of_objects $burst_read_registers -filter "name == SCD || name == RESET_B"] \
+  [get_pins -quiet -of_objects [get_cells -quiet u_burst_store.u_bank*.u_capture_gate.*] -filter "name == GATE"]]
+
 # name, description, report_checks arguments
 set groups [list \
   [list sram_read "SRAM read into the wrapper registers" [list -to [data_pins "*.read_data*"]]] \
   [list sram_write "write side into the macros" [list -to $macro_inputs]] \
+  [list burst_out "burst read registers into the drain" [list -from $burst_read_clocks]] \
+  [list burst_entry "scan, reset and gate paths into the burst read registers" [list -to $burst_entries]] \
   [list bg_update "background compare-and-update" [list -to [data_pins "u_bg_update.*" "u_bg_update.u_bank*"]]] \
   [list alloc "slot allocator, head advance" [list -to [data_pins "u_slot_alloc.*"]]] \
   [list ingress_in "ingress from the pix_* pins" [list -from [get_ports pix_*]]] \
