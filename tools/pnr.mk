@@ -222,6 +222,17 @@ hold-area: scripts/hold_area.py $(PNR_DIR)/$(SIGNED_STAGE).v
 # and the clock branches that cross a macro; the checks must also miss on an
 # SRAM clocked late and on a channel tap moved beyond two macros.
 CLOCK_STAGE ?= $(SIGNED_STAGE)
+# Where the layout has late read registers, the report must also miss on the
+# same arrivals with the late branch's delay taken out.
+CLOCK_LATE_CASE := $(if $(filter-out 2k,$(RING)),tests/cases/clock_late_removed.awk)
+define clock_late_case
+awk -f $(CLOCK_LATE_CASE) $(PNR_DIR)/clock_arrivals.txt $(PNR_DIR)/clock_arrivals.txt > $(PNR_DIR)/clock_late_removed.txt
+	! cmp -s $(PNR_DIR)/clock_arrivals.txt $(PNR_DIR)/clock_late_removed.txt
+	if ARRIVALS=$(PNR_DIR)/clock_late_removed.txt tclsh scripts/clock_report.tcl > $(PNR_DIR)/clock_report_late_removed.txt; then \
+	  echo "clock_report.tcl passed the late read branch without its delay"; exit 1; \
+	fi
+	grep '^MISS' $(PNR_DIR)/clock_report_late_removed.txt
+endef
 CROSSING_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	$(foreach macro,$(DESIGN_MACROS),--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 clock-report: scripts/clock_report.tcl scripts/clock_crossing.py tests/cases/clock_tap_moved.sed $(PNR_DIR)/$(CLOCK_STAGE).odb
@@ -233,6 +244,7 @@ clock-report: scripts/clock_report.tcl scripts/clock_crossing.py tests/cases/clo
 	  echo "clock_report.tcl passed an SRAM clocked late"; exit 1; \
 	fi
 	grep '^MISS' $(PNR_DIR)/clock_report_bad.txt
+	$(if $(CLOCK_LATE_CASE),$(call clock_late_case))
 	$(PYTHON) scripts/clock_crossing.py --def $(PNR_DIR)/$(CLOCK_STAGE).def $(CROSSING_LEFS) | tee $(PNR_DIR)/clock_crossing.txt
 	sed -f tests/cases/clock_tap_moved.sed $(PNR_DIR)/$(CLOCK_STAGE).def > $(PNR_DIR)/clock_tap_moved.def
 	! cmp -s $(PNR_DIR)/$(CLOCK_STAGE).def $(PNR_DIR)/clock_tap_moved.def
