@@ -138,8 +138,9 @@ signed-checks:
 
 signoff-layout: eco gds views
 	status=0; \
-	signoff run $(SPEC_CONFIG) -j 7 $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log 2>&1 & spec=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) || status=$$?; \
+	signoff run $(SPEC_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(notdir $(basename $(SPEC_CONFIG))) \
+	  > $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log 2>&1 & spec=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j 7 $(SIGNOFF_FLAGS) --out $(POWER_SIGNOFF_DIR) || status=$$?; \
 	wait $$spec || status=1; \
 	cat $(BUILD)/signoff_$(notdir $(basename $(SPEC_CONFIG))).log; \
 	test $$status -eq 0

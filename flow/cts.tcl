@@ -370,6 +370,49 @@ foreach {column inner_x pairs} [list west $west_x {{SB1 SB0} {BG1 BG0}} east $ea
 detailed_placement
 estimate_parasitics -placement
 
+set sram_delay_buffer sg13g2_buf_2
+
+# Register tree delay
+# The north pairs hang on the far ends of the trunks, so their clock cannot come
+# earlier than about 1.1 ns at slow, while the register trees' insertion
+# delay moves by 0.2 ns from one placement to the next. Where the layout sets
+# a floor on the SRAM lead, buffers go in front of the register trees' root,
+# one at a time, until every pair leads the register mean by the floor.
+if {$sram_lead_floor ne ""} {
+  set tree_inputs {}
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "sram_clock_root"} {
+      lappend tree_inputs $iterm
+    }
+  }
+  if {[llength $tree_inputs] != 1} {
+    error "the clock port drives [llength $tree_inputs] register tree roots, not one"
+  }
+  set tree_input [lindex $tree_inputs 0]
+  set stages 0
+  while {1} {
+    set register_mean [mean_register_arrival slow]
+    set least ""
+    foreach upper {SB1 BG1 BURST1 BURST3} {
+      set lead [expr {$register_mean - [clock_arrival [get_pins [[dict get $macros $upper] getName]/A_CLK] slow]}]
+      if {$least eq "" || $lead < $least} {
+        set least $lead
+      }
+    }
+    if {$least >= $sram_lead_floor || $stages == 8} {
+      break
+    }
+    incr stages
+    set net [$tree_input getNet]
+    $tree_input disconnect
+    lassign [[$tree_input getInst] getLocation] x y
+    $tree_input connect [make_buffer sram_clock_tree_delay$stages $sram_delay_buffer $net [microns $x] [microns $y] CLOCK]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts [format "Register tree delay: %d buffers, register mean %.3f ns, least SRAM lead %.3f ns" $stages $register_mean $least]
+}
+
 # Branch delay
 # The south pairs sit near the root and come in far earlier than the north
 # ones. Each pair that leads the registers by more than the aim and tolerance
@@ -377,7 +420,6 @@ estimate_parasitics -placement
 # about 0.1 ns, so those leads end within the tolerance of the aim.
 set sram_lead_aim 0.6
 set sram_lead_tolerance 0.05
-set sram_delay_buffer sg13g2_buf_2
 set register_mean [mean_register_arrival slow]
 foreach upper {SB1 BG1 BURST1 BURST3} {
   set channel_buffer [$block findInst sram_clock_$upper]

@@ -28,3 +28,10 @@ set late_read_max_stages 16
 set planned_sram_lead 0.6
 set planned_late_read_delay 0.7
 set place_setup_margin 0.1
+
+# The background write-back address registers stand in the pair's channel
+set writeback_address_in_channel 1
+
+# Least lead of an SRAM pair over the register mean at the tree stage. The
+# routed lead comes about 0.1 ns lower, above the clock report's 0.4 ns.
+set sram_lead_floor 0.55

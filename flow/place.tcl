@@ -119,6 +119,40 @@ dict for {role macro} $macros {
   puts "SRAM $role: $moved read registers, gates and read buffers moved beside the pins"
 }
 
+# Background write-back address registers
+# Each write-back gate of the background pair clocks its bank's 64 data
+# registers, which the placer puts in the pair's channel, and 9 address
+# registers, which it put south of BG0. The branch from the channel to those
+# then ran round the macro's end. Where the layout asks for it, the address
+# registers join their bank's data registers in the channel.
+if {$writeback_address_in_channel} {
+  foreach bank {0 1} {
+    set data_x 0
+    set data_y 0
+    set data_count 0
+    set addresses {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[string first "u_bg_update.g_bank\\\[$bank\\\].writeback_data" $name] == 0} {
+        lassign [$inst getLocation] x y
+        incr data_x $x
+        incr data_y $y
+        incr data_count
+      } elseif {[string first "u_bg_update.g_bank\\\[$bank\\\].writeback_address" $name] == 0} {
+        lappend addresses $inst
+      }
+    }
+    if {$data_count != 64 || [llength $addresses] == 0} {
+      error "write-back bank $bank: $data_count data registers and [llength $addresses] address registers"
+    }
+    foreach inst $addresses {
+      $inst setLocation [expr {$data_x / $data_count}] [expr {$data_y / $data_count}]
+    }
+    puts [format "Write-back bank %d: %d address registers moved to its data registers at (%.1f %.1f)" $bank \
+      [llength $addresses] [microns [expr {$data_x / $data_count}]] [microns [expr {$data_y / $data_count}]]]
+  }
+}
+
 # Burst write data
 # The even and odd write registers each feed one macro of the south pair and
 # one of the north pair. They stand in a block at the west end of the drain
