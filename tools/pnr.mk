@@ -273,3 +273,16 @@ path-groups: scripts/path_groups.tcl $(PNR_DIR)/$(GROUPS_STAGE).odb
 	  -exit $(PNR_DIR)/groups_$(GROUPS_STAGE).run.tcl > $(PNR_DIR)/groups_$(GROUPS_STAGE).log 2>&1 \
 	|| { tail -20 $(PNR_DIR)/groups_$(GROUPS_STAGE).log; exit 1; }
 	sed -n '/^Groups at/,$$p' $(PNR_DIR)/groups_$(GROUPS_STAGE).log | tee $(PNR_DIR)/groups_$(GROUPS_STAGE).txt
+
+# Late read branches of a stage: each burst macro's clock and its read
+# registers' clock at both corners, the derated lead, the hold of the entry
+# paths and the hold buffers they took, and the worst path that the late
+# registers launch.
+LATE_STAGE ?= $(SIGNED_STAGE)
+.PHONY: late-branch
+late-branch: scripts/late_branch.tcl $(PNR_DIR)/$(LATE_STAGE).odb
+	printf 'check_run {placement}\nsource %s\n' scripts/late_branch.tcl > $(PNR_DIR)/late_branch_$(LATE_STAGE).run.tcl
+	$(PNR_ENV) STAGE=$(LATE_STAGE) $(LAYPNR) -no_init -threads $(PNR_THREADS) $(PNR_FLAGS) $(TWO_CORNER_FLAGS) \
+	  -exit $(PNR_DIR)/late_branch_$(LATE_STAGE).run.tcl > $(PNR_DIR)/late_branch_$(LATE_STAGE).log 2>&1 \
+	|| { tail -20 $(PNR_DIR)/late_branch_$(LATE_STAGE).log; exit 1; }
+	sed -n '/^Late read branches at/,$$p' $(PNR_DIR)/late_branch_$(LATE_STAGE).log | tee $(PNR_DIR)/late_branch_$(LATE_STAGE).txt
