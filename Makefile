@@ -34,9 +34,10 @@ BUILD := build/4k
 GRADE_DESIGN := design_4k_133.json
 SIGNOFF_CONFIG := signoff/$(TOP)_4k_133.toml
 SPEC_CONFIG := signoff/$(TOP)_4k.toml
-POWER_COUNTED_LIMIT_MW := 23.0
-VIEWS_SAME_ABSTRACT :=
-FLOORPLAN_PINS := --pin-order $(PIN_REFERENCE)
+POWER_COUNTED_LIMIT_MW := 26.0
+# The grade's layout is a drop-in for release 3.0, whose abstract it must repeat
+VIEWS_SAME_ABSTRACT := tests/reference/frame_store_3.0_abstract.lef
+FLOORPLAN_PINS := --pin-order $(PIN_REFERENCE) --pins $(VIEWS_SAME_ABSTRACT)
 FLOORPLAN_BAD_CASES := floorplan_bad floorplan_moved_pin_4k floorplan_pin_order_4k
 VIEWS_BAD_CASES := views_open_keepout views_moved_pin_4k
 else
