@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss, a round read the release 1.1 ECO plan before its script was written, and a last one read the timing plan of the 133 MHz grade. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss, a round read the release 1.1 ECO plan before its script was written, and later rounds read the timing plan of the 133 MHz grade, its power plan, the 4K derivative and the 4K derivative at the grade. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 First round
 -----------
@@ -351,3 +351,33 @@ The plan for the derivative with a 4,096-word ring (specification, The 4K deriva
      - minor
      - The specification states the ceiling against the serializer's absence: about 3,240 words with the serializer away for 2,048 cycles.
      - bench ``test=backpressure``: with the serializer away for 2,048 cycles from its first word, back-to-back records of 2,896 words both commit and records of 3,472 words drop the second
+
+4K ring at the 133 MHz grade
+----------------------------
+
+The plan for the derivative at 7.5 ns (specification, The 4K derivative at the 133 MHz grade) was reviewed before the layout work, by a reviewer who had no part in the plan and was given the requirements, the plan, the released 4K layout's run records, its clock script and clock report, the constraints and the macros' Liberty. The hunt worked cases by reading only and covered the compare-and-update, the burst read's lead, the clock structure's drop-in, the RTL fallback's drain loop and the power budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - R14's groups give the compare-and-update +0.925 ns at 8.47 ns on ``u_bg_update.g_bank[1].writeback_data[15]``, so release 3.0's layout timed at 7.5 ns misses by 0.045 ns on a one-cycle register path that no clock lead moves (release 2.0's layout had +0.43 ns at 7.5 ns). The plan said only the burst read changes.
+     - serious
+     - The layout is placed, repaired and routed at 7.5 ns rather than 3.0's layout retimed. Release 3.0's layout is first timed at 7.5 ns by group, and the compare-and-update must show +0.15 ns or more at placement before any clock work.
+     - path groups on 3.0's layout at 7.5 ns (-0.045 ns), at placement (+0.651 ns) and on the routed layout (R16); the sign-off run of both configurations (R17)
+   * - V2
+     - The north burst pair's clock arrives at 1.113 ns at slow (R15) with no delay stage in front of it, behind a root buffer, six trunk buffers and a channel buffer, so a derated lead of 1.05 ns would need the macro clock at 0.485 ns. Delaying the register trees at their root instead takes 0.45 to 0.7 ns, pushes the strip buffer and background leads past 0.8 ns, and, since the constraints reference the ports to the register mean, moves every port arc of the timing views by as much.
+     - serious
+     - The 256 read registers of the burst macros are clocked late on a branch of their own, behind their wrapper's capture gate, until their macro leads them by 1.20 ns derated at the tree stage. Everything else keeps 3.0's clocking and lead bounds. The delayed root is the second attempt and would go to die integration as a change.
+     - the clock report's late read leads (1.05 ns or more) and register spread without the late registers; the late branch report's entry hold at both corners and the drain paths; the views' port arcs against 3.0's (R16, R17)
+   * - V3
+     - The drain loop sustains one word a cycle with four FIFO entries at today's latency (read in cycle k, wrapper register in k+1, FIFO in k+2). A read register that takes ``A_DOUT`` two cycles after the access lengthens the loop by one cycle, and four entries then allow four reads in five cycles with ``drn_ready`` high, 0.8 words a cycle.
+     - serious (fallback only)
+     - If the RTL fallback is taken, the drain FIFO gains a fifth entry with its credit counting three reads in flight, and the bench's drain rate is shown.
+     - not needed: the late read registers closed the read without the fallback (R16), so the RTL is unchanged

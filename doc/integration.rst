@@ -486,6 +486,61 @@ A scene with the serializer away for 2,048 cycles of each frame, as in the bench
 
 The die should plan heat for the derivative with two figures. 23.0 mW is the locked workload's counted power at the typical corner (21.82 mW) with 5% added, which ``make signoff`` holds the layout to, and it covers a scene as light as the workload. A scene that keeps the larger ring full draws 50.2 mW counted at the typical corner and 64.2 mW at the fast corner in steady state, 2.2 and 2.8 times that figure, and the die's thermal design must take 64.2 mW wherever such scenes can last, because the product exists to hold heavier scenes in the ring. In a cycle, the derivative's steady busy frame takes 426 pJ against 341 pJ in release 2.1's busy frames, since each frame moves 3,984 words in place of 2,000. Sign-off's own figure is 15.06 mW in the workload. It reads the SRAM accesses low, as for release 2.1 (Power of release 2.1).
 
+The 4K derivative at the 133 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Main now builds the 4K layout closed at 7.5 ns, which is signed off against the grade's limits and against the derivative's 118 MHz limits, and which the die takes as a drop-in for release 3.0. Its abstract equals release 3.0's in every line but the antenna figures (the views check holds it to ``tests/reference/frame_store_3.0_abstract.lef``), and its ports, registers, scan chains and modes are 3.0's. The timing views and SDC files are written at 7.5 ns. The pin antenna table above is this layout's (R16). Release 3.0's own figures stand in its commit, and the die's antenna check must take the grade's.
+
+The clock structure differs inside the block, and the port arcs move a little with it. The ``clk`` registers arrive at 1.708 ns on average at slow without the burst read registers, which the grade clocks 0.89 ns later (specification, The 4K derivative at the 133 MHz grade), and at 1.748 ns with them, against 1.618 ns in release 3.0. The table compares each port arc's first table entry (least slew and load) between the two layouts' slow timing views, as ``scripts/compare_arcs.py`` gives it, in ns, this layout less release 3.0 (R16).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - arcs
+     - least
+     - mean
+     - most
+   * - ``drn_*``
+     - ``clk`` to output
+     - 130
+     - -0.444
+     - +0.041
+     - +0.430
+   * - ``drn_ready``
+     - setup to ``clk``
+     - 2
+     - +0.074
+     - +0.112
+     - +0.151
+   * - ``pix_*``
+     - setup to ``clk``
+     - 134
+     - -0.236
+     - -0.095
+     - -0.001
+   * - ``pix_*``
+     - hold to ``clk``
+     - 134
+     - +0.006
+     - +0.098
+     - +0.224
+   * - ``apb_*``
+     - ``pclk`` to output
+     - 68
+     - -0.095
+     - +0.034
+     - +0.647
+   * - ``apb_*``
+     - setup to ``pclk``
+     - 56
+     - -0.016
+     - +0.050
+     - +0.219
+
+Every port keeps its budget from the specification at both periods in sign-off (R17). The die's timing should read the grade's views, since single arcs moved by up to 0.65 ns against release 3.0's.
+
 Metal fill and density
 ----------------------
 

@@ -751,7 +751,7 @@ At 8.47 ns the same budget is 16.1 mW (the trial's 15.261 mW with 5%, rounded up
 The 4K derivative
 -----------------
 
-The second product of the inspection line pairs the frame store with a serializer that it shares with another stream, so the drain is away for part of each frame and heavier scenes must wait in the ring. The derivative doubles the ring to 4,096 words in four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` banks and keeps everything else of release 2.1: the pixel rate, the strip schedule, the coder, the slot format, the map reservation of 16 words, the drop rule and the resets. It is built and signed off at 118 MHz only (``clk`` 8.47 ns, configuration ``signoff/frame_store_4k.toml``), in a build folder of its own (``make ... RING=4k``).
+The second product of the inspection line pairs the frame store with a serializer that it shares with another stream, so the drain is away for part of each frame and heavier scenes must wait in the ring. The derivative doubles the ring to 4,096 words in four ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` banks and keeps everything else of release 2.1: the pixel rate, the strip schedule, the coder, the slot format, the map reservation of 16 words, the drop rule and the resets. Release 3.0 was built and signed off at 118 MHz only (``clk`` 8.47 ns, configuration ``signoff/frame_store_4k.toml``), in a build folder of its own (``make ... RING=4k``). Main now builds the derivative's layout at the 133 MHz grade (The 4K derivative at the 133 MHz grade), which is signed off against both periods.
 
 The ring size is the RTL parameter ``RING_WORDS``. A build for the 4,096-word ring defines ``FRAME_STORE_RING_4K``, which the derivative's design description sets; the parameter then defaults to 4,096 and the burst store takes the ``sram_1024x64`` wrapper under the same instance names. Ring pointers carry 13 bits with the wrap bit, the bank address 10 bits, and ``RING_LEVEL`` reads ``[12:0]``. The ``ID`` gives the ring in bits 15:12 (0x4653_1204 with four points). Without the define the synthesized netlist is byte for byte that of release 2.1, and the equivalence tool proves it equal to the RTL of release 2.1's commit 246b2f7 (``make equivalence-2.1``). The ring protocol models are independent of the ring size and were not run again.
 
@@ -776,7 +776,7 @@ A frame's record commits if, at every append, the words not yet drained fit in t
 SRAM read
 ~~~~~~~~~
 
-The 1024x64 is slower than the 512x64 only in its read. Its clock-to-output at slow is 7.27 to 7.58 ns against 6.42 to 6.73 ns, and every input setup and hold table of the two macros is the same, so the write side and its hold cost are those of release 2.1. With the read budget of this specification (clock-to-output with the 5% derate, about 0.29 ns of wire and buffers to the read register, 0.32 ns of register setup and 0.25 ns of uncertainty) the read needs 8.49 to 8.60 ns before any clock lead, 0.02 to 0.13 ns more than the period. The SRAM clock lead, 0.4 to 0.8 ns over the register mean at slow and at least 0.30 ns derated over each macro's own read registers, turns that into some 0.2 to 0.5 ns of slack. The read therefore stays the critical path: its registers stand at their pins with nothing before them, and the lead bounds are kept. 7.5 ns is out of reach without another read stage.
+The 1024x64 is slower than the 512x64 only in its read. Its clock-to-output at slow is 7.27 to 7.58 ns against 6.42 to 6.73 ns, and every input setup and hold table of the two macros is the same, so the write side and its hold cost are those of release 2.1. With the read budget of this specification (clock-to-output with the 5% derate, about 0.29 ns of wire and buffers to the read register, 0.32 ns of register setup and 0.25 ns of uncertainty) the read needs 8.49 to 8.60 ns before any clock lead, 0.02 to 0.13 ns more than the period. The SRAM clock lead, 0.4 to 0.8 ns over the register mean at slow and at least 0.30 ns derated over each macro's own read registers, turns that into some 0.2 to 0.5 ns of slack. The read therefore stays the critical path: its registers stand at their pins with nothing before them, and the lead bounds are kept. With this clocking 7.5 ns is out of reach, and the grade's layout clocks the burst read registers late instead (The 4K derivative at the 133 MHz grade).
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,3 +823,78 @@ The clock structure is release 2.1's: channel taps fixed at the mouths, the SRAM
 Power is not a locked target of the derivative. On its first full layout (R14) it draws 15.06 mW in the locked workload at 8.47 ns and the typical corner by sign-off's figure, and 21.82 mW with the SRAM accesses counted (184.8 pJ a cycle), against release 2.1's 14.86 and 21.14 mW at the same period. The die should plan heat for the derivative with 23.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for release 2.1, and ``make signoff`` holds the counted figure to it. The workload fills the ring no further than on release 2.1. A scene that keeps the larger ring full draws about 50 mW counted at the typical corner and 64 mW at the fast corner (estimates, Frame store integration notes, Power of the derivative).
 
 The derivative's RTL was frozen with the outline above at commit 4fc0f73's RTL. The outline stands in the derivative's limits as a goal on ``die_area_um2`` of at most 4,728,300 um2. Later RTL changes need a reason from a report, a review or a failing test.
+
+The 4K derivative at the 133 MHz grade
+--------------------------------------
+
+The 4K product is wanted at the 133 MHz grade too, in release 3.0's die slot: the same RTL and register map (``ID`` 0x4653_1204), outline, keep-out, pins in their order and supply straps, so that the die takes it as a drop-in for 3.0. As for the 2,048-word ring, one layout is closed at 7.5 ns and signed off twice, against the grade's limits (``signoff/frame_store_4k_133.toml``, design description ``design_4k_133.json``) and against the derivative's 118 MHz limits (``signoff/frame_store_4k.toml``). The grade's power budget is release 2.1's, 18.1 mW by sign-off's measure in the locked workload at the typical corner. This layout replaces release 3.0's in main, and release 3.0 rebuilds from its own commit. The bench is the locked one, with the ring size and ``ID`` of each design description.
+
+Timing at 7.5 ns
+~~~~~~~~~~~~~~~~
+
+Release 3.0's routed layout timed at 7.5 ns misses in two groups (R16, the router's timer with its own extraction, slow corner): the burst read by 0.393 ns and the background compare-and-update by 0.045 ns. The coder keeps +0.268 ns and every other group +0.69 ns or more. The compare-and-update is a one-cycle register path that no clock lead moves, so the layout is placed, repaired and routed at 7.5 ns.
+
+Before the trees exist the clocks are ideal, and the burst read looks 0.7 to 1.1 ns short although the clock structure below closes it. The placement therefore times the design with the clock plan's latencies in place of the trees (the macros 0.6 ns ahead of the registers and the burst read registers 0.7 ns behind them), so that the timing-driven placer and a setup repair with 0.1 ns of margin after legalization work on the paths that the layout must close. The next stage reads the constraints again without them. Placed so, the compare-and-update has +0.651 ns and the coder +0.828 ns (R16).
+
+The burst read
+~~~~~~~~~~~~~~
+
+The 1024x64 read does not fit a 7.5 ns cycle with release 3.0's clocking. In R15 its worst path needed 8.256 ns from the macro's clock edge to the read register's setup, with 7.680 ns of derated clock-to-output. A derated lead of 1.05 ns of the macro's clock over its own read registers gives it about +0.27 ns and keeps 0.1 ns for the ``A_DOUT`` wires that routing lengthens. The macro clock cannot come that much earlier: the north burst pair already hangs on the SRAM branch with no delay stage, behind a root buffer, the trunk and a channel buffer. Delaying the whole register tree instead would move the block's insertion delay and every port arc of the timing views, and push the other macros' leads past their bound.
+
+So the 256 read registers of the burst macros are clocked late. They sit behind their wrapper's capture gate, so the flow puts buffers (no delay cells) in front of that gate's clock pin, one at a time, until the macro's late clock leads the earliest of its read registers' early clocks by 1.20 ns at slow at the tree stage. Routing took about 0.1 ns of that lead in the trial. The clock report holds each burst macro to 1.05 ns over its own read registers. The macro clocks, the write side and the other macros keep release 3.0's clocking and their lead bounds of 0.4 to 0.8 ns over the register mean and 0.30 ns derated over their read registers.
+
+.. list-table:: Late read branches at slow, routed (R16, scripts/late_branch.tcl), ns
+   :header-rows: 1
+
+   * - branch
+     - delay buffers
+     - macro clock
+     - read registers' clock
+     - derated lead
+   * - BURST0
+     - 9
+     - 1.172
+     - 2.565
+     - 1.194
+   * - BURST1
+     - 9
+     - 1.172
+     - 2.584
+     - 1.204
+   * - BURST2
+     - 9
+     - 1.133
+     - 2.624
+     - 1.288
+   * - BURST3
+     - 9
+     - 1.133
+     - 2.619
+     - 1.279
+
+The late registers cost three things, each measured on the layout:
+
+- The paths that they launch into the drain FIFO lose the delay. They keep about +3.0 ns at 7.5 ns.
+- The paths into them other than ``A_DOUT`` need the delay as hold. Those are the capture gate's enable from the wrapper's read flag, and the scan input at the start of the run of late registers. The scan stitching keeps each bank's 64 read registers in one run of a chain (chain 5 takes all 256 in a row), so only the first flop of the run takes its scan input from the early clock. These entry paths keep +0.22 to +0.38 ns of hold at fast without any hold buffer. Hold from ``A_DOUT`` itself is large, since the macro's clock-to-output is at least 2.6 ns at fast.
+- They stand outside the register spread bound on purpose. The clock report gives the register mean and spread without them and lists them apart, 0.89 ns behind the mean at slow.
+
+The constraints reference the ports to the mean of every register's clock arrival, so the late registers move that reference by their share of the mean, about 0.04 ns.
+
+Clock structure of the grade's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two more changes came from the trial. The background pair's write-back gates clock their bank's 64 data registers in the pair's channel and also 9 address registers, which the placer put in the band south of BG0. Release 3.0 had the same split without harm, but on the grade's placement the branch from the gate or its tap to those 9 registers ran round the macro's end three times. The address registers now stand with their bank's data registers in the channel, so that every load of each gate is there.
+
+The north pairs' clock cannot come earlier than the end of its trunk allows, about 1.1 to 1.3 ns at slow, while the register trees' insertion delay moved by 0.2 ns between placements in the trial. On one placement the background pair led the register mean by only 0.31 ns. The register trees are now held to a floor: buffers go in front of their root until every SRAM pair leads the register mean by 0.55 ns at the tree stage, and the SRAM branch then delays the pairs that lead by more than 0.65 ns as before. The grade's layout took two such buffers. Its registers arrive at 1.708 ns at slow without the late registers (1.618 ns in release 3.0), the SRAM leads are 0.536 to 0.575 ns, and no clock branch crosses a macro.
+
+Both changes, the late read branch and the placement's clock plan are settings of the 4K layout alone, so the 2,048-word layout stays release 2.1's byte for byte.
+
+Power of the grade
+~~~~~~~~~~~~~~~~~~
+
+The grade's layout draws 17.099 mW in the locked workload at 7.5 ns and the typical corner by sign-off's figure (R16), within the budget of 18.1 mW, and 24.733 mW with the SRAM accesses counted (185.5 pJ a cycle). Release 3.0's layout drew 15.06 and 21.82 mW at 8.47 ns, which scale to about 17.0 and 24.6 mW at 7.5 ns. The clock network takes 7.57 mW of sign-off's figure, 3.75 mW of it in the tree buffers and wires, and the late read branches' 36 delay buffers and the register tree's two are part of that. The die should plan heat for the grade's layout with 26.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for releases 2.1 and 3.0, and ``make signoff`` holds the counted figure to it. A scene that keeps the ring full draws more (Frame store integration notes, Power of the derivative, at 8.47 ns), and it was not estimated at 7.5 ns.
+
+Fallbacks
+~~~~~~~~~
+
+If the late read registers could not be built with the drain and hold met, the second attempt would delay the register trees at their root by the same 0.7 ns, with the other macros' branches delayed to keep their bounds, and give the new insertion delay and port arcs to die integration as a change against release 3.0. The third would be a second read stage in the RTL: the read register would take ``A_DOUT`` two cycles after the access under a two-cycle multicycle on the burst macros' ``A_DOUT`` alone, the bank would take no access in the cycle after a read, and the drain FIFO would need a fifth entry with its credit counting three reads in flight, since four entries sustain one word a cycle only at today's latency. Neither was needed.
