@@ -887,7 +887,7 @@ Two more changes came from the trial. The background pair's write-back gates clo
 
 The north pairs' clock cannot come earlier than the end of its trunk allows, about 1.1 to 1.3 ns at slow, while the register trees' insertion delay moved by 0.2 ns between placements in the trial. On one placement the background pair led the register mean by only 0.31 ns. The register trees are now held to a floor: buffers go in front of their root until every SRAM pair leads the register mean by 0.55 ns at the tree stage, and the SRAM branch then delays the pairs that lead by more than 0.65 ns as before. The grade's layout took two such buffers. Its registers arrive at 1.708 ns at slow without the late registers (1.618 ns in release 3.0), the SRAM leads are 0.536 to 0.575 ns, and no clock branch crosses a macro.
 
-Both changes, the late read branch and the placement's clock plan are settings of the 4K layout alone, so the 2,048-word layout stays release 2.1's byte for byte.
+These two changes, like the late read branch and the placement's clock plan, are settings of the 4K layout alone, so the 2,048-word layout stays release 2.1's byte for byte.
 
 Power of the grade
 ~~~~~~~~~~~~~~~~~~

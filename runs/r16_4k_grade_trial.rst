@@ -157,6 +157,46 @@ The whole flow from the floorplan to the ECO round took 43 s on four threads (de
      - +0.098
      - 0 DRC markers, 0 antenna violations
 
+Sign-off of the closing layout
+------------------------------
+
+Both configurations were run once each with ``--record`` on the closing layout, which wrote their rows of ``runs/signoff.csv`` (new for ``frame_store_4k_133``, renewed for ``frame_store_4k``, whose layout is new). The record item is then not compared, and every other item passed:
+
+::
+
+    PASS  slack        57 of 57 items passed, 111 s
+    PASS  power        4 of 4 items passed, 358 s
+    PASS  mutants      2 of 2 items passed, 452 s
+            note: all: 93.3% by the design's own bench alone, which is what binds at a release
+            note: survivor 3 (all): rtl/quad_accum.sv:57: u_quad_accum.group_live[0] stuck at 1
+    PASS  drc          3 of 3 items passed, 1426 s
+    SIGNOFF PASS frame_store_4k_133: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS frame_store_4k: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``frame_store_4k_133`` (7.5 ns)
+     - ``frame_store_4k`` (8.47 ns)
+     - release 3.0 (R15, 8.47 ns)
+   * - setup slack
+     - +0.442 ns
+     - +1.412 ns
+     - +0.603 ns
+   * - hold slack
+     - +0.112 ns
+     - +0.112 ns
+     - +0.106 ns
+   * - power in the workload
+     - 17.099 mW
+     - 15.150 mW
+     - 15.062 mW
+   * - cell area
+     - 635,559 um2
+     - 635,559 um2
+     - 642,390 um2
+
 Own checks on the closing layout
 --------------------------------
 

@@ -196,3 +196,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 642,390
      - Release 3.0: the 4K derivative released from a clean clone
+   * - R16
+     - f742e27 to 04f0b06
+     - 4K derivative at 7.5 ns: 3.0's layout timed by group, placement with the clock plan, late read branches, three layouts to the closing one; first whole sign-off of both configurations (SIGNOFF PASS with ``--record``)
+     - +0.442 at 7.5 ns (17.099 mW), +1.412 at 8.47 ns
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 635,559
+     - The 4K derivative at the 133 MHz grade: trial and closing layout
