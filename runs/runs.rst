@@ -206,3 +206,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 635,559
      - The 4K derivative at the 133 MHz grade: trial and closing layout
+   * - R17
+     - 04f0b06
+     - ``make signoff`` on a clean clone: both layouts rebuilt, SIGNOFF PASS on all four configurations, every own check, release bars of both grades
+     - +0.442 at 7.5 ns (17.099 mW), 4K; +0.558 at 7.5 ns, 2K
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 635,559
+     - The 4K derivative at the 133 MHz grade: make signoff from a clean clone
