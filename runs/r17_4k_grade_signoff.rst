@@ -162,7 +162,7 @@ Each check also missed on its bad inputs, among them the 4K arrivals with the la
 CI
 --
 
-``.ci/run`` with an empty HOME passed on a clean clone of 46b889b in 799 s, while this run was building beside it, and CI_LATER.
+``.ci/run`` with an empty HOME passed on a clean clone of 46b889b in 799 s, while this run was building beside it, and on a clean clone of 8009a5f, which adds this record and the README, in 756 s, with LOCK PASS. It runs the bench on all four configurations, coverage and mutants on both grades' configurations, and places both layouts with their own checks and an early sign-off.
 
 What failed or was not checked
 ------------------------------
