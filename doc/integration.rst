@@ -541,6 +541,46 @@ The clock structure differs inside the block, and the port arcs move a little wi
 
 Every port keeps its budget from the specification at both periods in sign-off (R17). The die's timing should read the grade's views, since single arcs moved by up to 0.65 ns against release 3.0's.
 
+The grade's power, estimated as for the derivative by ``make power-estimates RING=4k`` on its signed layout at 7.5 ns (R16's layout; the workload run on the netlist reads 17.087 mW against sign-off's 17.099 mW), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - corner
+     - sign-off's measure
+     - counted
+   * - workload
+     - typical
+     - 17.10
+     - 24.73
+   * - workload
+     - fast
+     - 21.50
+     - 31.09
+   * - bench ``random`` run
+     - typical
+     - 19.38
+     - 27.38
+   * - busy frames
+     - typical
+     - 36.23
+     - 51.64
+   * - one busy frame, steady state
+     - typical
+     - 41.19
+     - 56.77
+   * - one busy frame, steady state
+     - fast
+     - 52.53
+     - 72.54
+   * - one busy frame, steady state
+     - slow
+     - 34.17
+     - 46.52
+
+The die should plan heat for the grade with 26.0 mW in a scene as light as the workload, which ``make signoff`` holds the layout to, and with 72.5 mW at the fast corner wherever scenes that keep the ring full can last. The serializer-away scene was not run.
+
 Metal fill and density
 ----------------------
 

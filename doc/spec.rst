@@ -892,7 +892,7 @@ These two changes, like the late read branch and the placement's clock plan, are
 Power of the grade
 ~~~~~~~~~~~~~~~~~~
 
-The grade's layout draws 17.099 mW in the locked workload at 7.5 ns and the typical corner by sign-off's figure (R16), within the budget of 18.1 mW, and 24.733 mW with the SRAM accesses counted (185.5 pJ a cycle). Release 3.0's layout drew 15.06 and 21.82 mW at 8.47 ns, which scale to about 17.0 and 24.6 mW at 7.5 ns. The clock network takes 7.57 mW of sign-off's figure, 3.75 mW of it in the tree buffers and wires, and the late read branches' 36 delay buffers and the register tree's two are part of that. The die should plan heat for the grade's layout with 26.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for releases 2.1 and 3.0, and ``make signoff`` holds the counted figure to it. A scene that keeps the ring full draws more (Frame store integration notes, Power of the derivative, at 8.47 ns), and it was not estimated at 7.5 ns.
+The grade's layout draws 17.099 mW in the locked workload at 7.5 ns and the typical corner by sign-off's figure (R16), within the budget of 18.1 mW, and 24.733 mW with the SRAM accesses counted (185.5 pJ a cycle). Release 3.0's layout drew 15.06 and 21.82 mW at 8.47 ns, which scale to about 17.0 and 24.6 mW at 7.5 ns. The clock network takes 7.57 mW of sign-off's figure, 3.75 mW of it in the tree buffers and wires, and the late read branches' 36 delay buffers and the register tree's two are part of that. The die should plan heat for the grade's layout with 26.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for releases 2.1 and 3.0, and ``make signoff`` holds the counted figure to it. A scene that keeps the ring full draws about 57 mW counted at the typical corner and 73 mW at the fast corner in steady state (estimates, Frame store integration notes, The 4K derivative at the 133 MHz grade).
 
 Fallbacks
 ~~~~~~~~~

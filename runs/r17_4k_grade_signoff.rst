@@ -169,5 +169,5 @@ What failed or was not checked
 
 - Nothing failed.
 - The density rules, the kit's extra DRC rules beyond sign-off's and the die-level antenna check were not run.
-- The busy and serializer-away scenes were not estimated at 7.5 ns.
+- The serializer-away scene was not estimated. After this run, ``make power-estimates RING=4k`` on main's build of the same layout gave 56.77 mW counted at the typical corner and 72.54 mW at the fast corner for one busy frame in steady state (estimates, in the Frame store integration notes).
 - Release 3.0 was not rebuilt from e74fbbf in this run; it rebuilds in a folder of its own.
