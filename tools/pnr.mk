@@ -28,7 +28,8 @@ PNR_ENV = NETLIST=$(abspath $(PNR_NETLIST)) SDC_FILE=$(abspath $(PNR_SDC)) RESUL
 # thread count of the session.
 define pnr_stage
 	mkdir -p $(PNR_DIR)
-	printf 'check_run {%s}\nsource %s\n' "$(3)" "flow/$(1).tcl" > $(PNR_DIR)/$(2).run.tcl
+	printf 'check_run {%s}\n$(if $(and $(PLACE_SEED),$(filter 3_place,$(2))),source tools/place_seed.tcl\n)source %s\n' \
+	  "$(3)" "flow/$(1).tcl" > $(PNR_DIR)/$(2).run.tcl
 	start=$$(date +%s); \
 	$(PNR_ENV) $(LAYPNR) -no_init -threads $(or $(4),$(PNR_THREADS)) $(PNR_FLAGS) -exit $(PNR_DIR)/$(2).run.tcl > $(PNR_DIR)/$(2).log 2>&1 \
 	|| { tail -30 $(PNR_DIR)/$(2).log; rm -f $(PNR_DIR)/$(2).odb; exit 1; }; \
@@ -51,7 +52,16 @@ $(PNR_DIR)/1_floorplan.odb: $(call content,flow/floorplan.tcl $(PNR_SCRIPTS) $(P
 $(PNR_DIR)/2_pdn.odb: $(call content,flow/pdn.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_stage,pdn,2_pdn,power_grid)
 
-$(PNR_DIR)/3_place.odb: $(call content,flow/place.tcl flow/spares.tcl $(PNR_SCRIPTS)) $(PNR_DIR)/2_pdn.odb
+# A trial layout may start placement elsewhere (PLACE_SEED, in a build folder
+# of its own): laypnr's global_placement then draws with that seed, through
+# tools/place_seed.tcl. Unset, the placer keeps its default seed of 1.
+PLACE_SEED ?=
+$(PNR_DIR)/place_seed.txt: FORCE
+	@mkdir -p $(@D)
+	@echo '$(PLACE_SEED)' > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+$(PNR_DIR)/3_place.odb: $(call content,flow/place.tcl flow/spares.tcl $(PNR_SCRIPTS) tools/place_seed.tcl) $(PNR_DIR)/2_pdn.odb \
+  $(PNR_DIR)/place_seed.txt
 	$(call pnr_stage,place,3_place,placement power_grid clocked)
 	grep -E '^(Scan chain|SRAM|Spare|Design area|wns|tns|Total  )|GRT-9011' $(PNR_DIR)/3_place.log || true
 

@@ -70,18 +70,18 @@ POWER_COUNTERS := tb/sram_access_count.sv tb/bg_skip_count.sv
 
 $(BUILD)/power/access/%.log: $(call content,$(RTL) $(wildcard tb/*.sv) tb/bench.f $(GRADE_DESIGN))
 	mkdir -p $(dir $@)
-	poppy sim -f tb/bench.f $(SIM_DEFINES) $(POWER_COUNTERS) --top frame_store_tb --seed $(POPPY_SEED) $(or $(POWER_SCENE_$*),+test=$*) \
+	poppy sim -f tb/bench.f $(SIM_DEFINES) $(POWER_COUNTERS) $(POWER_FILES_$*) --top frame_store_tb --seed $(POPPY_SEED) $(or $(POWER_SCENE_$*),+test=$*) \
 	  +period_ns=$(CLK_PERIOD) > $@.run 2>&1 || { tail -20 $@.run; exit 1; }
 	grep -qx 'BENCH PASS' $@.run || { tail -20 $@.run; exit 1; }
 	test $$(grep -c '^SRAM_ACCESS ' $@.run) -eq 8 && grep -q '^BG_WRITEBACK ' $@.run || { tail -20 $@.run; exit 1; }
 	mv $@.run $@
 
-# Activity of a bench scene on a signed netlist, for the power estimates: folder, netlist and the
-# scene's bench plusargs. The SAIF holds the block's nets and not the pins of its cells. A run
+# Activity of a bench scene on a signed netlist, for the power estimates: folder, netlist, the
+# scene's bench plusargs and any harness of the scene. The SAIF holds the block's nets and not the pins of its cells. A run
 # that fails or does not pass the bench stops the recipe.
 ACTIVITY_SIM_TIMEOUT := 1800
 scene_activity = mkdir -p $(1) && printf '%s\n' +define+FUNCTIONAL $(SIM_DEFINES) -nospecify $(GATE_MODELS) $(2) \
-	tb/frame_store_ref_pkg.sv tb/sram_schedule_check.sv tb/frame_store_tb.sv > $(1)/files.f && status=0 && \
+	tb/frame_store_ref_pkg.sv tb/sram_schedule_check.sv tb/frame_store_tb.sv $(4) > $(1)/files.f && status=0 && \
 	{ timeout $(ACTIVITY_SIM_TIMEOUT) poppy sim -f $(1)/files.f --top frame_store_tb --seed $(POPPY_SEED) \
 	  --threads $(GATE_SIM_THREADS) $(3) +period_ns=$(CLK_PERIOD) --activity $(1)/activity.saif \
 	  --activity-scope frame_store_tb.dut > $(1)/sim.log 2>&1 || status=$$?; } && \
