@@ -157,6 +157,12 @@ signoff:
 signoff-4k:
 	$(MAKE) RING=4k signoff-layout
 
+# The kit's extra DRC rules on the layout's GDS, which sign-off leaves out at a
+# release of over 10,000 cells (outside CI and make signoff; over an hour)
+.PHONY: extra-rules
+extra-rules: gds
+	signoff run $(basename $(SIGNOFF_CONFIG))_extra_rules.toml --only drc -j $(THREADS) --out $(BUILD)/signoff/extra_rules
+
 # The release bars on the signed layout, after make signoff; nothing may be open
 release:
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
