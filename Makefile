@@ -210,14 +210,21 @@ power-breakdown: $(POWER_DIR)/access/workload.log $(POWER_DIR)/access/random.log
 # layout's ring size, and its seeding frame is also run alone. The difference between the two runs
 # gives the power that the busy frames sustain, drawn out over the last record's drain. The busy
 # scene one busy frame shorter gives, against the whole scene, the power of one busy frame in
-# steady state. Each check is then shown failing on a bad input.
+# steady state. The 4K layout also runs the serializer-away scene and the same scene one busy
+# frame shorter: the serializer leaves at each commit for as long as the ring allows, through
+# tb/serializer_away_scene.sv, and then drains while the packer appends. Each check is then
+# shown failing on a bad input.
 POWER_ESTIMATES_DIR ?= $(BUILD)/power_estimates
 SCENE_DIR := $(BUILD)/scenes
 POWER_SCENE_busy := +test=vectors +vectors_dir=$(SCENE_DIR)/busy
 POWER_SCENE_seeding := +test=vectors +vectors_dir=$(SCENE_DIR)/seeding
 POWER_SCENE_shorter := +test=vectors +vectors_dir=$(SCENE_DIR)/shorter
-BUSY_SCENE := $(foreach scene,busy seeding shorter,$(SCENE_DIR)/$(scene)/vectors_meta.txt)
-ESTIMATE_SCENES := workload random busy seeding shorter
+AWAY_SCENES := $(if $(filter 4k,$(RING)),away away_shorter)
+AWAY_HARNESS := tb/serializer_away_scene.sv
+$(foreach scene,$(AWAY_SCENES),$(eval POWER_SCENE_$(scene) := +test=vectors +vectors_dir=$(SCENE_DIR)/$(scene)))
+$(foreach scene,$(AWAY_SCENES),$(eval POWER_FILES_$(scene) := $(AWAY_HARNESS)))
+BUSY_SCENE := $(foreach scene,busy seeding shorter $(AWAY_SCENES),$(SCENE_DIR)/$(scene)/vectors_meta.txt)
+ESTIMATE_SCENES := workload random busy seeding shorter $(AWAY_SCENES)
 ESTIMATE_NETLIST = $(POWER_SIGNOFF_DIR)/layout/final.v
 # Cell library corner and the SRAM views used with it, whose coldest corner is -55 C
 ESTIMATE_CORNERS := typ_1p20V_25C:typ_1p20V_25C fast_1p32V_m40C:fast_1p32V_m55C slow_1p08V_125C:slow_1p08V_125C
@@ -243,9 +250,17 @@ $(SCENE_DIR)/shorter/vectors_meta.txt: $(SCENE_DIR)/busy/vectors_meta.txt
 	frames=$$(awk '$$1 == "busy_frames" {print $$2}' $<); \
 	python3 model/gen_busy_scene.py --ring-words $(RING_WORDS) --busy-frames $$((frames - 1)) --output $(@D)
 
+$(SCENE_DIR)/away/vectors_meta.txt: $(SCENE_INPUTS)
+	python3 model/gen_busy_scene.py --ring-words $(RING_WORDS) --serializer-away --output $(@D)
+$(SCENE_DIR)/away_shorter/vectors_meta.txt: $(SCENE_DIR)/away/vectors_meta.txt
+	frames=$$(awk '$$1 == "busy_frames" {print $$2}' $<); \
+	python3 model/gen_busy_scene.py --ring-words $(RING_WORDS) --serializer-away --busy-frames $$((frames - 1)) --output $(@D)
+
 $(POWER_DIR)/access/busy.log: $(SCENE_DIR)/busy/vectors_meta.txt
 $(POWER_DIR)/access/seeding.log: $(SCENE_DIR)/seeding/vectors_meta.txt
 $(POWER_DIR)/access/shorter.log: $(SCENE_DIR)/shorter/vectors_meta.txt
+$(POWER_DIR)/access/away.log: $(SCENE_DIR)/away/vectors_meta.txt
+$(POWER_DIR)/access/away_shorter.log: $(SCENE_DIR)/away_shorter/vectors_meta.txt
 
 .PHONY: power-estimates
 power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene).log) scripts/power_corner.tcl \
@@ -257,7 +272,9 @@ power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene)
 	$(call scene_activity,$(POWER_ESTIMATES_DIR)/busy,$(ESTIMATE_NETLIST),$(POWER_SCENE_busy))
 	$(call scene_activity,$(POWER_ESTIMATES_DIR)/seeding,$(ESTIMATE_NETLIST),$(POWER_SCENE_seeding))
 	$(call scene_activity,$(POWER_ESTIMATES_DIR)/shorter,$(ESTIMATE_NETLIST),$(POWER_SCENE_shorter))
-	for scene in busy seeding shorter; do \
+	$(if $(AWAY_SCENES),$(call scene_activity,$(POWER_ESTIMATES_DIR)/away,$(ESTIMATE_NETLIST),$(POWER_SCENE_away),$(AWAY_HARNESS)))
+	$(if $(AWAY_SCENES),$(call scene_activity,$(POWER_ESTIMATES_DIR)/away_shorter,$(ESTIMATE_NETLIST),$(POWER_SCENE_away_shorter),$(AWAY_HARNESS)))
+	for scene in busy seeding shorter $(AWAY_SCENES); do \
 	  python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/$$scene/vectors_meta.txt \
 	  $(POWER_DIR)/access/$$scene.log $(POWER_ESTIMATES_DIR)/$$scene/sim.log; \
 	done
@@ -278,7 +295,9 @@ power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene)
 	--scene busy $(POWER_DIR)/access/busy.log $(POWER_ESTIMATES_DIR)/busy/activity.saif \
 	--scene seeding $(POWER_DIR)/access/seeding.log $(POWER_ESTIMATES_DIR)/seeding/activity.saif \
 	--scene shorter $(POWER_DIR)/access/shorter.log $(POWER_ESTIMATES_DIR)/shorter/activity.saif \
+	$(foreach scene,$(AWAY_SCENES),--scene $(scene) $(POWER_DIR)/access/$(scene).log $(POWER_ESTIMATES_DIR)/$(scene)/activity.saif) \
 	--difference busy_frames busy seeding --difference steady_frame busy shorter \
+	$(if $(AWAY_SCENES),--difference away_steady_frame away away_shorter) \
 	--reference workload_netlist $(POWER_DIR)/access/workload.log $(POWER_ESTIMATES_DIR)/workload_netlist/activity.saif \
 	--json $(POWER_ESTIMATES_DIR)/estimates.json | tee $(POWER_ESTIMATES_DIR)/estimates.txt
 # A scene whose records cannot fit the ring
@@ -295,6 +314,12 @@ power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene)
 	status=0; python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/busy/vectors_meta.txt \
 	$(POWER_ESTIMATES_DIR)/bad/dropped.log > $(POWER_ESTIMATES_DIR)/bad/dropped.txt || status=$$?; \
 	test $$status -eq 1 && grep '^FAIL' $(POWER_ESTIMATES_DIR)/bad/dropped.txt
+# A run of the serializer-away scene in which the serializer left once less
+	$(if $(AWAY_SCENES),sed 's/^SERIALIZER_AWAY absences \([0-9]*\)/SERIALIZER_AWAY absences 1\1/' $(POWER_ESTIMATES_DIR)/away/sim.log \
+	> $(POWER_ESTIMATES_DIR)/bad/absence.log && ! cmp -s $(POWER_ESTIMATES_DIR)/away/sim.log $(POWER_ESTIMATES_DIR)/bad/absence.log && \
+	{ status=0; python3 scripts/check_scene_run.py --meta $(SCENE_DIR)/away/vectors_meta.txt \
+	$(POWER_ESTIMATES_DIR)/bad/absence.log > $(POWER_ESTIMATES_DIR)/bad/absence.txt || status=$$?; \
+	test $$status -eq 1 && grep '^FAIL' $(POWER_ESTIMATES_DIR)/bad/absence.txt; })
 # The busy scene's activity with the workload's counts
 	status=0; $(POWER_ESTIMATES) --runs $(POWER_ESTIMATES_DIR) $(ESTIMATE_TYPICAL) \
 	--scene busy $(POWER_DIR)/access/workload.log $(POWER_ESTIMATES_DIR)/busy/activity.saif \

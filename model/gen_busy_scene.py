@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Write the busy scene for the power estimates: every frame as full as the ring sustains."""
+"""Write the busy scenes for the power estimates: every frame as full as the ring sustains.
+
+With --serializer-away the serializer leaves at each commit and comes back after the longest
+absence that the ring allows, and then drains a record while the packer appends the next.
+"""
 
 import argparse
 import os
@@ -24,6 +28,19 @@ BENCH_BEATS = 65536
 BENCH_WORDS = 16384
 BENCH_FRAMES = BENCH_BEATS // model.BEATS_PER_FRAME
 
+# Serializer away
+# The width is the widest at which the serializer can be away for the 2,048 cycles of the
+# ring ceiling table, and the absence then the longest, in steps of 64 cycles, that keeps
+# every record within the ring less its margin, less one strip. The estimate appends a
+# strip's slots at once, later than the packer does. At width 2 it allows 3,200 cycles, and
+# in the bench 3,136 cycles committed every record while 3,168 dropped every other.
+# The bench harness takes a word offered after 64 idle cycles as the start of a record,
+# so each record must drain by then.
+SPEC_AWAY_CYCLES = 2048
+AWAY_STEP = 64
+AWAY_MARGIN_CYCLES = 256
+AWAY_IDLE_CYCLES = 64
+
 
 def busy_blocks(quiet_strips):
     return model.BLOCKS - model.BLOCKS_PER_STRIP * quiet_strips
@@ -42,10 +59,41 @@ def scene_width(ring_words):
     return max(fitting)
 
 
-def busy_frame_count(ring_words):
+def busy_frame_count(width):
     """As many busy frames as the bench can hold behind the seeding frame."""
-    size = record_size(busy_blocks(QUIET_STRIPS), scene_width(ring_words))
+    size = record_size(busy_blocks(QUIET_STRIPS), width)
     return min(BENCH_FRAMES - 1, (BENCH_WORDS - model.MAP_WORDS) // size)
+
+
+def ring_problems(store, away):
+    """Records that the ring estimate puts over the ring less its margin, or that drain too late."""
+    problems = []
+    room = store.ring_words - RING_MARGIN
+    results = store.estimate_ring(away=away)
+    for result in results:
+        if result["overflow"] or result["peak"] > room:
+            problems.append(f"frame {result['frame'].sequence}: {result['frame'].size} words reach "
+                            f"{result['peak']} words of the ring, more than {room}")
+    if away:
+        for this, following in zip(results, results[1:]):
+            drained = this["commit_cycle"] + away + this["frame"].size + AWAY_IDLE_CYCLES
+            if drained > following["commit_cycle"]:
+                problems.append(f"frame {this['frame'].sequence}: drained at cycle {drained}, after the next "
+                                f"commit at {following['commit_cycle']}")
+    return problems
+
+
+def away_scene(ring_words):
+    """Width, busy frames and absence of the serializer-away scene."""
+    for width in range(scene_width(ring_words), 0, -1):
+        frames = busy_frame_count(width)
+        store, _ = run_scene(ring_words, frames, QUIET_STRIPS, width)
+        if not ring_problems(store, SPEC_AWAY_CYCLES):
+            away = SPEC_AWAY_CYCLES
+            while away + AWAY_STEP < model.BEATS_PER_FRAME and not ring_problems(store, away + AWAY_STEP):
+                away += AWAY_STEP
+            return width, frames, max(SPEC_AWAY_CYCLES, away - AWAY_MARGIN_CYCLES)
+    raise ValueError(f"no width lets the serializer be away {SPEC_AWAY_CYCLES} cycles")
 
 
 def slopes(width):
@@ -104,7 +152,7 @@ def run_scene(ring_words, busy_frames, quiet_strips, width):
     return store, beats
 
 
-def check_scene(store, beats, busy_frames, quiet_strips, width):
+def check_scene(store, beats, busy_frames, quiet_strips, width, away):
     problems = []
     seeding, *busy = store.frames
     if not seeding.seeding or len(busy) != busy_frames:
@@ -117,11 +165,7 @@ def check_scene(store, beats, busy_frames, quiet_strips, width):
         if set(frame.widths.values()) != {width}:
             problems.append(f"frame {frame.sequence}: widths {sorted(set(frame.widths.values()))}, "
                             f"expected {width} alone")
-    room = store.ring_words - RING_MARGIN
-    for result in store.estimate_ring():
-        if result["overflow"] or result["peak"] > room:
-            problems.append(f"frame {result['frame'].sequence}: {result['frame'].size} words reach "
-                            f"{result['peak']} words of the ring, more than {room}")
+    problems.extend(ring_problems(store, away))
     if len(beats) > BENCH_BEATS:
         problems.append(f"{len(beats)} beats, more than the bench's {BENCH_BEATS}")
     words = len(store.drained_words())
@@ -134,10 +178,9 @@ def hex_lines(words):
     return "".join(f"{word:016x}\n" for word in words)
 
 
-def build(ring_words, busy_frames, quiet_strips):
-    width = scene_width(ring_words)
+def build(ring_words, busy_frames, quiet_strips, width, away):
     store, beats = run_scene(ring_words, busy_frames, quiet_strips, width)
-    problems = check_scene(store, beats, busy_frames, quiet_strips, width)
+    problems = check_scene(store, beats, busy_frames, quiet_strips, width, away)
     if problems:
         for problem in problems:
             print(f"FAIL {problem}")
@@ -145,7 +188,7 @@ def build(ring_words, busy_frames, quiet_strips):
 
     expected = store.drained_words()
     counters = store.counters()
-    peaks = {result["frame"].sequence: result["peak"] for result in store.estimate_ring()}
+    peaks = {result["frame"].sequence: result["peak"] for result in store.estimate_ring(away=away)}
     meta = [BANNER.replace("// ", "# ", 1).rstrip("\n"),
             f"busy_frames {busy_frames}",
             f"quiet_strips {quiet_strips}",
@@ -159,16 +202,21 @@ def build(ring_words, busy_frames, quiet_strips):
             f"bg_points {store.points}",
             f"avg_shift {store.registers[model.AVG_SHIFT]}",
             f"thresholds 0x{store.registers[model.THRESH0]:04x}"]
+    if away:
+        meta += [f"away_cycles {away}", f"absences {len(store.frames)}"]
     for frame in store.frames:
         meta.append(f"record {frame.sequence} words {len(frame.words)} slots {len(frame.significant)} "
                     f"seeding {int(frame.seeding)} ring_peak {peaks[frame.sequence]}")
     print(f"ring of {ring_words} words less {RING_MARGIN}: {busy_frames} busy frames at width {width}, "
-          f"ring peak {max(peaks.values())}")
-    return {
+          f"ring peak {max(peaks.values())}" + (f", serializer away {away} cycles after each commit" if away else ""))
+    files = {
         "vectors_pixels.hex": BANNER + hex_lines(beats),
         "vectors_expected.hex": BANNER + hex_lines(expected),
         "vectors_meta.txt": "\n".join(meta) + "\n",
     }
+    if away:
+        files["serializer_away.txt"] = f"{away}\n"
+    return files
 
 
 def main():
@@ -180,14 +228,26 @@ def main():
                         "(by default as many as the bench holds)")
     parser.add_argument("--quiet-strips", type=int, default=QUIET_STRIPS,
                         help="strips at the top that stay the same in every frame")
+    parser.add_argument("--serializer-away", action="store_true",
+                        help="the serializer leaves at each commit for as long as the ring allows")
     arguments = parser.parse_args()
 
+    if arguments.serializer_away:
+        try:
+            width, frames, away = away_scene(arguments.ring_words)
+        except ValueError as problem:
+            print(f"FAIL {problem}")
+            sys.exit(1)
+    else:
+        width = scene_width(arguments.ring_words)
+        frames = busy_frame_count(width)
+        away = 0
     busy_frames = arguments.busy_frames
     if busy_frames is None:
-        busy_frames = busy_frame_count(arguments.ring_words)
+        busy_frames = frames
     if busy_frames < 0:
         parser.error(f"--busy-frames is {busy_frames}")
-    files = build(arguments.ring_words, busy_frames, arguments.quiet_strips)
+    files = build(arguments.ring_words, busy_frames, arguments.quiet_strips, width, away)
     os.makedirs(arguments.output, exist_ok=True)
     for name, text in files.items():
         with open(os.path.join(arguments.output, name), "w") as handle:

@@ -1,5 +1,8 @@
 #!/usr/bin/env python3
-"""Check that a bench run of a vector scene took every beat and committed every frame, none dropped."""
+"""Check that a bench run of a vector scene took every beat and committed every frame, none dropped.
+
+A scene with the serializer away must also show one absence of its length for each record.
+"""
 
 import argparse
 import re
@@ -17,7 +20,10 @@ def read_meta(path):
         fields = line.split()
         if len(fields) == 2 and not line.startswith("#"):
             meta[fields[0]] = int(fields[1], 0)
-    for key in ("beats", "frames", "expected_words", "commit_count", "slot_count"):
+    keys = ["beats", "frames", "expected_words", "commit_count", "slot_count"]
+    if "away_cycles" in meta:
+        keys.append("absences")
+    for key in keys:
         if key not in meta:
             fail(f"{path}: no {key}")
     return meta
@@ -48,6 +54,17 @@ def main():
             fail(f"{path}: {starts} frame starts, {committed} committed, {overflowed} overflowed, {malformed} "
                  f"malformed, {slots} slots; the scene has {meta['frames']} frames and {meta['slot_count']} slots, "
                  "every frame committed")
+        absences = re.findall(r"^SERIALIZER_AWAY absences (\d+) cycles (\d+)$", text, re.M)
+        if "away_cycles" in meta:
+            if len(absences) != 1:
+                fail(f"{path}: {len(absences)} serializer absence lines, expected one")
+            count, cycles = map(int, absences[0])
+            if (count, cycles) != (meta["absences"], meta["away_cycles"]):
+                fail(f"{path}: the serializer left {count} times for {cycles} cycles; the scene has "
+                     f"{meta['absences']} absences of {meta['away_cycles']} cycles")
+            print(f"PASS {path}: the serializer left {count} times for {cycles} cycles")
+        elif absences:
+            fail(f"{path}: the serializer left, and the scene has no absence")
         print(f"PASS {path}: {starts} frames committed, none dropped, {slots} slots")
 
 
