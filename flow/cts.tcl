@@ -413,38 +413,7 @@ if {$sram_lead_floor ne ""} {
   puts [format "Register tree delay: %d buffers, register mean %.3f ns, least SRAM lead %.3f ns" $stages $register_mean $least]
 }
 
-# Branch delay
-# The south pairs sit near the root and come in far earlier than the north
-# ones. Each pair that leads the registers by more than the aim and tolerance
-# gets buffers in front of its channel buffer, one at a time. A buffer adds
-# about 0.1 ns, so those leads end within the tolerance of the aim.
-set sram_lead_aim 0.6
-set sram_lead_tolerance 0.05
-set register_mean [mean_register_arrival slow]
-foreach upper {SB1 BG1 BURST1 BURST3} {
-  set channel_buffer [$block findInst sram_clock_$upper]
-  set pin [get_pins [[dict get $macros $upper] getName]/A_CLK]
-  set lead [expr {$register_mean - [clock_arrival $pin slow]}]
-  set stages 0
-  while {$lead > $sram_lead_aim + $sram_lead_tolerance && $stages < 12} {
-    incr stages
-    set input [$channel_buffer findITerm A]
-    set net [$input getNet]
-    $input disconnect
-    lassign [$channel_buffer getLocation] x y
-    $input connect [make_buffer sram_clock_${upper}_delay$stages $sram_delay_buffer $net [microns $x] [microns $y] CLOCK]
-    detailed_placement
-    estimate_parasitics -placement
-    set lead [expr {$register_mean - [clock_arrival $pin slow]}]
-  }
-  puts [format "SRAM branch %s: %d delay buffers, lead %.3f ns" $upper $stages $lead]
-}
-
-# Late read branch
-# The read registers of a late macro sit behind their wrapper's capture gate.
-# Buffers go in front of that gate's clock pin, one at a time, until the
-# macro's late clock leads the earliest of its read registers' early clocks by
-# the aim at slow. The tree behind the gate stays as the builder left it.
+# Late macro clock against the earliest early clock of the given registers
 proc read_lead {macro registers} {
   with_output_to_variable text {report_arrival -scene slow -digits 6 [get_pins [$macro getName]/A_CLK]}
   regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early macro_late
@@ -461,6 +430,73 @@ proc read_lead {macro registers} {
   return $lead
 }
 
+# Least read lead of a pair over its wrappers' read registers
+proc pair_read_lead {roles} {
+  set least ""
+  foreach role $roles {
+    set macro [dict get $::macros $role]
+    set wrapper [regsub {[./\\]+u_macro$} [$macro getName] ""]
+    set lead [read_lead $macro [get_cells "${wrapper}.read_data*"]]
+    if {$least eq "" || $lead < $least} {
+      set least $lead
+    }
+  }
+  return $least
+}
+
+# Branch delay
+# The south pairs sit near the root and come in far earlier than the north
+# ones. Each pair that leads the registers by more than the aim and tolerance
+# gets buffers in front of its channel buffer, one at a time. A buffer adds
+# about 0.1 ns, so those leads end within the tolerance of the layout's aim.
+# Where the layout sets a read lead floor, a pair whose registers are not on
+# late branches takes no buffer that leaves its macros' lead over their own
+# read registers under the floor. Delay buffers keep their delay through
+# routing, while the register trees come earlier on routed wires.
+set sram_lead_tolerance 0.05
+set register_mean [mean_register_arrival slow]
+foreach {upper lower} {SB1 SB0 BG1 BG0 BURST1 BURST0 BURST3 BURST2} {
+  set channel_buffer [$block findInst sram_clock_$upper]
+  set pin [get_pins [[dict get $macros $upper] getName]/A_CLK]
+  set lead [expr {$register_mean - [clock_arrival $pin slow]}]
+  set read_floor [expr {$sram_read_lead_floor ne "" && $upper ni $late_read_macros}]
+  set stages 0
+  set held ""
+  while {$lead > $sram_lead_aim + $sram_lead_tolerance && $stages < 12} {
+    incr stages
+    set input [$channel_buffer findITerm A]
+    set net [$input getNet]
+    $input disconnect
+    lassign [$channel_buffer getLocation] x y
+    $input connect [make_buffer sram_clock_${upper}_delay$stages $sram_delay_buffer $net [microns $x] [microns $y] CLOCK]
+    detailed_placement
+    estimate_parasitics -placement
+    set lead [expr {$register_mean - [clock_arrival $pin slow]}]
+    if {$read_floor && [set short [pair_read_lead [list $upper $lower]]] < $sram_read_lead_floor} {
+      set buffer [$block findInst sram_clock_${upper}_delay$stages]
+      set output [$input getNet]
+      $input disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+      $input connect $net
+      incr stages -1
+      estimate_parasitics -placement
+      set lead [expr {$register_mean - [clock_arrival $pin slow]}]
+      set held [format ", held by its read lead (%.3f ns with one more)" $short]
+      break
+    }
+  }
+  puts [format "SRAM branch %s: %d delay buffers, lead %.3f ns%s" $upper $stages $lead $held]
+  if {$read_floor} {
+    puts [format "SRAM branch %s: read lead %.3f ns derated" $upper [pair_read_lead [list $upper $lower]]]
+  }
+}
+
+# Late read branch
+# The read registers of a late macro sit behind their wrapper's capture gate.
+# Buffers go in front of that gate's clock pin, one at a time, until the
+# macro's late clock leads the earliest of its read registers' early clocks by
+# the aim at slow. The tree behind the gate stays as the builder left it.
 proc capture_gate {register} {
   set net [[[[ord::get_db_block] findInst [get_full_name $register]] findITerm CLK] getNet]
   while {$net ne "NULL"} {

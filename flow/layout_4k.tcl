@@ -20,8 +20,8 @@ set late_read_lead_aim 1.20
 set late_read_max_stages 16
 
 # Placement's clock plan
-# Before the trees exist, the macros are taken to lead the registers by the
-# branch's aim and the late read registers to trail them by the delay the plan
+# Before the trees exist, the macros are taken to lead the registers by about
+# what the routed branch gives and the late read registers to trail them by the delay the plan
 # expects, so that the timing-driven placement and its setup repair do not
 # chase a burst read that the clock closes. The repair keeps a margin at the
 # grade's period.
@@ -32,6 +32,17 @@ set place_setup_margin 0.1
 # The background write-back address registers stand in the pair's channel
 set writeback_address_in_channel 1
 
-# Least lead of an SRAM pair over the register mean at the tree stage. The
-# routed lead comes about 0.1 ns lower, above the clock report's 0.4 ns.
-set sram_lead_floor 0.55
+# Lead of the SRAM pairs over the register mean at the tree stage: the least,
+# reached by delaying the register trees, and the aim of the branch delay.
+# Routed, the register trees came 0.15 to 0.20 ns earlier than estimated and
+# the SRAM trunks only 0.05 to 0.10 ns, so the leads lost 0.06 to 0.14 ns on
+# three placements. Both sit that much above the clock report's 0.4 to 0.8 ns
+# band's middle and floor.
+set sram_lead_floor 0.65
+set sram_lead_aim 0.7
+
+# Least lead of an SRAM pair over its own read registers at the tree stage,
+# where they are not on a late branch. On three placements the strip buffer
+# pair lost up to 0.17 ns of that lead in routing, against the clock report's
+# 0.30 ns derated, because its branch delay is all in buffers.
+set sram_read_lead_floor 0.47

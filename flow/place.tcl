@@ -124,7 +124,11 @@ dict for {role macro} $macros {
 # registers, which the placer puts in the pair's channel, and 9 address
 # registers, which it put south of BG0. The branch from the channel to those
 # then ran round the macro's end. Where the layout asks for it, the address
-# registers join their bank's data registers in the channel.
+# registers join their bank's data registers in the channel, and the gate
+# stands just inside the channel's mouth. Left south of BG0, the gates were
+# drawn to the mouth by the tree stage's repairs after the channel taps were
+# made, and on one placement in three the leaf that clocked a gate stayed
+# south of BG0, so its branch ran round the macro.
 if {$writeback_address_in_channel} {
   foreach bank {0 1} {
     set data_x 0
@@ -151,6 +155,18 @@ if {$writeback_address_in_channel} {
     puts [format "Write-back bank %d: %d address registers moved to its data registers at (%.1f %.1f)" $bank \
       [llength $addresses] [microns [expr {$data_x / $data_count}]] [microns [expr {$data_y / $data_count}]]]
   }
+  set lower_box [[dict get $macros BG0] getBBox]
+  set upper_box [[dict get $macros BG1] getBBox]
+  set gate_x [expr {[microns [$lower_box xMax]] - 20.0}]
+  set gate_y [microns [expr {([$lower_box yMax] + [$upper_box yMin]) / 2}]]
+  foreach bank {0 1} {
+    set gate [$block findInst "u_bg_update.g_bank\\\[$bank\\\].u_writeback_gate.u_cell"]
+    if {$gate eq "NULL"} {
+      error "write-back bank $bank: no clock gate"
+    }
+    $gate setLocation [dbu $gate_x] [dbu $gate_y]
+  }
+  puts [format "Write-back gates moved into the background channel at (%.1f %.1f)" $gate_x $gate_y]
 }
 
 # Burst write data

@@ -71,6 +71,21 @@ if {[worst_slack -min -scene fast] < $hold_margin || [worst_slack -min -scene sl
   global_route -end_incremental
   estimate_parasitics -global_routing
 }
+# Setup once more
+# The slew rounds and the reroutes around them can lengthen a path that the
+# setup repair had closed. On one placement the reset branch from test_mode to
+# a late read bank lost 0.7 ns that way, on two wires that went round a macro.
+# Setup is then repaired again on the final global routes, and hold after it.
+set setup_margin 0.05
+if {[worst_slack -max -scene slow] < $setup_margin} {
+  timing_summary "Before the last setup repair"
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
 timing_summary "Repaired on global routes"
 puts "Repair done: [expr {[clock seconds] - $start}] s"
 

@@ -96,7 +96,9 @@ set setup_uncertainty 0.25
 set late_read_macros {}
 set place_setup_margin {}
 set writeback_address_in_channel 0
+set sram_lead_aim 0.6
 set sram_lead_floor {}
+set sram_read_lead_floor {}
 
 # Settings of one layout: the 2,048-word ring or the 4,096-word derivative
 set layout_settings [setting_from_env LAYOUT_SETTINGS $flow_dir/layout_2k.tcl]
