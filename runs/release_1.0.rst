@@ -30,6 +30,13 @@ Hand-off set
    * - ``scripts/cell_list.py``, ``scripts/check_cells.py``
      - the approved-list script and the conformance check, for the die's own netlist
 
+Closed in this release
+----------------------
+
+- The layout carries 312 spare cells in 24 clusters for later metal-only changes (R05b, design review row H1).
+- Five more register groups that share an enable are behind clock gates, and the clock report gives the gated share and the register clock spread (R05b, design review row H2).
+- The workload's pixel rate counts only frames that commit and match the reference model, and the workload fails unless all five do (R05a, design review row H8).
+
 Known limitations
 -----------------
 

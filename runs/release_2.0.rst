@@ -68,6 +68,16 @@ Hand-off set
 
 ``make views`` writes the 2.0 set to build/views/, with the same files as release 1.0: GDS, abstract, netlist, Liberty at slow and fast, SPEF at slow and fast, an SDC for each mode and the scan order (see Frame store release 1.0, Hand-off set). The timing views and SDC files are written at 7.5 ns, the grade's period. The Frame store integration notes, section Release 2.0, give what changed for the die.
 
+Closed in this release
+----------------------
+
+- The 1.1 function is folded into the RTL, the reference model and the bench, and the bench files equal the locked ones. Before any timing change the equivalence tool proved the folded RTL equal to the signed 1.1 netlist (R08).
+- The grade's configuration and the 118 MHz configuration sign off the same layout. Each configuration sets the core period for its modes, and no period is written into the flow (R09, design review rows G1 and G2).
+- ``drn_ready`` reaches only the four gate enables of the drain FIFO instead of 192 mux selects, because each entry now selects the word above it by ``full_above`` (R08).
+- The floorplan reads every signal pin from the release 1.0 abstract, and the floorplan check and the views check compare the pins with it (R09, design review row G5).
+- The clock report gives each SRAM's derated lead over its read registers and misses below 0.30 ns (R09, design review row G7).
+- Rows G1 to G9 of the Design review, section Release 2.0, 133 MHz grade, are closed.
+
 Known limitations
 -----------------
 

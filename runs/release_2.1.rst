@@ -77,6 +77,14 @@ Hand-off set
 
 ``make views`` writes the 2.1 set to build/views/, with the same files as release 2.0: GDS, abstract, netlist, Liberty at slow and fast, SPEF at slow and fast, an SDC for each mode and the scan order (see Frame store release 1.0, Hand-off set). Each corner's timing view is written in a session of its own that knows only that corner. The views check reads the set back and holds the abstract equal to 1.0's apart from the pins' antenna figures. The Frame store integration notes, sections Release 2.1 and Power of release 2.1, give what changed for the die.
 
+Closed in this release
+----------------------
+
+- ``make signoff`` on a clean clone of commit 246b2f7 rebuilt the layout from the RTL to the same signed DEF in 36 min. It ended in SIGNOFF PASS on both configurations with the project's checks passed and the counted power within 25.6 mW, and the release bars passed on the grade's configuration (R12).
+- The power in the workload at 7.5 ns fell from 18.63 to 16.78 mW by sign-off's figure. The two RTL changes took it to 17.22 mW on R11's trial layout, and the closing layout gave the rest (R12).
+- Hold repair takes 1,408 buffers, against 5,092 on R11's trial layout, since the channel clock taps are fixed at the channel mouths (R12).
+- ``make power-estimates`` gives the power at the typical, fast and slow corners and in the busiest scene that the ring sustains, as estimates (R12).
+
 Known limitations
 -----------------
 
@@ -88,5 +96,7 @@ Those of release 2.0 stand, except that global routing now converges with the pl
 - Mutant 3 (``u_quad_accum.group_live[0]`` stuck at 1) survives sign-off's mutant runs, which read the RTL without assertions. It changes power only, and the assertion ``group_input_held`` catches it in the simulator.
 - The pins' antenna figures changed on 188 of 240 pins against 1.0's. The die's antenna check must be run with the 2.1 abstract.
 - No second placement of the closing netlist was measured, so the layout-to-layout spread of its power is known only from R11's estimate of 0.53 mW.
+- The background write-back flag mutant (``u_bg_update.writeback_pending`` without reset) survives the release bars. Since R15 the bench's SRAM pin check kills it in ordinary sign-off runs of the 2.1 layout, but a release does not count that check (R15).
+- The ring protocol models (``make model``, outside CI, with the ``rumur`` package) were last run for release 1.0. No change since then touches the ring.
 
 Not checked: the metal density rules, and the die-level antenna ratios of the changed pins.

@@ -159,6 +159,12 @@ Rebuilding
 
 Clone commit e74fbbf into a folder of its own with an empty ``build/`` and run ``make signoff``. It builds release 2.1's layout and the derivative's from the RTL, runs sign-off on all three configurations and every own check, and ends with the release bars on ``signoff/frame_store_133.toml`` and ``signoff/frame_store_4k.toml``. ``make signoff-4k RING=4k`` builds and signs the derivative alone in ``build/4k``, and ``make views RING=4k`` writes its hand-off set.
 
+Closed in this release
+----------------------
+
+- ``make signoff`` on a clean clone of commit e74fbbf rebuilt release 2.1's layout and the derivative's in 82 min. It ended in SIGNOFF PASS on all three configurations with the project's checks passed on both layouts and the counted power within 25.6 mW and 23.0 mW, and the release bars passed on ``signoff/frame_store_133.toml`` and ``signoff/frame_store_4k.toml`` (R15).
+- The outline is held by a goal in the derivative's locked limits, a die area of at most 4,728,300 um2 (R15).
+
 Known limitations
 -----------------
 
