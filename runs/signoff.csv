@@ -34,32 +34,32 @@ frame_store_133,wire_length_um,2.69979e+06
 frame_store_4k,bench_cycles,42689
 frame_store_4k,bench_drain_words_per_cycle,0.992
 frame_store_4k,bench_pixels_per_cycle,8
-frame_store_4k,cell_area_um2,635559
+frame_store_4k,cell_area_um2,634951
 frame_store_4k,core_area_um2,4.63136e+06
 frame_store_4k,die_area_um2,4.72824e+06
 frame_store_4k,excepted_endpoints,5604
 frame_store_4k,exceptions,12
-frame_store_4k,hold_slack_ns,0.11211
+frame_store_4k,hold_slack_ns,0.112045
 frame_store_4k,max_delays_ns,8.47
 frame_store_4k,period_ns,8.47
-frame_store_4k,power_mw,15.1503
-frame_store_4k,setup_slack_ns,1.41237
+frame_store_4k,power_mw,14.9776
+frame_store_4k,setup_slack_ns,1.35425
 frame_store_4k,synth_cells,20509
 frame_store_4k,timed_endpoints,40662
-frame_store_4k,wire_length_um,2.58738e+06
+frame_store_4k,wire_length_um,2.5803e+06
 frame_store_4k_133,bench_cycles,42687
 frame_store_4k_133,bench_drain_words_per_cycle,0.992
 frame_store_4k_133,bench_pixels_per_cycle,8
-frame_store_4k_133,cell_area_um2,635559
+frame_store_4k_133,cell_area_um2,634951
 frame_store_4k_133,core_area_um2,4.63136e+06
 frame_store_4k_133,die_area_um2,4.72824e+06
 frame_store_4k_133,excepted_endpoints,5604
 frame_store_4k_133,exceptions,12
-frame_store_4k_133,hold_slack_ns,0.11211
+frame_store_4k_133,hold_slack_ns,0.112045
 frame_store_4k_133,max_delays_ns,7.5
 frame_store_4k_133,period_ns,7.5
-frame_store_4k_133,power_mw,17.099
-frame_store_4k_133,setup_slack_ns,0.442373
+frame_store_4k_133,power_mw,16.904
+frame_store_4k_133,setup_slack_ns,0.384248
 frame_store_4k_133,synth_cells,20509
 frame_store_4k_133,timed_endpoints,40662
-frame_store_4k_133,wire_length_um,2.58738e+06
+frame_store_4k_133,wire_length_um,2.5803e+06
