@@ -423,7 +423,7 @@ These figures are estimates, made as for release 2.1 (Power at the corners and i
 
 The busy scene is the busiest that the 4,096-word ring sustains with ``drn_ready`` held at 1. After the seeding frame, every block below the top strip changes by 48 in every frame and codes at width 3, so each of the four busy frames leaves a record of 3,984 words (992 slots of 4 words and the map). The generator chooses the widest residual width whose records fit the ring less a margin of 32 words. In the bench, records grown by busy blocks in the top strip committed every frame up to 4,064 words and were dropped every other frame at 4,080, because the next frame's map and first strip must fit behind the record still draining. The bench's vectors test holds at most 16,384 expected words, which limits the scene to four busy frames. The row "busy frames" is the whole scene less its seeding frame run alone, and so includes the last record's drain after the pixels stop. The row "one busy frame, steady state" is the whole scene less the same scene one busy frame shorter, which is one frame time in which the ring fills and drains a full record.
 
-A scene with the serializer away for 2,048 cycles of each frame, as in the bench's ``serializer_away`` case, draws less. The record must wait in the ring while the next frame's map and first strips arrive, so it can hold only about 3,300 words, and the drain still has 6,144 cycles a frame for it. It moves at least 17% fewer words a frame than the busy scene for the same pixels, and it was not run.
+A scene with the serializer away for 2,048 cycles of each frame, as in the bench's ``serializer_away`` case, draws less. The record must wait in the ring while the next frame's map and first strips arrive, so it can hold only about 3,300 words, and the drain still has 6,144 cycles a frame for it. It moves at least 17% fewer words a frame than the busy scene for the same pixels, and it was not run on release 3.0's layout. On release 3.1's layout it draws 7% less than the busy scene at the fast corner (The 4K derivative at the 133 MHz grade).
 
 .. list-table::
    :header-rows: 1
@@ -489,9 +489,9 @@ The die should plan heat for the derivative with two figures. 23.0 mW is the loc
 The 4K derivative at the 133 MHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Main now builds the 4K layout closed at 7.5 ns, which is signed off against the grade's limits and against the derivative's 118 MHz limits, and which the die takes as a drop-in for release 3.0. Its abstract equals release 3.0's in every line but the antenna figures (the views check holds it to ``tests/reference/frame_store_3.0_abstract.lef``), and its ports, registers, scan chains and modes are 3.0's. The timing views and SDC files are written at 7.5 ns. The pin antenna table above is this layout's (R16). Release 3.0's own figures stand in its commit, and the die's antenna check must take the grade's.
+Release 3.1 is the 4K layout closed at 7.5 ns, which main builds and which is signed off against the grade's limits and against the derivative's 118 MHz limits. The die takes it as a drop-in for release 3.0. Its abstract equals release 3.0's in every line but the antenna figures (the views check holds it to ``tests/reference/frame_store_3.0_abstract.lef``), and its ports, registers, scan chains and modes are 3.0's. The timing views and SDC files are written at 7.5 ns. The pin antenna table above is release 3.1's (R18), and the die's antenna check must take it.
 
-The clock structure differs inside the block, and the port arcs move a little with it. The ``clk`` registers arrive at 1.708 ns on average at slow without the burst read registers, which the grade clocks 0.89 ns later (specification, The 4K derivative at the 133 MHz grade), and at 1.748 ns with them, against 1.618 ns in release 3.0. The table compares each port arc's first table entry (least slew and load) between the two layouts' slow timing views, as ``scripts/compare_arcs.py`` gives it, in ns, this layout less release 3.0 (R16).
+The clock structure differs inside the block, and the port arcs move a little with it. The ``clk`` registers arrive at 1.726 ns on average at slow without the burst read registers, which the grade clocks 0.81 ns later (specification, The 4K derivative at the 133 MHz grade), against 1.618 ns in release 3.0. The table compares each port arc's first table entry (least slew and load) between the slow timing views of the two layouts, as ``scripts/compare_arcs.py`` gives it, in ns, release 3.1 less release 3.0 (R18, with 3.0's view rebuilt from a clone of its commit).
 
 .. list-table::
    :header-rows: 1
@@ -505,43 +505,46 @@ The clock structure differs inside the block, and the port arcs move a little wi
    * - ``drn_*``
      - ``clk`` to output
      - 130
-     - -0.444
-     - +0.041
-     - +0.430
+     - -0.429
+     - +0.061
+     - +0.455
    * - ``drn_ready``
      - setup to ``clk``
      - 2
-     - +0.074
-     - +0.112
-     - +0.151
+     - -0.193
+     - -0.161
+     - -0.129
    * - ``pix_*``
      - setup to ``clk``
      - 134
-     - -0.236
-     - -0.095
-     - -0.001
+     - -0.308
+     - -0.181
+     - -0.020
    * - ``pix_*``
      - hold to ``clk``
      - 134
-     - +0.006
-     - +0.098
-     - +0.224
+     - +0.045
+     - +0.193
+     - +0.303
    * - ``apb_*``
      - ``pclk`` to output
      - 68
-     - -0.095
-     - +0.034
-     - +0.647
+     - -0.100
+     - +0.014
+     - +0.704
    * - ``apb_*``
      - setup to ``pclk``
      - 56
-     - -0.016
-     - +0.050
-     - +0.219
+     - -0.013
+     - +0.041
+     - +0.180
 
-Every port keeps its budget from the specification at both periods in sign-off (R17). The die's timing should read the grade's views, since single arcs moved by up to 0.65 ns against release 3.0's.
+Every port keeps its budget from the specification at both periods in sign-off (R18). The die's timing should read release 3.1's views, since single arcs moved by up to 0.70 ns against release 3.0's.
 
-The grade's power, estimated as for the derivative by ``make power-estimates RING=4k`` on its signed layout at 7.5 ns (R16's layout; the workload run on the netlist reads 17.087 mW against sign-off's 17.099 mW), in mW:
+Power of release 3.1
+^^^^^^^^^^^^^^^^^^^^
+
+The figures below are estimates by ``make power-estimates RING=4k`` on the released layout at 7.5 ns, from the sign-off folder of R18's record run, whose layout the release run rebuilt byte for byte. The workload run on the netlist reads 16.893 mW against sign-off's 16.904 mW. In mW:
 
 .. list-table::
    :header-rows: 1
@@ -552,34 +555,51 @@ The grade's power, estimated as for the derivative by ``make power-estimates RIN
      - counted
    * - workload
      - typical
-     - 17.10
-     - 24.73
+     - 16.90
+     - 24.54
    * - workload
      - fast
-     - 21.50
-     - 31.09
+     - 21.24
+     - 30.83
    * - bench ``random`` run
      - typical
-     - 19.38
-     - 27.38
-   * - busy frames
+     - 19.17
+     - 27.18
+   * - busy, one frame in steady state
      - typical
-     - 36.23
-     - 51.64
-   * - one busy frame, steady state
-     - typical
-     - 41.19
-     - 56.77
-   * - one busy frame, steady state
+     - 40.88
+     - 56.45
+   * - busy, one frame in steady state
      - fast
-     - 52.53
-     - 72.54
-   * - one busy frame, steady state
+     - 52.13
+     - 72.14
+   * - busy, one frame in steady state
      - slow
-     - 34.17
-     - 46.52
+     - 33.92
+     - 46.28
+   * - serializer away, one frame in steady state
+     - typical
+     - 39.41
+     - 52.88
+   * - serializer away, one frame in steady state
+     - fast
+     - 50.16
+     - 67.49
+   * - serializer away, one frame in steady state
+     - slow
+     - 32.80
+     - 43.56
 
-The die should plan heat for the grade with 26.0 mW in a scene as light as the workload, which ``make signoff`` holds the layout to, and with 72.5 mW at the fast corner wherever scenes that keep the ring full can last. The serializer-away scene was not run.
+The busy scene is the one described above for the derivative: records of 3,984 words, each drained over the next frame with ``drn_ready`` held at 1. In the serializer-away scene the serializer leaves at each commit and comes back after the longest absence that the ring allows, so the drain then runs one word a cycle while the packer appends the next frame. Its generator (``model/gen_busy_scene.py --serializer-away``) takes the widest residual width at which the serializer can be away for the 2,048 cycles of the specification's ring ceiling table, width 2 with records of 2,992 words, and the longest absence in steps of 64 cycles at which the ring estimate keeps every record 32 words short of the ring, less one strip (256 cycles), since the estimate is optimistic. That gives 2,944 cycles. In the bench, absences of 3,136 cycles still committed every record and 3,168 cycles dropped every other, so the scene keeps 192 cycles in hand. The bench holds ``drn_ready`` low through ``tb/serializer_away_scene.sv``, and the run must show one absence for each record and every frame committed. Each steady-state row is the whole scene less the same scene one busy frame shorter.
+
+The busy scene is the busiest that the block sustains. The serializer-away scene moves 2,992 words a frame against the busy scene's 3,984, so it draws 7% less over a frame at the fast corner. The die should plan heat and its supply grid for release 3.1 with 72.1 mW, the busy scene's counted figure at the fast corner, wherever scenes that keep the ring full can last, and with 26.0 mW in a scene as light as the workload, which ``make signoff`` holds the layout to. These figures are averages over a frame. In the serializer-away scene the drain's reads gather into 2,992 of the frame's 8,192 cycles while the packer still appends, and the power over that window, which is higher than the frame's average, was not estimated.
+
+Sign-off's static IR run of the workload gives 0.421 mV on the worst rail, 0.035% of 1.2 V, at sign-off's 16.904 mW (R18). Scaled by the supply current, the busy scene's 72.1 mW at 1.32 V gives about 1.6 mV, 0.12% of the supply, against the 3% limit. This estimate takes the busy scene's current to spread over the grid as the workload's does. The counted SRAM accesses draw their current at the macros' supply pins, so the drop near a burst macro can be higher than the scaling gives, but it would take some 25 times the scaled drop to reach the limit.
+
+Hand-off set of release 3.1
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make views RING=4k`` writes release 3.1's set to build/4k/views/ and reads it back with the views check, which holds the abstract to release 3.0's but for the antenna figures: GDS, abstract, signed netlist, Liberty at slow and fast, SPEF at slow and fast, an SDC for each of the ``func``, ``shift`` and ``capture`` modes, and the scan order. Each corner's timing view is written in a session that knows only that corner, so the fast view carries the fast delays (``clk`` to ``drn_valid`` rising 1.12 ns at fast against 2.79 ns at slow in the first table entry). Frame store release 3.1 gives each file's size and SHA-256 from the release run.
 
 Metal fill and density
 ----------------------

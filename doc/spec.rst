@@ -841,9 +841,9 @@ The burst read
 
 The 1024x64 read does not fit a 7.5 ns cycle with release 3.0's clocking. In R15 its worst path needed 8.256 ns from the macro's clock edge to the read register's setup, with 7.680 ns of derated clock-to-output. A derated lead of 1.05 ns of the macro's clock over its own read registers gives it about +0.27 ns and keeps 0.1 ns for the ``A_DOUT`` wires that routing lengthens. The macro clock cannot come that much earlier: the north burst pair already hangs on the SRAM branch with no delay stage, behind a root buffer, the trunk and a channel buffer. Delaying the whole register tree instead would move the block's insertion delay and every port arc of the timing views, and push the other macros' leads past their bound.
 
-So the 256 read registers of the burst macros are clocked late. They sit behind their wrapper's capture gate, so the flow puts buffers (no delay cells) in front of that gate's clock pin, one at a time, until the macro's late clock leads the earliest of its read registers' early clocks by 1.20 ns at slow at the tree stage. Routing took about 0.1 ns of that lead in the trial. The clock report holds each burst macro to 1.05 ns over its own read registers. The macro clocks, the write side and the other macros keep release 3.0's clocking and their lead bounds of 0.4 to 0.8 ns over the register mean and 0.30 ns derated over their read registers.
+So the 256 read registers of the burst macros are clocked late. They sit behind their wrapper's capture gate, so the flow puts buffers (no delay cells) in front of that gate's clock pin, one at a time, until the macro's late clock leads the earliest of its read registers' early clocks by 1.20 ns at slow at the tree stage. Routing took 0.08 to 0.13 ns of that lead on the four placements of R18. The clock report holds each burst macro to 1.05 ns over its own read registers. The macro clocks, the write side and the other macros keep release 3.0's clocking and their lead bounds of 0.4 to 0.8 ns over the register mean and 0.30 ns derated over their read registers.
 
-.. list-table:: Late read branches at slow, routed (R16, scripts/late_branch.tcl), ns
+.. list-table:: Late read branches at slow, routed (R18, scripts/late_branch.tcl), ns
    :header-rows: 1
 
    * - branch
@@ -852,47 +852,51 @@ So the 256 read registers of the burst macros are clocked late. They sit behind 
      - read registers' clock
      - derated lead
    * - BURST0
-     - 9
-     - 1.172
-     - 2.565
-     - 1.194
+     - 8
+     - 1.219
+     - 2.530
+     - 1.122
    * - BURST1
-     - 9
-     - 1.172
-     - 2.584
-     - 1.204
+     - 8
+     - 1.218
+     - 2.537
+     - 1.126
    * - BURST2
-     - 9
-     - 1.133
-     - 2.624
-     - 1.288
+     - 8
+     - 1.197
+     - 2.536
+     - 1.149
    * - BURST3
-     - 9
-     - 1.133
-     - 2.619
-     - 1.279
+     - 8
+     - 1.196
+     - 2.530
+     - 1.140
 
 The late registers cost three things, each measured on the layout:
 
 - The paths that they launch into the drain FIFO lose the delay. They keep about +3.0 ns at 7.5 ns.
-- The paths into them other than ``A_DOUT`` need the delay as hold. Those are the capture gate's enable from the wrapper's read flag, and the scan input at the start of the run of late registers. The scan stitching keeps each bank's 64 read registers in one run of a chain (chain 5 takes all 256 in a row), so only the first flop of the run takes its scan input from the early clock. These entry paths keep +0.22 to +0.38 ns of hold at fast without any hold buffer. Hold from ``A_DOUT`` itself is large, since the macro's clock-to-output is at least 2.6 ns at fast.
-- They stand outside the register spread bound on purpose. The clock report gives the register mean and spread without them and lists them apart, 0.89 ns behind the mean at slow.
+- The paths into them other than ``A_DOUT`` need the delay as hold. Those are the capture gate's enable from the wrapper's read flag, and the scan input at the start of the run of late registers. The scan stitching keeps each bank's 64 read registers in one run of a chain (chain 5 takes all 256 in a row), so only the first flop of the run takes its scan input from the early clock. These entry paths keep +0.25 to +0.45 ns of hold at fast without any hold buffer on the released layout. One of the four placements of R18 put 4 hold buffers on one of them. Hold from ``A_DOUT`` itself is large, since the macro's clock-to-output is at least 2.6 ns at fast.
+- They stand outside the register spread bound on purpose. The clock report gives the register mean and spread without them and lists them apart, 0.81 ns behind the mean at slow.
 
 The constraints reference the ports to the mean of every register's clock arrival, so the late registers move that reference by their share of the mean, about 0.04 ns.
 
 Clock structure of the grade's layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two more changes came from the trial. The background pair's write-back gates clock their bank's 64 data registers in the pair's channel and also 9 address registers, which the placer put in the band south of BG0. Release 3.0 had the same split without harm, but on the grade's placement the branch from the gate or its tap to those 9 registers ran round the macro's end three times. The address registers now stand with their bank's data registers in the channel, so that every load of each gate is there.
+The background pair's write-back gates clock their bank's 64 data registers in the pair's channel and also 9 address registers, which the placer put in the band south of BG0. On the grade's first placement the branch from a gate or its tap to those 9 registers ran round the macro's end three times. The address registers therefore stand with their bank's data registers in the channel, and the two gates stand just inside the channel's mouth, so that the channel's clock tap takes their clock pins and every load of each gate is in the channel. Placed by the placer south of BG0, the gates were drawn to the mouth by the tree stage's repairs after the taps were made, and on one placement in three the leaf that clocked a gate stayed behind, south of the macro (R18).
 
-The north pairs' clock cannot come earlier than the end of its trunk allows, about 1.1 to 1.3 ns at slow, while the register trees' insertion delay moved by 0.2 ns between placements in the trial. On one placement the background pair led the register mean by only 0.31 ns. The register trees are now held to a floor: buffers go in front of their root until every SRAM pair leads the register mean by 0.55 ns at the tree stage, and the SRAM branch then delays the pairs that lead by more than 0.65 ns as before. The grade's layout took two such buffers. Its registers arrive at 1.708 ns at slow without the late registers (1.618 ns in release 3.0), the SRAM leads are 0.536 to 0.575 ns, and no clock branch crosses a macro.
+The SRAM leads are set at the tree stage, on wires estimated from the placement. Routed, the register trees come 0.15 to 0.20 ns earlier than estimated and the SRAM trunks only 0.05 to 0.10 ns, so each lead shrinks by 0.06 to 0.15 ns in routing (R18). The north pairs' clock cannot come earlier than the end of its trunk allows, about 1.1 to 1.3 ns at slow, while the register trees' insertion delay moves by 0.2 ns between placements. The register trees are therefore held to a floor: buffers go in front of their root until every SRAM pair leads the register mean by 0.65 ns at the tree stage. The SRAM branch then delays each pair that leads by more than 0.75 ns, aiming at 0.7 ns, so that the routed leads land near the middle of the 0.4 to 0.8 ns band. The strip buffer pair needs five or six of those delay stages, whose delay does not shrink with the wires, so its lead over its own read registers lost up to 0.17 ns in routing. Its branch takes no stage that would leave that read lead under 0.47 ns at the tree stage.
 
-These two changes, like the late read branch and the placement's clock plan, are settings of the 4K layout alone, so the 2,048-word layout stays release 2.1's byte for byte.
+The released layout took one register tree buffer. Its registers arrive at 1.726 ns at slow without the late registers (1.618 ns in release 3.0), with a spread of 0.163 ns. The SRAM leads are 0.507 to 0.641 ns over the register mean, the strip buffer's read lead is 0.367 ns derated, and no clock branch crosses a macro. Four placements of these settings passed every bound of the clock report (R18).
+
+The route stage repairs setup once more after its slew rounds when the worst slack is under the repair's 0.05 ns margin, because those rounds reroute nets round the macros after the setup repair. On one placement they had taken 0.7 ns from the reset branch of ``test_mode`` to a late read bank.
+
+These changes, like the late read branch and the placement's clock plan, are settings of the 4K layout alone, or do nothing on the 2,048-word layout, which stays release 2.1's byte for byte.
 
 Power of the grade
 ~~~~~~~~~~~~~~~~~~
 
-The grade's layout draws 17.099 mW in the locked workload at 7.5 ns and the typical corner by sign-off's figure (R16), within the budget of 18.1 mW, and 24.733 mW with the SRAM accesses counted (185.5 pJ a cycle). Release 3.0's layout drew 15.06 and 21.82 mW at 8.47 ns, which scale to about 17.0 and 24.6 mW at 7.5 ns. The clock network takes 7.57 mW of sign-off's figure, 3.75 mW of it in the tree buffers and wires, and the late read branches' 36 delay buffers and the register tree's two are part of that. The die should plan heat for the grade's layout with 26.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for releases 2.1 and 3.0, and ``make signoff`` holds the counted figure to it. A scene that keeps the ring full draws about 57 mW counted at the typical corner and 73 mW at the fast corner in steady state (estimates, Frame store integration notes, The 4K derivative at the 133 MHz grade).
+The released layout draws 16.904 mW in the locked workload at 7.5 ns and the typical corner by sign-off's figure (R18), within the budget of 18.1 mW, and 24.538 mW with the SRAM accesses counted (184.0 pJ a cycle). Release 3.0's layout drew 15.06 and 21.82 mW at 8.47 ns, which scale to about 17.0 and 24.6 mW at 7.5 ns. The clock network takes 7.44 mW of sign-off's figure, 3.61 mW of it in the tree buffers and wires, and the late read branches' 32 delay buffers and the register tree's one are part of that. The die should plan heat for the grade's layout with 26.0 mW, the counted figure with 5% added and rounded up to 0.1 mW as for releases 2.1 and 3.0, and ``make signoff`` holds the counted figure to it. A scene that keeps the ring full draws about 56 mW counted at the typical corner and 72 mW at the fast corner in steady state, and the serializer-away scene 53 and 67 mW (estimates, Frame store integration notes, The 4K derivative at the 133 MHz grade).
 
 Fallbacks
 ~~~~~~~~~
