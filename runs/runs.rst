@@ -216,3 +216,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 635,559
      - The 4K derivative at the 133 MHz grade: make signoff from a clean clone
+   * - R18
+     - e927db4 to 9e2d64b
+     - release 3.1: the grade's 4K settings on four placements, fixed at the causes of two bound misses and a clock branch round BG0; serializer-away scene; the kit's extra DRC rules on both layouts; release run on a clean clone, SIGNOFF PASS on all four configurations
+     - +0.384 at 7.5 ns (16.904 mW), +1.354 at 8.47 ns, 4K; +0.558 at 7.5 ns, 2K
+     - 0
+     - +0.112
+     - 0
+     - 0
+     - 634,951
+     - Release 3.1: the 4K derivative at the grade, tried on four placements and released
