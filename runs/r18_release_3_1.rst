@@ -314,7 +314,7 @@ The record of ``frame_store_4k_133`` and ``frame_store_4k`` was renewed before t
      - 0.536 to 0.575; 0.372 to 0.440; 1.194 to 1.288 ns
      - 0.507 to 0.641; 0.367 to 0.514; 1.122 to 1.149 ns
 
-CI (``.ci/run`` with an empty HOME) passed on a clean clone of 9e2d64b in 807 s, with ``LOCK PASS``.
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 9e2d64b in 807 s and on one of 13b0a60, which adds the documents of this record, in 906 s, each with ``LOCK PASS``.
 
 Not run or left open
 --------------------
