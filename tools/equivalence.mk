@@ -51,7 +51,7 @@ RELEASE_2_1 := 246b2f7
 RELEASE_2_1_RTL := $(BUILD)/release_2.1
 .PHONY: equivalence-2.1
 equivalence-2.1: $(SYNTH_DIR)/frame_store.v
-	test "$(RING)" = 2k
+	test "$(RING_WORDS)" = 2048
 	rm -rf $(RELEASE_2_1_RTL)
 	mkdir -p $(RELEASE_2_1_RTL)
 	git archive $(RELEASE_2_1) rtl | tar -x -C $(RELEASE_2_1_RTL)

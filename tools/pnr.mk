@@ -86,6 +86,17 @@ check-floorplan: $(PLACED_DEF) $(CHAIN_LIST) scripts/check_floorplan.py $(foreac
 	  fi; \
 	  grep '^MISS' $(PNR_DIR)/check_$$case.txt; \
 	done
+	$(if $(FLOORPLAN_OTHER_TARGETS),$(call floorplan_other_targets))
+
+# A layout with targets of its own must miss when it is held to another
+# layout's targets (FLOORPLAN_OTHER_TARGETS, that layout's settings).
+define floorplan_other_targets
+if $(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_LIST) $(filter --routed,$(FLOORPLAN_FLAGS)) \
+	  --settings flow/settings.tcl --settings $(FLOORPLAN_OTHER_TARGETS) $(FLOORPLAN_PINS) > $(PNR_DIR)/check_other_targets.txt; then \
+	  echo "the floorplan check passed the layout against $(FLOORPLAN_OTHER_TARGETS)"; exit 1; \
+	fi
+	grep '^MISS' $(PNR_DIR)/check_other_targets.txt
+endef
 
 # Equivalence of the placed netlist, with its chains stitched
 equivalence-placed: $(PLACED_NETLIST)
@@ -234,7 +245,7 @@ hold-area: scripts/hold_area.py $(PNR_DIR)/$(SIGNED_STAGE).v
 CLOCK_STAGE ?= $(SIGNED_STAGE)
 # Where the layout has late read registers, the report must also miss on the
 # same arrivals with the late branch's delay taken out.
-CLOCK_LATE_CASE := $(if $(filter-out 2k,$(RING)),tests/cases/clock_late_removed.awk)
+CLOCK_LATE_CASE := $(if $(LATE_READ),tests/cases/clock_late_removed.awk)
 define clock_late_case
 awk -f $(CLOCK_LATE_CASE) $(PNR_DIR)/clock_arrivals.txt $(PNR_DIR)/clock_arrivals.txt > $(PNR_DIR)/clock_late_removed.txt
 	! cmp -s $(PNR_DIR)/clock_arrivals.txt $(PNR_DIR)/clock_late_removed.txt
