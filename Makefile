@@ -10,18 +10,21 @@ RTL := $(sort $(wildcard rtl/*.sv))
 export PDK_ROOT ?= /opt/pdk
 
 # Layouts
-# Main builds two layouts, each in a build folder of its own: the 2,048-word
-# ring of release 2.1 (RING=2k, the default) and the 4,096-word derivative
-# (RING=4k), each closed at the 133 MHz grade and signed off against the
-# grade's limits and the specification's 118 MHz limits. The core clock period that
-# synthesis and layout aim at, the ring's defines and the macros are read from
-# the layout's design description; nothing in the flow names a period or a ring
-# size of its own. The floorplan places every pin by the committed 1.0 abstract:
-# the 2,048-word layout where 1.0 has it, as a drop-in, and the derivative on the
-# same edges and layers and in the same order, at the places its own outline gives.
+# Main builds three layouts, each in a build folder of its own, selected by
+# LAYOUT: the 2,048-word ring of release 2.1 (2k, the default), the 4,096-word
+# derivative (4k) and release 2.1's netlist in the compact outline (compact).
+# Each is closed at the 133 MHz grade and signed off against the grade's limits
+# and the 118 MHz limits. The core clock period that synthesis and layout aim
+# at, the ring's defines and the macros are read from the layout's design
+# description; nothing in the flow names a period or a ring size of its own.
+# The floorplan places every pin by the committed 1.0 abstract: the 2,048-word
+# layout where 1.0 has it, as a drop-in, and the others on the same edges and
+# layers and in the same order, at the places their own outlines give. RING is
+# the variable's older name and still selects 2k or 4k.
 RING ?= 2k
+LAYOUT ?= $(RING)
 PIN_REFERENCE := tests/reference/frame_store_1.0_abstract.lef
-ifeq ($(RING),2k)
+ifeq ($(LAYOUT),2k)
 BUILD := build
 GRADE_DESIGN := design_133.json
 SIGNOFF_CONFIG := signoff/$(TOP)_133.toml
@@ -29,7 +32,7 @@ SPEC_CONFIG := signoff/$(TOP).toml
 POWER_COUNTED_LIMIT_MW := 25.6
 VIEWS_SAME_ABSTRACT := $(PIN_REFERENCE)
 FLOORPLAN_PINS := --pins $(PIN_REFERENCE)
-else ifeq ($(RING),4k)
+else ifeq ($(LAYOUT),4k)
 BUILD := build/4k
 GRADE_DESIGN := design_4k_133.json
 SIGNOFF_CONFIG := signoff/$(TOP)_4k_133.toml
@@ -40,10 +43,25 @@ VIEWS_SAME_ABSTRACT := tests/reference/frame_store_3.0_abstract.lef
 FLOORPLAN_PINS := --pin-order $(PIN_REFERENCE) --pins $(VIEWS_SAME_ABSTRACT)
 FLOORPLAN_BAD_CASES := floorplan_bad floorplan_moved_pin_4k floorplan_pin_order_4k
 VIEWS_BAD_CASES := views_open_keepout views_moved_pin_4k
+LATE_READ := 1
+else ifeq ($(LAYOUT),compact)
+BUILD := build/compact
+GRADE_DESIGN := design_133.json
+SIGNOFF_CONFIG := signoff/$(TOP)_compact_133.toml
+SPEC_CONFIG := signoff/$(TOP)_compact.toml
+POWER_COUNTED_LIMIT_MW := 25.6
+# The outline is new, so the abstract is held to the signed layout alone
+VIEWS_SAME_ABSTRACT :=
+FLOORPLAN_PINS := --pin-order $(PIN_REFERENCE)
+FLOORPLAN_BAD_CASES := floorplan_bad floorplan_moved_pin_compact floorplan_pin_order_compact
+VIEWS_BAD_CASES := views_open_keepout views_moved_pin_compact
+# The floorplan check must also miss on the compact layout held to release 2.1's targets
+FLOORPLAN_OTHER_TARGETS := flow/layout_2k.tcl
 else
-$(error RING must be 2k or 4k)
+$(error LAYOUT must be 2k, 4k or compact)
 endif
-LAYOUT_SETTINGS := flow/layout_$(RING).tcl
+LATE_READ ?=
+LAYOUT_SETTINGS := flow/layout_$(LAYOUT).tcl
 FLOORPLAN_FLAGS ?= --settings flow/settings.tcl --settings $(LAYOUT_SETTINGS) $(FLOORPLAN_PINS)
 
 # Stages redo when the content of a committed input changes, not its date:
@@ -107,25 +125,39 @@ early: place
 bench-signoff-118:
 	signoff run $(SPEC_CONFIG) --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/ci-function-118
 
+# The lock and design description of both configurations, without the bench.
+# The compact layout's configurations name the same RTL, bench and design
+# descriptions as the 2,048-word layout's, and sign-off runs the bench on the
+# RTL alone, so the bench runs of frame_store_133 and frame_store stand for
+# frame_store_compact_133 and frame_store_compact.
+design-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci-design
+	signoff run $(SPEC_CONFIG) --only lock,design -j $(THREADS) --out $(BUILD)/signoff/ci-design-118
+
 # CI: the lock, the model, the own checks' self-tests and the proof of the
 # 2,048-word build against release 2.1, then each layout's bench, coverage,
 # mutants and simulator runs, its placement with the floorplan, pin and scan
-# checks, the proof of the placed netlist and the early sign-off.
-CI_LAYOUT := bench-signoff bench-signoff-118 bench bench-points assert-selftest schedule-selftest place check-floorplan scan-shift equivalence-placed early
+# checks, the proof of the placed netlist and the early sign-off. The compact
+# layout shares the 2,048-word layout's function runs and adds its own lock,
+# design description, placement and checks.
+CI_PLACEMENT := place check-floorplan scan-shift equivalence-placed early
+CI_LAYOUT := bench-signoff bench-signoff-118 bench bench-points assert-selftest schedule-selftest $(CI_PLACEMENT)
 ci: lock model-test checks-selftest equivalence-2.1 $(CI_LAYOUT)
-	$(MAKE) RING=4k THREADS=$(THREADS) $(CI_LAYOUT)
+	$(MAKE) LAYOUT=4k THREADS=$(THREADS) $(CI_LAYOUT)
+	$(MAKE) LAYOUT=compact THREADS=$(THREADS) design-signoff $(CI_PLACEMENT)
 
 # Approved-list conformance of the final netlist and layout
 conformance: $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).def
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).v
 	python3 scripts/check_cells.py --approved $(BUILD)/setup/approved_cells.txt --physical $(BUILD)/setup/physical_cells.txt $(PNR_DIR)/$(SIGNED_STAGE).def
 
-# Every level from a clean checkout to GDS, for both layouts in their own build
-# folders. Each layout is signed off on both of its configurations side by
+# Every level from a clean checkout to GDS, for the three layouts in their own
+# build folders. Each layout is signed off on both of its configurations side by
 # side (the 118 MHz log follows the grade's), then come the project's own
 # checks on the signed layout and netlist, the power breakdown with its counted
 # limit, and the release bars on the grade's configuration. The 4K layout
-# follows the 2,048-word one (make signoff-4k RING=4k). SIGNOFF_FLAGS=--record
+# follows the 2,048-word one, and the compact layout the 4K one; each also
+# has a target of its own (signoff-2k, signoff-4k, signoff-compact). SIGNOFF_FLAGS=--record
 # renews runs/signoff.csv; then run the configurations one at a time, since
 # each writes that file.
 SIGNOFF_FLAGS ?=
@@ -150,12 +182,13 @@ signoff-layout: eco gds views
 	signoff run $(SIGNOFF_CONFIG) --release -j 8 --out $(BUILD)/signoff/release
 
 signoff:
-	$(MAKE) RING=2k signoff-layout
-	$(MAKE) RING=4k signoff-layout
+	$(MAKE) LAYOUT=2k signoff-layout
+	$(MAKE) LAYOUT=4k signoff-layout
+	$(MAKE) LAYOUT=compact signoff-layout
 
-.PHONY: signoff-4k
-signoff-4k:
-	$(MAKE) RING=4k signoff-layout
+.PHONY: signoff-2k signoff-4k signoff-compact design-signoff
+signoff-2k signoff-4k signoff-compact: signoff-%:
+	$(MAKE) LAYOUT=$* signoff-layout
 
 # The kit's extra DRC rules on the layout's GDS, which sign-off leaves out at a
 # release of over 10,000 cells (outside CI and make signoff; over an hour)
@@ -219,7 +252,7 @@ SCENE_DIR := $(BUILD)/scenes
 POWER_SCENE_busy := +test=vectors +vectors_dir=$(SCENE_DIR)/busy
 POWER_SCENE_seeding := +test=vectors +vectors_dir=$(SCENE_DIR)/seeding
 POWER_SCENE_shorter := +test=vectors +vectors_dir=$(SCENE_DIR)/shorter
-AWAY_SCENES := $(if $(filter 4k,$(RING)),away away_shorter)
+AWAY_SCENES := $(if $(filter 4k,$(LAYOUT)),away away_shorter)
 AWAY_HARNESS := tb/serializer_away_scene.sv
 $(foreach scene,$(AWAY_SCENES),$(eval POWER_SCENE_$(scene) := +test=vectors +vectors_dir=$(SCENE_DIR)/$(scene)))
 $(foreach scene,$(AWAY_SCENES),$(eval POWER_FILES_$(scene) := $(AWAY_HARNESS)))
@@ -340,6 +373,20 @@ power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene)
 	--reference net_missing $(POWER_DIR)/access/workload.log $(POWER_ESTIMATES_DIR)/bad/net_missing/activity.saif \
 	> $(POWER_ESTIMATES_DIR)/bad/net_missing.txt || status=$$?; \
 	test $$status -eq 1 && grep '^FAIL' $(POWER_ESTIMATES_DIR)/bad/net_missing.txt
+
+# Cell area against rows in each region of the placed layout, and the
+# congestion of the placement's estimate and of the route stage's first
+# global route, with the densest gcells
+.PHONY: band-density congestion
+band-density: $(PLACED_DEF) scripts/band_density.py
+	python3 scripts/band_density.py --def $(PLACED_DEF) --settings flow/settings.tcl --settings $(LAYOUT_SETTINGS) --units \
+	| tee $(PNR_DIR)/band_density.txt
+
+congestion: $(PNR_DIR)/5_2_route.odb scripts/congestion_summary.py
+	python3 scripts/congestion_summary.py --log $(PNR_DIR)/3_place.log --report $(PNR_DIR)/reports/place_congestion.rpt \
+	| tee $(PNR_DIR)/congestion_place.txt
+	python3 scripts/congestion_summary.py --log $(PNR_DIR)/5_2_route.log --report $(PNR_DIR)/reports/grt_congestion.rpt --table first \
+	| tee $(PNR_DIR)/congestion_route.txt
 
 # Ring protocol models (outside CI; needs the rumur package)
 model:

@@ -226,6 +226,7 @@ foreach {upper lower} {SB1 SB0 BG1 BG0 BURST1 BURST0 BURST3 BURST2} {
   set y1 [$upper_box yMin]
   set mouth_x [expr {$x1 < $die_middle_x ? [microns $x1] + 2.0 : [microns $x0] - 12.0}]
   set mouth_y [microns [expr {($y0 + $y1) / 2}]]
+
   set gated 0
   foreach {net source} $clock_nets {
     if {$source ne "clk"} {
@@ -268,6 +269,20 @@ foreach name $channel_taps {
   set_dont_touch [get_cells $name]
 }
 
+# The taps are chosen by where each clock gate stands, so where the layout asks
+# for it the gates keep those places. On one placement of the compact layout
+# the tree stage's repairs drew the quadrant accumulators' finish gate from the
+# ingress band into the background channel, away from its registers and its
+# leaf, and its branch ran round BG0.
+if {$clock_gates_stay} {
+  foreach {net source} $clock_nets {
+    if {$source ne "clk"} {
+      $source setPlacementStatus FIRM
+      set_dont_touch [get_cells [$source getName]]
+    }
+  }
+}
+
 # Register trees
 # Leaves of at most 8 registers keep the library's fanout limit. Skew is
 # bounded, or the tree builder spends it on timing. This tree cannot be built
@@ -280,6 +295,49 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers -max_skew $clock_max_skew \
   -sink_clustering_enable -sink_clustering_size 8 -balance_levels
 set_propagated_clock [all_clocks]
+
+# Tree buffers in the channels
+# The tree builder measures its wires as the crow flies and may stand a buffer
+# of a tree in a channel that also feeds loads beyond the channel's macros, as
+# it did on one placement of the compact layout, whose branch then ran round
+# BG0. Where the layout asks for it, such a buffer moves out to the channel's
+# mouth, from where both sides are reached without crossing a macro.
+if {$clock_gates_stay} {
+  set moved 0
+  foreach {upper lower} {SB1 SB0 BG1 BG0 BURST1 BURST0 BURST3 BURST2} {
+    set x0 [[[dict get $macros $lower] getBBox] xMin]
+    set x1 [[[dict get $macros $lower] getBBox] xMax]
+    set y0 [[[dict get $macros $lower] getBBox] yMax]
+    set y1 [[[dict get $macros $upper] getBBox] yMin]
+    set out_x [expr {$x1 < $die_middle_x ? [microns $x1] + 10.0 : [microns $x0] - 20.0}]
+    set out_y [microns [expr {($y0 + $y1) / 2}]]
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
+        continue
+      }
+      set beyond 0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        lassign [[$iterm getInst] getLocation] load_x load_y
+        if {[$iterm isInputSignal] && $load_x >= $x0 && $load_x <= $x1 && ($load_y < $y0 || $load_y > $y1)} {
+          incr beyond
+        }
+      }
+      if {$beyond > 0} {
+        $inst setLocation [dbu $out_x] [dbu $out_y]
+        incr moved
+        puts [format "Tree buffer %s in channel %s/%s feeds %d loads beyond its macros, moved to (%.1f %.1f)" \
+          [$inst getName] $upper $lower $beyond $out_x $out_y]
+      }
+    }
+  }
+  if {$moved > 0} {
+    detailed_placement
+  }
+}
 estimate_parasitics -placement
 puts "Clock trees done: [expr {[clock seconds] - $start}] s"
 

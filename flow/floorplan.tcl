@@ -49,8 +49,9 @@ foreach lib [$db getLibs] {
     set row_height [microns [[$lib findSite $site] getHeight]]
   }
 }
-set core_sites [expr {int(ceil(($die_width - 2.0 * $core_margin_x) / $site_width))}]
-set core_rows [expr {int(ceil(($die_height - 2.0 * $core_margin_y) / $row_height))}]
+# A frozen outline already lies on the grid, which rounding must not push out by a site
+set core_sites [expr {int(ceil(($die_width - 2.0 * $core_margin_x) / $site_width - 1e-6))}]
+set core_rows [expr {int(ceil(($die_height - 2.0 * $core_margin_y) / $row_height - 1e-6))}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2.0 * $core_margin_x}]
@@ -187,6 +188,15 @@ foreach layer $keepout_layers {
 puts [format "Keep-out %.2f x %.2f um at (%.2f %.2f), corridors %.2f and %.2f um" \
   $keepout_width [expr {$keepout_y1 - $keepout_y0}] $keepout_x0 $keepout_y0 \
   [expr {$keepout_x0 - $gap_x0}] [expr {$gap_x1 - $keepout_x1}]]
+
+# Corridors
+# Where the layout names macros for it, the corridors' stretches beside them
+# take no cells, so that their vertical tracks stay for the nets that must
+# pass the macro there.
+foreach stretch [corridor_stretches] {
+  create_blockage -region $stretch
+  puts [format "Corridor kept for wires: %.2f %.2f %.2f %.2f um" {*}$stretch]
+}
 
 # Rows
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

@@ -169,6 +169,27 @@ if {$writeback_address_in_channel} {
   puts [format "Write-back gates moved into the background channel at (%.1f %.1f)" $gate_x $gate_y]
 }
 
+# Region-mean gate
+# The quadrant accumulators' mean gate clocks 96 mean registers, which the
+# placer puts in the background channel beside the compare that reads them,
+# while the gate stayed in the ingress band south of BG0. Drawn to the mouth
+# by the tree stage's repairs, it kept the leaf that clocked it on one
+# placement in four, and that branch ran round BG0. Where the layout asks for
+# it, the gate stands just inside the channel's mouth from the start, two rows
+# below the write-back gates, so that the channel's tap takes its clock pin.
+if {$mean_gate_in_channel} {
+  set lower_box [[dict get $macros BG0] getBBox]
+  set upper_box [[dict get $macros BG1] getBBox]
+  set gate [$block findInst "u_quad_accum.u_mean_gate.u_cell"]
+  if {$gate eq "NULL"} {
+    error "no region-mean clock gate"
+  }
+  set gate_x [expr {[microns [$lower_box xMax]] - 20.0}]
+  set gate_y [expr {[microns [expr {([$lower_box yMax] + [$upper_box yMin]) / 2}]] - 2 * $row_height}]
+  $gate setLocation [dbu $gate_x] [dbu $gate_y]
+  puts [format "Region-mean gate moved into the background channel at (%.1f %.1f)" $gate_x $gate_y]
+}
+
 # Burst write data
 # The even and odd write registers each feed one macro of the south pair and
 # one of the north pair. They stand in a block at the west end of the drain

@@ -28,6 +28,10 @@ set_routing_layers -signal $signal_layers
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
+# The corridors' stretches that hold no cells need no Metal2 for pin access
+foreach stretch [corridor_stretches] {
+  set_global_routing_region_adjustment $stretch -layer Metal2 -adjustment 0.15
+}
 
 # Global route
 # Without -allow_congestion the route stops the stage on any overflow.

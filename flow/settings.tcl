@@ -58,6 +58,8 @@ set corridor_layers {Metal2 Metal4}
 set corridor_pitch 0.48
 set track_share 0.5
 set corridor_width 130.0
+# Macros beside which the corridors take no cells, where a layout names any
+set corridor_clear_beside {}
 # A channel's outer end meets the core edge, and Metal5 alone cannot take a net
 # north or south over a macro. Each column therefore stands off the side edge by
 # an escape, or the nets from a channel's outer end to the band beyond the next
@@ -96,6 +98,8 @@ set setup_uncertainty 0.25
 set late_read_macros {}
 set place_setup_margin {}
 set writeback_address_in_channel 0
+set mean_gate_in_channel 0
+set clock_gates_stay 0
 set sram_lead_aim 0.6
 set sram_lead_floor {}
 set sram_read_lead_floor {}

@@ -156,6 +156,43 @@ proc find_macros {} {
   return $found
 }
 
+# Stretches of the corridors that lie beside the macros named in
+# corridor_clear_beside, as boxes in microns. A corridor runs from the
+# keep-out's foot to the core's top between a macro column and the keep-out,
+# which is the obstruction on the top layer.
+proc corridor_stretches {} {
+  set block [ord::get_db_block]
+  set keepout {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq [lindex $::keepout_layers end]} {
+      set keepout [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+  }
+  if {$keepout eq ""} {
+    error "no keep-out obstruction on [lindex $::keepout_layers end]"
+  }
+  lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+  set macros [find_macros]
+  set stretches {}
+  foreach role $::corridor_clear_beside {
+    set box [[dict get $macros $role] getBBox]
+    set x0 [microns [$box xMin]]
+    set x1 [microns [$box xMax]]
+    set y0 [expr {max([microns [$box yMin]], $keepout_y0)}]
+    set y1 [microns [$box yMax]]
+    if {$y1 <= $y0} {
+      error "$role does not reach the corridors above the keep-out's foot"
+    }
+    if {$x0 >= $keepout_x1} {
+      lappend stretches [list $keepout_x1 $y0 $x0 $y1]
+    } else {
+      lappend stretches [list $x1 $y0 $keepout_x0 $y1]
+    }
+  }
+  return $stretches
+}
+
 # Read registers of the macros on the late read branch, by role, as timing
 # cells. Each role must have exactly 64.
 proc late_read_registers {macros} {

@@ -6,13 +6,12 @@ import os
 import re
 import sys
 
-# Targets of the specification
-UTILIZATION_PCT = 53.0
+# Tolerances on the layout's own targets, which its settings give (starting
+# utilization, aspect ratio, keep-out share and the frozen outline)
 UTILIZATION_TOLERANCE_PCT = 3.0   # until RTL freeze
-ASPECT_RATIO = 1.6
 ASPECT_TOLERANCE = 0.05
-KEEPOUT_SHARE_PCT = 15.0
 KEEPOUT_TOLERANCE_PCT = 1.0
+OUTLINE_TOLERANCE_UM = 0.005
 CHANNEL_MIN_UM = 110.0
 CHANNEL_MAX_UM = 135.0
 CLOCK_PIN_SPREAD = 0.05           # share of the die width around the middle
@@ -396,12 +395,21 @@ class Checker:
         flipped = orient in ("S", "FS")
         return "bottom" if low != flipped else "top"
 
+    def target(self, name, scale=1.0):
+        return float(self.settings[name]) * scale
+
     def check_outline(self):
         die = self.layout.die
         width, height = die[2] - die[0], die[3] - die[1]
         ratio = width / height
-        self.report("outline", abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE,
-                    "%.2f x %.2f um, %.3f:1 east-west (%.2f +- %.2f)" % (width, height, ratio, ASPECT_RATIO, ASPECT_TOLERANCE))
+        aspect = self.target("aspect_ratio")
+        self.report("outline", abs(ratio - aspect) <= ASPECT_TOLERANCE,
+                    "%.2f x %.2f um, %.3f:1 east-west (%.2f +- %.2f)" % (width, height, ratio, aspect, ASPECT_TOLERANCE))
+        frozen = [float(value) for value in self.settings["frozen_outline"].split()]
+        if len(frozen) != 2:
+            raise CheckError("frozen_outline is not a width and a height: %s" % self.settings["frozen_outline"])
+        self.report("frozen outline", abs(width - frozen[0]) <= OUTLINE_TOLERANCE_UM and abs(height - frozen[1]) <= OUTLINE_TOLERANCE_UM,
+                    "%.2f x %.2f um, %.0f um2, against the frozen %.2f x %.2f um" % (width, height, width * height, frozen[0], frozen[1]))
 
     def check_utilization(self, keepout, routed=False):
         cells = macros = 0.0
@@ -417,23 +425,25 @@ class Checker:
         keepout_area = max(0.0, inside[2] - inside[0]) * max(0.0, inside[3] - inside[1])
         ours = 100.0 * (cells + macros) / (core_area - keepout_area)
         plain = 100.0 * (cells + macros) / core_area
+        utilization = self.target("target_utilization", 100.0)
         detail = ("%.1f%% of the core less the keep-out (%.0f +- %.0f), %.1f%% of the whole core; cells %.0f um2, macros %.0f um2"
-                  % (ours, UTILIZATION_PCT, UTILIZATION_TOLERANCE_PCT, plain, cells, macros))
+                  % (ours, utilization, UTILIZATION_TOLERANCE_PCT, plain, cells, macros))
         if routed:
             # The target is the starting utilization, a placement figure. A routed
             # layout carries the tree and repair buffers on top, so it is shown only.
             print("note %-24s %s, after the tree and repairs; fill cells not counted" % ("utilization", detail))
             return
-        self.report("utilization", abs(ours - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT, detail)
+        self.report("utilization", abs(ours - utilization) <= UTILIZATION_TOLERANCE_PCT, detail)
 
     def check_keepout(self, keepout, macros):
         die = self.layout.die
         die_area = (die[2] - die[0]) * (die[3] - die[1])
         width, height = keepout[2] - keepout[0], keepout[3] - keepout[1]
         share = 100.0 * width * height / die_area
-        self.report("keep-out size", abs(share - KEEPOUT_SHARE_PCT) <= KEEPOUT_TOLERANCE_PCT,
+        wanted = self.target("keepout_share", 100.0)
+        self.report("keep-out size", abs(share - wanted) <= KEEPOUT_TOLERANCE_PCT,
                     "%.2f x %.2f um at (%.2f %.2f), %.1f%% of the die (%.0f +- %.0f)"
-                    % (width, height, keepout[0], keepout[1], share, KEEPOUT_SHARE_PCT, KEEPOUT_TOLERANCE_PCT))
+                    % (width, height, keepout[0], keepout[1], share, wanted, KEEPOUT_TOLERANCE_PCT))
         missing = [layer for layer in KEEPOUT_LAYERS if keepout not in self.layout.layer_blockages.get(layer, [])]
         self.report("keep-out layers", not missing, "blocked on %s" % (", ".join(KEEPOUT_LAYERS) if not missing else
                                                                           "all but " + ", ".join(missing)))
