@@ -63,3 +63,35 @@ frame_store_4k_133,setup_slack_ns,0.384248
 frame_store_4k_133,synth_cells,20509
 frame_store_4k_133,timed_endpoints,40662
 frame_store_4k_133,wire_length_um,2.5803e+06
+frame_store_compact,bench_cycles,42689
+frame_store_compact,bench_drain_words_per_cycle,0.992
+frame_store_compact,bench_pixels_per_cycle,8
+frame_store_compact,cell_area_um2,649486
+frame_store_compact,core_area_um2,3.07584e+06
+frame_store_compact,die_area_um2,3.15649e+06
+frame_store_compact,excepted_endpoints,5592
+frame_store_compact,exceptions,12
+frame_store_compact,hold_slack_ns,0.104375
+frame_store_compact,max_delays_ns,8.47
+frame_store_compact,period_ns,8.47
+frame_store_compact,power_mw,15.2067
+frame_store_compact,setup_slack_ns,1.62248
+frame_store_compact,synth_cells,20487
+frame_store_compact,timed_endpoints,40593
+frame_store_compact,wire_length_um,2.61245e+06
+frame_store_compact_133,bench_cycles,42687
+frame_store_compact_133,bench_drain_words_per_cycle,0.992
+frame_store_compact_133,bench_pixels_per_cycle,8
+frame_store_compact_133,cell_area_um2,649486
+frame_store_compact_133,core_area_um2,3.07584e+06
+frame_store_compact_133,die_area_um2,3.15649e+06
+frame_store_compact_133,excepted_endpoints,5592
+frame_store_compact_133,exceptions,12
+frame_store_compact_133,hold_slack_ns,0.104375
+frame_store_compact_133,max_delays_ns,7.5
+frame_store_compact_133,period_ns,7.5
+frame_store_compact_133,power_mw,17.1634
+frame_store_compact_133,setup_slack_ns,0.652481
+frame_store_compact_133,synth_cells,20487
+frame_store_compact_133,timed_endpoints,40593
+frame_store_compact_133,wire_length_um,2.61245e+06
