@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss, a round read the release 1.1 ECO plan before its script was written, and later rounds read the timing plan of the 133 MHz grade, its power plan, the 4K derivative and the 4K derivative at the grade. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. They worked concrete cases through it and reported only faults they could show. A second round read the plan again for crossings, handshakes and error paths. A closure round after the first sign-off looked for what the bench and its figures could miss, a round read the release 1.1 ECO plan before its script was written, and later rounds read the timing plan of the 133 MHz grade, its power plan, the 4K derivative, the 4K derivative at the grade and the compact derivative. Each row gives the failing case, its severity, the fix now in the specification, and the bench run or flow run that covers it. Bench runs are named by their plusargs.
 
 First round
 -----------
@@ -381,3 +381,43 @@ The plan for the derivative at 7.5 ns (specification, The 4K derivative at the 1
      - serious (fallback only)
      - If the RTL fallback is taken, the drain FIFO gains a fifth entry with its credit counting three reads in flight, and the bench's drain rate is shown.
      - not needed: the late read registers closed the read without the fallback (R16), so the RTL is unchanged
+
+Compact derivative
+------------------
+
+The plan for release 2.1's product in the lower slot (specification, The compact derivative) was reviewed before the layout work, by a reviewer who had no part in the plan and was given the requirements, the plan and the SRAM and standard-cell abstracts for sizes. The hunt worked cases by reading only and covered the bands and their density, the south band, the sign-off runs, the floorplan check's targets and the slot's outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 40 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - With release 2.1's channels (117 to 121 um) the 1,285 um core leaves an ingress band of about 420 um and a drain band of about 275 um, not the 429 and 284 um that the plan gave, and its free-area figures counted neither the corridors nor the background channel consistently. Read by region from 2.1's release DEF, its 635,071 um2 of placed cells fill 1.63 mm2 of placeable area (39%), which becomes 1.19 mm2 (53%) in the compact outline, with the ingress band at 62% at 2.1's share.
+     - serious
+     - The specification gives the bands and a table of each region's area with 2.1's cells in it, and the trial shows the placement density map with each region's cells against its rows and the global-route congestion by layer with the densest gcells, before the tree.
+     - ``make band-density`` and ``make congestion`` on the trial's placement and routes, and the layout picture (R19)
+   * - C2
+     - The south band was judged by the floorplan script's bound on the keep-out's height (25% of the core below it), not by what its logic needs. It holds 2.1's south-band cells (153,300 um2) at 49%, while the ingress band, which loses a third of its height and holds the quadrant accumulators fed from the 64-bit input, is the tight one.
+     - serious (partly upheld)
+     - The specification states each region's need in um2 from 2.1's placed cells and where the overflow goes, and keeps the corridors' wires for the nets that pass the keep-out.
+     - the region table at the trial and on the signed layout (R19, R20)
+   * - C3
+     - The plan built the compact layout with a sign-off target of its own and added it to ``make signoff`` only at its release, so the runs that decide it never ran the whole ``make signoff`` and its counted power was never held.
+     - serious
+     - ``make signoff`` builds and signs all three layouts from the compact's first routed landing on, with the counted power held to 25.6 mW as for release 2.1. Each layout also has a target of its own (``make signoff-2k``, ``signoff-4k``, ``signoff-compact``).
+     - the clean-clone ``make signoff`` of this work (R20) and of the release
+   * - C4
+     - The floorplan check held every layout to 53%, 1.6:1 and a keep-out share of 15%, which the compact layout (62%, 1.85:1) fails on every landing.
+     - minor
+     - The floorplan check reads the targets of the layout that it checks from its settings: starting utilization, aspect aim, keep-out share and frozen outline. The compact's keep-out, 15% of its outline, is the new slot's TSV field.
+     - the floorplan check on each layout, and its miss on the compact layout held to release 2.1's settings (outline, frozen outline and utilization), in CI and in ``make signoff``
+   * - C5
+     - 2,456 x 1,285 um meets ``die_area_um2`` at most 3,156,500 and does not fit a 2,413.44 um slot.
+     - minor
+     - The floorplan check holds every layout to its frozen width and height as well as the area.
+     - the floorplan check on the routed compact layout (R20)

@@ -902,3 +902,109 @@ Fallbacks
 ~~~~~~~~~
 
 If the late read registers could not be built with the drain and hold met, the second attempt would delay the register trees at their root by the same 0.7 ns, with the other macros' branches delayed to keep their bounds, and give the new insertion delay and port arcs to die integration as a change against release 3.0. The third would be a second read stage in the RTL: the read register would take ``A_DOUT`` two cycles after the access under a two-cycle multicycle on the burst macros' ``A_DOUT`` alone, the bank would take no access in the cycle after a read, and the drain FIFO would need a fifth entry with its credit counting three reads in flight, since four entries sustain one word a cycle only at today's latency. Neither was needed.
+
+The compact derivative
+----------------------
+
+Release 2.1's outline is set by its width, not its area: the two macro columns with their escapes and the keep-out with a corridor on each side fix it near 2.46 mm, and at 1.6:1 its height is spare. The die's next spin takes the frame store in a lower slot of about 1.85:1, and the compact derivative is release 2.1's product in that slot. Its RTL, register map and ``ID`` (0x4653_0204), bench, function, ports, clocks, modes, scan chains, port budgets and the grade's power budget are release 2.1's. The outline, keep-out, pin positions, floorplan and power grid are new, so the die takes a new abstract and new timing views rather than a drop-in. One layout is closed at 7.5 ns and signed off against the grade's limits with the compact outline (``signoff/frame_store_compact_133.toml``) and against the 118 MHz limits with the same outline (``signoff/frame_store_compact.toml``). It builds in ``build/compact`` with ``make LAYOUT=compact``, from its own synthesis of the 2,048-word RTL, whose netlist is release 2.1's byte for byte.
+
+Floorplan of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has floorplan targets of its own: a starting utilization of 62% by this specification's measure, an aspect aim of 1.8 before the side escapes, and a keep-out of 15% of its outline, which is the TSV field of the new slot. The floorplan script's own formula, margins and snapping, which give release 2.1's 2,457.12 x 1,500.66 um at 53% and 1.6, give the outline below from the netlist that fixed 2.1's outline (526,230 um2 of cells after scan replacement, 1,086,975 um2 of SRAM). The floorplan check reads each layout's targets from its settings and holds the layout to its frozen width and height as well as its area, since a wider and lower outline of the same area would not fit the slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - compact
+     - release 2.1
+   * - die, fixed
+     - 2,413.44 x 1,307.88 um (3,156,490 um2), 1.845:1
+     - 2,457.12 x 1,500.66 um (3,687,309 um2), 1.637:1
+   * - core
+     - 2,393.28 x 1,285.20 um
+     - 2,436.96 x 1,477.98 um
+   * - TSV keep-out
+     - 524.64 x 903.42 um at (944.64, 404.46), 15.0% of the die
+     - 568.32 x 975.24 um at (944.64, 525.42), 15.0%
+   * - corridors
+     - 134.72 um west, 134.40 um east
+     - 134.72 um west, 134.40 um east
+   * - south of the keep-out
+     - 393.12 um, 31% of the core
+     - 514.08 um, 35% of the core
+   * - ingress band (SB1 to BG0)
+     - 368.26 to 790.02 um, 421.76 um
+     - 368.26 to 982.80 um, 614.54 um
+   * - drain band (BURST1 to BURST2)
+     - 516.42 to 790.02 um, 273.60 um
+     - 516.42 to 982.80 um, 466.38 um
+   * - utilization at the floorplan
+     - 62.1% over the core less the keep-out, 52.7% over the whole core
+     - 53.1%, 45.0%
+
+The macro columns, their orientations and the channels are release 2.1's (background and burst channels 120.96 um, strip channel 117.18 um, from their live pins), so the height comes out of the bands and out of the south band. The macros and the escapes keep their places from the core's south edge, so the strip buffer pair and the south burst pair sit where they did in 2.1, and the north pairs come down by 193 um.
+
+The pins keep release 2.1's names, edges, layers and order (67 west, 66 east, 105 south). The pixel pins keep their spacing, centred on the ingress band, the south pins keep theirs, centred between the columns with the clock in the middle, and the 66 drain pins close up to 0.84 um (every other Metal3 track), 55 um in all, level with the drain band at y 625.80 to 680.40 um.
+
+Regions and their cells
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table puts release 2.1's placed cells, read by region from its release DEF (``make band-density`` on 2.1's signed DEF), beside the compact's regions. A region's density is its cells over its rows. The placer's density target is 0.60, so a region that would hold 2.1's share above that passes logic to its neighbours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - 2.1 rows
+     - 2.1 cells
+     - compact rows
+     - 2.1's cells at the compact's rows
+   * - ingress band (quadrant accumulators, ingress)
+     - 471,488 um2
+     - 203,937 um2 (43%)
+     - 320,256 um2
+     - 64%
+   * - south band (coder, packer, allocator, APB)
+     - 424,891 um2
+     - 153,796 um2 (36%)
+     - 307,207 um2
+     - 50%
+   * - drain band (drain FIFO, burst write registers)
+     - 355,840 um2
+     - 124,931 um2 (35%)
+     - 204,608 um2
+     - 61%
+   * - corridors, both
+     - 245,019 um2
+     - 53,943 um2 (22%)
+     - 226,800 um2, 71,668 um2 of it open to cells on the east side
+     - 29%
+   * - channels, escapes and the rest
+     - 331,139 um2
+     - 98,521 um2 (30%)
+     - 331,139 um2
+     - 30%
+
+The ingress band is the tight one. It loses a third of its height and holds the quadrant accumulators fed from the 64-bit input, whose region sums are the largest part of the block, so part of its logic goes east into the west corridor and the south band. The south band's logic (153,800 um2) needs half of its rows, and the drain band's fills them to about the placer's target, so the drain logic spreads west into the east corridor. The routed layout's own figures are in R19 and R20.
+
+The corridors carry every net between the north channels, the bands and the south band past the keep-out. The compact's keep-out reaches down to 404.46 um, 112 um below the top of BURST1 (516.42 um), where release 2.1's stopped above the drain band. Every net between channel A or the south band and the drain band therefore passes beside BURST1 in the east corridor's 134 um, some 500 to 600 of them, where 2.1 had the whole width of the south band. On the trial's first placement that stretch, filled with cells, overflowed the vertical layers, and the route stage's first global route had 404 gcell edges short of free tracks. The east corridor's stretches beside BURST1 and BURST2 therefore take no cells, and the global router uses their Metal2 with the reserve of the layers above (0.15 instead of 0.65), since no cell pin needs it there. With that the first global route stays within the free tracks everywhere, as release 2.1's does, and detailed routing ends with no violation (R19).
+
+Clock of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock structure is release 2.1's, with the settings that the 4K derivative at the grade settled on four placements: the SRAM lead floor and aim at the tree stage of 0.65 and 0.7 ns, a read lead floor of 0.47 ns on each pair's branch, and the background write-back address registers in the pair's channel with their gates at its mouth. The shorter ingress band brings the background channel within reach of the tree builder's clusters in the band, and three more rules keep every clock branch off BG0 on four placements (R19):
+
+- The quadrant accumulators' mean gate stands inside the background channel's mouth from placement on, beside its 96 mean registers. Placed south of BG0, it was drawn into the channel by the tree stage's repairs and kept its leaf in the band.
+- Every clock gate keeps its place once the channel taps are chosen, since the taps depend on where each gate stands. The tree stage's repairs had drawn the finish gate from the ingress band into the channel.
+- A tree buffer that the tree builder stands in a channel, and that feeds a load beyond the channel's macros, moves out to the channel's mouth.
+
+Power, sign-off and CI
+~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is release 2.1's on the new outline, with static IR drop under 3% per rail. The grade's power budget, 18.1 mW by sign-off's measure in the locked workload at the typical corner, holds as a locked limit, and ``make signoff`` holds the counted figure to 25.6 mW as for release 2.1.
+
+``make signoff`` builds and signs off all three layouts: release 2.1's (``frame_store_133`` and ``frame_store``), release 3.1's (``frame_store_4k_133`` and ``frame_store_4k``) and the compact layout, each with every own check and the grade's release bars, in about two hours. ``make signoff-2k``, ``signoff-4k`` and ``signoff-compact`` sign off one layout. CI places the compact layout with its own floorplan, pin and scan checks, the proof of the placed netlist and an early sign-off, and checks the lock and design description of both its configurations. Their bench is that of ``frame_store_133`` and ``frame_store``, which name the same RTL, bench and design descriptions, since sign-off runs the bench on the RTL alone.
+
+The outline is the locked goal ``die_area_um2`` of at most 3,156,500 um2 in both configurations, and the floorplan check holds the layout to 2,413.44 x 1,307.88 um.

@@ -226,3 +226,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 634,951
      - Release 3.1: the 4K derivative at the grade, tried on four placements and released
+   * - R19
+     - e3f779f
+     - compact derivative: 2.1's rules at 62% stopped at the first global route (404 edges short of free tracks beside BURST1); corridor stretches kept for wires routed clean; three clock branches round BG0 on four placements fixed at their causes; first sign-off of both configurations (SIGNOFF PASS with ``--record``)
+     - +0.652 at 7.5 ns (17.163 mW), +1.622 at 8.47 ns
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 649,486
+     - Compact derivative: trial at 62% and the closing flow on four placements
