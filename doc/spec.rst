@@ -996,8 +996,8 @@ Clock of the compact derivative
 
 The clock structure is release 2.1's, with the settings that the 4K derivative at the grade settled on four placements: the SRAM lead floor and aim at the tree stage of 0.65 and 0.7 ns, a read lead floor of 0.47 ns on each pair's branch, and the background write-back address registers in the pair's channel with their gates at its mouth. The shorter ingress band brings the background channel within reach of the tree builder's clusters in the band, and three more rules keep every clock branch off BG0 on four placements (R19):
 
-- The quadrant accumulators' mean gate stands inside the background channel's mouth from placement on, beside its 96 mean registers. Placed south of BG0, it was drawn into the channel by the tree stage's repairs and kept its leaf in the band.
-- Every clock gate keeps its place once the channel taps are chosen, since the taps depend on where each gate stands. The tree stage's repairs had drawn the finish gate from the ingress band into the channel.
+- The quadrant accumulators' mean gate stands inside the background channel's mouth from placement on, beside its 96 mean registers. Placed south of BG0, it was drawn into the channel in the tree stage and kept its leaf in the band.
+- Every clock gate keeps its place once the channel taps are chosen, since the taps depend on where each gate stands. The tree builder had moved the finish gate from the ingress band into the channel. Held so, the gates cost the trees about 350 buffers and 0.47 mW of sign-off's power (R20).
 - A tree buffer that the tree builder stands in a channel, and that feeds a load beyond the channel's macros, moves out to the channel's mouth.
 
 Power, sign-off and CI

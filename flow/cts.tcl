@@ -271,9 +271,10 @@ foreach name $channel_taps {
 
 # The taps are chosen by where each clock gate stands, so where the layout asks
 # for it the gates keep those places. On one placement of the compact layout
-# the tree stage's repairs drew the quadrant accumulators' finish gate from the
+# the tree builder moved the quadrant accumulators' finish gate from the
 # ingress band into the background channel, away from its registers and its
-# leaf, and its branch ran round BG0.
+# leaf, and its branch ran round BG0. Held only from the repairs on, the gate
+# still moved. Held from here, the gates cost the trees about 350 buffers.
 if {$clock_gates_stay} {
   foreach {net source} $clock_nets {
     if {$source ne "clk"} {

@@ -28,12 +28,12 @@ set writeback_address_in_channel 1
 # beside BURST2 take no cells, and their Metal2 serves the routes.
 set corridor_clear_beside {BURST1 BURST2}
 
-
 # The quadrant accumulators' mean gate stands in the background channel with
 # its registers, since on one placement in four its branch ran round BG0
 set mean_gate_in_channel 1
 
-# Clock gates keep their places from the channel taps on, since on one
-# placement in four the tree stage's repairs drew the finish gate into the
-# background channel and its branch ran round BG0
+# Clock gates keep their places from the channel taps on, and a tree buffer
+# that the tree builder stands in a channel but that feeds loads beyond its
+# macros moves out to the mouth. On one placement in four each of these had
+# sent a branch round BG0.
 set clock_gates_stay 1

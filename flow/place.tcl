@@ -173,8 +173,8 @@ if {$writeback_address_in_channel} {
 # The quadrant accumulators' mean gate clocks 96 mean registers, which the
 # placer puts in the background channel beside the compare that reads them,
 # while the gate stayed in the ingress band south of BG0. Drawn to the mouth
-# by the tree stage's repairs, it kept the leaf that clocked it on one
-# placement in four, and that branch ran round BG0. Where the layout asks for
+# in the tree stage, it kept the leaf that clocked it on one placement in
+# four, and that branch ran round BG0. Where the layout asks for
 # it, the gate stands just inside the channel's mouth from the start, two rows
 # below the write-back gates, so that the channel's tap takes its clock pin.
 if {$mean_gate_in_channel} {

@@ -194,8 +194,8 @@ Each trial layout was built in a build folder of its own with ``make LAYOUT=comp
 
 With the second attempt's settings, three of the four placements had a clock branch round BG0, each of a different kind:
 
-- Seed 4: ``clknet_leaf_4_clk`` from a leaf south of BG0 to ``u_quad_accum.u_mean_gate``. The mean gate's 96 registers stand in the background channel beside the compare, and the gate, placed south of BG0, was drawn into the channel's mouth by the tree stage's repairs after the taps were chosen, keeping its leaf in the band. The gate now stands just inside the channel's mouth from placement on (``mean_gate_in_channel``), like the write-back gates.
-- Seed 3: the finish gate's net ``_00652_``, whose tree ran from the background channel to a buffer south of BG0. The placer put the finish gate beside its registers in the ingress band, and the tree stage's setup repair moved it 300 um into the channel. Clock gates now keep their places once the channel taps are chosen (``clock_gates_stay``).
+- Seed 4: ``clknet_leaf_4_clk`` from a leaf south of BG0 to ``u_quad_accum.u_mean_gate``. The mean gate's 96 registers stand in the background channel beside the compare, and the gate, placed south of BG0, was drawn into the channel's mouth in the tree stage after the taps were chosen, keeping its leaf in the band. The gate now stands just inside the channel's mouth from placement on (``mean_gate_in_channel``), like the write-back gates.
+- Seed 3: the finish gate's net ``_00652_``, whose tree ran from the background channel to a buffer south of BG0. The placer put the finish gate beside its registers in the ingress band, and the tree stage moved it 300 um into the channel. Clock gates now keep their places once the channel taps are chosen (``clock_gates_stay``).
 - Seed 2: ``clknet_leaf_0_clk``, a leaf buffer that the tree builder stood in the background channel and that fed both the channel's tap and a leaf south of BG0. A tree buffer in a channel that feeds a load beyond the channel's macros now moves out to the channel's mouth (on seed 2 one buffer moved).
 
 A first form of the second rule moved any gate in a channel with registers outside it to the corridor. It changed the 2,048-word and 4K trees (their write-back gates have a few registers just beyond the mouth) and left a leaf south of BG0 clocking a write-back gate in the corridor on seed 3. It was replaced. Every rule is a setting of the compact layout, and the 2,048-word and 4K tree stages are byte for byte those of releases 2.1 and 3.1.
