@@ -601,6 +601,56 @@ Hand-off set of release 3.1
 
 ``make views RING=4k`` writes release 3.1's set to build/4k/views/ and reads it back with the views check, which holds the abstract to release 3.0's but for the antenna figures: GDS, abstract, signed netlist, Liberty at slow and fast, SPEF at slow and fast, an SDC for each of the ``func``, ``shift`` and ``capture`` modes, and the scan order. Each corner's timing view is written in a session that knows only that corner, so the fast view carries the fast delays (``clk`` to ``drn_valid`` rising 1.12 ns at fast against 2.79 ns at slow in the first table entry). Frame store release 3.1 gives each file's size and SHA-256 from the release run.
 
+The compact derivative
+----------------------
+
+The compact derivative is release 2.1's function in the die's lower slot (Frame store specification, The compact derivative). Its ports, registers, ``ID`` (0x4653_0204), clocks, modes, scan chains and port budgets are release 2.1's. The outline, keep-out, pin positions and supply straps are new, so the die takes a new abstract and new timing views, and its floorplan must be made for them. ``make views LAYOUT=compact`` writes the set to build/compact/views/ with the same files as release 2.1 and reads it back with the views check, which holds the abstract to the signed layout. It is not compared with an earlier abstract, since none has this outline.
+
+The block is 2,413.44 x 1,307.88 um with its origin at the lower left corner. The TSV keep-out is the rectangle from (944.64, 404.46) to (1469.28, 1307.88) um, 524.64 x 903.42 um, which runs up to the north edge, and the die must keep it clear on every layer as for release 2.1. The pins keep release 2.1's names, edges, layers, shapes and order: the 67 pixel and framing pins on the west edge centred on the ingress band (368.26 to 790.02 um), the 66 drain pins on the east edge at 0.84 um from y 625.80 to 680.40 um, and the 105 APB, clock, reset and test pins on the south edge centred between the macro columns, with ``clk`` in the middle.
+
+The port arcs move with the new placement and tree. Each arc's first table entry (least slew and load) in the slow timing view, compact less release 2.1, in ns (``scripts/compare_arcs.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - arc
+     - least
+     - mean
+     - most
+   * - ``apb_*``
+     - ``pclk`` to output
+     - +0.298
+     - +0.413
+     - +0.528
+   * - ``apb_*``
+     - setup
+     - -0.184
+     - -0.144
+     - -0.012
+   * - ``apb_*``
+     - hold
+     - +0.023
+     - +0.161
+     - +0.197
+   * - ``drn_*``
+     - ``clk`` to output
+     - -0.104
+     - -0.025
+     - +0.082
+   * - ``pix_*``
+     - setup
+     - +0.001
+     - +0.136
+     - +0.554
+   * - ``pix_*``
+     - hold
+     - -0.505
+     - -0.143
+     - -0.023
+
+The largest move is a pixel input's setup, +0.554 ns, against a budget with 4.2 ns outside the block. The block is signed off with the port budgets of the specification at both periods, so the die meets timing where it keeps those budgets.
+
 Metal fill and density
 ----------------------
 

@@ -1003,7 +1003,7 @@ The clock structure is release 2.1's, with the settings that the 4K derivative a
 Power, sign-off and CI
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The power grid is release 2.1's on the new outline, with static IR drop under 3% per rail. The grade's power budget, 18.1 mW by sign-off's measure in the locked workload at the typical corner, holds as a locked limit, and ``make signoff`` holds the counted figure to 25.6 mW as for release 2.1.
+The power grid is release 2.1's on the new outline, with static IR drop under 3% per rail. The grade's power budget, 18.1 mW by sign-off's measure in the locked workload at the typical corner, holds as a locked limit, and ``make signoff`` holds the counted figure to 25.6 mW as for release 2.1. The signed layout draws 17.163 mW by sign-off's measure and 24.254 mW counted (R20), 0.39 mW more than release 2.1's, all of it in the clock tree's buffers that the held clock gates cost.
 
 ``make signoff`` builds and signs off all three layouts: release 2.1's (``frame_store_133`` and ``frame_store``), release 3.1's (``frame_store_4k_133`` and ``frame_store_4k``) and the compact layout, each with every own check and the grade's release bars, in about two hours. ``make signoff-2k``, ``signoff-4k`` and ``signoff-compact`` sign off one layout. CI places the compact layout with its own floorplan, pin and scan checks, the proof of the placed netlist and an early sign-off, and checks the lock and design description of both its configurations. Their bench is that of ``frame_store_133`` and ``frame_store``, which name the same RTL, bench and design descriptions, since sign-off runs the bench on the RTL alone.
 

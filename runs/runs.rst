@@ -236,3 +236,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 649,486
      - Compact derivative: trial at 62% and the closing flow on four placements
+   * - R20
+     - f847dc3
+     - ``make signoff`` on a clean clone: the three layouts rebuilt in 121 min, SIGNOFF PASS on all six configurations, every own check, the counted power of each layout and the release bars of both grades on all three
+     - +0.652 at 7.5 ns (17.163 mW), +1.622 at 8.47 ns, compact; 2K and 4K as R18
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 649,486
+     - make signoff on a clean clone: the three layouts and six configurations
