@@ -217,6 +217,11 @@ The outline is 14.4% smaller (3,156,490 against 3,687,309 um2), the cell area 2.
 
 The 350 extra tree buffers come from holding the clock gates in place from the channel taps on (specification, Clock of the compact derivative). With the gates held only from the tree stage's repairs on, seed 1's tree had 1,298 clock nets instead of 1,648, but on seed 3 the tree builder still moved the finish gate into the background channel, so the hold stays where it is and costs about 0.47 mW. A hold that lets the tree builder keep the gates where they stand without extra buffers would give that back, and was not found in this run.
 
+CI
+--
+
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of c113045 beside the lock in 790 s, with LOCK PASS on every configuration. It now places the compact layout with its floorplan, pin and scan checks (the floorplan check's miss against release 2.1's settings among them), a scan shift, the placed netlist proved equal to the RTL and the early checks, and checks the lock and design description of both compact configurations. A run on e3f779f beside the two sign-off runs of R19 took 1,309 s.
+
 What failed or went unchecked
 -----------------------------
 
