@@ -90,6 +90,13 @@ ifeq ($(DESIGN_MACROS),)
 $(error the macros could not be read from $(GRADE_DESIGN))
 endif
 
+# Hand-off views are dated by the commit, not the clock, so that a rebuild of
+# one commit repeats them byte for byte. Outside a checkout it must be given.
+ifeq ($(origin SOURCE_DATE_EPOCH),undefined)
+SOURCE_DATE_EPOCH := $(shell git log -1 --format=%ct 2>/dev/null)
+endif
+export SOURCE_DATE_EPOCH
+
 include tools/synth.mk
 include tools/equivalence.mk
 include tools/pnr.mk

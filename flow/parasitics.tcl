@@ -7,6 +7,14 @@ set view_stage [setting_from_env VIEW_STAGE 7_eco]
 set views_dir [setting_from_env VIEWS_DIR $project_dir/build/views]
 file mkdir $views_dir
 
+# The SPEF is dated by the commit (SOURCE_DATE_EPOCH, which make takes from
+# the checkout) rather than the clock, so that a rebuild gives the same bytes.
+set epoch [setting_from_env SOURCE_DATE_EPOCH ""]
+if {![string is digit -strict $epoch]} {
+  error "SOURCE_DATE_EPOCH is '$epoch', not a time in seconds: the SPEF date is taken from the commit"
+}
+set date [clock format $epoch -format "%H:%M:%S %A %B %d, %Y" -gmt 1]
+
 # Sign-off extracts the nominal RC once with the kit's rules and times the
 # slow corner (max RC) at 1.12 times that capacitance and the fast corner (min
 # RC) at 0.88 times, with the resistance as extracted. Each corner here is
@@ -28,4 +36,21 @@ read_def $results_dir/$view_stage.def
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 adjust_rc -res_factor 1.0 -cc_factor $capacitance_factor -gndc_factor $capacitance_factor
-write_spef $views_dir/${design}_$corner.spef
+set spef $views_dir/${design}_$corner.spef
+write_spef $spef.written
+
+# Header date
+# The writer dates the file by the clock, so two builds of one commit would
+# differ in that line alone.
+set channel [open $spef.written r]
+fconfigure $channel -translation binary
+set text [read $channel]
+close $channel
+if {[regsub {\n\*DATE "[^"\n]*"\n} $text "\n*DATE \"$date\"\n" text] != 1} {
+  error "the SPEF header has no *DATE line"
+}
+set channel [open $spef w]
+fconfigure $channel -translation binary
+puts -nonewline $channel $text
+close $channel
+file delete $spef.written
