@@ -70,7 +70,7 @@ The branch round BG0 came from the write-back gates of the background pair. The 
 Four placements with the new settings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The changed flow built four layouts. Seed 1 is the released one, and ``make signoff`` builds it (DEF ``f2a7c3dd...``). The 2,048-word layout, whose settings leave the new floors empty and whose write-back gates stay where the placer puts them, is still release 2.1's byte for byte (DEF ``31335fa5...``).
+The changed flow built four layouts. Seed 1 is the released one, and ``make signoff`` builds it (DEF MD5 ``f2a7c3dd...``). The 2,048-word layout, whose settings leave the new floors empty and whose write-back gates stay where the placer puts them, is still release 2.1's byte for byte (DEF MD5 ``31335fa5...``).
 
 .. list-table::
    :header-rows: 1
@@ -221,7 +221,7 @@ The kit's extra DRC rules
      - rules
      - markers
      - time
-   * - 2,048-word (release 2.1's, DEF ``31335fa5...``)
+   * - 2,048-word (release 2.1's, DEF MD5 ``31335fa5...``)
      - 862
      - 0
      - 1,267 s
@@ -229,7 +229,7 @@ The kit's extra DRC rules
      - 862
      - 0
      - 1,365 s
-   * - 4K, released layout (DEF ``f2a7c3dd...``)
+   * - 4K, released layout (DEF MD5 ``f2a7c3dd...``)
      - 862
      - 0
      - 1,655 s

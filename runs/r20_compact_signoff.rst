@@ -26,7 +26,7 @@ Sign-off
     PASS counted total 24.254 mW within the limit of 25.600 mW
     SIGNOFF PASS frame_store_compact_133: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release)
 
-The 2,048-word DEF is release 2.1's (31335fa5...) and the 4K DEF release 3.1's (f2a7c3dd...) byte for byte, and both layouts' figures equal their record rows. The compact layout's DEF is R19's (131b3873...), and its figures equal the rows that R19 wrote.
+The 2,048-word DEF is release 2.1's (MD5 31335fa5...) and the 4K DEF release 3.1's (MD5 f2a7c3dd...) byte for byte, and both layouts' figures equal their record rows. The compact layout's DEF is R19's (MD5 131b3873...), and its figures equal the rows that R19 wrote.
 
 .. list-table::
    :header-rows: 1
