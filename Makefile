@@ -171,7 +171,7 @@ SIGNOFF_FLAGS ?=
 SIGNED_CHECK_VARS = PLACED_DEF=$(PNR_DIR)/$(SIGNED_STAGE).def FLOORPLAN_FLAGS="--routed $(FLOORPLAN_FLAGS)" \
 	SCAN_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v SCAN_BAD_NETLISTS="cut_link inverted_link cross_clock_routed" \
 	SCAN_DIR=$(BUILD)/scan_signed XCHECK_PLACED_NETLIST=$(PNR_DIR)/$(SIGNED_STAGE).v XCHECK_DIR=$(BUILD)/xcheck_signed
-SIGNED_CHECKS ?= conformance hold-area clock-report check-floorplan scan-shift reset-xcheck
+SIGNED_CHECKS ?= conformance hold-area clock-report check-floorplan scan-shift reset-xcheck eco-reserve
 .PHONY: signed-checks signoff-layout
 signed-checks:
 	$(MAKE) $(SIGNED_CHECKS) $(SIGNED_CHECK_VARS)
@@ -380,6 +380,21 @@ power-estimates: $(foreach scene,$(ESTIMATE_SCENES),$(POWER_DIR)/access/$(scene)
 	--reference net_missing $(POWER_DIR)/access/workload.log $(POWER_ESTIMATES_DIR)/bad/net_missing/activity.saif \
 	> $(POWER_ESTIMATES_DIR)/bad/net_missing.txt || status=$$?; \
 	test $$status -eq 1 && grep '^FAIL' $(POWER_ESTIMATES_DIR)/bad/net_missing.txt
+
+# Room left for a metal or spare-cell ECO on the signed layout: the spare
+# clusters and their distance from the east escape beside BURST1 and from the
+# compare-and-update registers, and the free tracks by signal layer at cuts
+# across the east corridor and escape. It must fail on a layout without spares.
+ECO_RESERVE = python3 scripts/eco_reserve.py --tech-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	$(foreach macro,$(DESIGN_MACROS),--macro-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+.PHONY: eco-reserve
+eco-reserve: $(PNR_DIR)/final.def scripts/eco_reserve.py tests/cases/eco_reserve_no_spares.sed
+	$(ECO_RESERVE) --def $(PNR_DIR)/final.def | tee $(PNR_DIR)/eco_reserve.txt
+	sed -f tests/cases/eco_reserve_no_spares.sed $(PNR_DIR)/final.def > $(PNR_DIR)/eco_reserve_no_spares.def
+	! cmp -s $(PNR_DIR)/final.def $(PNR_DIR)/eco_reserve_no_spares.def
+	status=0; $(ECO_RESERVE) --def $(PNR_DIR)/eco_reserve_no_spares.def > $(PNR_DIR)/eco_reserve_no_spares.txt || status=$$?; \
+	test $$status -eq 1 && grep '^FAIL' $(PNR_DIR)/eco_reserve_no_spares.txt
+	rm -f $(PNR_DIR)/eco_reserve_no_spares.def
 
 # Cell area against rows in each region of the placed layout, and the
 # congestion of the placement's estimate and of the route stage's first
