@@ -77,6 +77,48 @@ Hand-off set
 
 ``make views`` writes the 2.1 set to build/views/, with the same files as release 2.0: GDS, abstract, netlist, Liberty at slow and fast, SPEF at slow and fast, an SDC for each mode and the scan order (see Frame store release 1.0, Hand-off set). Each corner's timing view is written in a session of its own that knows only that corner. The views check reads the set back and holds the abstract equal to 1.0's apart from the pins' antenna figures. The Frame store integration notes, sections Release 2.1 and Power of release 2.1, give what changed for the die.
 
+Correction (R21). This note gave no sizes or sums for the hand-off set, and a SHA-256 of a SPEF file written then would not have repeated, since the writer dated each file by the clock. Since R21 the SPEF date is the commit's. The release run of 4.0 rebuilt this layout from commit b4fc275 with the same DEF (SHA-256 ``c8c6719c8cc1d451db0ca4a8ad1d8eb9153e9b437161f4275818d84b571cd867``), and a second build of the same commit gave the same bytes for every file. The sums below hold for a build of commit b4fc275. Whether these files equal those written at 2.1's release cannot be told, since no sums were recorded then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256, commit b4fc275
+   * - ``frame_store.gds``
+     - 45,641,270
+     - ``29b9b93051d3d6765fa1543dcb34fd12a483eeadf8d0adc4a1571bffbf2ff7c5``
+   * - ``frame_store.lef``
+     - 104,046
+     - ``272415e87d4bf923f36af2af35af537c4718933e0675543a1c432c345520e0e0``
+   * - ``frame_store.v``
+     - 4,231,346
+     - ``9b164c03ee87620314fa7beebcebac2cd1ce5541c0ba2510bd97560bb6b98a05``
+   * - ``frame_store_slow.lib``
+     - 591,900
+     - ``f463ec2b5ae929153c4905e9d2e7dc3029ca678bd182c52e575bef6dfcfe59e3``
+   * - ``frame_store_fast.lib``
+     - 599,514
+     - ``ef8ca1d4aa3183db2d68f088dc8b585db59ec40ef1d051fa2e02e607be473045``
+   * - ``frame_store_slow.spef``
+     - 34,710,765
+     - ``0ca8b8bf0a814572f4c5be6950c55602f366997c331a6da3e31d6cc1953eaa5e``
+   * - ``frame_store_fast.spef``
+     - 34,732,663
+     - ``ecac19459a4ee195a665a6a0c6282c064c61aa05ec0716298ff6df5e06647309``
+   * - ``frame_store_func.sdc``
+     - 147,328
+     - ``04119eeeb46f451c7d4573edb9c5f58d5385628f75596e858f261079c063a525``
+   * - ``frame_store_shift.sdc``
+     - 147,348
+     - ``62adfe2fa94096667c1f8fd20e9b71197800e9dd4623eade09aceeb80b151b42``
+   * - ``frame_store_capture.sdc``
+     - 147,350
+     - ``856030940cf9dc1060381e7d16effc5ed0c161a4a8b3f2ccedb511455764468d``
+   * - ``frame_store_scan.txt``
+     - 266,080
+     - ``070d1ea72e1a307e5e3f3913af5ad489bd36a6f81a43bddf24a1595d4cfb247b``
+
 Closed in this release
 ----------------------
 

@@ -182,6 +182,23 @@ The views check met 20 of 20 items in the release run (``Views check of build/4k
      - scan chain order
      - 9 chains of 714 (seven chains), 715 and 70 flops
 
+Correction (R21). The two SPEF sums above covered the file's ``*DATE`` header line, which the writer took from the clock, so no rebuild could repeat them, and the sizes alone still matched. Since R21 the SPEF date is the commit's, and the release run of 4.0 rebuilt this layout from commit b4fc275 with the same DEF (SHA-256 ``4dc752f90e36766e6820bc6bc128a029366a590ccab1dab8725de8b5c2e62648``). Its SPEF files differ from those of 3.1's release run in the date line alone, and a second build of the same commit gave the same bytes. Their sums, which hold for a build of commit b4fc275:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bytes
+     - SHA-256, commit b4fc275
+   * - ``frame_store_slow.spef``
+     - 34,555,398
+     - ``6951325e7e536cea7f72127cf6c7cf409188b634405d6e08992b2ac4f5420596``
+   * - ``frame_store_fast.spef``
+     - 34,577,145
+     - ``89ec2dbffe139237eea9dfc21c057be2c6ed8bebafce489d5aa7a5aef36afb93``
+
+Every other file of the set, and the DEF, is unchanged, and the same builds repeat the sums in the table above.
+
 The check is shown missing on two bad abstracts: one whose TopMetal2 obstruction over the keep-out is dropped, and one with a pin moved, which it must miss against the signed layout and against release 3.0's abstract.
 
 ::
