@@ -651,6 +651,78 @@ The port arcs move with the new placement and tree. Each arc's first table entry
 
 The largest move is a pixel input's setup, +0.554 ns, against a budget with 4.2 ns outside the block. The block is signed off with the port budgets of the specification at both periods, so the die meets timing where it keeps those budgets.
 
+Power and IR drop of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are estimates, made as for release 2.1 (Power at the corners and in a busy scene) by ``make power-estimates LAYOUT=compact`` at 7.5 ns, from the sign-off folder of R20's run of ``frame_store_compact_133``, whose layout the release run of R21 rebuilt byte for byte. The scenes are release 2.1's, since the ring is the same: the locked workload, the bench's ``random`` run and the busy scene with its seven busy frames of 2,000-word records. The workload run of the bench on the signed netlist reads 17.152 mW at the typical corner against sign-off's 17.163 mW. The row "one busy frame, steady state" is the whole busy scene less the same scene one busy frame shorter. In mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - scene
+     - corner
+     - sign-off's measure
+     - counted
+     - release 2.1, counted
+   * - workload
+     - typical
+     - 17.16
+     - 24.25
+     - 23.87
+   * - workload
+     - fast
+     - 21.53
+     - 30.46
+     - 29.97
+   * - workload
+     - slow
+     - 14.37
+     - 20.26
+     - 19.95
+   * - bench ``random`` run
+     - typical
+     - 19.22
+     - 25.92
+     - 25.42
+   * - busy frames
+     - typical
+     - 36.39
+     - 45.93
+     - 45.48
+   * - busy frames
+     - fast
+     - 46.13
+     - 58.51
+     - 57.91
+   * - busy frames
+     - slow
+     - 30.27
+     - 38.31
+     - 37.98
+   * - one busy frame, steady state
+     - typical
+     - 38.27
+     - 47.54
+     - --
+   * - one busy frame, steady state
+     - fast
+     - 48.52
+     - 60.57
+     - --
+
+The busy scene is the busiest. The die should plan heat and its supply grid for the compact derivative with 60.6 mW, the steady busy frame's counted figure at the fast corner, wherever scenes that keep the ring full can last, and with 25.6 mW in a scene as light as the workload, which ``make signoff`` holds the layout to. These are averages over a frame. Every scene draws 0.3 to 0.6 mW more counted than on release 2.1's layout, which is the clock tree's rise (Frame store release 4.0, Power against release 2.1).
+
+The static IR drop that the busiest scene implies is scaled from sign-off's IR run of the workload, 0.403 mV (0.034%) on the worst rail at 17.163 mW and 1.2 V. Scaled by the supply current, 60.6 mW at 1.32 V is 45.9 mA against the workload's 14.3 mA, which gives about 1.3 mV, 0.10% of the supply, against the 3% limit that the block shares with the die grid. The scaling takes the scene's current to spread over the grid as the workload's does. The counted SRAM current enters at the macros, so the drop near a burst macro can be higher than that.
+
+Hand-off set of the compact derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views LAYOUT=compact`` writes the set to build/compact/views/ with release 2.1's files: GDS, abstract, signed netlist, Liberty at slow and fast, SPEF at slow and fast, an SDC for each of the ``func``, ``shift`` and ``capture`` modes, and the scan order. The views check reads them back in clean sessions and holds them to the signed DEF and database, and it must miss on an abstract whose TopMetal2 obstruction over the keep-out is dropped and on one with ``drn_ready`` moved. The SPEF files carry the commit's date, so a rebuild of one commit gives every file the same bytes. Frame store release 4.0 gives each file's size and SHA-256 from the release run.
+
+The abstract's antenna figures are new for every pin. The table is written from the abstract by ``python3 scripts/pin_antenna.py build/compact/views/frame_store.lef > doc/pin_antenna_compact.rst``, and the release run of R21 gave it unchanged.
+
+.. include:: pin_antenna_compact.rst
+
 Metal fill and density
 ----------------------
 
