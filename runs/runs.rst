@@ -246,3 +246,13 @@ One row for each layout. Slacks are at the slow corner for setup and the worse c
      - 0
      - 649,486
      - make signoff on a clean clone: the three layouts and six configurations
+   * - R21
+     - b4fc275
+     - release 4.0: ``make signoff`` on a clean clone rebuilt the three layouts in 114 min with SIGNOFF PASS on all six configurations and the release bars; views reproducible (33 of 33 files equal in a second build); the kit's extra rules on the compact layout with no marker
+     - +0.652 at 7.5 ns (17.163 mW), +1.622 at 8.47 ns, compact; 2K and 4K as R18
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 649,486
+     - Release 4.0: the compact derivative released, with reproducible views
