@@ -202,7 +202,7 @@ The 4K layout's ingress, strip, APB and drain figures are reset paths from ``tes
 
 Release 3.1 stays buildable: a clone of 9e2d64b in a folder of its own passed ``signoff run signoff/frame_store_4k_133.toml --only design,bench`` (``PASS design 14 of 14``, ``PASS bench 16 of 16``, lock not run).
 
-CI (``.ci/run`` with an empty HOME) passed on a clean clone of @CI_COMMIT@ in @CI_TIME@ s, with ``LOCK PASS``.
+CI (``.ci/run`` with an empty HOME) passed on a clean clone of 6cb035e, which holds every document of this record but this line, in 767 s, with ``LOCK PASS``.
 
 What failed or went unchecked
 -----------------------------
