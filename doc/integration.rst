@@ -103,7 +103,7 @@ The block's own static drop is 0.037% of the supply at the workload's 16.7 mW (r
 Clocks and resets
 -----------------
 
-``clk`` (7.5 ns in release 2.0, 8.47 ns in release 1.x) and ``pclk`` (20 ns) are asynchronous to each other. The figures in this section are those of release 1.0; section Release 2.0 gives the 2.0 tree. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.49 to 0.56 ns at the slow corner and 0.22 to 0.29 ns at the fast corner (run R05b), to cover the SRAM input hold times. 94.2% of the ``clk`` registers and 84.3% of the ``pclk`` registers sit behind one of the 134 clock gates. The timing views contain the clock tree delays.
+``clk`` (7.5 ns in release 2.0, 8.47 ns in release 1.x) and ``pclk`` (20 ns) are asynchronous to each other. ``clk`` must run at 7.5 to 12 ns (8.47 to 12 ns in release 1.x) whenever ``rst_n`` is released, because a slower or stopped ``clk`` at that moment can leave the APB port unanswered until the next core reset. The figures in this section are those of release 1.0; section Release 2.0 gives the 2.0 tree. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.49 to 0.56 ns at the slow corner and 0.22 to 0.29 ns at the fast corner (run R05b), to cover the SRAM input hold times. 94.2% of the ``clk`` registers and 84.3% of the ``pclk`` registers sit behind one of the 134 clock gates. The timing views contain the clock tree delays.
 
 .. list-table::
    :header-rows: 1
@@ -142,7 +142,7 @@ Both resets are active low, may be asserted at any time, and are asserted at onc
    * - reset
      - first access after the release
    * - ``rst_n``
-     - Pixel beats are taken from the first beat with ``pix_frame_start`` = 1 after the core leaves reset. ``drn_valid`` is 0 until a frame has been committed. APB accesses fail with ``apb_pslverr`` = 1 until the bridge has acknowledged the reset, up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns), and complete normally after that.
+     - Pixel beats are taken from the first beat with ``pix_frame_start`` = 1 after the core leaves reset. ``drn_valid`` is 0 until a frame has been committed. APB accesses fail with ``apb_pslverr`` = 1 until the bridge has acknowledged the reset (Frame store interface, Core reset alone), and complete normally after that.
    * - ``presetn``
      - The first APB access completes normally, with extra wait states if the core is still finishing the previous handshake. The core's traffic does not see the APB reset.
 
@@ -369,7 +369,7 @@ Leakage is highest at the slow corner, at 125 C, and even there it is below 0.5%
 The 4K derivative
 -----------------
 
-The derivative with a 4,096-word ring is a block of its own for the die of the next product, not a drop-in for release 2.1. Its ports, pin names, pin order along each edge and pin layers are release 2.1's, and so are its port timing, clocks, modes, scan chains and views. Its outline, keep-out, pin places and supply straps are new, and so is its abstract, which ``make views RING=4k`` writes to ``build/4k/views/``. It is signed off at 118 MHz only, and the timing views and SDC files are written at 8.47 ns. The registers differ in ``ID`` and ``RING_LEVEL`` (Frame store interface, The 4K derivative). The figures below are those of run R14.
+The derivative with a 4,096-word ring is a block of its own for the die of the next product, not a drop-in for release 2.1. Its ports, pin names, pin order along each edge and pin layers are release 2.1's, and so are its port timing, clocks, modes, scan chains and views. Its outline, keep-out, pin places and supply straps are new, and so is its abstract, which ``make views RING=4k`` writes to ``build/4k/views/``. Release 3.0 is signed off at 118 MHz only, and its timing views and SDC files are written at 8.47 ns. Release 3.1, which main builds, is closed at 7.5 ns (The 4K derivative at the 133 MHz grade), and the Frame store interface (The 4K derivative) gives the ``clk`` range of both. The registers differ in ``ID`` and ``RING_LEVEL`` (Frame store interface, The 4K derivative). The figures below are those of run R14.
 
 The block is 2779.68 x 1701.00 um with its origin at the lower left corner. The TSV keep-out is the rectangle from (945.60, 899.64) to (1834.56, 1701.00) um, 888.96 x 801.36 um, which runs up to the north edge, and the abstract obstructs it as for release 2.1.
 

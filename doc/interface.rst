@@ -1,7 +1,7 @@
 Frame store interface
 =====================
 
-The frame store takes a 256 x 256 frame of 8-bit pixels as 8 pixels a clock, keeps a running background of every 8x8 block, and appends only the blocks that changed to a ring of 2,048 64-bit words, which the serializer drains one word a clock. This page specifies what is seen at the ports and registers in release 1.1 and 2.0, which differ only in the core clock period, fully enough to verify the block from it. The Frame store specification derives the sizes and timing behind it.
+The frame store takes a 256 x 256 frame of 8-bit pixels as 8 pixels a clock, keeps a running background of every 8x8 block, and appends only the blocks that changed to a ring of 2,048 64-bit words, which the serializer drains one word a clock. This page specifies what is seen at the ports and registers in releases 1.1, 2.0, 2.1 and 4.0, which differ only in the core clock period, fully enough to verify the block from it. The Frame store specification derives the sizes and timing behind it.
 
 All pixel, drain and core register activity is on ``clk``. The APB port is on ``pclk``, asynchronous to ``clk``.
 
@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      - 
-     - core clock, 7.5 ns or longer from release 2.0 (8.47 ns in release 1.x)
+     - core clock, 7.5 to 12 ns from release 2.0 (8.47 to 12 ns in release 1.x), running whenever ``rst_n`` rises
    * - ``rst_n``
      - in
      - 1
@@ -184,11 +184,11 @@ Release 2.0 is the 133 MHz grade. Its one layout is signed off with ``clk`` at 7
      - signed off at
    * - 1.0, 1.1
      - 118 MHz
-     - 8.47 ns or longer
+     - 8.47 to 12 ns
      - 8.47 ns
    * - 2.0
      - 133 MHz
-     - 7.5 ns or longer
+     - 7.5 to 12 ns
      - 7.5 ns and 8.47 ns
 
 The grade is limited by the read of the 512x64 SRAMs: their clock-to-output of 6.84 ns at slow with the late derate, the wire to the read register, its setup and the uncertainty add up to 7.70 ns, so the SRAM clocks lead the read registers inside the block by at least 0.3 ns (the Frame store specification, section Release 2.0, derives it). Neither that lead nor the one RTL change of 2.0, a different data select in the drain FIFO, is visible at the ports.
@@ -393,7 +393,7 @@ Resets
 
 ``rst_n`` resets the core (everything on ``clk``), and ``presetn`` resets the APB bridge. Each is released through a two-flop synchronizer on its own clock. In ``test_mode`` both synchronizers are bypassed and the pins drive the resets directly.
 
-Core reset alone. The ring is emptied and open frames are discarded without being counted. Registers return to their reset values and a seed request becomes pending. ``drn_valid`` is 0 from the moment ``rst_n`` falls. Pixel beats are ignored while the core is in reset and until the next beat with ``pix_frame_start`` = 1 after it. The APB bridge keeps running: while the core is in reset, and until the bridge has seen the reset end, an access completes in its first access-phase cycle with ``apb_pslverr`` = 1 and is not performed. The bridge learns of the reset two ``pclk`` cycles after ``rst_n`` falls, so an access that starts within those two cycles fails a few cycles later instead. An access that is waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` = 1 and is never performed later. An access that the core performed just before ``rst_n`` fell can still be reported without error up to three ``pclk`` cycles after the fall, because its acknowledge is still crossing, and the reset then returns the register to its reset value. The bridge sees every core reset, however short, and the core takes no APB request after a reset until the bridge has acknowledged that reset, which takes up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns). An access in the first ``pclk`` cycle after ``rst_n`` rises therefore fails with ``apb_pslverr`` = 1, and accesses after that window complete normally.
+Core reset alone. The ring is emptied and open frames are discarded without being counted. Registers return to their reset values and a seed request becomes pending. ``drn_valid`` is 0 from the moment ``rst_n`` falls. Pixel beats are ignored while the core is in reset and until the next beat with ``pix_frame_start`` = 1 after it. The APB bridge keeps running: while the core is in reset, and until the bridge has seen the reset end, an access completes in its first access-phase cycle with ``apb_pslverr`` = 1 and is not performed. The bridge learns of the reset two ``pclk`` cycles after ``rst_n`` falls, so an access that starts within those two cycles fails a few cycles later instead. An access that is waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` = 1 and is never performed later. An access that the core performed just before ``rst_n`` fell can still be reported without error up to three ``pclk`` cycles after the fall, because its acknowledge is still crossing, and the reset then returns the register to its reset value. The bridge sees every core reset, however short, and the core takes no APB request after a reset until the bridge has acknowledged that reset, which takes up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns with ``clk`` at 8.47 ns). An access in the first ``pclk`` cycle after ``rst_n`` rises therefore fails with ``apb_pslverr`` = 1, and accesses after that window complete normally if ``clk`` was running in its range (see Ports) when ``rst_n`` rose.
 
 APB reset alone. The bridge returns to idle, and ``apb_pready`` and ``apb_pslverr`` are 0 while ``presetn`` is low. The core and its traffic continue untouched, and the registers keep their values. An access that was in progress when ``presetn`` fell may or may not have been performed; either outcome is correct. The bridge does not clear its held address, data and direction, so a request that the core has already seen is performed with the values that belong to it. The first access after ``presetn`` rises completes normally, with extra wait states if the core is still finishing the previous handshake.
 
@@ -454,7 +454,7 @@ Release 1.1 is a metal-only change of the release 1.0 layout, and only the regis
 The 4K derivative
 -----------------
 
-The derivative of the frame store with a 4,096-word ring has the ports, pin names, edges and pin order, timing and function of release 2.1, at 118 MHz only (``clk`` 8.47 ns). Two registers differ, and the drain holds records of up to about 4,000 words where release 2.1 drops records over about 2,000 (the Frame store specification, section The 4K derivative, gives the ceiling against the serializer's absence).
+The derivative of the frame store with a 4,096-word ring has the ports, pin names, edges and pin order, timing and function of release 2.1. Its ``clk`` is 7.5 to 12 ns from release 3.1 (8.47 to 12 ns in release 3.0), running whenever ``rst_n`` rises. Two registers differ, and the drain holds records of up to about 4,000 words where release 2.1 drops records over about 2,000 (the Frame store specification, section The 4K derivative, gives the ceiling against the serializer's absence).
 
 .. list-table::
    :header-rows: 1
