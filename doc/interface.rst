@@ -381,7 +381,7 @@ Registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Counter
 
 The ID reset value is that of a build with 4 points and the 2,048-word ring; the 4K build reads 0x4653_1204. Thresholds of points beyond ``BG_POINTS`` are kept but not used. A write to a read-only register, and any access to an address not listed, completes with ``apb_pslverr`` = 1 and has no effect, and a failed read returns 0.
 
-A frame takes ``AVG_SHIFT`` and the thresholds as they are when its first beat is taken, and keeps them for all of its blocks, even those that finish after the next frame has begun. A write that lands while a frame is open takes effect at the next frame start. Because the APB clock is asynchronous, a write that completes within 8 ``clk`` cycles of a frame start may take effect at that frame or at the next; either outcome is correct.
+A frame takes ``AVG_SHIFT`` and the thresholds as they are when its first beat is taken, and keeps them for all of its blocks, even those that finish after the next frame has begun. A write that completes before a frame's first beat is taken applies to that frame. One that completes from then until 4 ``pclk`` cycles (80 ns) later may apply to that frame or to the next, because the APB clock is asynchronous, and either outcome is correct. A later write applies from the next frame start.
 
 APB access
 ~~~~~~~~~~
