@@ -239,7 +239,7 @@ Each block has ``BG_POINTS`` background points (this build: 4, read back in ``ID
 
 For every point ``p``, ``d = mean - background`` as a signed 17-bit value. In a normal frame the block is significant when ``|d| > THRESHp`` for any point (``THRESHp`` is read as an unsigned 8.8 value), and the stored point becomes ``background + (d >>> k)`` with ``k = AVG_SHIFT`` and an arithmetic shift. In a seeding frame no block is significant and every point is written with the mean.
 
-After a core reset, and after ``CTRL.RELEARN`` is written with 1, a seed request is pending. Every frame that starts while it is pending is a seeding frame. The request is served, and ``STATUS.BG_VALID`` becomes 1 (only a core reset clears it again), when a seeding frame receives its 8,192nd beat, unless ``RELEARN`` was written again after that frame started. An aborted seeding frame therefore leaves the request pending, and the next frame seeds again. The background contents before the first seeding frame are undefined.
+After a core reset, and after ``CTRL.RELEARN`` is written with 1, a seed request is pending. Every frame that starts while it is pending is a seeding frame. The request is served, and ``STATUS.BG_VALID`` becomes 1 (only a core reset clears it again), when a seeding frame receives its 8,192nd beat, unless ``RELEARN`` was written again after that frame started. A ``RELEARN`` write that completes up to 4 ``pclk`` cycles after that frame's 8,192nd beat may count before or after it. An aborted seeding frame therefore leaves the request pending, and the next frame seeds again. The background contents before the first seeding frame are undefined.
 
 Coding
 ~~~~~~
@@ -281,11 +281,11 @@ A frame that is not dropped leaves one record in the ring: 16 map words, then on
 Ring and drop
 ~~~~~~~~~~~~~
 
-The ring holds 2,048 words. A frame reserves its 16 map words when its first strip is coded, and each slot is appended when its width is known. If the reservation or a slot does not fit in the words that the drain has not yet read, the frame is dropped: nothing of it is drained, the rest of it is discarded, and it is counted in ``OVERFLOW_COUNT``. The same count sets ``STATUS.OVERFLOW_SEEN``, which stays set until a ``CLEAR_COUNTERS`` write or a core reset. A frame is committed, and only then becomes visible to the drain, once its last slot and its last map word are written. A record is never split or reordered, and the words of a dropped frame are never drained.
+The ring holds 2,048 words. A frame reserves its 16 map words when its first strip is coded, and each slot is appended when its width is known. If the reservation or a slot does not fit in the words that the drain has not yet read, the frame is dropped: nothing of it is drained, the rest of it is discarded, and it is counted in ``OVERFLOW_COUNT``. A frame dropped for the ring updates the background as any other frame does. The same count sets ``STATUS.OVERFLOW_SEEN``, which stays set until a ``CLEAR_COUNTERS`` write or a core reset. A frame is committed, and only then becomes visible to the drain, once its last slot and its last map word are written. A record is never split or reordered, and the words of a dropped frame are never drained.
 
 Every frame start leads to exactly one of ``COMMIT_COUNT``, ``OVERFLOW_COUNT`` or ``MALFORMED_COUNT`` being incremented, unless a core reset comes first. A committed frame is counted when it commits, a dropped one when its last strip has been coded, and an aborted one when the abort is seen at the pixel port. A frame that overflowed and was then aborted counts as malformed only.
 
-Latency: a frame's record is committed at most about 520 cycles after its last beat (the last strip is coded in the 256 cycles after the strip ends).
+Latency: a frame's record is committed at most 520 ``clk`` cycles after its last beat (the last strip is coded in the 256 cycles after the strip ends).
 
 Drain port
 ----------
@@ -377,23 +377,25 @@ Registers are 32 bits wide. Bits not listed read as 0 and ignore writes. Counter
      - ``RING_LEVEL``
      - RO
      - 0
-     - ``[11:0]`` words appended and not yet read by the drain, up to 2,048 (``[12:0]``, up to 4,096, in the 4K build)
+     - ``[11:0]`` words reserved or appended and not yet read by the drain, up to 2,048 (``[12:0]``, up to 4,096, in the 4K build)
 
 The ID reset value is that of a build with 4 points and the 2,048-word ring; the 4K build reads 0x4653_1204. Thresholds of points beyond ``BG_POINTS`` are kept but not used. A write to a read-only register, and any access to an address not listed, completes with ``apb_pslverr`` = 1 and has no effect, and a failed read returns 0.
 
 A frame takes ``AVG_SHIFT`` and the thresholds as they are when its first beat is taken, and keeps them for all of its blocks, even those that finish after the next frame has begun. A write that completes before a frame's first beat is taken applies to that frame. One that completes from then until 4 ``pclk`` cycles (80 ns) later may apply to that frame or to the next, because the APB clock is asynchronous, and either outcome is correct. A later write applies from the next frame start.
 
+``FRAME_COUNT``, ``MALFORMED_COUNT``, ``STATUS.FRAME_OPEN`` and ``STATUS.BG_VALID`` change at most 2 ``clk`` cycles after the beat that causes them.
+
 APB access
 ~~~~~~~~~~
 
-Accesses follow APB3. Every access has wait states while it crosses to the core clock and back: the access phase lasts 4 to 5 ``pclk`` cycles for an isolated access and 5 to 7 back to back. The address, data and direction are held inside the block for the whole crossing.
+Accesses follow APB3. Every access has wait states while it crosses to the core clock and back. The access phase, counted from its first cycle with ``apb_penable`` = 1 to the cycle with ``apb_pready`` = 1, lasts 4 to 5 ``pclk`` cycles when at least 3 idle ``pclk`` cycles precede its setup phase, and up to 7 otherwise, with ``clk`` at 7.5 to 8.47 ns. A slower ``clk`` adds wait states. The address, data and direction are held inside the block for the whole crossing.
 
 Resets
 ------
 
 ``rst_n`` resets the core (everything on ``clk``), and ``presetn`` resets the APB bridge. Each is released through a two-flop synchronizer on its own clock. In ``test_mode`` both synchronizers are bypassed and the pins drive the resets directly.
 
-Core reset alone. The ring is emptied and open frames are discarded without being counted. Registers return to their reset values and a seed request becomes pending. ``drn_valid`` is 0 from the moment ``rst_n`` falls. Pixel beats are ignored while the core is in reset and until the next beat with ``pix_frame_start`` = 1 after it. The APB bridge keeps running: while the core is in reset, and until the bridge has seen the reset end, an access completes in its first access-phase cycle with ``apb_pslverr`` = 1 and is not performed. The bridge learns of the reset two ``pclk`` cycles after ``rst_n`` falls, so an access that starts within those two cycles fails a few cycles later instead. An access that is waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` = 1 and is never performed later. An access that the core performed just before ``rst_n`` fell can still be reported without error up to three ``pclk`` cycles after the fall, because its acknowledge is still crossing, and the reset then returns the register to its reset value. The bridge sees every core reset, however short, and the core takes no APB request after a reset until the bridge has acknowledged that reset, which takes up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns with ``clk`` at 8.47 ns). An access in the first ``pclk`` cycle after ``rst_n`` rises therefore fails with ``apb_pslverr`` = 1, and accesses after that window complete normally if ``clk`` was running in its range (see Ports) when ``rst_n`` rose.
+Core reset alone. The ring is emptied and open frames are discarded without being counted. Registers return to their reset values and a seed request becomes pending. ``drn_valid`` is 0 from the moment ``rst_n`` falls. Pixel beats are ignored while the core is in reset and until the next beat with ``pix_frame_start`` = 1 after it. Beats at the first two rising ``clk`` edges after ``rst_n`` rises are ignored, and from the fourth edge on a beat with ``pix_frame_start`` = 1 is taken. A beat at the third edge may or may not be taken, depending on where the release falls against the clock. The APB bridge keeps running: while the core is in reset, and until the bridge has seen the reset end, an access completes in its first access-phase cycle with ``apb_pslverr`` = 1 and is not performed. The bridge learns of the reset two ``pclk`` cycles after ``rst_n`` falls, so an access that starts within those two cycles fails a few cycles later instead. An access that is waiting for the core when ``rst_n`` falls completes with ``apb_pslverr`` = 1 and is never performed later. An access that the core performed just before ``rst_n`` fell can still be reported without error up to three ``pclk`` cycles after the fall, because its acknowledge is still crossing, and the reset then returns the register to its reset value. The bridge sees every core reset, however short, and the core takes no APB request after a reset until the bridge has acknowledged that reset, which takes up to 5 ``pclk`` cycles plus 3 ``clk`` cycles after ``rst_n`` rises (about 125 ns with ``clk`` at 8.47 ns). An access in the first ``pclk`` cycle after ``rst_n`` rises therefore fails with ``apb_pslverr`` = 1, and accesses after that window complete normally if ``clk`` was running in its range (see Ports) when ``rst_n`` rose.
 
 APB reset alone. The bridge returns to idle, and ``apb_pready`` and ``apb_pslverr`` are 0 while ``presetn`` is low. The core and its traffic continue untouched, and the registers keep their values. An access that was in progress when ``presetn`` fell may or may not have been performed; either outcome is correct. The bridge does not clear its held address, data and direction, so a request that the core has already seen is performed with the values that belong to it. The first access after ``presetn`` rises completes normally, with extra wait states if the core is still finishing the previous handshake.
 
