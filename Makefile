@@ -149,9 +149,21 @@ design-signoff:
 # design description, placement and checks.
 CI_PLACEMENT := place check-floorplan scan-shift equivalence-placed early
 CI_LAYOUT := bench-signoff bench-signoff-118 bench bench-points assert-selftest schedule-selftest $(CI_PLACEMENT)
-ci: lock model-test checks-selftest equivalence-2.1 $(CI_LAYOUT)
-	$(MAKE) LAYOUT=4k THREADS=$(THREADS) $(CI_LAYOUT)
-	$(MAKE) LAYOUT=compact THREADS=$(THREADS) design-signoff $(CI_PLACEMENT)
+CI_BRANCHES := ci-2k ci-4k ci-compact
+.PHONY: $(CI_BRANCHES)
+ci: lock model-test checks-selftest equivalence-2.1
+	$(MAKE) -j 3 --output-sync=recurse THREADS=$(THREADS) $(CI_BRANCHES)
+
+# The three layouts build in folders of their own, so their branches run side
+# by side, each one step at a time with THREADS threads.
+ci-2k:
+	$(MAKE) -j 1 LAYOUT=2k THREADS=$(THREADS) $(CI_LAYOUT)
+
+ci-4k:
+	$(MAKE) -j 1 LAYOUT=4k THREADS=$(THREADS) $(CI_LAYOUT)
+
+ci-compact:
+	$(MAKE) -j 1 LAYOUT=compact THREADS=$(THREADS) design-signoff $(CI_PLACEMENT)
 
 # Approved-list conformance of the final netlist and layout
 conformance: $(PNR_DIR)/$(SIGNED_STAGE).v $(PNR_DIR)/$(SIGNED_STAGE).def
