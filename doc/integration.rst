@@ -103,7 +103,7 @@ The block's own static drop is 0.037% of the supply at the workload's 16.7 mW (r
 Clocks and resets
 -----------------
 
-``clk`` (7.5 ns in release 2.0, 8.47 ns in release 1.x) and ``pclk`` (20 ns) are asynchronous to each other. ``clk`` must run at 7.5 to 12 ns (8.47 to 12 ns in release 1.x) whenever ``rst_n`` is released, because a slower or stopped ``clk`` at that moment can leave the APB port unanswered until the next core reset. The figures in this section are those of release 1.0; section Release 2.0 gives the 2.0 tree. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.49 to 0.56 ns at the slow corner and 0.22 to 0.29 ns at the fast corner (run R05b), to cover the SRAM input hold times. 94.2% of the ``clk`` registers and 84.3% of the ``pclk`` registers sit behind one of the 134 clock gates. The timing views contain the clock tree delays.
+``clk`` (7.5 ns in release 2.0, 8.47 ns in release 1.x) and ``pclk`` (20 ns) are asynchronous to each other. In functional use ``clk`` must run at 7.5 to 12 ns (8.47 to 12 ns in release 1.x) whenever ``rst_n`` is released, because a slower or stopped ``clk`` at that moment can leave the APB port unanswered until the next core reset. The figures in this section are those of release 1.0; section Release 2.0 gives the 2.0 tree. The insertion delay from the pin to the registers is given below (``make clock-report``). The SRAM clock pins are clocked ahead of the register mean, by 0.49 to 0.56 ns at the slow corner and 0.22 to 0.29 ns at the fast corner (run R05b), to cover the SRAM input hold times. 94.2% of the ``clk`` registers and 84.3% of the ``pclk`` registers sit behind one of the 134 clock gates. The timing views contain the clock tree delays.
 
 .. list-table::
    :header-rows: 1

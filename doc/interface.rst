@@ -21,7 +21,7 @@ Ports
      - in
      - 1
      - 
-     - core clock, 7.5 to 12 ns from release 2.0 (8.47 to 12 ns in release 1.x), running whenever ``rst_n`` rises
+     - core clock, 7.5 to 12 ns in functional use from release 2.0 (8.47 to 12 ns in release 1.x), running whenever ``rst_n`` rises, and 40 ns in the scan modes
    * - ``rst_n``
      - in
      - 1
@@ -180,7 +180,7 @@ Release 2.0 is the 133 MHz grade. Its one layout is signed off with ``clk`` at 7
 
    * - release
      - grade
-     - ``clk`` period
+     - functional ``clk`` period
      - signed off at
    * - 1.0, 1.1
      - 118 MHz
@@ -456,7 +456,7 @@ Release 1.1 is a metal-only change of the release 1.0 layout, and only the regis
 The 4K derivative
 -----------------
 
-The derivative of the frame store with a 4,096-word ring has the ports, pin names, edges and pin order, timing and function of release 2.1. Its ``clk`` is 7.5 to 12 ns from release 3.1 (8.47 to 12 ns in release 3.0), running whenever ``rst_n`` rises. Two registers differ, and the drain holds records of up to about 4,000 words where release 2.1 drops records over about 2,000 (the Frame store specification, section The 4K derivative, gives the ceiling against the serializer's absence).
+The derivative of the frame store with a 4,096-word ring has the ports, pin names, edges and pin order, timing and function of release 2.1. Its ``clk`` is 7.5 to 12 ns in functional use from release 3.1 (8.47 to 12 ns in release 3.0), running whenever ``rst_n`` rises, and 40 ns in the scan modes. Two registers differ, and the drain holds records of up to about 4,000 words where release 2.1 drops records over about 2,000 (the Frame store specification, section The 4K derivative, gives the ceiling against the serializer's absence).
 
 .. list-table::
    :header-rows: 1

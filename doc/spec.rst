@@ -168,7 +168,7 @@ Clocks, resets and modes
    * - ``capture``
      - ``test_mode`` = 1, ``scan_en`` = 0, both clocks 40 ns
 
-The crossings are few and all of them are handshakes. The APB bridge holds each access in flops and uses a four-phase level handshake: it raises the request only while the synchronized acknowledge is low, and completes when the acknowledge rises. The core samples the held address, data and direction only after its synchronized request is high, and holds its read data and error stable while the acknowledge is high. ``rst_n`` sets one capture flop in the bridge asynchronously, and the rest of the bridge sees that flag only through two ordinary ``pclk`` flops, so no bridge state flop changes asynchronously. The flag is returned to the core through another synchronizer, and after each reset the core takes no request until it has seen the flag rise and fall. This keeps a stale request in the core's synchronizer from being performed after a short reset. The flag falls 40 to 60 ns after ``rst_n`` rises, and the core first samples it at the third ``clk`` edge after the release, so the core sees it only with ``clk`` running at 12 ns or faster when ``rst_n`` rises (Frame store interface, Ports). Each crossing is bounded in the constraints by a maximum delay of one core clock period in both directions (7.5 ns in release 2.0). The held data is sampled two receiving edges after its qualifier reaches the first synchronizer stage, so one core period is well inside what the handshake needs.
+The crossings are few and all of them are handshakes. The APB bridge holds each access in flops and uses a four-phase level handshake: it raises the request only while the synchronized acknowledge is low, and completes when the acknowledge rises. The core samples the held address, data and direction only after its synchronized request is high, and holds its read data and error stable while the acknowledge is high. ``rst_n`` sets one capture flop in the bridge asynchronously, and the rest of the bridge sees that flag only through two ordinary ``pclk`` flops, so no bridge state flop changes asynchronously. The flag is returned to the core through another synchronizer, and after each reset the core takes no request until it has seen the flag rise and fall. This keeps a stale request in the core's synchronizer from being performed after a short reset. The flag falls 40 to 60 ns after ``rst_n`` rises, and the core first samples it at the third ``clk`` edge after the release, so in functional use the core sees it only with ``clk`` running at 12 ns or faster when ``rst_n`` rises (Frame store interface, Ports). Each crossing is bounded in the constraints by a maximum delay of one core clock period in both directions (7.5 ns in release 2.0). The held data is sampled two receiving edges after its qualifier reaches the first synchronizer stage, so one core period is well inside what the handshake needs.
 
 Clock gates use ``sg13g2_lgcp_1`` with the enable ORed with ``scan_en``. In ``test_mode`` the reset synchronizers are bypassed, so scan controls the resets from the pins. No scan chain crosses clocks, because the approved list has no lockup latch.
 
