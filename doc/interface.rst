@@ -418,7 +418,7 @@ Requests that meet
    * - APB access and core reset
      - see Resets: the access fails and is never performed later
    * - APB write and a frame in flight
-     - the new value applies from the next frame start
+     - see APB registers: the frame that takes the new value depends on when the access completes
    * - ``RELEARN`` and a frame start at the same edge
      - the write counts as before the frame start, so that frame seeds
    * - counter increment and ``CLEAR_COUNTERS``
